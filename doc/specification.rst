@@ -1,0 +1,342 @@
+nokomis-fbp specification
+=========================
+
+nokomis-fbp is the filtered-backprojection engine of a breast tomosynthesis
+reconstruction controller. It is built in IHP SG13G2 and runs its core clock at
+155 MHz (6.45 ns) at the slow corner (1.08 V, 125 C). This document is the plan
+of the block: what it computes, how it is divided, and how it is laid out and
+clocked. The ports and registers are given in the interface description.
+
+The block has two levels. The top, ``nokomis_fbp``, holds the filter, the
+geometry table, the stream and APB interfaces, the sequencer and the
+acquisition pixel bus. It places one hardened partition, ``bp_partition``, four
+times. Each partition backprojects four planes of a 16-plane pass with
+``LANES`` lanes, so that the engine makes 16 voxel updates per cycle while it
+computes.
+
+Operation
+---------
+
+The engine has two modes, selected by the ``MODE`` register: filter mode and
+backprojection mode. A mode is changed only while the engine is idle.
+
+Filter mode
+~~~~~~~~~~~
+
+The ingest stream carries projection rows of signed 16-bit samples, four to a
+64-bit beat, with ``tlast`` on the last beat of a row. Sample 0 of a beat is in
+bits 15:0 and is the earliest in the row. The filter takes one sample per
+cycle, so ingest accepts at most one beat in four cycles.
+
+The filter is a 33-tap symmetric FIR with 17 signed 16-bit coefficients
+``c[0]`` to ``c[16]``, where ``c[16]`` is the centre tap. For a row ``x`` of
+``L`` samples, output sample ``j`` is::
+
+    acc[j] = c[16]*x[j] + sum(k = 0..15) c[k]*(x[j-16+k] + x[j+16-k])
+    y[j]   = sat16((acc[j] + round) >>> FIR_SHIFT)
+
+where ``x`` is zero outside ``0..L-1``, ``round`` is ``2**(FIR_SHIFT-1)`` for a
+shift above zero and 0 otherwise, ``>>>`` is an arithmetic shift and ``sat16``
+clips to -32768..32767. The accumulator is 38 bits wide, so no sum can wrap.
+Rows are filtered independently: no tap reaches across a row boundary. The
+filter runs on for 16 sample times after a row's last input to produce its
+last outputs, and then starts the next row from a cleared delay line. Each row
+leaves on the output stream with the same number of beats as it came in, the
+last one with ``tlast``.
+
+Backprojection mode
+~~~~~~~~~~~~~~~~~~~
+
+A tile is 64 voxels by 4 rows in each of the 16 planes of a pass. The
+projection count ``PROJ_COUNT`` (1 to 32) gives the number of projections of a
+tile. For each projection the DMA sends one footprint transfer: a header beat,
+then the footprint's sample beats row by row, with ``tlast`` on the last one.
+
+Header beat:
+
+=========  =======  ==========================================================
+bits       name     meaning
+=========  =======  ==========================================================
+4:0        PROJ     projection index, selects the geometry entries
+7:5        --       zero
+14:8       PITCH    row pitch in 64-bit words, 1 to 64
+15         --       zero
+27:16      U0       detector column of the footprint's first sample
+39:28      V0       detector row of the footprint's first row
+51:40      X0       tile origin, voxel column
+63:52      Y0       tile origin, voxel row
+=========  =======  ==========================================================
+
+Footprint beat ``k`` (counted from 0 after the header) holds words of row
+``k / PITCH``, word ``k % PITCH``. Footprint rows are counted from the
+footprint's first row, never from ``V0``: row ``r`` goes to the even bank if
+``r`` is even and to the odd bank otherwise, at address
+``(r >> 1) * PITCH + word``. The footprint has ``ROWS = beats / PITCH`` rows.
+
+Every beat is written into the projection banks of all four partitions at
+once. A footprint is dropped, and contributes nothing, when:
+
+* its pitch is 0 or above 64, or any beat's bank address passes 255
+  (overflow error, ``IRQ_STATUS.OVERFLOW``), or
+* it has no sample beat, or its beat count is not a multiple of the pitch
+  (length error, ``IRQ_STATUS.LENGTH``).
+
+A dropped footprint is still received up to its ``tlast``. It counts as one
+of the tile's projections, so the DMA and the engine always agree on where a
+tile ends. The largest footprint therefore holds 512 words, for example 16 rows
+of 32 words or 8 rows of 64.
+
+Geometry table
+~~~~~~~~~~~~~~
+
+The geometry table holds one 64-bit entry for each plane ``q`` (0 to 15) and
+projection ``p`` (0 to 31), at entry index ``p * 16 + q``:
+
+=========  =========  =======================================================
+bits       name       format
+=========  =========  =======================================================
+13:0       SCALE      unsigned, 12 fraction bits (detector samples per voxel)
+32:14      OFFSET_U   signed, 6 fraction bits (detector columns)
+51:33      OFFSET_V   signed, 6 fraction bits (detector rows)
+63:52      WEIGHT     unsigned, 11 fraction bits
+=========  =========  =======================================================
+
+During a footprint's fill the top reads the 16 entries of its projection and
+forms each plane's shifts relative to the footprint, with 12 fraction bits::
+
+    shift_u = OFFSET_U * 64 + SCALE * X0 - U0 * 4096
+    shift_v = OFFSET_V * 64 + SCALE * Y0 - V0 * 4096
+
+Each shift is clipped to a signed 24-bit value (-2048.0 to just below 2048.0
+samples). The clip changes no result: any coordinate it moves lies outside
+every footprint.
+
+Backprojection
+~~~~~~~~~~~~~~
+
+Plane ``q`` is computed by partition ``q / 4`` as its local plane ``q % 4``.
+Lane ``y`` owns tile row ``y``. Voxel ``(x, y)`` of plane ``q`` maps to the
+footprint coordinates::
+
+    u = shift_u + SCALE * x        (12 fraction bits)
+    v = shift_v + SCALE * y
+
+The lane reads the four neighbours ``s00 = I(r, c)``, ``s01 = I(r, c+1)``,
+``s10 = I(r+1, c)`` and ``s11 = I(r+1, c+1)``, with ``c = floor(u)`` and
+``r = floor(v)``. A sample outside the footprint (a column outside
+``0..4*PITCH-1`` or a row outside ``0..ROWS-1``) reads as zero. With
+``fu`` and ``fv`` the top 8 fraction bits of ``u`` and ``v``, the update is
+computed exactly as::
+
+    a0  = s00*256 + fu*(s01 - s00)                 8 fraction bits
+    a1  = s10*256 + fu*(s11 - s10)
+    t   = a0*256 + fv*(a1 - a0)                     16 fraction bits
+    i   = (t + 2048) >>> 12                         4 fraction bits
+    d   = (i * WEIGHT + 1024) >>> 11                4 fraction bits
+
+The first computed projection of a tile writes ``d`` into the accumulator in
+place of adding it, so no clear pass is needed. Later ones add ``d`` into the
+32-bit accumulator. With at most 32 projections the sum stays below 2^25 in
+magnitude and never wraps. A dropped footprint leaves the write-in-place rule
+with the next computed projection.
+
+After the tile's last projection the partitions drain their accumulators in
+turn (north-west, north-east, south-west, south-east, that is planes 0 to 15).
+Each voxel leaves as ``sat16((acc + 8) >>> 4)``. A beat carries the four tile
+rows of one voxel column: row ``y`` in bits ``16*y+15:16*y``. Within a
+partition the beats run over its four planes, and within a plane over ``x`` from
+0 to 63, so a tile is 1024 beats, the last with ``tlast``. A tile whose
+projections were all dropped drains zeros.
+
+The next tile's header may be accepted while the drain runs, but no partition
+starts to compute it until every partition has drained.
+
+Throughput
+~~~~~~~~~~
+
+A partition computes a projection once its footprint and its geometry have
+both arrived. The lanes of a plane step together along their rows, one voxel a
+cycle, so a plane takes 64 issue cycles and a projection 256. The throughput
+figure counts voxel updates over the cycles from each projection's first lane
+issue to its last (the issue window). At a scale of at most 9/8 the lanes never
+stall, plane changes included, and the engine makes 16.0 updates per cycle.
+The fill of a footprint, which ends when the window holds its first words, and
+the drain lie outside the issue window. The testbench also prints the rate over
+the whole workload, fills and drains included.
+
+Above a scale of 9/8 the lanes stall while the window waits for a bank word.
+The results are the same as without stalls, and a projection's issue window
+lasts at most ``256 * max(1, 1.5 * SCALE) + 64`` cycles, with ``SCALE`` the
+largest of the projection's planes. The largest legal scale is 2.0.
+
+Units
+-----
+
+=============  =======================  ======================================
+level          unit                     function
+=============  =======================  ======================================
+top            ``apb_bridge``           APB slave on ``apb_clk``; four-phase
+                                        handshake into the core clock
+top            ``config_regs``          mode, coefficients, shift, projection
+                                        count, status, errors, interrupt,
+                                        counters
+top            ``stream_ingest``        skid buffer on ``s_axis``; header and
+                                        row counting, drop decision
+top            ``fir_filter``           33-tap symmetric FIR, one sample per
+                                        cycle
+top            ``geometry_table``       two 256x64 SRAMs and the shift
+                                        computation
+top            ``footprint_broadcast``  register pipeline from ingest to the
+                                        four partitions
+top            ``bp_sequencer``         fill, compute and drain of tiles and
+                                        projections
+top            ``stream_output``        output mux and FIFO on ``m_axis``;
+                                        grants drain credits
+top            ``pixel_stations``       two 144-bit stations on ``pix_clk``;
+                                        forwarded ``pix_clk_out``
+partition      ``footprint_writer``     port registers and projection bank
+                                        writes
+partition      ``projection_window``    bank reads, prefetch and the register
+                                        window
+partition      ``bp_lane``              coordinates, interpolation, weighting,
+                                        read-modify-write
+partition      ``drain_unit``           accumulator reads, clipping, packing,
+                                        credits
+partition      ``partition_control``    plane and step sequencing, geometry
+                                        sets, status
+=============  =======================  ======================================
+
+SRAMs, clock gates and synchronizers sit behind wrapper modules
+(``sram_1p_256x64``, ``sram_2p_256x32``, ``clock_gate``, ``sync_2ff``,
+``reset_sync``). Each lane's registers sit behind one clock gate, enabled from
+the lane's first issue until its last write has left the pipeline.
+
+Memories
+--------
+
+============================  ===================================  =====  ==================================
+memory                        macro                                count  use
+============================  ===================================  =====  ==================================
+projection bank               ``RM_IHPSG13_1P_256x64_c2_bm_bist``  2 per  even and odd footprint rows
+                                                                   part.
+accumulator bank              ``RM_IHPSG13_2P_256x32_c2_bm_bist``  4 per  one tile row, 4 planes x 64
+                                                                   part.  voxels; read on A, written on B
+geometry table                ``RM_IHPSG13_1P_256x64_c2_bm_bist``  2      entries of projections 0-15 and
+                                                                          16-31
+============================  ===================================  =====  ==================================
+
+An accumulator bank holds voxel ``(plane, x)`` of its row at address
+``plane * 64 + x``. The BIST ports are tied inactive and ``A_DLY`` and
+``B_DLY`` are tied to 1.
+
+The projection banks are single-port. The fill of the next footprint therefore
+waits until the window has read its last word of the current one, and
+``s_axis_tready`` is low until then. In a read-modify-write the same voxel is
+next read one projection later, at least 256 cycles after its write, far
+deeper than the lane pipeline, so no forwarding is needed. A simulation
+assertion in the partition checks that spacing. The geometry SRAMs are written
+through the APB bridge only while the engine is idle, so an APB access never
+meets a fill's read.
+
+Register window
+~~~~~~~~~~~~~~~
+
+All four lanes sample the same two detector columns in a cycle. Lane ``y``
+needs rows ``floor(v_y)`` and ``floor(v_y) + 1``: exactly one even and one odd
+footprint row. The window therefore holds four row slots per bank, one for
+each lane, so every legal scale fits. A plane spans at most
+``floor(3 * SCALE) + 3`` footprint rows. Two lanes may share a row; a bank word
+read for that row loads every slot that holds it.
+
+Each slot holds a current and a next word (eight samples). A bank delivers one
+64-bit word per cycle. All slots of a plane cross a word boundary on the same
+cycle, and a freed word must be refilled within ``4 / SCALE`` issue cycles, so
+up to three distinct rows per bank keep up at a scale of 9/8. A second set of
+current and next words per slot is filled for the next plane while the current
+plane runs, so plane changes cost no cycle. The window reads the first words
+of the projection's first plane during the fill's last cycles, which count as
+fill.
+
+Clocks, resets and modes
+------------------------
+
+===========  ===========  ===================  ==============================
+clock        source port  period               domain
+===========  ===========  ===================  ==============================
+``clk``      west edge    6.45 ns (155 MHz)    everything else
+``apb_clk``  west edge    20 ns (50 MHz)       APB slave half of the bridge
+``pix_clk``  north edge   10 ns (100 MHz)      the pixel stations
+===========  ===========  ===================  ==============================
+
+The three clocks are mutually asynchronous. The only data crossing is the APB
+bridge, whose request, acknowledge and held address and data are synchronized
+and qualified. The pixel bus never meets the core.
+
+Each domain has its own active-low reset (``rst_n``, ``apb_rst_n``,
+``pix_rst_n``), asserted asynchronously and released through a two-flop
+synchronizer in its domain. Each partition releases ``rst_n`` through its own
+synchronizer, and the sequencer issues no command for 8 cycles after the
+top's release.
+
+A reset of one domain alone does the following:
+
+* ``rst_n``: the core, the partitions and the configuration registers return
+  to their reset values, and transfers in flight on both streams are lost.
+  ``s_axis_tready`` and ``m_axis_tvalid`` are low until the reset has been
+  released and the 8 quiet cycles have passed. The geometry SRAMs keep their
+  contents. APB accesses made meanwhile complete at once with
+  ``apb_pslverr`` and no effect.
+* ``apb_rst_n``: the APB half of the bridge returns to idle and
+  ``apb_pready`` is low until release. The core half sees the reset through a
+  synchronizer and clears its handshake synchronously, so an access that the
+  core has already carried out stays done and one that it has not yet seen is
+  lost. The core keeps running.
+* ``pix_rst_n``: both stations clear and ``pix_data_out`` is 0 until data
+  arrives after the release. ``pix_clk_out`` keeps running.
+
+Each half of the APB bridge is reset asynchronously only by its own domain's
+reset. The other domain's reset reaches it through a two-flop synchronizer in
+the local clock and acts as a synchronous clear, so no flop that feeds running
+logic changes at an arbitrary time. The held address and data have no reset
+and load only while the handshake is idle.
+
+Writes that change the engine's operation (``MODE``, ``FIR_COEF``,
+``FIR_SHIFT``, ``PROJ_COUNT`` and the geometry table) are carried out only
+while the engine is idle and otherwise complete with ``apb_pslverr`` and no
+effect. Status reads, counter reads and interrupt clears are always accepted.
+
+The timing modes are ``func`` and ``shift``. Both levels have a ``test_mode``
+input, held at 1 through scan shift and capture and at 0 in functional use.
+It bypasses every reset synchronizer with its reset pin, so a scanned
+synchronizer stage cannot reset the loaded pattern before capture. In
+``shift`` mode ``scan_en`` and ``test_mode`` are 1, every clock port runs at
+40 ns (25 MHz), and the lane clock gates are forced on through their test
+enable. Full scan covers every flop, in chains that never mix clocks and never
+end on a synchronizer's first stage. A partition has four chains. The top has
+eight of its own (six on ``clk``, one on ``apb_clk``, one on ``pix_clk``) and
+passes the partitions' sixteen through its own ports.
+
+Interfaces
+----------
+
+Every partition input and output is registered at the partition edge. The
+drain is therefore credit-based: the top's output FIFO grants one credit for
+each free entry that no earlier credit has promised, and a partition issues an
+accumulator read only against a credit. The top grants each partition exactly
+256 credits for a drain and moves to the next partition only after the last,
+so that both sides end every drain with no credit outstanding. The FIFO holds
+16 entries, more than the whole round trip, so backpressure on ``m_axis``
+never loses or repeats a beat and a drain runs at one beat per cycle while
+``m_axis_tready`` is high.
+
+The instances are ``u_partition_nw`` (planes 0 to 3), ``u_partition_ne`` (4 to
+7), ``u_partition_sw`` (8 to 11) and ``u_partition_se`` (12 to 15). A
+footprint beat accepted in cycle 0 is registered in the spine in cycle 1 and
+at the partition edge in cycle 2, and is written into the banks at the end of
+cycle 3, inside the five cycles allowed.
+
+The pixel bus is registered exactly twice inside the outline, by station 1 in
+the north half of the spine and station 2 in the south half, so a word on
+``pix_data_in`` appears on ``pix_data_out`` two ``pix_clk`` cycles later. The
+``pix_clk`` tree balances both stations and the forwarded ``pix_clk_out``,
+which leaves the south edge beside the bus.
