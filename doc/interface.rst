@@ -107,6 +107,8 @@ Registers
 
 Registers are 32 bits wide at word addresses. Unlisted addresses, and writes
 to read-only registers, complete with ``apb_pslverr``; such a read returns 0.
+Bits outside a register's fields read as 0 and are ignored on write, and every
+read that completes with ``apb_pslverr`` returns 0.
 
 ========  ================  ====  =======  =========================================
 address   name              type  reset    fields
@@ -125,6 +127,14 @@ address   name              type  reset    fields
 0x1000    ``GEOMETRY``      RW    --       entry e at 0x1000 + 8e (bits 31:0) and
                                            0x1004 + 8e (bits 63:32), e = 0..511
 ========  ================  ====  =======  =========================================
+
+``STATUS.busy`` is 1 while a filter row or a tile is open. A row is open from
+the acceptance of its first beat until its last output beat has left on
+``m_axis``, and a tile from the acceptance of its first header until its last
+drain beat has left. The footprint-open bit is 1 from a header's acceptance to
+that of its ``tlast`` beat, the filter-row-open bit from a row's first beat to
+its ``tlast`` beat, and the draining bit from the start of a tile's drain until
+its last beat has left.
 
 The counters wrap at 2^32 and clear with the core reset. ``ISSUE_CYCLES``
 counts the cycles in which any partition's issue window is open, so a
@@ -148,6 +158,8 @@ APB write to ``MODE``, ``FIR_*``,      carried out only while ``STATUS.busy`` is
 ``PROJ_COUNT`` or the geometry, and    pslverr. In the cycle the core half carries out such a
 a beat on ``s_axis``                   write, ingest holds ``tready`` low, so the beat waits
                                        and sees the new setting.
+APB geometry read                      carried out only while ``STATUS.busy`` is 0; else
+                                       pslverr
 APB geometry access and a fill's       cannot meet: geometry is accessed only while idle
 geometry read
 projection bank fill and window reads  cannot meet: the fill waits for ``ctl_released``
@@ -157,6 +169,8 @@ drain                                  update is written, and computes the next 
 ``IRQ_STATUS`` clear and a new event   the event wins: the bit stays set
 in the same cycle
 two APB accesses                       cannot overlap: the bridge answers one at a time
-``rst_n`` during an APB access         the access completes with pslverr and no effect
+``rst_n`` during an APB access         the access completes with pslverr. A geometry write
+                                       that the core had already carried out stays in the
+                                       SRAM, and the reset undoes any other effect.
 ``apb_rst_n`` during an access         the access is lost or done, never half done
 =====================================  =====================================================

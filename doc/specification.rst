@@ -67,8 +67,9 @@ bits       name     meaning
 63:52      Y0       tile origin, voxel row
 =========  =======  ==========================================================
 
-Footprint beat ``k`` (counted from 0 after the header) holds words of row
-``k / PITCH``, word ``k % PITCH``. Footprint rows are counted from the
+Every header field is unsigned. Footprint beat ``k`` (counted from 0 after the
+header) holds row ``k / PITCH``, word ``k % PITCH``, and sample ``i`` of word
+``w`` is footprint column ``4 * w + i``. Footprint rows are counted from the
 footprint's first row, never from ``V0``: row ``r`` goes to the even bank if
 ``r`` is even and to the odd bank otherwise, at address
 ``(r >> 1) * PITCH + word``. The footprint has ``ROWS = beats / PITCH`` rows.
@@ -81,9 +82,11 @@ once. A footprint is dropped, and contributes nothing, when:
 * it has no sample beat, or its beat count is not a multiple of the pitch
   (length error, ``IRQ_STATUS.LENGTH``).
 
-A dropped footprint is still received up to its ``tlast``. It counts as one
-of the tile's projections, so the DMA and the engine always agree on where a
-tile ends. The largest footprint therefore holds 512 words, for example 16 rows
+A footprint whose pitch is 0 or above 64 sets OVERFLOW alone. Otherwise each
+rule sets its own bit, so that an overflowing footprint whose beat count is not
+a multiple of its pitch sets both. A dropped footprint is still received up to
+its ``tlast``. It counts as one of the tile's projections, so the DMA and the
+engine always agree on where a tile ends. The largest footprint therefore holds 512 words, for example 16 rows
 of 32 words or 8 rows of 64.
 
 Geometry table
@@ -303,7 +306,10 @@ and load only while the handshake is idle.
 Writes that change the engine's operation (``MODE``, ``FIR_COEF``,
 ``FIR_SHIFT``, ``PROJ_COUNT`` and the geometry table) are carried out only
 while the engine is idle and otherwise complete with ``apb_pslverr`` and no
-effect. Status reads, counter reads and interrupt clears are always accepted.
+effect. Every other access, such as a status or counter read, an interrupt
+clear, an ``IRQ_ENABLE`` write or a read of a register listed above, is carried
+out at any time, except a geometry read, which also needs the engine to be
+idle.
 
 The timing modes are ``func`` and ``shift``. Both levels have a ``test_mode``
 input, held at 1 through scan shift and capture and at 0 in functional use.
