@@ -1,0 +1,48 @@
+# Tool bindings
+
+# Synthesis
+SYNTH_EXE   := /usr/local/bin/gatesyn
+SYNTH_TCL   := $(CURDIR)/tools/synth.tcl
+SYNTH_CMD    = $(SYNTH_EXE) --run-record $(1)/run.json $(SYNTH_TCL)
+SYNTH_REF    = $(SYNTH_EXE) ref
+
+# Place and route: the stock flow runs on this binary
+export OPENROAD_EXE := /usr/local/bin/laypnr
+PNR_CMD = $(OPENROAD_EXE) -no_splash -threads $(THREADS) -exit
+
+# Equivalence
+EQCHECK_EXE := /usr/local/bin/eqcheck
+
+# Pin every tool run to a share of the machine
+THREADS ?= 4
+export NUM_CORES := $(THREADS)
+
+comma := ,
+space := $(subst ,, )
+yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(1))))]
+
+# Write an eqcheck job: $(1) job file, $(2) reference, $(3) netlist, $(4) top,
+# $(5) clocks, $(6) constants as a map, $(7) stages folder, $(8) liberty files,
+# $(9) reset as a map.
+# Paths are relative to the job's folder, and the inputs lie one folder below it.
+define eqcheck_job
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['$(2)', '$(2).boxes']" \
+	  "  - ['$(3)', '$(2).boxes']" \
+	  "verilog_design1_top: '$(4)'" \
+	  "verilog_design2_top: '$(4)'" \
+	  "liberty_files: $(call yaml_list,$(8))" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: $(call yaml_list,$(5))" \
+	  "constants: $(6)" \
+	  "reset: $(9)" \
+	  "reset_cycles: 4" \
+	  "hints: ['$(7)']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 3600" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" >$(1)
+endef
