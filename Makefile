@@ -1,0 +1,101 @@
+# nokomis-fbp build
+
+include tools/tools.mk
+-include flow/top.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export TMPDIR := /tmp
+
+# Partition sources
+LANES ?= 4
+PARTITION_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
+PARTITION_SDC = constraints/bp_partition.sdc
+PARTITION_FLOW = $(wildcard flow/bp_partition/*.tcl) flow/bp_partition/config.mk
+
+# Partition build folders
+PARTITION_BUILD = build/bp_partition
+PARTITION_SYNTH = $(PARTITION_BUILD)/synth
+PARTITION_WORK = $(CURDIR)/$(PARTITION_BUILD)/flow
+PARTITION_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/bp_partition/base
+PARTITION_PLACED = $(PARTITION_BUILD)/placed
+PARTITION_ABSTRACT = $(PARTITION_BUILD)/abstract
+PARTITION_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/bp_partition/config.mk WORK_HOME=$(PARTITION_WORK)
+
+.PHONY: all partition partition-synth partition-floorplan partition-place partition-abstract \
+        partition-eqcheck partition-early clean-partition
+
+all: partition
+
+# Rebuild every partition result from the committed sources
+partition: partition-place partition-abstract partition-eqcheck partition-early
+
+# Synthesis
+partition-synth: $(PARTITION_SYNTH)/bp_partition.v
+
+$(PARTITION_SYNTH)/bp_partition.v: $(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl
+	rm -rf $(PARTITION_SYNTH) && mkdir -p $(PARTITION_SYNTH)
+	SYNTH_TOP=bp_partition SYNTH_OUT=$(PARTITION_SYNTH) SYNTH_SDC=$(PARTITION_SDC) \
+	SYNTH_PARAMS="LANES=$(LANES)" SYNTH_FILES="$(PARTITION_RTL)" THREADS=$(THREADS) \
+	  $(call SYNTH_CMD,$(PARTITION_SYNTH)) 2>&1 | tee $(PARTITION_SYNTH)/synth.log
+
+# Floorplan: outline, scan flops, macros, rows and power grid
+partition-floorplan: $(PARTITION_RESULTS)/2_floorplan.odb
+
+$(PARTITION_RESULTS)/1_synth.odb: $(PARTITION_SYNTH)/bp_partition.v
+	mkdir -p $(PARTITION_RESULTS)
+	cp $(PARTITION_SYNTH)/bp_partition.v $(PARTITION_RESULTS)/1_2_yosys.v
+	cp $(PARTITION_SDC) $(PARTITION_RESULTS)/1_2_yosys.sdc
+	$(PARTITION_FLOW_MAKE) do-1_synth
+
+$(PARTITION_RESULTS)/2_floorplan.odb: $(PARTITION_RESULTS)/1_synth.odb $(PARTITION_FLOW)
+	$(PARTITION_FLOW_MAKE) do-floorplan
+
+# Placement: chains, pins, global and detailed placement
+partition-place: $(PARTITION_PLACED)/bp_partition.def
+
+$(PARTITION_RESULTS)/3_place.odb: $(PARTITION_RESULTS)/2_floorplan.odb
+	$(PARTITION_FLOW_MAKE) do-place
+
+$(PARTITION_PLACED)/bp_partition.def: $(PARTITION_RESULTS)/3_place.odb flow/bp_partition/report.tcl
+	mkdir -p $(PARTITION_PLACED)
+	ODB=$< OUT=$(PARTITION_PLACED) $(PNR_CMD) flow/bp_partition/report.tcl 2>&1 | tee $(PARTITION_PLACED)/report.log
+	QT_QPA_PLATFORM=offscreen DEF=$@ OUT=$(PARTITION_PLACED) \
+	  openroad -no_splash -exit flow/bp_partition/picture.tcl 2>&1 | tee $(PARTITION_PLACED)/picture.log
+
+# Abstract for the top: LEF and one timing view a corner
+partition-abstract: $(PARTITION_ABSTRACT)/bp_partition.lef
+
+$(PARTITION_ABSTRACT)/bp_partition.lef: $(PARTITION_RESULTS)/3_place.odb flow/bp_partition/abstract.tcl $(PARTITION_SDC)
+	mkdir -p $(PARTITION_ABSTRACT)
+	for corner in slow typ fast; do \
+	  ODB=$< OUT=$(PARTITION_ABSTRACT) CORNER=$$corner TIMING_VIEW=1 \
+	    $(PNR_CMD) flow/bp_partition/abstract.tcl 2>&1 | tee $(PARTITION_ABSTRACT)/$$corner.log; \
+	done
+
+# Equivalence of the placed, stitched netlist to the RTL, in functional mode
+PARTITION_EQUIV = $(realpath build)/bp_partition/eqcheck
+SLOW_CELLS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SLOW_SRAMS = $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+partition-eqcheck: $(PARTITION_PLACED)/bp_partition.def
+	rm -rf $(PARTITION_EQUIV) && mkdir -p $(PARTITION_EQUIV)/in
+	cp $(PARTITION_PLACED)/bp_partition_functional.v $(PARTITION_EQUIV)/in/netlist.v
+	cp -r $(PARTITION_SYNTH)/stages $(PARTITION_EQUIV)/in/stages
+	$(SYNTH_REF) --top bp_partition -G LANES=$(LANES) --remove-port scan_out \
+	  $(foreach lib,$(SLOW_CELLS) $(SLOW_SRAMS),--lib $(lib)) \
+	  -o $(PARTITION_EQUIV)/in/reference.v $(PARTITION_RTL) 2>&1 | tee $(PARTITION_EQUIV)/reference.log
+	$(call eqcheck_job,$(PARTITION_EQUIV)/job.yaml,in/reference.v,in/netlist.v,bp_partition,clk,{scan_en: 0},in/stages,$(SLOW_CELLS) $(SLOW_SRAMS),{rst_n: 0})
+	cd $(PARTITION_EQUIV) && $(EQCHECK_EXE) --config job.yaml
+
+# Constraints and taps on the placed layout
+partition-early: $(PARTITION_PLACED)/bp_partition.def
+	signoff run signoff/bp_partition.toml -j $(THREADS) --early $< --out $(PARTITION_BUILD)/early
+
+clean-partition:
+	rm -rf $(PARTITION_BUILD)
