@@ -1,0 +1,29 @@
+# Partition abstract
+
+set platform $::env(PLATFORM_DIR)
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set out $::env(OUT)
+set corner $::env(CORNER)
+
+# One corner a session, so that each view keeps its own clock-to-output
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
+foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+  read_liberty $sram/lib/${macro}_$sram_corner.lib
+}
+read_db $::env(ODB)
+
+# Read the functional constraints without port drivers
+set ::env(SIGNOFF_MODE) func
+read_sdc [file join [file dirname [info script]] ../../constraints/bp_partition.sdc]
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Write the timing view, and the LEF once
+write_timing_model -library_name bp_partition_$corner $out/bp_partition_$corner.lib
+puts "abstract: wrote $out/bp_partition_$corner.lib"
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/bp_partition.lef
+  puts "abstract: wrote $out/bp_partition.lef"
+}

@@ -1,0 +1,15 @@
+# Layout picture
+
+set platform $::env(PLATFORM_DIR)
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+  read_lef $sram/lef/$macro.lef
+}
+read_def $::env(DEF)
+
+# Draw the placed cells, macros and supply straps
+save_image -width 640 $::env(OUT)/bp_partition_place.png
+puts "picture: wrote $::env(OUT)/bp_partition_place.png"

@@ -1,0 +1,62 @@
+# bp_partition: configuration of the hardened partition
+
+include = "signoff/bp_partition.limits.toml"
+design = "designs/bp_partition.json"
+
+[files]
+synth = "build/bp_partition/synth/bp_partition.v"
+def = "build/bp_partition/placed/bp_partition.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bp_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bp_partition.sdc"]
+
+# Port budgets. Every port is registered at the partition edge, and the top
+# registers the same signals in the spine about 0.3 mm away, so each side
+# keeps 4.0 ns of the 6.451 ns period and the partition gets the rest.
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+against = "mean"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# In shift the top's chain wiring crosses the die from its west edge, so the
+# scan ports leave a quarter of the 40 ns shift period outside the partition.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+against = "mean"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched into four chains after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through the partition's own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer in shift, so rst_n reaches every register directly and is held inactive while patterns shift"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
