@@ -1,0 +1,68 @@
+# nokomis_fbp flow settings
+
+export DESIGN_NAME     = nokomis_fbp
+export DESIGN_NICKNAME = nokomis_fbp
+export PLATFORM        = ihp-sg13g2
+
+TOP_FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# Synthesis
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(TOP_SDC)
+export ABC_CLOCK_PERIOD_IN_PS = 6451
+
+# Macros and corners
+TOP_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(TOP_SRAM).lef $(TOP_PARTITION_LEF)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib \
+                        $(TOP_PARTITION_LIB_SLOW)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib \
+                        $(TOP_PARTITION_LIB_FAST)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Floorplan: outline from the synthesized area
+export PRE_FLOORPLAN_TCL     = $(TOP_FLOW_DIR)/outline.tcl
+export TOP_SPINE_UTILIZATION = 0.65
+export TOP_CHANNEL_LAYERS    = Metal3 Metal5
+export TOP_CHANNEL_TRACK_USE = 0.6
+export TOP_CHANNEL_MAX_UM    = 40
+export TOP_CORE_MARGIN_SITES = 10
+export TOP_CORE_MARGIN_ROWS  = 1
+export TOP_SRAM_HALO_UM      = 10
+export TOP_SPINE_LEAST_STRIP_UM = 40
+
+# Floorplan: macros, pixel stations and scan flops
+export POST_FLOORPLAN_TCL    = $(TOP_FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS           = $(TOP_FLOW_DIR)/tracks.tcl
+export TOP_STATION_WIDTH_UM  = 192
+export TOP_STATION_DENSITY   = 0.6
+export TOP_STATION_EDGE_ROWS = 2
+export TAPCELL_TCL           = $(TOP_FLOW_DIR)/rows.tcl
+export TOP_MACRO_ROW_HALO_UM = 2
+export MACRO_PLACE_HALO      = 2 2
+export MIN_ROUTING_LAYER     = Metal2
+export MAX_ROUTING_LAYER     = TopMetal1
+
+# Power grid
+export PDN_TCL               = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL          = $(TOP_FLOW_DIR)/post_pdn.tcl
+export TOP_TM1_WIDTH_UM      = 3.0
+export TOP_TM1_PITCH_UM      = 37.8
+export TOP_TM1_OFFSET_UM     = 10.0
+export TOP_TM2_WIDTH_UM      = 6.0
+export TOP_TM2_PITCH_UM      = 30.24
+export TOP_TM2_OFFSET_UM     = 4.0
+export TOP_SRAM_TM1_WIDTH_UM  = 3.0
+export TOP_SRAM_TM1_PITCH_UM  = 30.0
+export TOP_SRAM_TM1_OFFSET_UM = 8.5
+
+# Placement
+export PRE_IO_PLACEMENT_TCL          = $(TOP_FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export IO_PLACER_H     = Metal3 Metal5
+export IO_PLACER_V     = Metal2
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export PLACE_DENSITY   = 0.65

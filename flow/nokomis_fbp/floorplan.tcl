@@ -1,0 +1,122 @@
+# Partitions, geometry SRAMs and pixel stations
+
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set core [$block getCoreArea]
+set core_llx [expr {[$core xMin] / double($dbu)}]
+set core_lly [expr {[$core yMin] / double($dbu)}]
+set core_ury [expr {[$core yMax] / double($dbu)}]
+
+# Find the macros by master
+set partitions {}
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  if {[$master getName] eq "bp_partition"} {
+    lappend partitions [$inst getName]
+  } else {
+    lappend srams [$inst getName]
+  }
+}
+set srams [lsort $srams]
+set partition_master [[ord::get_db] findMaster bp_partition]
+set partition_width [expr {[$partition_master getWidth] / double($dbu)}]
+set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
+
+# Place the partitions 2x2 with every pin edge facing the spine
+set south_y [expr {$core_lly + $::top_channel(output)}]
+set north_y [expr {$south_y + $partition_height + $::top_channel(middle)}]
+set west_x $core_llx
+set east_x [expr {$core_llx + $partition_width + $::top_spine_width}]
+set partition_plan [list \
+  nw $west_x $north_y R0 \
+  ne $east_x $north_y MY \
+  sw $west_x $south_y MX \
+  se $east_x $south_y R180]
+foreach {corner x y orient} $partition_plan {
+  set name [lsearch -inline -glob $partitions "*u_partition_$corner"]
+  if {$name eq ""} {
+    error "floorplan: no partition u_partition_$corner"
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  puts [format "floorplan: %-16s %-4s at (%.2f, %.2f)" $name $orient $x $y]
+}
+
+# Stand the geometry SRAMs back to back along the spine, pins facing the partitions
+set sram_master [[ord::get_db] findMaster [[[$block findInst [lindex $srams 0]] getMaster] getName]]
+set sram_long [expr {[$sram_master getWidth] / double($dbu)}]
+set sram_short [expr {[$sram_master getHeight] / double($dbu)}]
+set sram_gap [expr {2 * $site_width}]
+set spine_llx [expr {$core_llx + $partition_width}]
+set pair_width [expr {2 * $sram_short + $sram_gap}]
+set sram_x [expr {$spine_llx + $site_width * round(($::top_spine_width - $pair_width) / 2 / $site_width)}]
+set middle_y [expr {$south_y + $partition_height + $::top_channel(middle) / 2}]
+set sram_y [expr {$core_lly + $row_height * round(($middle_y - $sram_long / 2 - $core_lly) / $row_height)}]
+place_macro -macro_name [lindex $srams 0] -location [list $sram_x $sram_y] -orientation R270 -exact
+place_macro -macro_name [lindex $srams 1] -location [list [expr {$sram_x + $sram_short + $sram_gap}] $sram_y] \
+  -orientation R90 -exact
+puts [format "floorplan: SRAMs %s (R270) and %s (R90) from (%.2f, %.2f)" {*}$srams $sram_x $sram_y]
+
+# Keep cells off the SRAM ends, where no pin needs them
+set halo $::env(TOP_SRAM_HALO_UM)
+set pair_urx [expr {$sram_x + $pair_width}]
+create_blockage -region [list $sram_x [expr {$sram_y - $halo}] $pair_urx $sram_y]
+create_blockage -region [list $sram_x [expr {$sram_y + $sram_long}] $pair_urx [expr {$sram_y + $sram_long + $halo}]]
+
+# Fence each pixel station near its edge of the spine
+set station_flops(1) {}
+set station_flops(2) {}
+foreach bterm [$block getBTerms] {
+  if {[string match {pix_data_in*} [$bterm getName]]} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend station_flops(1) [$iterm getInst]
+      }
+    }
+  } elseif {[string match {pix_data_out*} [$bterm getName]]} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend station_flops(2) [$iterm getInst]
+      }
+    }
+  }
+}
+set spine_middle [expr {$spine_llx + $::top_spine_width / 2}]
+foreach station {1 2} {
+  set flops [lsort -unique $station_flops($station)]
+  if {[llength $flops] != 144} {
+    error "floorplan: station $station has [llength $flops] flops, not 144"
+  }
+  set area 0.0
+  foreach inst $flops {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+  set width $::env(TOP_STATION_WIDTH_UM)
+  set height [expr {$row_height * ceil($area / $::env(TOP_STATION_DENSITY) / $width / $row_height)}]
+  set llx [expr {$site_width * round(($spine_middle - $width / 2) / $site_width)}]
+  set urx [expr {$llx + $width}]
+  if {$station == 1} {
+    set ury [expr {$core_ury - $row_height * $::env(TOP_STATION_EDGE_ROWS)}]
+    set lly [expr {$ury - $height}]
+  } else {
+    set lly [expr {$core_lly + $row_height * $::env(TOP_STATION_EDGE_ROWS)}]
+    set ury [expr {$lly + $height}]
+  }
+  set region [odb::dbRegion_create $block pixel_station_$station]
+  odb::dbBox_create $region [expr {round($llx * $dbu)}] [expr {round($lly * $dbu)}] \
+    [expr {round($urx * $dbu)}] [expr {round($ury * $dbu)}]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region pixel_station_$station]
+  foreach inst $flops {
+    $group addInst $inst
+  }
+  puts [format "floorplan: pixel station %d, %d flops of %.0f um2 in (%.2f %.2f) to (%.2f %.2f)" \
+    $station [llength $flops] $area $llx $lly $urx $ury]
+}

@@ -1,0 +1,103 @@
+# Top level flow
+
+TOP_DIR      := $(CURDIR)/build/nokomis_fbp
+TOP_FLOW     := $(CURDIR)/flow/nokomis_fbp
+TOP_SDC      := $(CURDIR)/constraints/nokomis_fbp.sdc
+TOP_RTL      := $(sort $(wildcard $(CURDIR)/rtl/common/*.sv)) \
+                $(sort $(wildcard $(CURDIR)/rtl/partition/*.sv)) \
+                $(sort $(wildcard $(CURDIR)/rtl/top/*.sv))
+TOP_NETLIST  := $(TOP_DIR)/synth/nokomis_fbp.v
+TOP_RESULTS  := $(TOP_DIR)/orfs/results/ihp-sg13g2/nokomis_fbp/base
+TOP_PLACED   := $(TOP_DIR)/nokomis_fbp_placed.def
+TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Partition views, slow and fast
+TOP_PARTITION_DIR      ?= $(CURDIR)/build/bp_partition/abstract
+TOP_PARTITION_LEF      ?= $(TOP_PARTITION_DIR)/bp_partition.lef
+TOP_PARTITION_LIB_SLOW ?= $(TOP_PARTITION_DIR)/bp_partition_slow.lib
+TOP_PARTITION_LIB_FAST ?= $(TOP_PARTITION_DIR)/bp_partition_fast.lib
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_DIR)/orfs \
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_PARTITION_LEF=$(TOP_PARTITION_LEF) \
+  TOP_PARTITION_LIB_SLOW=$(TOP_PARTITION_LIB_SLOW) TOP_PARTITION_LIB_FAST=$(TOP_PARTITION_LIB_FAST) \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: top-synth top-floorplan top-place top-def top-picture top-step-% top-early
+
+# Synthesis, partitions as boxes of their Liberty view
+top-synth: $(TOP_NETLIST)
+
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LIB_SLOW) $(TOP_PARTITION_LEF)
+	mkdir -p $(TOP_DIR)/synth
+	@echo "top-synth: $(words $(TOP_RTL)) RTL files, log in $(TOP_DIR)/synth/synth.log"
+	SYNTH_TOP=nokomis_fbp SYNTH_OUT=$(TOP_DIR)/synth SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	  SYNTH_BLACKBOXES=bp_partition SYNTH_EXTRA_LIBS=$(TOP_PARTITION_LIB_SLOW) \
+	  SYNTH_EXTRA_LEFS=$(TOP_PARTITION_LEF) PLATFORM_DIR=$(TOP_PLATFORM) THREADS=$(THREADS) \
+	  $(call SYNTH_CMD,$(TOP_DIR)/synth) >$(TOP_DIR)/synth/synth.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/synth/synth.log; exit 1; }
+	@grep -i "area\|cells\|wns\|tns" $(TOP_DIR)/synth/area.txt $(TOP_DIR)/synth/synth.log | tail -8
+
+# Hand the netlist and constraints to the stock flow
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $@
+
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_SDC) $@
+
+# Floorplan, macros, scan swap and power grid
+top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) floorplan
+
+# Placement with scan stitching, then the DEF and the picture
+top-place: top-floorplan
+	$(TOP_ORFS) place
+	$(MAKE) --no-print-directory top-def top-picture
+
+# Rerun one stage of the stock flow from its saved input, such as top-step-3_3_place_gp
+top-step-%: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-$*
+
+top-def:
+	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_DEF=$(TOP_PLACED) $(PNR_CMD) $(TOP_FLOW)/write_def.tcl
+
+top-picture:
+	TOP_LEFS="$(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(TOP_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(TOP_PARTITION_LEF)" \
+	  TOP_DEF=$(TOP_PLACED) TOP_PICTURE=$(TOP_DIR)/nokomis_fbp_place.png TOP_PICTURE_UM_PER_PIXEL=2 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl
+
+# Constraints and taps before routing, on the placed DEF
+top-early: $(TOP_PLACED)
+	signoff run signoff/nokomis_fbp.toml --early $(TOP_PLACED) --out $(TOP_DIR)/early
+
+# Floorplan check: utilization and channels of both placed levels, and the check's own cases
+TOP_CHECK := python3 scripts/floorplan_check.py --lef $(TOP_PLATFORM)/lef/sg13g2_tech.lef \
+  --lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef
+TOP_CHECK_CASES := tests/cases/floorplan_check
+TOP_SRAM_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+.PHONY: floorplan-check floorplan-check-cases top-floorplan-check partition-floorplan-check
+
+floorplan-check: floorplan-check-cases top-floorplan-check partition-floorplan-check
+
+top-floorplan-check: $(TOP_PLACED)
+	$(TOP_CHECK) --lef $(TOP_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --lef $(TOP_PARTITION_LEF) \
+	  --def $(TOP_PLACED) --max-utilization 0.75
+
+partition-floorplan-check: build/bp_partition/placed/bp_partition.def
+	$(TOP_CHECK) --lef $(TOP_SRAM_LEFS)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  --lef $(TOP_SRAM_LEFS)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	  --def build/bp_partition/placed/bp_partition.def --max-utilization 0.70
+
+# The good case must pass, and the wide channel and the unknown cell must fail
+floorplan-check-cases:
+	python3 scripts/floorplan_check.py --lef $(TOP_CHECK_CASES)/cells.lef \
+	  --def $(TOP_CHECK_CASES)/good.def --max-utilization 0.70
+	! python3 scripts/floorplan_check.py --lef $(TOP_CHECK_CASES)/cells.lef \
+	  --def $(TOP_CHECK_CASES)/wide_channel.def --max-utilization 0.70
+	! python3 scripts/floorplan_check.py --lef $(TOP_CHECK_CASES)/cells.lef \
+	  --def $(TOP_CHECK_CASES)/unknown_master.def --max-utilization 0.70
+	@echo "floorplan-check-cases: the check passed the good case and failed both bad ones"
