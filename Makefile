@@ -14,7 +14,10 @@ export TMPDIR := /tmp
 LANES ?= 4
 PARTITION_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
 PARTITION_SDC = constraints/bp_partition.sdc
-PARTITION_FLOW = $(wildcard flow/bp_partition/*.tcl) flow/bp_partition/config.mk
+PARTITION_FLOORPLAN_HOOKS = $(addprefix flow/bp_partition/,config.mk outline.tcl column.tcl scan_swap.tcl \
+  tracks.tcl macros.tcl pdn.tcl)
+PARTITION_PLACE_HOOKS = $(addprefix flow/bp_partition/,config.mk place_scan.tcl scan_stitch.tcl \
+  scan_enable.tcl pins.tcl)
 
 # Partition build folders
 PARTITION_BUILD = build/bp_partition
@@ -52,16 +55,17 @@ $(PARTITION_RESULTS)/1_synth.odb: $(PARTITION_SYNTH)/bp_partition.v
 	cp $(PARTITION_SDC) $(PARTITION_RESULTS)/1_2_yosys.sdc
 	$(PARTITION_FLOW_MAKE) do-1_synth
 
-$(PARTITION_RESULTS)/2_floorplan.odb: $(PARTITION_RESULTS)/1_synth.odb $(PARTITION_FLOW)
+$(PARTITION_RESULTS)/2_floorplan.odb: $(PARTITION_RESULTS)/1_synth.odb $(PARTITION_FLOORPLAN_HOOKS)
 	$(PARTITION_FLOW_MAKE) do-floorplan
 
 # Placement: chains, pins, global and detailed placement
 partition-place: $(PARTITION_PLACED)/bp_partition.def
 
-$(PARTITION_RESULTS)/3_place.odb: $(PARTITION_RESULTS)/2_floorplan.odb
+$(PARTITION_RESULTS)/3_place.odb: $(PARTITION_RESULTS)/2_floorplan.odb $(PARTITION_PLACE_HOOKS)
 	$(PARTITION_FLOW_MAKE) do-place
 
-$(PARTITION_PLACED)/bp_partition.def: $(PARTITION_RESULTS)/3_place.odb flow/bp_partition/report.tcl
+$(PARTITION_PLACED)/bp_partition.def: $(PARTITION_RESULTS)/3_place.odb flow/bp_partition/report.tcl \
+  flow/bp_partition/scan_trace.tcl flow/bp_partition/picture.tcl
 	mkdir -p $(PARTITION_PLACED)
 	ODB=$< OUT=$(PARTITION_PLACED) $(PNR_CMD) flow/bp_partition/report.tcl 2>&1 | tee $(PARTITION_PLACED)/report.log
 	QT_QPA_PLATFORM=offscreen DEF=$@ OUT=$(PARTITION_PLACED) \

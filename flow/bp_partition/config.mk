@@ -35,7 +35,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PARTITION_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PARTITION_FLOW)/place_scan.tcl
 export PRE_IO_PLACEMENT_TCL = $(PARTITION_FLOW)/pins.tcl
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1

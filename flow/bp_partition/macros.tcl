@@ -34,3 +34,44 @@ for {set i 1} {$i < [llength $boxes]} {incr i 2} {
   set right [expr {max([$lower xMax], [$upper xMax]) + $halo}]
   odb::dbBlockage_create $block [$lower xMin] [$lower yMax] $right [$upper yMin]
 }
+
+# Keep each SRAM's capture registers in a strip along its pin edge. The read
+# path leaves well under a nanosecond after the SRAM's clock-to-output, and
+# these flops otherwise drift east towards their many readers.
+set density 0.6
+foreach entry $plan {
+  lassign $entry inst orient
+  set box [$inst getBBox]
+  set flops {}
+  set area 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match *DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set flop [$load getInst]
+      if {[string match sg13g2_sdf* [[$flop getMaster] getName]] && $flop ni $flops} {
+        lappend flops $flop
+        incr area [expr {[[$flop getMaster] getWidth] * [[$flop getMaster] getHeight]}]
+      }
+    }
+  }
+  set rows [expr {max(2, int(ceil($area / ($density * [$box dx]) / $row_height)))}]
+  if {$orient eq "R0"} {
+    set low [expr {[$box yMin] - $rows * $row_height}]
+    set high [$box yMin]
+  } else {
+    set low [$box yMax]
+    set high [expr {[$box yMax] + $rows * $row_height}]
+  }
+  set name "capture_[lindex [split [$inst getName] .] 0]"
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [$box xMin] $low [$box xMax] $high
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach flop $flops {
+    $group addInst $flop
+  }
+  puts "macros: [llength $flops] capture flops of [$inst getName] in $rows rows at its pin edge"
+}
