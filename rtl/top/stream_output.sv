@@ -1,0 +1,169 @@
+// Output stream and drain credits
+
+module stream_output (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             mode_bp,
+  input  logic             filter_push,
+  input  logic [63:0]      filter_data,
+  input  logic             filter_last,
+  input  logic             credit_take,
+  output logic             credit_available,
+  input  logic             drain_begin,
+  input  logic [3:0]       drain_valid,
+  input  logic             tile_last,
+  input  logic [3:0][63:0] drain_data,
+  output logic [3:0]       drain_credit,
+  output logic             drain_complete,
+  output logic [63:0]      m_axis_tdata,
+  output logic             m_axis_tvalid,
+  output logic             m_axis_tlast,
+  input  logic             m_axis_tready,
+  output logic             tile_done,
+  output logic             output_pending
+);
+
+  localparam int DEPTH = 16;
+  localparam int STORE = DEPTH - 1;
+
+  logic [4:0]  promised;
+  logic        granting;
+  logic [9:0]  credit_index;
+  logic        grant;
+  logic        push;
+  logic [63:0] push_data;
+  logic        push_last;
+  logic        pop;
+  logic        out_free;
+  logic        from_store;
+  logic [63:0] store_data [STORE];
+  logic        store_last [STORE];
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
+  logic [3:0]  store_count;
+  logic [63:0] head_data;
+  logic        head_last;
+
+  // Credit count
+  assign credit_available = promised < 5'(DEPTH);
+  assign grant            = granting && credit_available;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      promised <= '0;
+    end else begin
+      promised <= promised + 5'(grant || credit_take) - 5'(pop);
+    end
+  end
+
+  // Drain credits, 256 per partition in turn
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      granting     <= 1'b0;
+      credit_index <= '0;
+      drain_credit <= '0;
+    end else begin
+      drain_credit <= '0;
+      if (drain_begin) begin
+        granting <= 1'b1;
+      end else if (grant) begin
+        drain_credit[credit_index[9:8]] <= 1'b1;
+        credit_index <= credit_index + 10'd1;
+        if (credit_index == 10'd1023) begin
+          granting <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Input mux
+  always_comb begin
+    push_data = filter_data;
+    for (int i = 0; i < 4; i++) begin
+      if (drain_valid[i]) begin
+        push_data = drain_data[i];
+      end
+    end
+  end
+
+  assign push      = filter_push || drain_valid != 4'd0;
+  assign push_last = filter_push ? filter_last : drain_valid[3] && tile_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_complete <= 1'b0;
+    end else begin
+      drain_complete <= drain_valid[3] && tile_last;
+    end
+  end
+
+  // Hold 15 entries behind the output register, which counts as the 16th; every beat enters the store
+  // first, so that tready only enables the output register and steps the read side
+  always_comb begin
+    head_data = store_data[0];
+    head_last = store_last[0];
+    for (int i = 1; i < STORE; i++) begin
+      if (read_pointer == 4'(i)) begin
+        head_data = store_data[i];
+        head_last = store_last[i];
+      end
+    end
+  end
+
+  assign pop        = m_axis_tvalid && m_axis_tready;
+  assign out_free   = !m_axis_tvalid || m_axis_tready;
+  assign from_store = out_free && store_count != 4'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
+      m_axis_tdata  <= '0;
+      m_axis_tlast  <= 1'b0;
+    end else if (out_free) begin
+      m_axis_tvalid <= store_count != 4'd0;
+      m_axis_tdata  <= head_data;
+      m_axis_tlast  <= head_last;
+    end
+  end
+
+  // Register the end of a tile, since tready arrives late in the cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_done <= 1'b0;
+    end else begin
+      tile_done <= pop && m_axis_tlast && mode_bp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      store_data[write_pointer] <= push_data;
+      store_last[write_pointer] <= push_last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      store_count   <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= (write_pointer == 4'(STORE - 1)) ? 4'd0 : write_pointer + 4'd1;
+      end
+      if (from_store) begin
+        read_pointer <= (read_pointer == 4'(STORE - 1)) ? 4'd0 : read_pointer + 4'd1;
+      end
+      store_count <= store_count + 4'(push) - 4'(from_store);
+    end
+  end
+
+  assign output_pending = m_axis_tvalid || store_count != 4'd0;
+
+  assert_drain_one_source: assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0({filter_push, drain_valid}));
+
+  assert_output_room: assert property (@(posedge clk) disable iff (!rst_n)
+    push |-> store_count != 4'(STORE) || from_store);
+
+endmodule
