@@ -172,6 +172,11 @@ The results are the same as without stalls, and a projection's issue window
 lasts at most ``256 * max(1, 1.5 * SCALE) + 64`` cycles, with ``SCALE`` the
 largest of the projection's planes. The largest legal scale is 2.0.
 
+With ``LANES = 2`` each step takes two issue cycles, rows 0 and 1 and then rows
+2 and 3, so a projection takes 512 issue cycles up to a scale of 9/8 and at most
+``256 * max(2, 1.5 * SCALE) + 64`` above it, and the engine makes 8.0 updates
+per cycle.
+
 Units
 -----
 
@@ -212,7 +217,11 @@ partition      ``partition_control``    plane and step sequencing, geometry
 SRAMs, clock gates and synchronizers sit behind wrapper modules
 (``sram_1p_256x64``, ``sram_2p_256x32``, ``clock_gate``, ``sync_2ff``,
 ``reset_sync``). Each lane's registers sit behind one clock gate, enabled from
-the lane's first issue until its last write has left the pipeline.
+the lane's first issue until its last write has left the pipeline. Registers
+that load once a projection or less also load through a clock gate instead of
+a hold multiplexer: in a partition these are each word of the register window,
+each plane of the pending geometry set, the pending command fields and the
+active set.
 
 Memories
 --------
@@ -251,14 +260,33 @@ each lane, so every legal scale fits. A plane spans at most
 ``floor(3 * SCALE) + 3`` footprint rows. Two lanes may share a row; a bank word
 read for that row loads every slot that holds it.
 
-Each slot holds a current and a next word (eight samples). A bank delivers one
-64-bit word per cycle. All slots of a plane cross a word boundary on the same
-cycle, and a freed word must be refilled within ``4 / SCALE`` issue cycles, so
-up to three distinct rows per bank keep up at a scale of 9/8. A second set of
-current and next words per slot is filled for the next plane while the current
-plane runs, so plane changes cost no cycle. The window reads the first words
-of the projection's first plane during the fill's last cycles, which count as
-fill.
+Each slot holds three consecutive words (twelve samples) of its row in each
+of two sets: the word of column ``c``, the next word, and a third that is
+being refilled. The running plane uses one set while the first three words of
+the next plane are read into the other, so plane changes cost no cycle. All
+slots of a plane cross a word boundary on the same cycle, and the freed word
+takes the row's word three ahead.
+
+A bank delivers one 64-bit word per cycle. The window reads each bank word by
+word, and within a word once for each distinct row of the plane in that bank
+that lies inside the footprint, so a word costs at most three reads up to a
+scale of 9/8. A word outside the footprint is not read, and its samples are
+taken as zero. A word of the running plane is read as soon as its entry is
+free, that is while fewer than three of its words lie at or ahead of the word
+of column ``c``. Reads for the next plane take the cycles that the running
+plane leaves free. A word read in cycle ``t`` (address register) is in the
+macro's output in ``t + 1``, in the capture register in ``t + 2`` and in the
+window in ``t + 3``, so an issue in cycle ``t + 4`` can use it. The entry that
+column ``c + 1`` next needs is freed when ``c`` reaches a point seven columns
+earlier, at least six issue cycles ahead at a scale of 9/8, which covers three
+reads and those four cycles. The lanes therefore never wait up to a scale of
+9/8. Above it the same schedule runs, and every lane waits until the words of
+columns ``c`` and ``c + 1`` are in the window.
+
+The window starts to read a projection's first plane when the projection
+becomes active (``ctl_taken``), and the first issue waits until both banks hold
+that plane's first three words, or all its words if it has fewer. These
+cycles count as fill.
 
 Clocks, resets and modes
 ------------------------
@@ -316,7 +344,7 @@ input, held at 1 through scan shift and capture and at 0 in functional use.
 It bypasses every reset synchronizer with its reset pin, so a scanned
 synchronizer stage cannot reset the loaded pattern before capture. In
 ``shift`` mode ``scan_en`` and ``test_mode`` are 1, every clock port runs at
-40 ns (25 MHz), and the lane clock gates are forced on through their test
+40 ns (25 MHz), and the clock gates are forced on through their test
 enable. Full scan covers every flop, in chains that never mix clocks and never
 end on a synchronizer's first stage. A partition has four chains. The top has
 eight of its own (six on ``clk``, one on ``apb_clk``, one on ``pix_clk``) and
