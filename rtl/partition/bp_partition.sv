@@ -55,7 +55,7 @@ module bp_partition #(
   // Projection banks
   logic [1:0]       bank_enable;
   logic [1:0]       bank_write;
-  logic [1:0][7:0]  bank_addr;
+  logic [1:0][7:0]  bank_address;
   logic [63:0]      bank_data;
   logic [1:0][63:0] bank_read_data;
   logic [1:0]       window_read;
@@ -72,7 +72,7 @@ module bp_partition #(
     .read_addr   (window_addr),
     .bank_enable (bank_enable),
     .bank_write  (bank_write),
-    .bank_addr   (bank_addr),
+    .bank_address (bank_address),
     .bank_data   (bank_data)
   );
 
@@ -80,7 +80,7 @@ module bp_partition #(
     .clk    (clk),
     .enable (bank_enable[0]),
     .write  (bank_write[0]),
-    .addr   (bank_addr[0]),
+    .addr   (bank_address[0]),
     .wdata  (bank_data),
     .rdata  (bank_read_data[0])
   );
@@ -89,7 +89,7 @@ module bp_partition #(
     .clk    (clk),
     .enable (bank_enable[1]),
     .write  (bank_write[1]),
-    .addr   (bank_addr[1]),
+    .addr   (bank_address[1]),
     .wdata  (bank_data),
     .rdata  (bank_read_data[1])
   );

@@ -11,11 +11,12 @@ module footprint_writer (
   input  logic [1:0][7:0] read_addr,
   output logic [1:0]      bank_enable,
   output logic [1:0]      bank_write,
-  output logic [1:0][7:0] bank_addr,
+  output logic [1:0][7:0] bank_address,
   output logic [63:0]     bank_data
 );
 
   logic [1:0] write_request;
+  logic [7:0] bank_addr;
 
   assign write_request = {fp_valid & fp_bank, fp_valid & ~fp_bank};
 
@@ -33,10 +34,17 @@ module footprint_writer (
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
-      bank_addr[bank] <= write_request[bank] ? fp_addr : read_addr[bank];
+      bank_address[bank] <= write_request[bank] ? fp_addr : read_addr[bank];
     end
     bank_data <= fp_data;
   end
+
+  // Address of the bank being written
+  assign bank_addr = bank_write[1] ? bank_address[1] : bank_address[0];
+
+  // Write each port word into its bank one cycle after the port register
+  fill_latency: assert property (@(posedge clk)
+    fp_valid |=> bank_write == $past(write_request) && bank_addr == $past(fp_addr) && bank_data == $past(fp_data));
 
   // Fills and window reads never share a cycle
   fill_read_exclusive: assert property (@(posedge clk)
