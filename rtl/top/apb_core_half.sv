@@ -75,7 +75,7 @@ module apb_core_half (
 
   assign low_word_write = reg_write && reg_addr[12] && !reg_addr[2];
 
-  // Response and low word
+  // Response, no reset
   always_ff @(posedge clk) begin
     if (state == IDLE && request_sync && apb_up_sync && stale) begin
       response_rdata <= '0;
@@ -83,9 +83,15 @@ module apb_core_half (
     end else if (state == WAIT && reg_done) begin
       response_rdata <= reg_rdata;
       response_error <= reg_error;
-      if (low_word_write && !reg_error) begin
-        geometry_low <= reg_wdata;
-      end
+    end
+  end
+
+  // Geometry low word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      geometry_low <= '0;
+    end else if (state == WAIT && reg_done && low_word_write && !reg_error) begin
+      geometry_low <= reg_wdata;
     end
   end
 

@@ -67,16 +67,16 @@ module apb_slave_half (
       pready  <= 1'b0;
       pslverr <= 1'b0;
       if (request) begin
-        if (acknowledge_sync) begin
-          request <= 1'b0;
-          pready  <= 1'b1;
-          pslverr <= response_error;
-          prdata  <= response_rdata;
-        end else if (!core_up_sync) begin
+        if (!core_up_sync) begin
           request <= 1'b0;
           pready  <= 1'b1;
           pslverr <= 1'b1;
           prdata  <= '0;
+        end else if (acknowledge_sync) begin
+          request <= 1'b0;
+          pready  <= 1'b1;
+          pslverr <= response_error;
+          prdata  <= response_rdata;
         end
       end else if (access && !core_up_sync) begin
         pready  <= 1'b1;

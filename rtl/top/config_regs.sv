@@ -19,6 +19,7 @@ module config_regs (
   input  logic [63:0]       table_rdata,
   input  logic              tile_open,
   input  logic              footprint_open,
+  input  logic              row_open,
   input  logic              drain_active,
   input  logic              filter_active,
   input  logic              output_pending,
@@ -51,7 +52,6 @@ module config_regs (
   logic [31:0] tiles;
   logic        busy;
   logic        draining;
-  logic        filter_open;
   logic [3:0]  status;
   logic        is_geometry;
   logic        is_coef;
@@ -66,10 +66,9 @@ module config_regs (
   logic [2:0]  irq_clear;
 
   // Status bits
-  assign busy        = mode_bp ? (tile_open || drain_active || output_pending) : (filter_active || output_pending);
-  assign draining    = drain_active || (mode_bp && output_pending);
-  assign filter_open = !mode_bp && (filter_active || output_pending);
-  assign status      = {filter_open, draining, footprint_open, busy};
+  assign busy     = mode_bp ? (tile_open || drain_active || output_pending) : (filter_active || output_pending);
+  assign draining = drain_active || (mode_bp && output_pending);
+  assign status   = {row_open, draining, footprint_open, busy};
 
   // Address decode
   assign is_geometry = reg_addr[12];
@@ -79,7 +78,7 @@ module config_regs (
                     || reg_addr[12:2] == ADDR_ISSUE_CYCLES || reg_addr[12:2] == ADDR_TILES;
   assign changes_operation = is_geometry || is_coef || reg_addr[12:2] == ADDR_MODE
                     || reg_addr[12:2] == ADDR_PROJ_COUNT || reg_addr[12:2] == ADDR_FIR_SHIFT;
-  assign count_valid = reg_wdata >= 32'd1 && reg_wdata <= 32'd32;
+  assign count_valid = reg_wdata[5:0] >= 6'd1 && reg_wdata[5:0] <= 6'd32;
 
   // Refused accesses
   always_comb begin

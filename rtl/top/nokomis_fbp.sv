@@ -70,6 +70,7 @@ module nokomis_fbp (
   logic              sample_bank;
   logic [7:0]        sample_addr;
   logic              footprint_open;
+  logic              row_open;
   logic              footprint_end;
   logic              footprint_dropped;
   logic [9:0]        footprint_rows;
@@ -185,6 +186,7 @@ module nokomis_fbp (
     .table_rdata    (table_rdata),
     .tile_open      (tile_open),
     .footprint_open (footprint_open),
+    .row_open       (row_open),
     .drain_active   (drain_active),
     .filter_active  (beat_pending || fir_active),
     .output_pending (output_pending),
@@ -224,6 +226,7 @@ module nokomis_fbp (
     .sample_bank       (sample_bank),
     .sample_addr       (sample_addr),
     .footprint_open    (footprint_open),
+    .row_open          (row_open),
     .footprint_end     (footprint_end),
     .footprint_dropped (footprint_dropped),
     .footprint_rows    (footprint_rows),

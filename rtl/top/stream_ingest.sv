@@ -24,6 +24,7 @@ module stream_ingest (
   output logic        sample_bank,
   output logic [7:0]  sample_addr,
   output logic        footprint_open,
+  output logic        row_open,
   output logic        footprint_end,
   output logic        footprint_dropped,
   output logic [9:0]  footprint_rows,
@@ -38,6 +39,7 @@ module stream_ingest (
 );
 
   logic        accept;
+  logic        transfer_open;
   logic        accept_sample;
   logic        incoming_pitch_bad;
   logic        pitch_bad;
@@ -66,9 +68,20 @@ module stream_ingest (
   logic        bp_ready;
   logic        filter_ready;
 
-  assign accept        = s_axis_tvalid && s_axis_tready;
-  assign header_accept = accept && mode_bp && !footprint_open;
-  assign accept_sample = accept && mode_bp && footprint_open;
+  assign accept         = s_axis_tvalid && s_axis_tready;
+  assign header_accept  = accept && mode_bp && !transfer_open;
+  assign accept_sample  = accept && mode_bp && transfer_open;
+  assign footprint_open = mode_bp && transfer_open;
+  assign row_open       = !mode_bp && transfer_open;
+
+  // Open from a footprint's header or a row's first beat until the tlast beat
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      transfer_open <= 1'b0;
+    end else if (accept) begin
+      transfer_open <= !s_axis_tlast;
+    end
+  end
 
   // Register the port every cycle with no logic in front; this is the spine register of the footprint path
   always_ff @(posedge clk) begin
@@ -96,7 +109,6 @@ module stream_ingest (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      footprint_open  <= 1'b0;
       footprint_pitch <= '0;
       pitch_bad       <= 1'b0;
       word            <= '0;
@@ -105,7 +117,6 @@ module stream_ingest (
       row_base        <= '0;
       addr_overflow   <= 1'b0;
     end else if (header_accept) begin
-      footprint_open  <= !s_axis_tlast;
       footprint_pitch <= s_axis_tdata[14:8];
       pitch_bad       <= incoming_pitch_bad;
       word            <= '0;
@@ -114,7 +125,6 @@ module stream_ingest (
       row_base        <= '0;
       addr_overflow   <= 1'b0;
     end else if (accept_sample) begin
-      footprint_open <= !s_axis_tlast;
       if (beat_overflow) begin
         addr_overflow <= 1'b1;
       end
@@ -134,9 +144,9 @@ module stream_ingest (
     end
   end
 
-  // Drop decision, overflow over length
+  // Drop decision; an illegal pitch sets OVERFLOW alone, otherwise each rule sets its own bit
   assign overflow_final = header_accept ? incoming_pitch_bad : (pitch_bad || addr_overflow || beat_overflow);
-  assign length_final   = header_accept || !row_end;
+  assign length_final   = header_accept ? !incoming_pitch_bad : (!pitch_bad && !row_end);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,7 +164,7 @@ module stream_ingest (
         footprint_dropped <= overflow_final || length_final;
         footprint_rows    <= row + 10'd1;
         overflow_event    <= overflow_final;
-        length_event      <= !overflow_final && length_final;
+        length_event      <= length_final;
       end
     end
   end
@@ -219,7 +229,7 @@ module stream_ingest (
   end
 
   // Decide tready a cycle ahead; a footprint's last beat closes it until the hand-off
-  assign bp_ready     = accept ? (!s_axis_tlast && sample_ok) : (footprint_open ? sample_ok : header_ok);
+  assign bp_ready     = accept ? (!s_axis_tlast && sample_ok) : (transfer_open ? sample_ok : header_ok);
   assign filter_ready = !accept && spacing <= 2'd1 && !skid_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
