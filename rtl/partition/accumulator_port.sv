@@ -4,7 +4,10 @@ module accumulator_port #(
   parameter int SPACING = 8
 ) (
   input  logic        clk,
+  // Lint takes the assertions' disable iff for a synchronous use of the reset
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        lane_read,
   input  logic [7:0]  lane_read_address,
   input  logic        lane_write,
@@ -44,19 +47,19 @@ module accumulator_port #(
   end
 
   // The drain starts only after the last update is written
-  rmw_drain_exclusive: assert property (@(posedge clk)
+  rmw_drain_exclusive: assert property (@(posedge clk) disable iff (!rst_n)
     !(lane_read && drain_read));
 
   // Check that no voxel is read again while its update is in flight or
   // within the lane pipeline depth of its last write, since there is no
   // forwarding between the write port and the read port
-  rmw_spacing_now: assert property (@(posedge clk)
+  rmw_spacing_now: assert property (@(posedge clk) disable iff (!rst_n)
     read_enable && write_enable |-> write_address != read_address);
 
   for (genvar age = 1; age <= SPACING; age++) begin : g_spacing
-    rmw_spacing_write: assert property (@(posedge clk)
+    rmw_spacing_write: assert property (@(posedge clk) disable iff (!rst_n)
       read_enable && $past(write_enable, age) |-> $past(write_address, age) != read_address);
-    rmw_spacing_read: assert property (@(posedge clk)
+    rmw_spacing_read: assert property (@(posedge clk) disable iff (!rst_n)
       read_enable && $past(read_enable, age) |-> $past(read_address, age) != read_address);
   end
 

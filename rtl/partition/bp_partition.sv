@@ -43,7 +43,10 @@ module bp_partition #(
   // Chains are stitched after synthesis
   assign scan_out = 4'd0;
 
+  // Lint takes the assertions' disable iff for a synchronous use of the reset
+  /* verilator lint_off SYNCASYNCNET */
   logic reset_n;
+  /* verilator lint_on SYNCASYNCNET */
 
   reset_sync u_reset_sync (
     .clk       (clk),

@@ -43,11 +43,11 @@ module footprint_writer (
   assign bank_addr = bank_write[1] ? bank_address[1] : bank_address[0];
 
   // Write each port word into its bank one cycle after the port register
-  fill_latency: assert property (@(posedge clk)
+  fill_latency: assert property (@(posedge clk) disable iff (!rst_n)
     fp_valid |=> bank_write == $past(write_request) && bank_addr == $past(fp_addr) && bank_data == $past(fp_data));
 
   // Fills and window reads never share a cycle
-  fill_read_exclusive: assert property (@(posedge clk)
+  fill_read_exclusive: assert property (@(posedge clk) disable iff (!rst_n)
     !(fp_valid && (read_valid != 2'b00)));
 
 endmodule

@@ -73,16 +73,16 @@ module projection_window (
     .outside     (outside)
   );
 
-  // Entry of the head word in the running plane's set
-  logic [1:0] head;
+  // Entry of the head word in the running plane's set, one-hot
+  logic [2:0] head;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head <= '0;
+      head <= 3'b001;
     end else if (plane_end || start) begin
-      head <= '0;
+      head <= 3'b001;
     end else if (shift) begin
-      head <= head == 2'd2 ? 2'd0 : head + 2'd1;
+      head <= {head[1:0], head[2]};
     end
   end
 

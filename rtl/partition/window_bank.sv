@@ -7,7 +7,7 @@ module window_bank (
   input  logic [6:0]           pitch,
   input  logic                 current,
   input  logic                 shift,
-  input  logic [1:0]           head,
+  input  logic [2:0]           head,
   input  logic [1:0]           column,
   input  logic [1:0]           record_valid,
   input  logic [1:0][10:0]     word_first,
@@ -205,21 +205,30 @@ module window_bank (
   end
 
   // Select columns c and c + 1 of the running plane, zero outside the
-  // footprint
-  logic [1:0] after_head;
+  // footprint; the head entry is one-hot
+  logic [2:0] after_head;
   logic       here_outside;
   logic       next_outside;
 
-  assign after_head   = head == 2'd2 ? 2'd0 : head + 2'd1;
-  assign here_outside = column_outside[current][head];
-  assign next_outside = column == 2'd3 ? column_outside[current][after_head] : here_outside;
+  assign after_head   = {head[1:0], head[2]};
+  assign here_outside = (column_outside[current] & head) != 3'd0;
+  assign next_outside = column == 2'd3 ? (column_outside[current] & after_head) != 3'd0 : here_outside;
 
   for (genvar row = 0; row < 4; row++) begin : g_select
     logic [63:0] here_word;
+    logic [15:0] after_word;
     logic [79:0] columns;
 
-    assign here_word = entry[current][row][head];
-    assign columns   = {entry[current][row][after_head][15:0], here_word};
+    always_comb begin
+      here_word  = '0;
+      after_word = '0;
+      for (int position = 0; position < 3; position++) begin
+        here_word  = here_word | (entry[current][row][position] & {64{head[position]}});
+        after_word = after_word | (entry[current][row][position][15:0] & {16{after_head[position]}});
+      end
+    end
+
+    assign columns = {after_word, here_word};
 
     assign sample_here[row] = outside[current][row] || here_outside ? 16'd0 : columns[16*column +: 16];
     assign sample_next[row] = outside[current][row] || next_outside ? 16'd0 : columns[16*column + 16 +: 16];
