@@ -122,7 +122,7 @@ address   name              type  reset    fields
 0x014     ``PROJ_COUNT``    RW    1        bits 5:0, 1 to 32; other values pslverr
 0x018     ``FIR_SHIFT``     RW    0        bits 4:0
 0x01C     ``ISSUE_CYCLES``  RO    0        cycles with an open issue window
-0x020     ``TILES``         RO    0        tiles drained
+0x020     ``TILES``         RO    0        tiles whose last beat has left
 0x040     ``FIR_COEF[k]``   RW    0        0x040 + 4k, k = 0..16, bits 15:0 signed
 0x1000    ``GEOMETRY``      RW    --       entry e at 0x1000 + 8e (bits 31:0) and
                                            0x1004 + 8e (bits 63:32), e = 0..511
@@ -143,10 +143,15 @@ updates per cycle.
 
 A geometry entry is written low word first. The low word is held in the
 bridge's core half, and the high-word write commits both to the SRAM. A read
-of either word reads the SRAM.
+of either word reads the SRAM. The held low word clears to 0 with the core
+reset.
 
-Interrupt: ``irq`` is 1 while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is 1.
-``TILE_DONE`` is set when a tile's last beat leaves on ``m_axis``.
+Interrupt: ``irq`` is 1 while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is 1. It
+is registered, so it follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one ``clk``
+cycle later. An event sets its ``IRQ_STATUS`` bit two ``clk`` cycles after
+the handshake that causes it: the footprint's ``tlast`` beat on ``s_axis`` for
+``OVERFLOW`` and ``LENGTH``, and the tile's last beat on ``m_axis`` for
+``TILE_DONE``. ``TILES`` steps in the same cycle as ``TILE_DONE`` is set.
 
 Where requests meet
 -------------------
@@ -169,8 +174,10 @@ drain                                  update is written, and computes the next 
 ``IRQ_STATUS`` clear and a new event   the event wins: the bit stays set
 in the same cycle
 two APB accesses                       cannot overlap: the bridge answers one at a time
-``rst_n`` during an APB access         the access completes with pslverr. A geometry write
-                                       that the core had already carried out stays in the
-                                       SRAM, and the reset undoes any other effect.
+``rst_n`` during an APB access         the access completes with pslverr, unless the APB half
+                                       answered it before the reset reached ``apb_clk`` (two
+                                       to three cycles). A geometry write that the core had
+                                       already carried out stays in the SRAM, and the reset
+                                       undoes any other effect.
 ``apb_rst_n`` during an access         the access is lost or done, never half done
 =====================================  =====================================================

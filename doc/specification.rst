@@ -315,8 +315,12 @@ A reset of one domain alone does the following:
   to their reset values, and transfers in flight on both streams are lost.
   ``s_axis_tready`` and ``m_axis_tvalid`` are low until the reset has been
   released and the 8 quiet cycles have passed. The geometry SRAMs keep their
-  contents. APB accesses made meanwhile complete at once with
-  ``apb_pslverr`` and no effect.
+  contents. The APB half learns of the reset, and later of the end of the
+  quiet cycles, through a two-flop synchronizer on ``apb_clk``, so two to three
+  ``apb_clk`` cycles late. In between, every APB access completes at once with
+  ``apb_pslverr`` and no effect, and so does an access that was still waiting
+  for the core when the reset reached the APB half. An access that the APB half
+  answered before then keeps its response.
 * ``apb_rst_n``: the APB half of the bridge returns to idle and
   ``apb_pready`` is low until release. The core half sees the reset through a
   synchronizer and clears its handshake synchronously, so an access that the
