@@ -120,9 +120,11 @@ module stream_output (
       m_axis_tdata  <= '0;
       m_axis_tlast  <= 1'b0;
     end else if (out_free) begin
-      m_axis_tvalid <= store_count != 4'd0;
-      m_axis_tdata  <= head_data;
-      m_axis_tlast  <= head_last;
+      m_axis_tvalid <= from_store;
+      if (from_store) begin
+        m_axis_tdata <= head_data;
+        m_axis_tlast <= head_last;
+      end
     end
   end
 
