@@ -274,9 +274,9 @@ scale of 9/8. A word outside the footprint is not read, and its samples are
 taken as zero. A word of the running plane is read as soon as its entry is
 free, that is while fewer than three of its words lie at or ahead of the word
 of column ``c``. Reads for the next plane take the cycles that the running
-plane leaves free. A word read in cycle ``t`` (address register) is in the
-macro's output in ``t + 1``, in the capture register in ``t + 2`` and in the
-window in ``t + 3``, so an issue in cycle ``t + 4`` can use it. The entry that
+plane leaves free. A read decided in cycle ``t`` is in the address register in
+``t + 1``, at the macro's output in ``t + 2`` and in the capture register in
+``t + 3``, and an issue in cycle ``t + 4`` can use the word. The entry that
 column ``c + 1`` next needs is freed when ``c`` reaches a point seven columns
 earlier, at least six issue cycles ahead at a scale of 9/8, which covers three
 reads and those four cycles. The lanes therefore never wait up to a scale of
