@@ -131,6 +131,10 @@ module projection_window (
     );
   end
 
+  // The next plane's record is complete long before its plane starts
+  next_record_ready: assert property (@(posedge clk) disable iff (!rst_n)
+    plane_end && plane != 2'd3 |-> record_valid[!current]);
+
   // The second set holds plane 3 once plane 2 runs
   assign reads_done = plane[1] && record_valid[1] && done[0][1] && done[1][1];
 

@@ -50,43 +50,58 @@ module window_bank (
     return group;
   endfunction
 
-  // Fill cursor of each set: next word, its entry, next row and words
-  // decided ahead of the head
+  // Fill cursor of each set: next word, whether it lies inside the
+  // footprint, its entry, next row, its bank address and words decided
+  // ahead of the head
   logic [1:0][10:0] cursor_word;
+  logic [1:0]       cursor_inside;
   logic [1:0][1:0]  cursor_entry;
   logic [1:0][1:0]  cursor_slot;
+  logic [1:0][7:0]  cursor_address;
   logic [1:0][1:0]  issued;
+
+  // Work out each set's read and its successor from flops alone, so that
+  // the choice between the sets is the only logic before the address flop
   logic [1:0]       candidate;
   logic [1:0]       shifted;
+  logic [1:0]       reads;
+  logic [1:0]       last;
+  logic [1:0][3:0]  higher;
+  logic [1:0][1:0]  first_slot;
+  logic [1:0][1:0]  next_slot;
+  logic [1:0][10:0] next_word;
+  logic [1:0][1:0]  following_slot;
+  logic [1:0][7:0]  following_word;
+  logic [1:0][7:0]  next_address;
+  logic [1:0][3:0]  slots;
 
   for (genvar set = 0; set < 2; set++) begin : g_cursor
-    assign done[set]      = cursor_word[set] == word_end[set];
-    assign candidate[set] = record_valid[set] && !done[set] && issued[set] != 2'd3;
-    assign shifted[set]   = shift && current == 1'(set);
+    assign candidate[set]  = record_valid[set] && !done[set] && issued[set] != 2'd3;
+    assign shifted[set]    = shift && current == 1'(set);
+    assign reads[set]      = cursor_inside[set] && leader[set] != 4'd0;
+    assign higher[set]     = leader[set] & (4'b1110 << cursor_slot[set]);
+    assign last[set]       = !reads[set] || higher[set] == 4'd0;
+    assign first_slot[set] = lowest(leader[set][2:0]);
+    assign next_slot[set]  = lowest(higher[set][2:0]);
+    assign next_word[set]  = cursor_word[set] + 11'd1;
+    assign slots[set]      = reads[set] ? row_group(cursor_slot[set], shared[set]) : 4'd0;
+
+    // Address of the set's read after this one
+    assign following_slot[set] = last[set] ? first_slot[set] : next_slot[set];
+    assign following_word[set] = last[set] ? next_word[set][7:0] : cursor_word[set][7:0];
+    assign next_address[set]   = base[set][following_slot[set]] + following_word[set];
   end
 
   // Pick one read a cycle, the running plane first
-  logic        pick_valid;
-  logic        pick;
-  logic [10:0] word;
-  logic [1:0]  slot;
-  logic [3:0]  leaders;
-  logic [3:0]  higher;
-  logic        word_inside;
-  logic        word_last;
-  logic [3:0]  fill_mask;
+  logic pick_valid;
+  logic pick;
+  logic word_last;
 
-  assign pick_valid  = candidate != 2'b00;
-  assign pick        = candidate[current] ? current : !current;
-  assign word        = cursor_word[pick];
-  assign slot        = cursor_slot[pick];
-  assign leaders     = leader[pick];
-  assign higher      = leaders & (4'b1110 << slot);
-  assign word_inside = !word[10] && word < {4'd0, pitch};
-  assign read_valid  = pick_valid && word_inside && leaders != 4'd0;
-  assign read_addr   = base[pick][slot] + word[7:0];
-  assign word_last   = !read_valid || higher == 4'd0;
-  assign fill_mask   = read_valid ? row_group(slot, shared[pick]) : 4'd0;
+  assign pick_valid = candidate != 2'b00;
+  assign pick       = candidate[current] ? current : !current;
+  assign read_valid = pick_valid && reads[pick];
+  assign read_addr  = cursor_address[pick];
+  assign word_last  = last[pick];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,19 +117,30 @@ module window_bank (
     end
   end
 
+  function automatic logic word_in_row(input logic [10:0] column_word, input logic [6:0] width);
+    return !column_word[10] && column_word < {4'd0, width};
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int set = 0; set < 2; set++) begin
       if (!record_valid[set]) begin
-        cursor_word[set]  <= word_first[set];
-        cursor_entry[set] <= 2'd0;
-        cursor_slot[set]  <= lowest(leader[set][2:0]);
+        cursor_word[set]    <= word_first[set];
+        cursor_inside[set]  <= word_in_row(word_first[set], pitch);
+        cursor_entry[set]   <= 2'd0;
+        cursor_slot[set]    <= first_slot[set];
+        cursor_address[set] <= base[set][first_slot[set]] + word_first[set][7:0];
+        done[set]           <= 1'b0;
       end else if (pick_valid && pick == 1'(set)) begin
-        if (word_last) begin
-          cursor_word[set]  <= cursor_word[set] + 11'd1;
-          cursor_entry[set] <= cursor_entry[set] == 2'd2 ? 2'd0 : cursor_entry[set] + 2'd1;
-          cursor_slot[set]  <= lowest(leader[set][2:0]);
+        if (last[set]) begin
+          cursor_word[set]    <= next_word[set];
+          cursor_inside[set]  <= word_in_row(next_word[set], pitch);
+          cursor_entry[set]   <= cursor_entry[set] == 2'd2 ? 2'd0 : cursor_entry[set] + 2'd1;
+          cursor_slot[set]    <= first_slot[set];
+          cursor_address[set] <= next_address[set];
+          done[set]           <= next_word[set] == word_end[set];
         end else begin
-          cursor_slot[set] <= lowest(higher[2:0]);
+          cursor_slot[set]    <= next_slot[set];
+          cursor_address[set] <= next_address[set];
         end
       end
     end
@@ -140,8 +166,8 @@ module window_bank (
   always_ff @(posedge clk) begin
     fill_set     <= {fill_set[2:1], pick};
     fill_entry   <= {fill_entry[2:1], cursor_entry[pick]};
-    fill_slots   <= {fill_slots[2:1], fill_mask};
-    fill_outside <= {fill_outside[2:1], !word_inside};
+    fill_slots   <= {fill_slots[2:1], slots[pick]};
+    fill_outside <= {fill_outside[2:1], !cursor_inside[pick]};
     fill_last    <= {fill_last[2:1], word_last};
   end
 
