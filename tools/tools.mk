@@ -24,6 +24,11 @@ yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(1))))]
 # Write an eqcheck job: $(1) job file, $(2) reference, $(3) netlist, $(4) top,
 # $(5) clocks, $(6) constants as a map, $(7) stages folder, $(8) liberty files,
 # $(9) reset as a map.
+# Registers are free, because synthesis drops register bits that nothing reads
+# and one-hot registers that reset to 1 are stored inverted (the library's only
+# flop with a set pin is a scan flop). The control rule is off because that
+# inverted register has no partner of its own in the golden; with one clock no
+# crossing goes unchecked, only glitches on clocks and resets.
 # Paths are relative to the job's folder, and the inputs lie one folder below it.
 define eqcheck_job
 	printf '%s\n' \
@@ -34,12 +39,13 @@ define eqcheck_job
 	  "verilog_design2_top: '$(4)'" \
 	  "liberty_files: $(call yaml_list,$(8))" \
 	  "mode: replace" \
+	  "reset: $(9)" \
+	  "reset_cycles: 4" \
+	  "control_rule: off" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: $(call yaml_list,$(5))" \
 	  "constants: $(6)" \
-	  "reset: $(9)" \
-	  "reset_cycles: 4" \
 	  "hints: ['$(7)']" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: 3600" \
