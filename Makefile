@@ -11,7 +11,8 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 export TMPDIR := /tmp
 
 # Partition sources
-LANES ?= 4
+# The RTL's own LANES holds unless LANES is given, as for a trial at another size.
+PARTITION_PARAMS = $(if $(LANES),LANES=$(LANES))
 PARTITION_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
 PARTITION_SDC = constraints/bp_partition.sdc
 PARTITION_FLOORPLAN_HOOKS = $(addprefix flow/bp_partition/,config.mk outline.tcl column.tcl scan_swap.tcl \
@@ -20,7 +21,7 @@ PARTITION_PLACE_HOOKS = $(addprefix flow/bp_partition/,config.mk place_scan.tcl 
   scan_enable.tcl pins.tcl)
 
 # Partition build folders
-PARTITION_BUILD = build/bp_partition
+PARTITION_BUILD ?= build/bp_partition
 PARTITION_SYNTH = $(PARTITION_BUILD)/synth
 PARTITION_WORK = $(CURDIR)/$(PARTITION_BUILD)/flow
 PARTITION_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/bp_partition/base
@@ -40,11 +41,18 @@ partition: partition-place partition-abstract partition-eqcheck partition-early
 # Synthesis
 partition-synth: $(PARTITION_SYNTH)/bp_partition.v
 
-$(PARTITION_SYNTH)/bp_partition.v: $(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl
+$(PARTITION_SYNTH)/bp_partition.v: $(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl $(PARTITION_BUILD)/parameters
 	rm -rf $(PARTITION_SYNTH) && mkdir -p $(PARTITION_SYNTH)
 	SYNTH_TOP=bp_partition SYNTH_OUT=$(PARTITION_SYNTH) SYNTH_SDC=$(PARTITION_SDC) \
-	SYNTH_PARAMS="LANES=$(LANES)" SYNTH_FILES="$(PARTITION_RTL)" THREADS=$(THREADS) \
+	SYNTH_PARAMS="$(PARTITION_PARAMS)" SYNTH_FILES="$(PARTITION_RTL)" THREADS=$(THREADS) \
 	  $(call SYNTH_CMD,$(PARTITION_SYNTH)) 2>&1 | tee $(PARTITION_SYNTH)/synth.log
+
+# Record the parameters, so that a change of LANES synthesizes again
+$(PARTITION_BUILD)/parameters: FORCE
+	mkdir -p $(@D)
+	echo '$(PARTITION_PARAMS)' | cmp -s - $@ || echo '$(PARTITION_PARAMS)' >$@
+
+FORCE:
 
 # Floorplan: outline, scan flops, macros, rows and power grid
 partition-floorplan: $(PARTITION_RESULTS)/2_floorplan.odb
@@ -91,7 +99,7 @@ partition-eqcheck: $(PARTITION_PLACED)/bp_partition.def
 	rm -rf $(PARTITION_EQUIV) && mkdir -p $(PARTITION_EQUIV)/in
 	cp $(PARTITION_PLACED)/bp_partition_functional.v $(PARTITION_EQUIV)/in/netlist.v
 	cp -r $(PARTITION_SYNTH)/stages $(PARTITION_EQUIV)/in/stages
-	$(SYNTH_REF) --top bp_partition -G LANES=$(LANES) --remove-port scan_out \
+	$(SYNTH_REF) --top bp_partition $(addprefix -G ,$(PARTITION_PARAMS)) --remove-port scan_out \
 	  $(foreach lib,$(SLOW_CELLS) $(SLOW_SRAMS),--lib $(lib)) \
 	  -o $(PARTITION_EQUIV)/in/reference.v $(PARTITION_RTL) 2>&1 | tee $(PARTITION_EQUIV)/reference.log
 	$(call eqcheck_job,$(PARTITION_EQUIV)/job.yaml,in/reference.v,in/netlist.v,bp_partition,clk,{scan_en: 0},in/stages,$(SLOW_CELLS) $(SLOW_SRAMS),{rst_n: 0})

@@ -35,43 +35,62 @@ for {set i 1} {$i < [llength $boxes]} {incr i 2} {
   odb::dbBlockage_create $block [$lower xMin] [$lower yMax] $right [$upper yMin]
 }
 
-# Keep each SRAM's capture registers in a strip along its pin edge. The read
-# path leaves well under a nanosecond after the SRAM's clock-to-output, and
-# these flops otherwise drift east towards their many readers.
-set density 0.6
+# Keep each SRAM's capture registers in a strip along its pin edge, eight
+# bits to a segment above their own output pins. The read path leaves well
+# under a nanosecond after the SRAM's clock-to-output, and these flops
+# otherwise drift towards their many readers, along the strip or out of it.
+set density 0.5
+set bits 8
 foreach entry $plan {
   lassign $entry inst orient
   set box [$inst getBBox]
-  set flops {}
-  set area 0
+
+  # Pair each output pin with the flop that it feeds
+  set captures {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![string match *DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
       continue
     }
+    lassign [$iterm getAvgXY] found x
     foreach load [$net getITerms] {
-      set flop [$load getInst]
-      if {[string match sg13g2_sdf* [[$flop getMaster] getName]] && $flop ni $flops} {
-        lappend flops $flop
-        incr area [expr {[[$flop getMaster] getWidth] * [[$flop getMaster] getHeight]}]
+      if {[string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]} {
+        lappend captures [list $x [$load getInst]]
       }
     }
   }
-  set rows [expr {max(2, int(ceil($area / ($density * [$box dx]) / $row_height)))}]
-  if {$orient eq "R0"} {
-    set low [expr {[$box yMin] - $rows * $row_height}]
-    set high [$box yMin]
-  } else {
-    set low [$box yMax]
-    set high [expr {[$box yMax] + $rows * $row_height}]
+  set captures [lsort -integer -index 0 $captures]
+
+  # Cut the strip into segments of eight pins, split midway between pins
+  set left [$box xMin]
+  set segments 0
+  for {set first 0} {$first < [llength $captures]} {incr first $bits} {
+    set group [lrange $captures $first [expr {$first + $bits - 1}]]
+    set next [lindex $captures [expr {$first + $bits}] 0]
+    set right [expr {$next eq "" ? [$box xMax] : ([lindex $group end 0] + $next) / 2}]
+    set area 0
+    foreach capture $group {
+      set master [[lindex $capture 1] getMaster]
+      incr area [expr {[$master getWidth] * [$master getHeight]}]
+    }
+    set rows [expr {max(3, int(ceil($area / ($density * ($right - $left)) / $row_height)))}]
+    if {$orient eq "R0"} {
+      set low [expr {[$box yMin] - $rows * $row_height}]
+      set high [$box yMin]
+    } else {
+      set low [$box yMax]
+      set high [expr {[$box yMax] + $rows * $row_height}]
+    }
+    set name "capture_[lindex [split [$inst getName] .] 0]_$segments"
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region $left $low $right $high
+    $region setRegionType INCLUSIVE
+    set members [odb::dbGroup_create $region $name]
+    foreach capture $group {
+      $members addInst [lindex $capture 1]
+    }
+    set left $right
+    incr segments
   }
-  set name "capture_[lindex [split [$inst getName] .] 0]"
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [$box xMin] $low [$box xMax] $high
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region $name]
-  foreach flop $flops {
-    $group addInst $flop
-  }
-  puts "macros: [llength $flops] capture flops of [$inst getName] in $rows rows at its pin edge"
+  puts "macros: [llength $captures] capture flops of [$inst getName] in $segments segments at its pin edge"
 }

@@ -10,6 +10,13 @@ foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} 
 }
 read_def $::env(DEF)
 
-# Draw the placed cells, macros and supply straps
+# Leave the supply straps out, so that the cells and macros show
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
 save_image -width 640 $::env(OUT)/bp_partition_place.png
 puts "picture: wrote $::env(OUT)/bp_partition_place.png"

@@ -29,6 +29,28 @@ report_checks -path_delay min -group_path_count 5 -digits 3 > $out/hold_paths.rp
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 report_design_area
 
+# Report the standard-cell utilization of the core less macros and halos
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set free [expr {double([$core dx]) * [$core dy]}]
+set cells 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set free [expr {$free - $area}]
+  } else {
+    set cells [expr {$cells + $area}]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set free [expr {$free - double([$box dx]) * [$box dy]}]
+}
+puts [format "report: standard cells %.0f um2 in %.0f um2 of free core, utilization %.1f%%" \
+  [expr {$cells / $dbu / $dbu}] [expr {$free / $dbu / $dbu}] [expr {100.0 * $cells / $free}]]
+
 # Check the scan chains
 source [file join [file dirname [info script]] scan_trace.tcl]
 
