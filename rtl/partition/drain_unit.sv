@@ -33,12 +33,12 @@ module drain_unit (
   logic [8:0] credits;
   logic       pending;
   logic       zero;
-  logic [8:0] beats;
+  logic [7:0] beats;
   logic       issue;
 
   assign issue   = active && credits != 9'd0;
   assign read    = issue && !zero;
-  assign address = beats[7:0];
+  assign address = beats;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -57,11 +57,10 @@ module drain_unit (
       end else if (pending && compute_idle && lanes_idle) begin
         pending <= 1'b0;
         active  <= 1'b1;
-        beats   <= '0;
       end
       if (issue) begin
-        beats <= beats + 9'd1;
-        if (beats == 9'd255) begin
+        beats <= beats + 8'd1;
+        if (beats == 8'd255) begin
           active <= 1'b0;
         end
       end
@@ -81,7 +80,7 @@ module drain_unit (
       drain_last  <= 1'b0;
     end else begin
       beat_valid  <= {beat_valid[2:1], issue};
-      beat_last   <= {beat_last[2:1], issue && beats == 9'd255};
+      beat_last   <= {beat_last[2:1], issue && beats == 8'd255};
       drain_valid <= beat_valid[3];
       drain_last  <= beat_last[3];
     end

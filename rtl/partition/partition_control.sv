@@ -1,4 +1,4 @@
-// Partition control: commands, geometry sets and step sequencing
+// Partition control
 
 module partition_control #(
   parameter int LANES         = 4,

@@ -13,7 +13,7 @@ module plane_setup (
   input  logic [3:0][23:0]          shift_v,
   output logic [1:0]                valid,
   output logic [1:0][13:0]          origin,
-  output logic [1:0][10:0]          word_first,
+  output logic [1:0][9:0]           word_first,
   output logic [1:0][10:0]          word_end,
   output logic [1:0][1:0]           prime,
   output logic [1:0][3:0][7:0]      fraction_v,
@@ -92,10 +92,10 @@ module plane_setup (
   always_ff @(posedge clk) begin
     if (busy && step == 3'd0) begin
       origin[set]      <= shift_u[target][13:0];
-      word_first[set]  <= {shift_u[target][23], shift_u[target][23:14]};
+      word_first[set]  <= shift_u[target][23:14];
     end
     if (busy && step == 3'd1) begin
-      word_end[set] <= word_first[set] + {4'd0, word_count};
+      word_end[set] <= {word_first[set][9], word_first[set]} + {4'd0, word_count};
       prime[set]    <= word_count > 7'd2 ? 2'd3 : word_count[1:0];
     end
   end

@@ -1,4 +1,4 @@
-// Projection window: plane records, bank reads and the register window
+// Projection window
 
 module projection_window (
   input  logic                 clk,
@@ -39,7 +39,7 @@ module projection_window (
 
   logic [1:0]                record_valid;
   logic [1:0][13:0]          origin;
-  logic [1:0][10:0]          word_first;
+  logic [1:0][9:0]           word_first;
   logic [1:0][10:0]          word_end;
   logic [1:0][1:0]           prime;
   logic [1:0][3:0][7:0]      record_fraction_v;

@@ -10,7 +10,7 @@ module window_bank (
   input  logic [2:0]           head,
   input  logic [1:0]           column,
   input  logic [1:0]           record_valid,
-  input  logic [1:0][10:0]     word_first,
+  input  logic [1:0][9:0]      word_first,
   input  logic [1:0][10:0]     word_end,
   input  logic [1:0][3:0][7:0] base,
   input  logic [1:0][3:0]      leader,
@@ -124,8 +124,8 @@ module window_bank (
   always_ff @(posedge clk) begin
     for (int set = 0; set < 2; set++) begin
       if (!record_valid[set]) begin
-        cursor_word[set]    <= word_first[set];
-        cursor_inside[set]  <= word_in_row(word_first[set], pitch);
+        cursor_word[set]    <= {word_first[set][9], word_first[set]};
+        cursor_inside[set]  <= word_in_row({word_first[set][9], word_first[set]}, pitch);
         cursor_entry[set]   <= 2'd0;
         cursor_slot[set]    <= first_slot[set];
         cursor_address[set] <= base[set][first_slot[set]] + word_first[set][7:0];
