@@ -18,5 +18,5 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width 640 $::env(OUT)/bp_partition_place.png
+save_image -width 480 $::env(OUT)/bp_partition_place.png
 puts "picture: wrote $::env(OUT)/bp_partition_place.png"
