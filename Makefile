@@ -34,6 +34,9 @@ PARTITION_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         partition-eqcheck partition-early clean-partition
 
 all: partition
+ifneq ($(wildcard flow/top.mk),)
+all: top-place
+endif
 
 # Rebuild every partition result from the committed sources
 partition: partition-place partition-abstract partition-eqcheck partition-early
@@ -80,9 +83,12 @@ $(PARTITION_PLACED)/bp_partition.def: $(PARTITION_RESULTS)/3_place.odb flow/bp_p
 	  openroad -no_splash -exit flow/bp_partition/picture.tcl 2>&1 | tee $(PARTITION_PLACED)/picture.log
 
 # Abstract for the top: LEF and one timing view a corner
-partition-abstract: $(PARTITION_ABSTRACT)/bp_partition.lef
+PARTITION_VIEWS = $(PARTITION_ABSTRACT)/bp_partition.lef \
+  $(foreach corner,slow typ fast,$(PARTITION_ABSTRACT)/bp_partition_$(corner).lib)
 
-$(PARTITION_ABSTRACT)/bp_partition.lef: $(PARTITION_RESULTS)/3_place.odb flow/bp_partition/abstract.tcl $(PARTITION_SDC)
+partition-abstract: $(PARTITION_VIEWS)
+
+$(PARTITION_VIEWS) &: $(PARTITION_RESULTS)/3_place.odb flow/bp_partition/abstract.tcl $(PARTITION_SDC)
 	mkdir -p $(PARTITION_ABSTRACT)
 	for corner in slow typ fast; do \
 	  ODB=$< OUT=$(PARTITION_ABSTRACT) CORNER=$$corner TIMING_VIEW=1 \
