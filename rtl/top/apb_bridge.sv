@@ -31,6 +31,7 @@ module apb_bridge (
   logic [12:2] held_addr;
   logic [31:0] held_wdata;
   logic        acknowledge;
+  logic        core_down;
   logic [31:0] response_rdata;
   logic        response_error;
 
@@ -51,7 +52,7 @@ module apb_bridge (
     .held_addr      (held_addr),
     .held_wdata     (held_wdata),
     .acknowledge    (acknowledge),
-    .core_up        (engine_ready),
+    .core_down      (core_down),
     .response_rdata (response_rdata),
     .response_error (response_error)
   );
@@ -65,6 +66,7 @@ module apb_bridge (
     .held_addr      (held_addr),
     .held_wdata     (held_wdata),
     .engine_ready   (engine_ready),
+    .core_down      (core_down),
     .acknowledge    (acknowledge),
     .response_rdata (response_rdata),
     .response_error (response_error),

@@ -9,6 +9,7 @@ module apb_core_half (
   input  logic [12:2] held_addr,
   input  logic [31:0] held_wdata,
   input  logic        engine_ready,
+  output logic        core_down,
   output logic        acknowledge,
   output logic [31:0] response_rdata,
   output logic        response_error,
@@ -61,6 +62,16 @@ module apb_core_half (
       reg_write <= held_write;
       reg_addr  <= held_addr;
       reg_wdata <= held_wdata;
+    end
+  end
+
+  // Tell the APB half that the core is in reset or quiet. The flag is set by reset so that the APB half's
+  // synchronizer, which clears with the APB reset, reads the core as up until it learns otherwise.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_down <= 1'b1;
+    end else begin
+      core_down <= !engine_ready;
     end
   end
 

@@ -17,13 +17,13 @@ module apb_slave_half (
   output logic [12:2] held_addr,
   output logic [31:0] held_wdata,
   input  logic        acknowledge,
-  input  logic        core_up,
+  input  logic        core_down,
   input  logic [31:0] response_rdata,
   input  logic        response_error
 );
 
   logic acknowledge_sync;
-  logic core_up_sync;
+  logic core_down_sync;
   logic access;
   logic launch;
 
@@ -35,15 +35,15 @@ module apb_slave_half (
   );
 
   // The core reset reaches this half only as a synchronous clear
-  sync_2ff u_core_up_sync (
+  sync_2ff u_core_down_sync (
     .clk   (apb_clk),
     .rst_n (rst_n),
-    .d     (core_up),
-    .q     (core_up_sync)
+    .d     (core_down),
+    .q     (core_down_sync)
   );
 
   assign access = psel && penable && !pready;
-  assign launch = access && !request && !acknowledge_sync && core_up_sync;
+  assign launch = access && !request && !acknowledge_sync && !core_down_sync;
 
   // Hold the access without reset, loaded only while the handshake is idle
   always_ff @(posedge apb_clk) begin
@@ -67,7 +67,7 @@ module apb_slave_half (
       pready  <= 1'b0;
       pslverr <= 1'b0;
       if (request) begin
-        if (!core_up_sync) begin
+        if (core_down_sync) begin
           request <= 1'b0;
           pready  <= 1'b1;
           pslverr <= 1'b1;
@@ -78,7 +78,7 @@ module apb_slave_half (
           pslverr <= response_error;
           prdata  <= response_rdata;
         end
-      end else if (access && !core_up_sync) begin
+      end else if (access && core_down_sync) begin
         pready  <= 1'b1;
         pslverr <= 1'b1;
         prdata  <= '0;

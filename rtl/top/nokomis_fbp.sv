@@ -116,7 +116,7 @@ module nokomis_fbp (
   logic [3:0]        ctl_busy;
   logic [3:0]        drain_credit;
   logic [3:0]        drain_valid;
-  logic              tile_last;
+  logic [3:0]        drain_last;
   logic [3:0][63:0]  drain_data;
 
   // Reset synchronizers, one per clock
@@ -336,7 +336,7 @@ module nokomis_fbp (
     .credit_available (credit_available),
     .drain_begin      (ctl_drain),
     .drain_valid      (drain_valid),
-    .tile_last        (tile_last),
+    .drain_last       (drain_last),
     .drain_data       (drain_data),
     .drain_credit     (drain_credit),
     .drain_complete   (drain_complete),
@@ -348,7 +348,7 @@ module nokomis_fbp (
     .output_pending   (output_pending)
   );
 
-  // Partitions, planes 0-3, 4-7, 8-11 and 12-15; the tile ends with the last partition's last beat
+  // Partitions, planes 0-3, 4-7, 8-11 and 12-15
   bp_partition u_partition_nw (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -372,7 +372,7 @@ module nokomis_fbp (
     .ctl_busy     (ctl_busy[0]),
     .drain_credit (drain_credit[0]),
     .drain_valid  (drain_valid[0]),
-    .drain_last   (),
+    .drain_last   (drain_last[0]),
     .drain_data   (drain_data[0]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
@@ -403,7 +403,7 @@ module nokomis_fbp (
     .ctl_busy     (ctl_busy[1]),
     .drain_credit (drain_credit[1]),
     .drain_valid  (drain_valid[1]),
-    .drain_last   (),
+    .drain_last   (drain_last[1]),
     .drain_data   (drain_data[1]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
@@ -434,7 +434,7 @@ module nokomis_fbp (
     .ctl_busy     (ctl_busy[2]),
     .drain_credit (drain_credit[2]),
     .drain_valid  (drain_valid[2]),
-    .drain_last   (),
+    .drain_last   (drain_last[2]),
     .drain_data   (drain_data[2]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
@@ -465,7 +465,7 @@ module nokomis_fbp (
     .ctl_busy     (ctl_busy[3]),
     .drain_credit (drain_credit[3]),
     .drain_valid  (drain_valid[3]),
-    .drain_last   (tile_last),
+    .drain_last   (drain_last[3]),
     .drain_data   (drain_data[3]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),

@@ -11,7 +11,7 @@ module stream_output (
   output logic             credit_available,
   input  logic             drain_begin,
   input  logic [3:0]       drain_valid,
-  input  logic             tile_last,
+  input  logic [3:0]       drain_last,
   input  logic [3:0][63:0] drain_data,
   output logic [3:0]       drain_credit,
   output logic             drain_complete,
@@ -28,8 +28,10 @@ module stream_output (
 
   logic [4:0]  promised;
   logic        granting;
+  logic        partition_wait;
   logic [9:0]  credit_index;
   logic        grant;
+  logic        partition_done;
   logic        push;
   logic [63:0] push_data;
   logic        push_last;
@@ -46,7 +48,7 @@ module stream_output (
 
   // Credit count
   assign credit_available = promised < 5'(DEPTH);
-  assign grant            = granting && credit_available;
+  assign grant            = granting && !partition_wait && credit_available;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -56,12 +58,16 @@ module stream_output (
     end
   end
 
-  // Drain credits, 256 per partition in turn
+  // Give each partition in turn exactly 256 credits. A partition that got credits before its last update
+  // was written answers them late, so the next partition's first credit waits for this one's last beat.
+  assign partition_done = (drain_valid & drain_last) != 4'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      granting     <= 1'b0;
-      credit_index <= '0;
-      drain_credit <= '0;
+      granting       <= 1'b0;
+      partition_wait <= 1'b0;
+      credit_index   <= '0;
+      drain_credit   <= '0;
     end else begin
       drain_credit <= '0;
       if (drain_begin) begin
@@ -72,6 +78,11 @@ module stream_output (
         if (credit_index == 10'd1023) begin
           granting <= 1'b0;
         end
+      end
+      if (grant && credit_index[7:0] == 8'd255) begin
+        partition_wait <= 1'b1;
+      end else if (partition_done) begin
+        partition_wait <= 1'b0;
       end
     end
   end
@@ -87,13 +98,13 @@ module stream_output (
   end
 
   assign push      = filter_push || drain_valid != 4'd0;
-  assign push_last = filter_push ? filter_last : drain_valid[3] && tile_last;
+  assign push_last = filter_push ? filter_last : drain_valid[3] && drain_last[3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_complete <= 1'b0;
     end else begin
-      drain_complete <= drain_valid[3] && tile_last;
+      drain_complete <= drain_valid[3] && drain_last[3];
     end
   end
 
@@ -164,6 +175,9 @@ module stream_output (
 
   assert_drain_one_source: assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0({filter_push, drain_valid}));
+
+  assert_drain_order: assert property (@(posedge clk) disable iff (!rst_n)
+    drain_valid != 4'd0 |-> drain_valid == 4'd1 << (credit_index[9:8] - 2'(partition_wait)));
 
   assert_output_room: assert property (@(posedge clk) disable iff (!rst_n)
     push |-> store_count != 4'(STORE) || from_store);
