@@ -136,6 +136,10 @@ that of its ``tlast`` beat, the filter-row-open bit from a row's first beat to
 its ``tlast`` beat, and the draining bit from the start of a tile's drain until
 its last beat has left.
 
+The core carries out an access three to five ``apb_clk`` cycles before the
+APB half completes it with ``apb_pready``, so a write can take effect, and
+change ``irq``, that much before its transfer ends.
+
 The counters wrap at 2^32 and clear with the core reset. ``ISSUE_CYCLES``
 counts the cycles in which any partition's issue window is open, so a
 workload of ``n`` computed projections makes ``4096 * n / ISSUE_CYCLES``

@@ -361,11 +361,15 @@ Every partition input and output is registered at the partition edge. The
 drain is therefore credit-based: the top's output FIFO grants one credit for
 each free entry that no earlier credit has promised, and a partition issues an
 accumulator read only against a credit. The top grants each partition exactly
-256 credits for a drain and moves to the next partition only after the last,
-so that both sides end every drain with no credit outstanding. The FIFO holds
-16 entries, more than the whole round trip, so backpressure on ``m_axis``
-never loses or repeats a beat and a drain runs at one beat per cycle while
-``m_axis_tready`` is high.
+256 credits for a drain, so that both sides end every drain with no credit
+outstanding. It grants the next partition's first credit only once the
+current partition's last beat (``drain_last``) has arrived. A partition can
+receive credits while it is still writing its last updates and then answers
+them late, so without this wait the next partition's first beats could
+overtake its last ones. The FIFO holds 16 entries, more than the
+whole round trip, so backpressure on ``m_axis`` never loses or repeats a beat
+and a drain runs at one beat per cycle while ``m_axis_tready`` is high, apart
+from one round trip at each change of partition.
 
 The instances are ``u_partition_nw`` (planes 0 to 3), ``u_partition_ne`` (4 to
 7), ``u_partition_sw`` (8 to 11) and ``u_partition_se`` (12 to 15). A
