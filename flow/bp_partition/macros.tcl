@@ -13,8 +13,8 @@ set plan [column_plan $block [$core xMin] [$core yMin] $row_height]
 foreach entry $plan {
   lassign $entry inst orient x y
   $inst setOrient $orient
+  # The location is the lower-left corner of the turned outline, whatever the orientation.
   $inst setLocation $x $y
-  # setLocation keeps the lower-left corner of the placed outline for any orientation
   $inst setPlacementStatus FIRM
   puts "macros: [$inst getName] [[$inst getMaster] getName] $orient at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
 }
@@ -36,7 +36,7 @@ for {set i 1} {$i < [llength $boxes]} {incr i 2} {
 }
 
 # Keep each SRAM's capture registers in a strip along its pin edge, eight
-# bits to a segment above their own output pins. The read path leaves well
+# bits to a segment beside their own output pins. The read path leaves well
 # under a nanosecond after the SRAM's clock-to-output, and these flops
 # otherwise drift towards their many readers, along the strip or out of it.
 set density 0.5

@@ -3,12 +3,40 @@
 set block [ord::get_db_block]
 set chains 4
 
-# Every flop of the partition is on clk, through the lane gates or not, so
-# chains are cut by place alone. Gated and free flops may share a chain
+# Find the port that clocks a net, through clock gates and buffers
+proc clock_source {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Every flop of the partition must be on clk, through the lane gates or not,
+# so chains are cut by place alone. Gated and free flops may share a chain
 # because shift forces the lane gates on.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    set source [clock_source [[$inst findITerm CLK] getNet]]
+    if {$source ne "clk"} {
+      error "scan: [$inst getName] is clocked from '$source', not clk"
+    }
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
