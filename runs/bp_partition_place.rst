@@ -121,9 +121,8 @@ one strip per SRAM         +0.129 ns   592 um (accumulator 1)
 segments of eight pins     +0.327 ns   131 um (accumulator 1)
 =========================  ==========  =====================================
 
-The segments are kept. The plan also taps the SRAM clocks about 0.9 ns
-ahead of the flops, which adds that much to these paths after the clock
-tree.
+The segments are kept. The clock tree is to tap the SRAM clocks about
+0.9 ns ahead of the flops, which will add that much to these paths.
 
 LANES = 2
 ---------
