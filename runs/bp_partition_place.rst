@@ -2,7 +2,7 @@ bp_partition: placement
 =======================
 
 The partition was placed at full size from the RTL of commit ``4736dde``
-with the flow of commit ``0dc3d35``, at the RTL's own ``LANES = 4``. One
+with the flow of commit ``8e758af``, at the RTL's own ``LANES = 4``. One
 command rebuilds it and everything below::
 
     make partition

@@ -7,5 +7,5 @@ bp_partition_place_lanes4_segments,bp_partition,place,3f94fc6,0.327,0.000,-0.665
 bp_partition_place_lanes2_a,bp_partition,place,3f94fc6,-0.585,-2.404,-0.665,0.096,,563395,27582,LANES=2; lane to accumulator write crosses the macro column
 bp_partition_synth_lanes4,bp_partition,synth,4736dde,-0.770,-47.514,,,,546766,31146,LANES=4; synthesis estimate with ideal clocks before repair
 bp_partition_synth_lanes2,bp_partition,synth,4736dde,-0.553,-18.065,,,,441128,22307,LANES=2; synthesis estimate with ideal clocks before repair
-bp_partition_place_lanes4,bp_partition,place,4736dde,0.322,0.000,-0.671,0.087,,684196,37023,flow 0dc3d35; hold is at SRAM inputs with ideal clocks; utilization 77.2%
+bp_partition_place_lanes4,bp_partition,place,4736dde,0.322,0.000,-0.671,0.087,,684196,37023,flow 8e758af; hold is at SRAM inputs with ideal clocks; utilization 77.2%
 bp_partition_place_lanes2,bp_partition,place,4736dde,0.314,0.000,-0.669,0.096,,569471,27759,LANES=2 trial; utilization 79.5%
