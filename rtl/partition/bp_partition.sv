@@ -1,7 +1,7 @@
 // Backprojection partition
 
 module bp_partition #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
