@@ -3,7 +3,7 @@
 TOP_DIR      := $(CURDIR)/build/nokomis_fbp
 TOP_FLOW     := $(CURDIR)/flow/nokomis_fbp
 TOP_SDC      := $(CURDIR)/constraints/nokomis_fbp.sdc
-TOP_RTL      := $(sort $(wildcard $(CURDIR)/rtl/common/*.sv)) \
+TOP_RTL      ?= $(sort $(wildcard $(CURDIR)/rtl/common/*.sv)) \
                 $(sort $(wildcard $(CURDIR)/rtl/partition/*.sv)) \
                 $(sort $(wildcard $(CURDIR)/rtl/top/*.sv))
 TOP_NETLIST  := $(TOP_DIR)/synth/nokomis_fbp.v
@@ -20,10 +20,9 @@ TOP_PARTITION_LIB_FAST ?= $(TOP_PARTITION_DIR)/bp_partition_fast.lib
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_DIR)/orfs \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_PARTITION_LEF=$(TOP_PARTITION_LEF) \
-  TOP_PARTITION_LIB_SLOW=$(TOP_PARTITION_LIB_SLOW) TOP_PARTITION_LIB_FAST=$(TOP_PARTITION_LIB_FAST) \
-  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+  TOP_PARTITION_LIB_SLOW=$(TOP_PARTITION_LIB_SLOW) TOP_PARTITION_LIB_FAST=$(TOP_PARTITION_LIB_FAST)
 
-.PHONY: top-synth top-floorplan top-place top-def top-picture top-step-% top-early
+.PHONY: top-synth top-floorplan top-place top-def top-picture top-early
 
 # Synthesis, partitions as boxes of their Liberty view
 top-synth: $(TOP_NETLIST)
@@ -39,39 +38,54 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LIB_SLOW) $(TOP_PARTITION_
 	@grep -i "area\|cells\|wns\|tns" $(TOP_DIR)/synth/area.txt $(TOP_DIR)/synth/synth.log | tail -8
 
 # Hand the netlist and constraints to the stock flow
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC)
 	mkdir -p $(TOP_RESULTS)
-	cp $(TOP_NETLIST) $@
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth
 
-$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
-	mkdir -p $(TOP_RESULTS)
-	cp $(TOP_SDC) $@
+# Floorplan, macros, scan swap and power grid, again whenever one of their hooks changes
+TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW)/,config.mk outline.tcl floorplan.tcl scan_swap.tcl tracks.tcl \
+  rows.tcl pdn.tcl post_pdn.tcl)
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
-# Floorplan, macros, scan swap and power grid
-top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
-	$(TOP_ORFS) floorplan
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_HOOKS)
+	$(TOP_ORFS) do-floorplan
 
-# Placement with scan stitching, then the DEF and the picture
-top-place: top-floorplan
-	$(TOP_ORFS) place
+# Placement with scan stitching, then the report, the DEF and the picture
+TOP_PLACE_HOOKS := $(addprefix $(TOP_FLOW)/,config.mk pins.tcl place_scan.tcl scan_stitch.tcl place_repair.tcl) \
+  $(CURDIR)/flow/bp_partition/scan_enable.tcl
+top-place: $(TOP_PLACED)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_HOOKS)
+	$(TOP_ORFS) do-place
+
+$(TOP_PLACED): $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/report.tcl $(TOP_FLOW)/picture.tcl
 	$(MAKE) --no-print-directory top-def top-picture
 
 # Rerun one stage of the stock flow from its saved input, such as top-step-3_3_place_gp
-top-step-%: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
+top-step-%:
 	$(TOP_ORFS) do-$*
 
 top-def:
-	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_DEF=$(TOP_PLACED) $(PNR_CMD) $(TOP_FLOW)/write_def.tcl
+	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_ODB_SDC=$(TOP_RESULTS)/3_place.sdc TOP_DEF=$(TOP_PLACED) \
+	  TOP_PLATFORM=$(TOP_PLATFORM) TOP_REPORT_PATHS=20 \
+	  TOP_SLOW_LIBS="$(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    $(TOP_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(TOP_PARTITION_LIB_SLOW)" \
+	  TOP_FAST_LIBS="$(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	    $(TOP_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib $(TOP_PARTITION_LIB_FAST)" \
+	  $(PNR_CMD) $(TOP_FLOW)/report.tcl 2>&1 | tee $(TOP_DIR)/place_report.log
 
 top-picture:
 	TOP_LEFS="$(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(TOP_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(TOP_PARTITION_LEF)" \
-	  TOP_DEF=$(TOP_PLACED) TOP_PICTURE=$(TOP_DIR)/nokomis_fbp_place.png TOP_PICTURE_UM_PER_PIXEL=2 \
+	  TOP_DEF=$(TOP_PLACED) TOP_PICTURE=$(TOP_DIR)/nokomis_fbp_place.png TOP_PICTURE_UM_PER_PIXEL=3 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl
 
 # Constraints and taps before routing, on the placed DEF
 top-early: $(TOP_PLACED)
-	signoff run signoff/nokomis_fbp.toml --early $(TOP_PLACED) --out $(TOP_DIR)/early
+	signoff run signoff/nokomis_fbp.toml --early $(TOP_PLACED) -D partition=$(TOP_PARTITION_DIR) -j $(THREADS) \
+	  --out $(TOP_DIR)/early
 
 # Floorplan check: utilization and channels of both placed levels, and the check's own cases
 TOP_CHECK := python3 scripts/floorplan_check.py --lef $(TOP_PLATFORM)/lef/sg13g2_tech.lef \
@@ -85,14 +99,14 @@ floorplan-check: floorplan-check-cases top-floorplan-check partition-floorplan-c
 
 top-floorplan-check: $(TOP_PLACED)
 	$(TOP_CHECK) --lef $(TOP_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --lef $(TOP_PARTITION_LEF) \
-	  --def $(TOP_PLACED) --max-utilization 0.75
+	  --def $(TOP_PLACED) --max-utilization 0.75 --max-die 7.0
 
 partition-floorplan-check: build/bp_partition/placed/bp_partition.def
 	$(TOP_CHECK) --lef $(TOP_SRAM_LEFS)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 	  --lef $(TOP_SRAM_LEFS)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
 	  --def build/bp_partition/placed/bp_partition.def --max-utilization 0.70
 
-# The good case must pass, and the wide channel and the unknown cell must fail
+# The good case must pass, and the wide channel, the unknown cell and a die over its limit must fail
 floorplan-check-cases:
 	python3 scripts/floorplan_check.py --lef $(TOP_CHECK_CASES)/cells.lef \
 	  --def $(TOP_CHECK_CASES)/good.def --max-utilization 0.70
@@ -100,4 +114,6 @@ floorplan-check-cases:
 	  --def $(TOP_CHECK_CASES)/wide_channel.def --max-utilization 0.70
 	! python3 scripts/floorplan_check.py --lef $(TOP_CHECK_CASES)/cells.lef \
 	  --def $(TOP_CHECK_CASES)/unknown_master.def --max-utilization 0.70
-	@echo "floorplan-check-cases: the check passed the good case and failed both bad ones"
+	! python3 scripts/floorplan_check.py --lef $(TOP_CHECK_CASES)/cells.lef \
+	  --def $(TOP_CHECK_CASES)/good.def --max-utilization 0.70 --max-die 0.1
+	@echo "floorplan-check-cases: the check passed the good case and failed the three bad ones"

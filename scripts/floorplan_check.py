@@ -270,6 +270,7 @@ def main():
     parser.add_argument("--max-utilization", type=float, required=True,
                         help="largest utilization, of the spine where there is one, else of the core")
     parser.add_argument("--max-channel", type=float, default=40.0, help="widest plain channel in um")
+    parser.add_argument("--max-die", type=float, help="largest die area in mm2")
     options = parser.parse_args()
 
     misses = []
@@ -295,6 +296,8 @@ def main():
     print(f"floorplan_check: {options.def_file}")
     print(f"floorplan_check: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, "
           f"{area(die) / 1e6:.3f} mm2; rows span {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
+    if options.max_die is not None and area(die) / 1e6 > options.max_die:
+        misses.append(f"die of {area(die) / 1e6:.3f} mm2 over {options.max_die:.3f} mm2")
     print(f"floorplan_check: {len(components)} components, {len(cells)} standard cells, "
           f"{len(partitions)} partitions, {len(others)} other macros, "
           f"{len(rows)} rows, {len(design['blockages'])} placement blockages")

@@ -40,6 +40,7 @@ export MAKE_TRACKS           = $(TOP_FLOW_DIR)/tracks.tcl
 export TOP_STATION_WIDTH_UM  = 192
 export TOP_STATION_DENSITY   = 0.6
 export TOP_STATION_EDGE_ROWS = 2
+export TOP_CAPTURE_DENSITY   = 0.6
 export TAPCELL_TCL           = $(TOP_FLOW_DIR)/rows.tcl
 export TOP_MACRO_ROW_HALO_UM = 2
 export MACRO_PLACE_HALO      = 2 2
@@ -61,8 +62,10 @@ export TOP_SRAM_TM1_OFFSET_UM = 8.5
 
 # Placement
 export PRE_IO_PLACEMENT_TCL          = $(TOP_FLOW_DIR)/pins.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/place_scan.tcl
 export IO_PLACER_H     = Metal3 Metal5
 export IO_PLACER_V     = Metal2
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY   = 0.65
+export BUFFER_PORTS_ARGS = -buffer_cell sg13g2_buf_4
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl

@@ -10,6 +10,7 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set core [$block getCoreArea]
 set core_llx [expr {[$core xMin] / double($dbu)}]
 set core_lly [expr {[$core yMin] / double($dbu)}]
+set core_urx [expr {[$core xMax] / double($dbu)}]
 set core_ury [expr {[$core yMax] / double($dbu)}]
 
 # Find the macros by master
@@ -48,8 +49,18 @@ foreach {corner x y orient} $partition_plan {
   puts [format "floorplan: %-16s %-4s at (%.2f, %.2f)" $name $orient $x $y]
 }
 
+# Keep cells out of the east channels, which carry no interface, since logic that spills there from
+# the spine only lengthens its wires
+set channel_rows [list \
+  $core_lly $south_y \
+  [expr {$south_y + $partition_height}] $north_y \
+  [expr {$north_y + $partition_height}] $core_ury]
+foreach {low high} $channel_rows {
+  create_blockage -region [list $east_x $low $core_urx $high]
+}
+
 # Stand the geometry SRAMs back to back along the spine, pins facing the partitions
-set sram_master [[ord::get_db] findMaster [[[$block findInst [lindex $srams 0]] getMaster] getName]]
+set sram_master [[$block findInst [lindex $srams 0]] getMaster]
 set sram_long [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_short [expr {[$sram_master getHeight] / double($dbu)}]
 set sram_gap [expr {2 * $site_width}]
@@ -68,6 +79,46 @@ set halo $::env(TOP_SRAM_HALO_UM)
 set pair_urx [expr {$sram_x + $pair_width}]
 create_blockage -region [list $sram_x [expr {$sram_y - $halo}] $pair_urx $sram_y]
 create_blockage -region [list $sram_x [expr {$sram_y + $sram_long}] $pair_urx [expr {$sram_y + $sram_long + $halo}]]
+
+# Keep each SRAM's capture flops in a strip along its pin edge, at least two flops wide, since the read
+# leaves little of the period after the clock-to-output and the flops otherwise drift towards their readers
+foreach name $srams {
+  set sram [$block findInst $name]
+  set box [$sram getBBox]
+  set flops {}
+  set area 0.0
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![string match *DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      set flop [$load getInst]
+      if {[$flop findITerm SCD] ne "NULL" && $flop ni $flops} {
+        lappend flops $flop
+        set master [$flop getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+      }
+    }
+  }
+  set height [expr {[$box dy] / double($dbu)}]
+  set widest [tcl::mathfunc::max {*}[lmap flop $flops {[$flop getMaster] getWidth}]]
+  set width [expr {max($area / $::env(TOP_CAPTURE_DENSITY) / $height, 2.0 * $widest / $dbu)}]
+  set width [expr {2 * $site_width * ceil($width / 2 / $site_width) + $::env(TOP_MACRO_ROW_HALO_UM)}]
+  if {[$sram getOrient] eq "R270"} {
+    set high [expr {[$box xMin] / double($dbu)}]
+    set low [expr {$high - $width}]
+  } else {
+    set low [expr {[$box xMax] / double($dbu)}]
+    set high [expr {$low + $width}]
+  }
+  set region [odb::dbRegion_create $block "capture_$name"]
+  odb::dbBox_create $region [expr {round($low * $dbu)}] [$box yMin] [expr {round($high * $dbu)}] [$box yMax]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region "capture_$name"]
+  foreach flop $flops {
+    $group addInst $flop
+  }
+  puts [format "floorplan: %d capture flops of %s in a strip %.2f um wide" [llength $flops] $name $width]
+}
 
 # Fence each pixel station near its edge of the spine
 set station_flops(1) {}

@@ -103,8 +103,9 @@ puts [format "outline: spine %.2f um wide for %.0f um2 of rows at %.0f%% and %.0
   $spine_width $cell_room [expr {100 * $::env(TOP_SPINE_UTILIZATION)}] $sram_block $spine_least]
 puts [format "outline: partitions %.2f x %.2f um, die %.2f x %.2f um, %.3f mm2" \
   $partition_width $partition_height $die_width $die_height $die_mm2]
+# Warn of a die over the limit, which the floorplan check then fails, so that placement can still be judged
 if {$die_mm2 > 7.0} {
-  error [format "outline: the die of %.3f mm2 is over the 7 mm2 limit" $die_mm2]
+  utl::warn FLW 901 [format "outline: the die of %.3f mm2 is over the 7 mm2 limit" $die_mm2]
 } elseif {$die_mm2 > 6.9} {
   utl::warn FLW 900 [format "outline: the die of %.3f mm2 leaves under 0.1 mm2 to the limit" $die_mm2]
 }
