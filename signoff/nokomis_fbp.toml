@@ -1,0 +1,59 @@
+# nokomis_fbp: configuration of the top level
+
+include = "signoff/nokomis_fbp.limits.toml"
+design = "designs/nokomis_fbp.json"
+
+# The partition's views come from its own placed layout
+[vars]
+partition = "build/bp_partition/abstract"
+
+[files]
+synth = "build/nokomis_fbp/synth/nokomis_fbp.v"
+def = "build/nokomis_fbp/nokomis_fbp_placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nokomis_fbp.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nokomis_fbp.sdc"]
+
+[[macro]]
+name = "bp_partition"
+lef = "$partition/bp_partition.lef"
+lib = { slow = "$partition/bp_partition_slow.lib", typical = "$partition/bp_partition_typ.lib", fast = "$partition/bp_partition_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops become scan flops after the floorplan and are stitched into its eight chains after the first global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.u_apb_slave_half.request", "u_apb_bridge.u_apb_slave_half.apb_up", "u_apb_bridge.u_apb_core_half.acknowledge", "u_bp_sequencer.engine_ready"]
+reason = "request and acknowledge, and each half's view of the other domain's reset, cross the APB bridge through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.u_apb_slave_half.held_*", "u_apb_bridge.u_apb_core_half.response_*"]
+reason = "the held access and the response load only while the handshake is idle, and are read once the synchronized request or acknowledge qualifies them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n", "pix_rst_n"]
+modes = ["func"]
+reason = "each domain's reset is asserted asynchronously and released through a two-flop synchronizer in its domain, and each partition releases rst_n through its own"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n", "pix_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift, so the resets reach the registers directly and are held inactive while patterns shift"
