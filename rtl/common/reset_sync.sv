@@ -21,7 +21,13 @@ module reset_sync (
     end
   end
 
-  // Bypass in test mode so that a scanned stage cannot reset the pattern
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Bypass in test mode so that a scanned stage cannot reset the pattern.
+  // A kit mux keeps the reset path one known cell, free of glitches.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
