@@ -243,6 +243,30 @@ def issue_bound(footprint, table):
     return 256 * max(2 * 4096, 3 * scale) // (2 * 4096) + 64
 
 
+# Register map
+
+ID_VALUE = 0x4E4B4642
+REG_ID = 0x000
+REG_MODE = 0x004
+REG_STATUS = 0x008
+REG_IRQ_STATUS = 0x00C
+REG_IRQ_ENABLE = 0x010
+REG_PROJ_COUNT = 0x014
+REG_FIR_SHIFT = 0x018
+REG_ISSUE_CYCLES = 0x01C
+REG_TILES = 0x020
+REG_FIR_COEF = 0x040
+REG_GEOMETRY = 0x1000
+
+
+def coef_address(k):
+    return REG_FIR_COEF + 4 * k
+
+
+def geometry_address(entry, high):
+    return REG_GEOMETRY + 8 * entry + (4 if high else 0)
+
+
 # Engine at the stream level
 
 class Engine:
@@ -263,6 +287,64 @@ class Engine:
         self.issue_cycles = 0
         self.tiles = 0
         self.tile = []
+        self.geometry_low = 0
+
+    def apb_write(self, address, data, busy=False):
+        """Carry out an APB write; return its pslverr."""
+        address &= 0x1FFC
+        changes_operation = (address in (REG_MODE, REG_PROJ_COUNT, REG_FIR_SHIFT)
+                             or REG_FIR_COEF <= address <= coef_address(16)
+                             or address >= REG_GEOMETRY)
+        if changes_operation and busy:
+            return 1
+        if address == REG_MODE:
+            self.mode = data & 1
+        elif address == REG_IRQ_STATUS:
+            self.irq_status &= ~data & 7
+        elif address == REG_IRQ_ENABLE:
+            self.irq_enable = data & 7
+        elif address == REG_PROJ_COUNT:
+            if not 1 <= data & 0x3F <= 32:
+                return 1
+            self.proj_count = data & 0x3F
+        elif address == REG_FIR_SHIFT:
+            self.fir_shift = data & 0x1F
+        elif REG_FIR_COEF <= address <= coef_address(16):
+            self.coef[(address - REG_FIR_COEF) // 4] = signed(data, 16)
+        elif address >= REG_GEOMETRY:
+            entry, high = divmod(address - REG_GEOMETRY, 8)
+            if high:
+                self.geometry[entry] = (data & 0xFFFFFFFF) << 32 | self.geometry_low
+            else:
+                self.geometry_low = data & 0xFFFFFFFF
+        else:
+            return 1
+        return 0
+
+    def apb_read(self, address, busy=False):
+        """Carry out an APB read; return (prdata, pslverr). ISSUE_CYCLES reads as the model's count."""
+        address &= 0x1FFC
+        registers = {
+            REG_ID: ID_VALUE,
+            REG_MODE: self.mode,
+            REG_STATUS: 1 if busy else 0,
+            REG_IRQ_STATUS: self.irq_status,
+            REG_IRQ_ENABLE: self.irq_enable,
+            REG_PROJ_COUNT: self.proj_count,
+            REG_FIR_SHIFT: self.fir_shift,
+            REG_ISSUE_CYCLES: self.issue_cycles,
+            REG_TILES: self.tiles,
+        }
+        if address in registers:
+            return registers[address], 0
+        if REG_FIR_COEF <= address <= coef_address(16):
+            return self.coef[(address - REG_FIR_COEF) // 4] & 0xFFFF, 0
+        if address >= REG_GEOMETRY:
+            if busy:
+                return 0, 1
+            entry, high = divmod(address - REG_GEOMETRY, 8)
+            return (self.geometry[entry] >> (32 if high else 0)) & 0xFFFFFFFF, 0
+        return 0, 1
 
     def filter_rows(self, rows):
         """Filter whole rows, each a list of beats, and return the output beats with tlast."""
@@ -371,6 +453,30 @@ def self_test(seed):
     expect("tile errors", engine.irq_status, IRQ_LENGTH | IRQ_TILE_DONE)
     corner = [[[value] + [0] * 63 for value in (8, -8, -9, 0x7FFFFFFF)] for _ in range(PLANES)]
     expect("drain rounding", beat_to_samples(drain(corner)[0]), [1, 0, -1, 32767])
+
+    # Check the register map
+    engine = Engine()
+    expect("id", engine.apb_read(REG_ID), (ID_VALUE, 0))
+    expect("proj count reset", engine.apb_read(REG_PROJ_COUNT), (1, 0))
+    expect("proj count 0", engine.apb_write(REG_PROJ_COUNT, 0), 1)
+    expect("proj count 33", engine.apb_write(REG_PROJ_COUNT, 33), 1)
+    expect("proj count high bits", engine.apb_write(REG_PROJ_COUNT, 0x45), 0)
+    expect("proj count value", engine.proj_count, 5)
+    expect("busy write", engine.apb_write(REG_MODE, 1, busy=True), 1)
+    expect("busy enable write", engine.apb_write(REG_IRQ_ENABLE, 0xFF, busy=True), 0)
+    expect("enable field", engine.apb_read(REG_IRQ_ENABLE), (7, 0))
+    engine.apb_write(coef_address(16), 0xFFFF8001)
+    expect("coef field", (engine.coef[16], engine.apb_read(coef_address(16))), (-32767, (0x8001, 0)))
+    expect("unlisted", (engine.apb_write(0x024, 1), engine.apb_read(0x084)), (1, (0, 1)))
+    expect("read only", engine.apb_write(REG_TILES, 1), 1)
+    engine.apb_write(geometry_address(300, False), 0x12345678)
+    expect("low word held", engine.apb_read(geometry_address(300, False)), (0, 0))
+    engine.apb_write(geometry_address(300, True), 0x9ABCDEF0)
+    expect("entry committed", engine.geometry[300], 0x9ABCDEF012345678)
+    expect("busy geometry read", engine.apb_read(geometry_address(300, True), busy=True), (0, 1))
+    engine.irq_status = 7
+    engine.apb_write(REG_IRQ_STATUS, 5)
+    expect("write one to clear", engine.irq_status, 2)
 
     print(f"{failures} failures")
     return failures
