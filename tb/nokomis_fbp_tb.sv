@@ -1,0 +1,899 @@
+// nokomis_fbp testbench
+
+module nokomis_fbp_tb;
+
+  localparam int MAX_SEGMENTS = 64;
+  localparam int SEGMENT_WORDS = 16;
+  localparam int MAX_APB = 4096;
+  localparam int MAX_BEATS = 16384;
+  localparam int NEVER = 32'h7FFF_FFFF;
+
+  localparam logic [12:0] REG_ID = 13'h000;
+  localparam logic [12:0] REG_MODE = 13'h004;
+  localparam logic [12:0] REG_STATUS = 13'h008;
+  localparam logic [12:0] REG_IRQ_STATUS = 13'h00C;
+  localparam logic [12:0] REG_IRQ_ENABLE = 13'h010;
+  localparam logic [12:0] REG_PROJ_COUNT = 13'h014;
+  localparam logic [12:0] REG_FIR_SHIFT = 13'h018;
+  localparam logic [12:0] REG_ISSUE_CYCLES = 13'h01C;
+  localparam logic [12:0] REG_TILES = 13'h020;
+  localparam logic [12:0] REG_FIR_COEF = 13'h040;
+  localparam logic [12:0] REG_GEOMETRY = 13'h1000;
+  localparam logic [31:0] ID_VALUE = 32'h4E4B_4642;
+
+  localparam int FLAG_BP = 1;
+  localparam int FLAG_CUT = 2;
+  localparam int FLAG_BENCH = 4;
+  localparam int FLAG_PAUSE = 8;
+  localparam int FLAG_OPEN = 16;
+
+  localparam logic [2:0] IRQ_TILE_DONE = 3'b100;
+
+  // Clocks, resets and ports
+  real period_ns = 6.45;
+  logic clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic pix_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+  logic pix_rst_n = 1'b0;
+
+  logic [63:0] s_axis_tdata = '0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tready;
+  logic [63:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic m_axis_tlast;
+  logic m_axis_tready = 1'b0;
+  logic irq;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [12:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [143:0] pix_data_in = '0;
+  logic [143:0] pix_data_out;
+  logic pix_clk_out;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [23:0] scan_in = '0;
+  logic [23:0] scan_out;
+
+  nokomis_fbp dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .irq           (irq),
+    .apb_clk       (apb_clk),
+    .apb_rst_n     (apb_rst_n),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .pix_clk       (pix_clk),
+    .pix_rst_n     (pix_rst_n),
+    .pix_data_in   (pix_data_in),
+    .pix_data_out  (pix_data_out),
+    .pix_clk_out   (pix_clk_out),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Vectors
+  string test = "workload";
+  int seed = 1;
+  int lanes = 4;
+  logic [31:0] segment_words [MAX_SEGMENTS * SEGMENT_WORDS];
+  logic [127:0] apb_ops [MAX_APB];
+  logic [64:0] ingest [MAX_BEATS];
+  logic [64:0] expected [MAX_BEATS];
+  int segment_count = 0;
+
+  // Bench state
+  int errors = 0;
+  longint cycle = 0;
+  longint last_progress = 0;
+  int in_next = 0;
+  int in_end = 0;
+  int in_stop = NEVER;
+  bit in_restart = 1'b0;
+  int out_next = 0;
+  int out_end = 0;
+  int out_hold_at = NEVER;
+  int in_gap_percent = 0;
+  int out_stall_percent = 0;
+  bit segment_bp = 1'b0;
+  longint first_in_cycle = -1;
+  longint last_out_cycle = -1;
+  longint last_filter_accept = -100;
+  logic [31:0] random_state = 32'h1234_5678;
+
+  bit core_checks = 1'b0;
+  bit apb_checks = 1'b0;
+  bit pix_checks = 1'b0;
+  int core_reset_edges = 0;
+  int apb_reset_edges = 0;
+  int pix_reset_edges = 0;
+  int core_quiet = 0;
+
+  logic [2:0] irq_enable = '0;
+  logic [2:0] irq_known = '0;
+  logic [2:0] irq_possible = '0;
+  int irq_settle = 0;
+  bit irq_unknown = 1'b0;
+  int tile_done_delay = 0;
+  int tiles_done = 0;
+  bit mode_bp = 1'b0;
+
+  bit previous_stalled = 1'b0;
+  logic [64:0] previous_beat = '0;
+
+  // Report a mismatch and stop after many
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= 20) begin
+      $display("too many errors, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  // Draw from the bench's own generator
+  function automatic int unsigned draw(input int unsigned range);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return (range == 0) ? 0 : random_state % range;
+  endfunction
+
+  // Generate clocks with unrelated phases
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #(1.37);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(4.91);
+    forever #(10.0) apb_clk = ~apb_clk;
+  end
+
+  initial begin
+    #(2.23);
+    forever #(5.0) pix_clk = ~pix_clk;
+  end
+
+  // Count core cycles and watch progress
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle - last_progress > 40000) begin
+      $display("ERROR at %0.1f ns: no progress for 40000 cycles (in %0d/%0d, out %0d/%0d)",
+               $realtime, in_next, in_end, out_next, out_end);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // Drive the ingest stream
+  always @(posedge clk) begin
+    automatic bit accepted = s_axis_tvalid && s_axis_tready;
+    if (accepted) begin
+      if (core_checks && rst_n && !segment_bp) begin
+        if (cycle - last_filter_accept < 4)
+          fail($sformatf("filter ingest accepted beats %0d cycles apart", cycle - last_filter_accept));
+        last_filter_accept = cycle;
+      end
+      if (first_in_cycle < 0)
+        first_in_cycle = cycle;
+      in_next = in_next + 1;
+      last_progress = cycle;
+    end
+    if (in_restart) begin
+      in_restart = 1'b0;
+      s_axis_tvalid <= 1'b0;
+    end else if (s_axis_tvalid && !accepted) begin
+      s_axis_tvalid <= 1'b1;
+    end else if (in_next < in_end && in_next < in_stop && draw(100) >= in_gap_percent) begin
+      s_axis_tvalid <= 1'b1;
+      s_axis_tdata <= ingest[in_next][63:0];
+      s_axis_tlast <= ingest[in_next][64];
+    end else begin
+      s_axis_tvalid <= 1'b0;
+      s_axis_tdata <= {draw(32'hFFFF_FFFF), draw(32'hFFFF_FFFF)};
+      s_axis_tlast <= draw(2) == 1;
+    end
+  end
+
+  // Check the output stream
+  always @(posedge clk) begin
+    automatic bit stalled = m_axis_tvalid && !m_axis_tready;
+    automatic bit stall_burst = draw(1000) < 5;
+    if (core_checks && rst_n) begin
+      if (previous_stalled && (!m_axis_tvalid || {m_axis_tlast, m_axis_tdata} != previous_beat))
+        fail($sformatf("m_axis changed while stalled: valid %0d beat %h, held %h",
+                       m_axis_tvalid, {m_axis_tlast, m_axis_tdata}, previous_beat));
+      if (m_axis_tvalid && m_axis_tready) begin
+        last_progress = cycle;
+        if (out_next >= out_end) begin
+          fail($sformatf("unexpected m_axis beat %h (tlast %0d)", m_axis_tdata, m_axis_tlast));
+        end else begin
+          if ({m_axis_tlast, m_axis_tdata} !== expected[out_next])
+            fail($sformatf("m_axis beat %0d: seen %h tlast %0d, expected %h tlast %0d",
+                           out_next, m_axis_tdata, m_axis_tlast,
+                           expected[out_next][63:0], expected[out_next][64]));
+          if (segment_bp && m_axis_tlast)
+            tile_done_delay = 4;
+          out_next = out_next + 1;
+          last_out_cycle = cycle;
+        end
+      end
+    end
+    previous_stalled = core_checks && rst_n && stalled;
+    previous_beat = {m_axis_tlast, m_axis_tdata};
+    if (out_next >= out_hold_at)
+      m_axis_tready <= 1'b0;
+    else if (stall_burst)
+      m_axis_tready <= 1'b0;
+    else
+      m_axis_tready <= draw(100) >= out_stall_percent;
+  end
+
+  // Check the core reset rules at every edge
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_edges = core_reset_edges + 1;
+      core_quiet = 0;
+      if (core_reset_edges >= 3)
+        core_checks = 1'b1;
+    end else begin
+      core_reset_edges = 0;
+      if (core_quiet < 1000)
+        core_quiet = core_quiet + 1;
+    end
+    if (core_checks && (!rst_n || core_quiet <= 10)) begin
+      if (s_axis_tready)
+        fail($sformatf("s_axis_tready high %0d cycles after the core reset", core_quiet));
+      if (m_axis_tvalid)
+        fail($sformatf("m_axis_tvalid high %0d cycles after the core reset", core_quiet));
+    end
+  end
+
+  // Check irq against the known and possible status bits
+  always @(posedge clk) begin
+    if (tile_done_delay > 0) begin
+      tile_done_delay = tile_done_delay - 1;
+      if (tile_done_delay == 0)
+        irq_known = irq_known | IRQ_TILE_DONE;
+    end
+    if (irq_settle > 0)
+      irq_settle = irq_settle - 1;
+    else if (core_checks && rst_n && core_quiet > 2 && !irq_unknown) begin
+      if (irq && ((irq_known | irq_possible) & irq_enable) == 0)
+        fail($sformatf("irq high with status %b possible %b enable %b", irq_known, irq_possible, irq_enable));
+      if (!irq && (irq_known & irq_enable) != 0)
+        fail($sformatf("irq low with status %b enable %b", irq_known, irq_enable));
+    end
+  end
+
+  // Check the APB reset rule
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      apb_reset_edges = apb_reset_edges + 1;
+      if (apb_reset_edges >= 3)
+        apb_checks = 1'b1;
+      if (apb_checks && apb_pready)
+        fail("apb_pready high during the APB reset");
+    end else begin
+      apb_reset_edges = 0;
+    end
+  end
+
+  // Drive and check the pixel bus
+  logic [143:0] pix_history [2] = '{default: '0};
+  int pix_since_release = 0;
+
+  always @(posedge pix_clk) begin
+    if (!pix_rst_n) begin
+      pix_reset_edges = pix_reset_edges + 1;
+      pix_since_release = 0;
+      if (pix_reset_edges >= 3)
+        pix_checks = 1'b1;
+      if (pix_checks && pix_data_out != '0)
+        fail($sformatf("pix_data_out %h during the pixel reset", pix_data_out));
+    end else begin
+      pix_reset_edges = 0;
+      if (pix_since_release < 1000)
+        pix_since_release = pix_since_release + 1;
+      if (pix_checks) begin
+        if (pix_since_release <= 6) begin
+          if (pix_data_out != '0 && pix_data_out != pix_history[1])
+            fail($sformatf("pix_data_out %h after the pixel reset, expected 0 or %h",
+                           pix_data_out, pix_history[1]));
+        end else if (pix_data_out != pix_history[1]) begin
+          fail($sformatf("pix_data_out %h, expected %h", pix_data_out, pix_history[1]));
+        end
+      end
+    end
+    pix_history[1] = pix_history[0];
+    pix_history[0] = pix_data_in;
+    pix_data_in <= {draw(32'hFFFF_FFFF), draw(32'hFFFF_FFFF), draw(32'hFFFF_FFFF),
+                    draw(32'hFFFF_FFFF), draw(32'hFFFF)};
+  end
+
+  always @(pix_clk) begin
+    #(2.0);
+    if (pix_checks && pix_clk_out !== pix_clk)
+      fail($sformatf("pix_clk_out %b while pix_clk is %b", pix_clk_out, pix_clk));
+  end
+
+  // Carry out one APB access; done is 0 when the APB reset cut it
+  task automatic apb_access(input bit write, input logic [12:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output bit done,
+                            output int wait_cycles);
+    int waited = 0;
+    read_data = '0;
+    error = 1'b0;
+    done = 1'b0;
+    wait_cycles = 0;
+    @(posedge apb_clk);
+    if (!apb_rst_n)
+      return;
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= write ? data : draw(32'hFFFF_FFFF);
+    @(posedge apb_clk);
+    if (!apb_rst_n) begin
+      apb_psel <= 1'b0;
+      return;
+    end
+    apb_penable <= 1'b1;
+    forever begin
+      @(posedge apb_clk);
+      if (!apb_rst_n) begin
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        return;
+      end
+      if (apb_pready) begin
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        done = 1'b1;
+        wait_cycles = waited;
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        last_progress = cycle;
+        return;
+      end
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("APB access to %h got no pready in 200 cycles", address));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  endtask
+
+  // Track what the bench's own writes change
+  task automatic note_write(input logic [12:0] address, input logic [31:0] data);
+    if (address == REG_IRQ_ENABLE) begin
+      irq_enable = data[2:0];
+      irq_settle = 6;
+    end else if (address == REG_IRQ_STATUS) begin
+      irq_known = irq_known & ~data[2:0];
+      irq_settle = 6;
+    end else if (address == REG_MODE) begin
+      mode_bp = data[0];
+    end
+  endtask
+
+  task automatic apb_write(input logic [12:0] address, input logic [31:0] data, input bit want_error);
+    logic [31:0] read_data;
+    bit error;
+    bit done;
+    int wait_cycles;
+    bit irq_write = address == REG_IRQ_ENABLE || address == REG_IRQ_STATUS;
+
+    // Leave irq unjudged while the write may have taken effect
+    if (irq_write)
+      irq_unknown = 1'b1;
+    apb_access(1'b1, address, data, read_data, error, done, wait_cycles);
+    if (!done)
+      fail($sformatf("APB write to %h cut", address));
+    else if (error != want_error)
+      fail($sformatf("APB write %h to %h: pslverr %0d, expected %0d", data, address, error, want_error));
+    else if (!error)
+      note_write(address, data);
+    if (irq_write) begin
+      irq_settle = 6;
+      irq_unknown = 1'b0;
+    end
+  endtask
+
+  task automatic apb_read(input logic [12:0] address, input logic [31:0] want, input logic [31:0] mask,
+                          input bit want_error, output logic [31:0] data);
+    bit error;
+    bit done;
+    int wait_cycles;
+    apb_access(1'b0, address, '0, data, error, done, wait_cycles);
+    if (!done)
+      fail($sformatf("APB read of %h cut", address));
+    else if (error != want_error)
+      fail($sformatf("APB read of %h: pslverr %0d, expected %0d", address, error, want_error));
+    else if (((data ^ want) & mask) != 0)
+      fail($sformatf("APB read of %h: %h, expected %h under mask %h", address, data, want, mask));
+  endtask
+
+  function automatic logic [31:0] segment_word(input int segment, input int index);
+    return segment_words[(segment + 1) * SEGMENT_WORDS + index];
+  endfunction
+
+  // Run a segment's APB operations
+  task automatic run_operations(input int segment);
+    int first = segment_word(segment, 1);
+    int count = segment_word(segment, 2);
+    logic [31:0] data;
+    for (int index = first; index < first + count; index++) begin
+      automatic logic [127:0] op = apb_ops[index];
+      automatic bit want_error = op[112];
+      automatic logic [12:0] address = op[108:96];
+      if (op[127:120] == 8'h01)
+        apb_write(address, op[95:64], want_error);
+      else
+        apb_read(address, op[95:64], op[63:32], want_error, data);
+    end
+  endtask
+
+  // Point the stream driver and checker at a segment
+  task automatic load_stream(input int segment);
+    in_next = segment_word(segment, 3);
+    in_end = in_next + segment_word(segment, 4);
+    out_next = segment_word(segment, 5);
+    out_end = out_next + segment_word(segment, 6);
+    segment_bp = segment_word(segment, 0) & FLAG_BP;
+    irq_possible = segment_word(segment, 7);
+  endtask
+
+  task automatic wait_stream(input int segment);
+    while (in_next < in_end || out_next < out_end)
+      @(posedge clk);
+  endtask
+
+  // Wait until the engine is idle, then check status, counters and irq
+  longint issue_start = 0;
+  int carry_computed = 0;
+  int carry_bound = 0;
+  int computed_total = 0;
+  longint issue_total = 0;
+
+  task automatic finish_segment(input int segment);
+    logic [31:0] status;
+    logic [31:0] issue;
+    int polls = 0;
+    int computed = segment_word(segment, 8) + carry_computed;
+    int bound = segment_word(segment, 9) + carry_bound;
+    bit has_stream = segment_word(segment, 4) != 0 || segment_word(segment, 6) != 0;
+    wait_stream(segment);
+    if (!has_stream)
+      return;
+
+    // Leave a tile open and judge only its error bits
+    if (segment_word(segment, 0) & FLAG_OPEN) begin
+      carry_computed = carry_computed + computed;
+      carry_bound = carry_bound + bound;
+      repeat (16) @(posedge clk);
+      irq_known = irq_known | irq_possible;
+      irq_possible = '0;
+      return;
+    end
+    carry_computed = 0;
+    carry_bound = 0;
+    repeat (4) @(posedge clk);
+    do begin
+      apb_read(REG_STATUS, '0, '0, 1'b0, status);
+      polls++;
+    end while (status[0] && polls < 50);
+    if (status != 0)
+      fail($sformatf("STATUS %h after segment %0d, expected 0", status, segment));
+    tiles_done = tiles_done + segment_word(segment, 10);
+    apb_read(REG_TILES, tiles_done, '1, 1'b0, status);
+    apb_read(REG_ISSUE_CYCLES, '0, '0, 1'b0, issue);
+    if (issue - issue_start < 256 * computed)
+      fail($sformatf("ISSUE_CYCLES grew by %0d for %0d projections", issue - issue_start, computed));
+    if (lanes == 4 && computed > 0 && issue - issue_start > bound)
+      fail($sformatf("ISSUE_CYCLES grew by %0d, above the bound of %0d", issue - issue_start, bound));
+    if (computed > 0)
+      $display("segment %0d: %0d projections in %0d issue cycles (bound %0d)",
+               segment, computed, issue - issue_start, bound);
+    computed_total = computed_total + computed;
+    issue_total = issue_total + (issue - issue_start);
+    issue_start = issue;
+    irq_known = irq_known | irq_possible;
+    irq_possible = '0;
+    repeat (6) @(posedge clk);
+    if (!irq_unknown && irq != ((irq_known & irq_enable) != 0))
+      fail($sformatf("irq %0d at the end of segment %0d, status %b enable %b",
+                     irq, segment, irq_known, irq_enable));
+  endtask
+
+  // Note what a core reset clears
+  task automatic core_reset_state();
+    irq_enable = '0;
+    irq_known = '0;
+    irq_possible = '0;
+    tiles_done = 0;
+    issue_start = 0;
+    carry_computed = 0;
+    carry_bound = 0;
+    mode_bp = 1'b0;
+  endtask
+
+  // Release a reset at a phase unrelated to the clocks
+  task automatic pulse_core_reset(input int cycles);
+    rst_n = 1'b0;
+    core_reset_state();
+    repeat (cycles) @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b1;
+  endtask
+
+  // Probe the register rules while the engine is busy
+  task automatic probe_busy(input logic [31:0] want_status, input logic [31:0] status_mask);
+    logic [31:0] data;
+    int entry = 6 * 16 + draw(16);
+    apb_read(REG_STATUS, want_status, status_mask, 1'b0, data);
+    apb_write(REG_MODE, {31'b0, !mode_bp}, 1'b1);
+    apb_write(REG_FIR_COEF + 13'(4 * draw(17)), draw(32'hFFFF_FFFF), 1'b1);
+    apb_write(REG_FIR_SHIFT, 32'h1F, 1'b1);
+    apb_write(REG_PROJ_COUNT, 32'd7, 1'b1);
+    apb_write(REG_GEOMETRY + 13'(8 * entry), draw(32'hFFFF_FFFF), 1'b1);
+    apb_write(REG_GEOMETRY + 13'(8 * entry + 4), draw(32'hFFFF_FFFF), 1'b1);
+    apb_read(REG_GEOMETRY + 13'(8 * entry + 4), '0, '1, 1'b1, data);
+    apb_read(REG_MODE, {31'b0, mode_bp}, '1, 1'b0, data);
+    apb_read(REG_ISSUE_CYCLES, '0, '0, 1'b0, data);
+    apb_write(REG_IRQ_ENABLE, {29'b0, irq_enable}, 1'b0);
+    apb_write(REG_IRQ_STATUS, '0, 1'b0);
+    apb_read(REG_STATUS, want_status, status_mask, 1'b0, data);
+  endtask
+
+  // Pause a backprojection tile mid-footprint, between footprints, in compute and in the drain
+  task automatic pause_tile(input int segment);
+    int pause [4];
+    for (int index = 0; index < 4; index++)
+      pause[index] = segment_word(segment, 11 + index);
+    in_stop = pause[0];
+    while (in_next < pause[0]) @(posedge clk);
+    repeat (8) @(posedge clk);
+    $display("busy probe mid-footprint");
+    probe_busy(32'h3, 32'hF);
+    in_stop = pause[1];
+    while (in_next < pause[1]) @(posedge clk);
+    repeat (8) @(posedge clk);
+    $display("busy probe between footprints");
+    probe_busy(32'h1, 32'hF);
+    in_stop = NEVER;
+    while (in_next < pause[2]) @(posedge clk);
+    $display("busy probe in compute");
+    probe_busy(32'h1, 32'hB);
+    out_hold_at = out_next + pause[3] - (out_next - segment_word(segment, 5));
+    while (out_next < out_hold_at) @(posedge clk);
+    repeat (40) @(posedge clk);
+    $display("busy probe in the drain");
+    probe_busy(32'h5, 32'hF);
+    out_hold_at = NEVER;
+  endtask
+
+  // Pause a filter row and clear TILE_DONE while it is open
+  task automatic pause_row(input int segment);
+    logic [31:0] data;
+    int pause = segment_word(segment, 11);
+    in_stop = pause;
+    while (in_next < pause) @(posedge clk);
+    repeat (8) @(posedge clk);
+    $display("busy probe mid-row");
+    probe_busy(32'h9, 32'hF);
+    apb_write(REG_IRQ_STATUS, {29'b0, IRQ_TILE_DONE}, 1'b0);
+    apb_read(REG_IRQ_STATUS, '0, 32'h4, 1'b0, data);
+    in_stop = NEVER;
+  endtask
+
+  // Cut a segment with the core reset, then offer the next one at once
+  task automatic cut_segment(input int segment);
+    logic [31:0] data;
+    bit error;
+    bit done;
+    int wait_cycles;
+    int trigger_in = segment_word(segment, 11);
+    int trigger_out = segment_word(segment, 12);
+    if (trigger_in != 0) begin
+      while (in_next < trigger_in) @(posedge clk);
+    end else begin
+      out_hold_at = segment_word(segment, 5) + trigger_out;
+      while (out_next < out_hold_at) @(posedge clk);
+      repeat (50) @(posedge clk);
+    end
+    #(period_ns * 0.61);
+    $display("core reset at input beat %0d, output beat %0d", in_next, out_next);
+    rst_n = 1'b0;
+    core_reset_state();
+    out_hold_at = NEVER;
+    in_restart = 1'b1;
+    @(posedge clk);
+    if (segment_word(segment + 1, 2) == 0) begin
+      load_stream(segment + 1);
+    end else begin
+      in_end = in_next;
+      out_end = out_next;
+    end
+
+    // Access the registers while the core is in reset
+    repeat (4) @(posedge apb_clk);
+    apb_access(1'b1, REG_MODE, 32'h1, data, error, done, wait_cycles);
+    if (!error || wait_cycles > 3)
+      fail($sformatf("write in core reset: pslverr %0d after %0d wait cycles", error, wait_cycles));
+    apb_access(1'b0, REG_PROJ_COUNT, '0, data, error, done, wait_cycles);
+    if (!error || data != 0 || wait_cycles > 3)
+      fail($sformatf("read in core reset: pslverr %0d data %h after %0d wait cycles", error, data, wait_cycles));
+    repeat (20) @(posedge clk);
+
+    // Release, then read in the first APB cycle
+    @(posedge apb_clk);
+    #(7.3);
+    rst_n = 1'b1;
+    apb_access(1'b0, REG_MODE, '0, data, error, done, wait_cycles);
+    if (data != 0)
+      fail($sformatf("MODE read %h right after the core reset (pslverr %0d)", data, error));
+    $display("first access after the core reset: pslverr %0d", error);
+  endtask
+
+  // Cut APB accesses with the core reset in every handshake phase
+  task automatic core_reset_phases();
+    logic [31:0] data;
+    logic [31:0] low;
+    logic [31:0] high;
+    bit error;
+    bit done;
+    int wait_cycles;
+    for (int step = 0; step < 12; step++) begin
+      automatic int entry = 496 + step;
+      automatic logic [63:0] old_value = {draw(32'hFFFF_FFFF), draw(32'hFFFF_FFFF)};
+      automatic logic [63:0] new_value = {draw(32'hFFFF_FFFF), draw(32'hFFFF_FFFF)};
+      apb_write(REG_GEOMETRY + 13'(8 * entry), old_value[31:0], 1'b0);
+      apb_write(REG_GEOMETRY + 13'(8 * entry + 4), old_value[63:32], 1'b0);
+      apb_write(REG_GEOMETRY + 13'(8 * entry), new_value[31:0], 1'b0);
+      fork
+        apb_access(1'b1, REG_GEOMETRY + 13'(8 * entry + 4), new_value[63:32], data, error, done, wait_cycles);
+        begin
+          @(posedge apb_clk);
+          #(step * 10.0 + 3.1);
+          pulse_core_reset(24);
+        end
+      join
+      repeat (16) @(posedge clk);
+      apb_read(REG_GEOMETRY + 13'(8 * entry), '0, '0, 1'b0, low);
+      apb_read(REG_GEOMETRY + 13'(8 * entry + 4), '0, '0, 1'b0, high);
+      if ({high, low} != new_value && ({high, low} != old_value || !error))
+        fail($sformatf("geometry entry %0d is %h after a cut write (pslverr %0d), expected %h or %h",
+                       entry, {high, low}, error, new_value, old_value));
+    end
+    for (int step = 0; step < 12; step++) begin
+      fork
+        apb_access(1'b0, REG_ID, '0, data, error, done, wait_cycles);
+        begin
+          @(posedge apb_clk);
+          #(step * 10.0 + 5.3);
+          pulse_core_reset(24);
+        end
+      join
+      if (data != (error ? 32'h0 : ID_VALUE))
+        fail($sformatf("ID read cut by the core reset: %h with pslverr %0d", data, error));
+      repeat (16) @(posedge clk);
+    end
+  endtask
+
+  // Cut APB accesses with the APB reset in every handshake phase
+  task automatic apb_reset_pulse(input int step);
+    @(posedge apb_clk);
+    #(step * 10.0 + 2.3);
+    apb_rst_n = 1'b0;
+    repeat (3) @(posedge apb_clk);
+    #(7.1);
+    apb_rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset_busy();
+    logic [31:0] data;
+    bit error;
+    bit done;
+    int wait_cycles;
+    for (int step = 0; step < 12; step++) begin
+      automatic logic [2:0] old_enable = irq_enable;
+      automatic logic [2:0] new_enable = 3'(step + 1);
+      irq_unknown = 1'b1;
+      fork
+        apb_access(step % 3 != 2, step % 3 != 2 ? REG_IRQ_ENABLE : REG_STATUS, {29'b0, new_enable},
+                   data, error, done, wait_cycles);
+        apb_reset_pulse(step);
+      join
+      if (done && error)
+        fail("IRQ_ENABLE write or STATUS read completed with pslverr");
+      apb_access(1'b0, REG_IRQ_ENABLE, '0, data, error, done, wait_cycles);
+      if (!done || error)
+        fail($sformatf("first access after the APB reset: done %0d pslverr %0d", done, error));
+      else if (data[2:0] != old_enable && (data[2:0] != new_enable || step % 3 == 2) || data[31:3] != 0)
+        fail($sformatf("IRQ_ENABLE %h after a cut write of %0d over %0d", data, new_enable, old_enable));
+      irq_enable = data[2:0];
+      irq_settle = 6;
+      irq_unknown = 1'b0;
+    end
+  endtask
+
+  task automatic apb_reset_idle();
+    logic [31:0] data;
+    logic [31:0] low;
+    logic [31:0] high;
+    bit error;
+    bit done;
+    int wait_cycles;
+    for (int step = 0; step < 12; step++) begin
+      automatic int entry = 480 + step;
+      automatic logic [63:0] old_value = {draw(32'hFFFF_FFFF), draw(32'hFFFF_FFFF)};
+      automatic logic [63:0] new_value = {draw(32'hFFFF_FFFF), draw(32'hFFFF_FFFF)};
+      apb_write(REG_GEOMETRY + 13'(8 * entry), old_value[31:0], 1'b0);
+      apb_write(REG_GEOMETRY + 13'(8 * entry + 4), old_value[63:32], 1'b0);
+      apb_write(REG_GEOMETRY + 13'(8 * entry), new_value[31:0], 1'b0);
+      fork
+        apb_access(1'b1, REG_GEOMETRY + 13'(8 * entry + 4), new_value[63:32], data, error, done, wait_cycles);
+        apb_reset_pulse(step);
+      join
+      apb_read(REG_GEOMETRY + 13'(8 * entry), '0, '0, 1'b0, low);
+      apb_read(REG_GEOMETRY + 13'(8 * entry + 4), '0, '0, 1'b0, high);
+      if ({high, low} != new_value && ({high, low} != old_value || done))
+        fail($sformatf("geometry entry %0d is %h after a cut write (done %0d), expected %h or %h",
+                       entry, {high, low}, done, new_value, old_value));
+    end
+    for (int step = 0; step < 12; step++) begin
+      fork
+        apb_access(1'b1, REG_MODE, 32'h0, data, error, done, wait_cycles);
+        apb_reset_pulse(step);
+      join
+      apb_read(REG_MODE, '0, '0, 1'b0, data);
+      if (data > 1 || (done && data != 0))
+        fail($sformatf("MODE %h after a cut write of 0 (done %0d)", data, done));
+      apb_write(REG_MODE, 32'h1, 1'b0);
+    end
+  endtask
+
+  // Reset the pixel stations in mid-traffic
+  task automatic pixel_resets();
+    for (int step = 0; step < 6; step++) begin
+      repeat (20 + draw(30)) @(posedge pix_clk);
+      #(0.7 + 1.3 * step);
+      pix_rst_n = 1'b0;
+      repeat (1 + step) @(posedge pix_clk);
+      #(1.1 * step + 0.3);
+      pix_rst_n = 1'b1;
+      $display("pixel reset %0d released", step);
+    end
+  endtask
+
+  // Run one segment
+  bit preloaded = 1'b0;
+
+  task automatic run_segment(input int segment);
+    int flags = segment_word(segment, 0);
+    if (!preloaded) begin
+      run_operations(segment);
+      load_stream(segment);
+    end
+    preloaded = 1'b0;
+    if (flags & FLAG_CUT) begin
+      cut_segment(segment);
+      preloaded = segment_word(segment + 1, 2) == 0;
+      return;
+    end
+    first_in_cycle = -1;
+    fork
+      wait_stream(segment);
+      if (flags & FLAG_PAUSE) begin
+        if (flags & FLAG_BP)
+          pause_tile(segment);
+        else
+          pause_row(segment);
+      end
+      if (flags & FLAG_BENCH) begin
+        if (test == "core_reset")
+          core_reset_phases();
+        else if (test == "apb_reset" && segment_word(segment, 4) != 0)
+          apb_reset_busy();
+        else if (test == "apb_reset")
+          apb_reset_idle();
+        else if (test == "pix_reset")
+          pixel_resets();
+      end
+    join
+    finish_segment(segment);
+    $display("segment %0d done: %0d input and %0d output beats checked",
+             segment, segment_word(segment, 4), segment_word(segment, 6));
+  endtask
+
+  // Main sequence
+  initial begin
+    string folder;
+    longint workload_cycles;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lanes=%d", lanes));
+    random_state = 32'h9E37_79B9 ^ seed;
+    folder = {"tests/cases/", test, "/"};
+    $readmemh({folder, "segments.hex"}, segment_words);
+    $readmemh({folder, "apb.hex"}, apb_ops);
+    $readmemh({folder, "ingest.hex"}, ingest);
+    $readmemh({folder, "expect.hex"}, expected);
+    segment_count = segment_words[0];
+    if (segment_count <= 0 || segment_count >= MAX_SEGMENTS) begin
+      $display("ERROR: no segments in %s", folder);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (test == "stalls") begin
+      in_gap_percent = 35;
+      out_stall_percent = 45;
+    end
+    $display("test %s, seed %0d, %0d segments, clk period %0.3f ns", test, seed, segment_count, period_ns);
+
+    // Release the resets at unrelated times
+    #(63.1);
+    pix_rst_n = 1'b1;
+    #(38.3);
+    apb_rst_n = 1'b1;
+    #(21.9);
+    rst_n = 1'b1;
+    repeat (16) @(posedge clk);
+
+    for (int segment = 0; segment < segment_count; segment++) begin
+      run_segment(segment);
+      if (segment == 1 && test == "workload") begin
+        workload_cycles = last_out_cycle - first_in_cycle + 1;
+        $display("FIGURE updates_per_cycle %0.3f", 4096.0 * computed_total / issue_total);
+        $display("FIGURE workload_updates_per_cycle %0.3f", 4096.0 * computed_total / workload_cycles);
+        $display("FIGURE cycles %0d", workload_cycles);
+      end
+    end
+
+    repeat (20) @(posedge clk);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Stop a run that hangs
+  initial begin
+    #(4_000_000.0);
+    $display("ERROR: watchdog expired at %0.1f ns", $realtime);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
