@@ -81,6 +81,8 @@ top-picture:
 	  $(TOP_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(TOP_PARTITION_LEF)" \
 	  TOP_DEF=$(TOP_PLACED) TOP_PICTURE=$(TOP_DIR)/nokomis_fbp_place.png TOP_PICTURE_UM_PER_PIXEL=3 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl
+	convert $(TOP_DIR)/nokomis_fbp_place.png -colors 32 PNG8:$(TOP_DIR)/nokomis_fbp_place_small.png
+	@echo "top-picture: wrote $(TOP_DIR)/nokomis_fbp_place_small.png for the run record"
 
 # Constraints and taps before routing, on the placed DEF
 top-early: $(TOP_PLACED)

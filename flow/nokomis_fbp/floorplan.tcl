@@ -80,29 +80,28 @@ set pair_urx [expr {$sram_x + $pair_width}]
 create_blockage -region [list $sram_x [expr {$sram_y - $halo}] $pair_urx $sram_y]
 create_blockage -region [list $sram_x [expr {$sram_y + $sram_long}] $pair_urx [expr {$sram_y + $sram_long + $halo}]]
 
-# Keep each SRAM's capture flops in a strip along its pin edge, at least two flops wide, since the read
-# leaves little of the period after the clock-to-output and the flops otherwise drift towards their readers
+# Keep each SRAM's capture flops in a strip along its pin edge, at least two flops wide and cut into
+# segments of eight bits beside their own pins, since the read leaves little of the period after the
+# clock-to-output and the flops otherwise drift along the strip towards their readers
 foreach name $srams {
   set sram [$block findInst $name]
   set box [$sram getBBox]
-  set flops {}
-  set area 0.0
+
+  # Pair each output pin with the flop that it feeds, in order up the edge
+  set captures {}
   foreach iterm [$sram getITerms] {
     set net [$iterm getNet]
     if {![string match *DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
     foreach load [$net getITerms] {
-      set flop [$load getInst]
-      if {[$flop findITerm SCD] ne "NULL" && $flop ni $flops} {
-        lappend flops $flop
-        set master [$flop getMaster]
-        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+      if {[[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm SCD] ne "NULL"} {
+        lappend captures [list $y [$load getInst]]
       }
     }
   }
-  set height [expr {[$box dy] / double($dbu)}]
-  set widest [tcl::mathfunc::max {*}[lmap flop $flops {[$flop getMaster] getWidth}]]
-  set width [expr {max($area / $::env(TOP_CAPTURE_DENSITY) / $height, 2.0 * $widest / $dbu)}]
-  set width [expr {2 * $site_width * ceil($width / 2 / $site_width) + $::env(TOP_MACRO_ROW_HALO_UM)}]
+  set captures [lsort -integer -index 0 $captures]
+  set widest [tcl::mathfunc::max {*}[lmap capture $captures {[[lindex $capture 1] getMaster] getWidth}]]
+  set width [expr {2.0 * $widest / $dbu + $::env(TOP_MACRO_ROW_HALO_UM)}]
   if {[$sram getOrient] eq "R270"} {
     set high [expr {[$box xMin] / double($dbu)}]
     set low [expr {$high - $width}]
@@ -110,14 +109,27 @@ foreach name $srams {
     set low [expr {[$box xMax] / double($dbu)}]
     set high [expr {$low + $width}]
   }
-  set region [odb::dbRegion_create $block "capture_$name"]
-  odb::dbBox_create $region [expr {round($low * $dbu)}] [$box yMin] [expr {round($high * $dbu)}] [$box yMax]
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region "capture_$name"]
-  foreach flop $flops {
-    $group addInst $flop
+
+  # Cut the strip midway between the pins of neighbouring segments
+  set bottom [$box yMin]
+  set segments 0
+  for {set first 0} {$first < [llength $captures]} {incr first $::env(TOP_CAPTURE_BITS)} {
+    set group [lrange $captures $first [expr {$first + $::env(TOP_CAPTURE_BITS) - 1}]]
+    set next [lindex $captures [expr {$first + $::env(TOP_CAPTURE_BITS)}] 0]
+    set top [expr {$next eq "" ? [$box yMax] : ([lindex $group end 0] + $next) / 2}]
+    set segment "capture_${segments}_$name"
+    set region [odb::dbRegion_create $block $segment]
+    odb::dbBox_create $region [expr {round($low * $dbu)}] $bottom [expr {round($high * $dbu)}] $top
+    $region setRegionType INCLUSIVE
+    set members [odb::dbGroup_create $region $segment]
+    foreach capture $group {
+      $members addInst [lindex $capture 1]
+    }
+    set bottom $top
+    incr segments
   }
-  puts [format "floorplan: %d capture flops of %s in a strip %.2f um wide" [llength $flops] $name $width]
+  puts [format "floorplan: %d capture flops of %s in %d segments of a strip %.2f um wide" \
+    [llength $captures] $name $segments $width]
 }
 
 # Fence each pixel station near its edge of the spine
