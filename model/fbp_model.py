@@ -236,11 +236,12 @@ def drain(accumulators):
     return beats
 
 
-def issue_bound(footprint, table):
+def issue_bound(footprint, table, lanes=4):
     """The specification's longest issue window of one computed footprint, in cycles."""
     scale = max(Geometry.unpack(table[entry_index(footprint.header.proj, q)]).scale
                 for q in range(PLANES))
-    return 256 * max(2 * 4096, 3 * scale) // (2 * 4096) + 64
+    steps = 4 // lanes
+    return 256 * max(steps * 2 * 4096, 3 * scale) // (2 * 4096) + 64
 
 
 # Register map

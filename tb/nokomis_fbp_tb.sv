@@ -99,10 +99,10 @@ module nokomis_fbp_tb;
   // Vectors
   string test = "workload";
   int seed = 1;
-  int lanes = 4;
+  int lanes = 2;
   logic [31:0] segment_words [MAX_SEGMENTS * SEGMENT_WORDS];
   logic [127:0] apb_ops [MAX_APB];
-  logic [64:0] ingest [MAX_BEATS];
+  logic [67:0] ingest [MAX_BEATS];
   logic [64:0] expected [MAX_BEATS];
   int segment_count = 0;
 
@@ -138,7 +138,7 @@ module nokomis_fbp_tb;
   logic [2:0] irq_possible = '0;
   int irq_settle = 0;
   bit irq_unknown = 1'b0;
-  int tile_done_delay = 0;
+  int event_delay [3] = '{0, 0, 0};
   int tiles_done = 0;
   bit mode_bp = 1'b0;
 
@@ -203,6 +203,7 @@ module nokomis_fbp_tb;
       end
       if (first_in_cycle < 0)
         first_in_cycle = cycle;
+      raise_events(ingest[in_next][67:65]);
       in_next = in_next + 1;
       last_progress = cycle;
     end
@@ -240,7 +241,7 @@ module nokomis_fbp_tb;
                            out_next, m_axis_tdata, m_axis_tlast,
                            expected[out_next][63:0], expected[out_next][64]));
           if (segment_bp && m_axis_tlast)
-            tile_done_delay = 4;
+            raise_events(IRQ_TILE_DONE);
           out_next = out_next + 1;
           last_out_cycle = cycle;
         end
@@ -276,13 +277,25 @@ module nokomis_fbp_tb;
     end
   end
 
+  // Expect an event's status bit two cycles after its handshake and irq one cycle later
+  task automatic raise_events(input logic [2:0] events);
+    for (int bit_index = 0; bit_index < 3; bit_index++)
+      if (events[bit_index]) begin
+        irq_possible[bit_index] = 1'b1;
+        event_delay[bit_index] = 4;
+      end
+  endtask
+
   // Check irq against the known and possible status bits
   always @(posedge clk) begin
-    if (tile_done_delay > 0) begin
-      tile_done_delay = tile_done_delay - 1;
-      if (tile_done_delay == 0)
-        irq_known = irq_known | IRQ_TILE_DONE;
-    end
+    for (int bit_index = 0; bit_index < 3; bit_index++)
+      if (event_delay[bit_index] > 0) begin
+        event_delay[bit_index] = event_delay[bit_index] - 1;
+        if (event_delay[bit_index] == 0) begin
+          irq_known[bit_index] = 1'b1;
+          irq_possible[bit_index] = 1'b0;
+        end
+      end
     if (irq_settle > 0)
       irq_settle = irq_settle - 1;
     else if (core_checks && rst_n && core_quiet > 2 && !irq_unknown) begin
@@ -470,7 +483,6 @@ module nokomis_fbp_tb;
     out_next = segment_word(segment, 5);
     out_end = out_next + segment_word(segment, 6);
     segment_bp = segment_word(segment, 0) & FLAG_BP;
-    irq_possible = segment_word(segment, 7);
   endtask
 
   task automatic wait_stream(input int segment);
@@ -490,7 +502,7 @@ module nokomis_fbp_tb;
     logic [31:0] issue;
     int polls = 0;
     int computed = segment_word(segment, 8) + carry_computed;
-    int bound = segment_word(segment, 9) + carry_bound;
+    int bound = segment_word(segment, lanes == 4 ? 9 : 15) + carry_bound;
     bit has_stream = segment_word(segment, 4) != 0 || segment_word(segment, 6) != 0;
     wait_stream(segment);
     if (!has_stream)
@@ -501,8 +513,6 @@ module nokomis_fbp_tb;
       carry_computed = carry_computed + computed;
       carry_bound = carry_bound + bound;
       repeat (16) @(posedge clk);
-      irq_known = irq_known | irq_possible;
-      irq_possible = '0;
       return;
     end
     carry_computed = 0;
@@ -519,7 +529,7 @@ module nokomis_fbp_tb;
     apb_read(REG_ISSUE_CYCLES, '0, '0, 1'b0, issue);
     if (issue - issue_start < 256 * computed)
       fail($sformatf("ISSUE_CYCLES grew by %0d for %0d projections", issue - issue_start, computed));
-    if (lanes == 4 && computed > 0 && issue - issue_start > bound)
+    if (computed > 0 && issue - issue_start > bound)
       fail($sformatf("ISSUE_CYCLES grew by %0d, above the bound of %0d", issue - issue_start, bound));
     if (computed > 0)
       $display("segment %0d: %0d projections in %0d issue cycles (bound %0d)",
@@ -527,8 +537,6 @@ module nokomis_fbp_tb;
     computed_total = computed_total + computed;
     issue_total = issue_total + (issue - issue_start);
     issue_start = issue;
-    irq_known = irq_known | irq_possible;
-    irq_possible = '0;
     repeat (6) @(posedge clk);
     if (!irq_unknown && irq != ((irq_known & irq_enable) != 0))
       fail($sformatf("irq %0d at the end of segment %0d, status %b enable %b",
@@ -540,6 +548,7 @@ module nokomis_fbp_tb;
     irq_enable = '0;
     irq_known = '0;
     irq_possible = '0;
+    event_delay = '{0, 0, 0};
     tiles_done = 0;
     issue_start = 0;
     carry_computed = 0;
@@ -663,6 +672,9 @@ module nokomis_fbp_tb;
     if (data != 0)
       fail($sformatf("MODE read %h right after the core reset (pslverr %0d)", data, error));
     $display("first access after the core reset: pslverr %0d", error);
+
+    // Wait out the quiet cycles and the APB half's synchronizer
+    repeat (40) @(posedge clk);
   endtask
 
   // Cut APB accesses with the core reset in every handshake phase
@@ -688,7 +700,7 @@ module nokomis_fbp_tb;
           pulse_core_reset(24);
         end
       join
-      repeat (16) @(posedge clk);
+      repeat (40) @(posedge clk);
       apb_read(REG_GEOMETRY + 13'(8 * entry), '0, '0, 1'b0, low);
       apb_read(REG_GEOMETRY + 13'(8 * entry + 4), '0, '0, 1'b0, high);
       if ({high, low} != new_value && ({high, low} != old_value || !error))
@@ -706,7 +718,7 @@ module nokomis_fbp_tb;
       join
       if (data != (error ? 32'h0 : ID_VALUE))
         fail($sformatf("ID read cut by the core reset: %h with pslverr %0d", data, error));
-      repeat (16) @(posedge clk);
+      repeat (40) @(posedge clk);
     end
   endtask
 

@@ -44,7 +44,7 @@ class Run:
                      | (FLAG_BENCH if bench else 0) | (FLAG_PAUSE if pause else 0),
             "apb_first": len(self.apb), "in_first": len(self.ingest),
             "out_first": len(self.expect), "events": 0, "computed": 0,
-            "bound": 0, "tiles": 0, "params": []})
+            "bound": 0, "bound_two_lanes": 0, "tiles": 0, "params": []})
 
     def param(self, value):
         self.segments[-1]["params"].append(value)
@@ -87,19 +87,21 @@ class Run:
     def row(self, samples):
         beats = model.samples_to_beats(samples)
         for index, beat in enumerate(beats):
-            self.ingest.append((beat, index == len(beats) - 1))
+            self.ingest.append((beat, index == len(beats) - 1, 0))
         self.expect.extend(self.engine.filter_rows([beats]))
 
     def footprint(self, header, beats):
         header_beat = header.pack()
-        self.ingest.append((header_beat, not beats))
-        for index, beat in enumerate(beats):
-            self.ingest.append((beat, index == len(beats) - 1))
-        segment = self.segments[-1]
         received = model.Footprint(header_beat, beats)
+        self.ingest.append((header_beat, not beats, received.errors if not beats else 0))
+        for index, beat in enumerate(beats):
+            last = index == len(beats) - 1
+            self.ingest.append((beat, last, received.errors if last else 0))
+        segment = self.segments[-1]
         if not received.dropped:
             segment["computed"] += 1
             segment["bound"] += model.issue_bound(received, self.engine.geometry)
+            segment["bound_two_lanes"] += model.issue_bound(received, self.engine.geometry, lanes=2)
         out, _ = self.engine.footprint(header_beat, beats)
         segment["events"] |= received.errors
         if out:
@@ -121,12 +123,13 @@ class Run:
             apb_end = following["apb_first"] if following else len(self.apb)
             in_end = following["in_first"] if following else len(self.ingest)
             out_end = following["out_first"] if following else len(self.expect)
-            params = (segment["params"] + [0] * 5)[:5]
+            assert len(segment["params"]) <= 4
+            params = (segment["params"] + [0] * 4)[:4]
             words = [segment["flags"], segment["apb_first"], apb_end - segment["apb_first"],
                      segment["in_first"], in_end - segment["in_first"],
                      segment["out_first"], out_end - segment["out_first"],
                      segment["events"], segment["computed"], segment["bound"],
-                     segment["tiles"]] + params
+                     segment["tiles"]] + params + [segment["bound_two_lanes"]]
             assert len(words) == SEGMENT_WORDS
             segment_lines.append(" ".join(f"{word & 0xFFFFFFFF:08x}" for word in words))
 
@@ -139,7 +142,8 @@ class Run:
         write_file("segments.hex", segment_lines)
         write_file("apb.hex", [f"{op:02x}{error:02x}{address:04x}{data:08x}{mask:08x}00000000"
                                for op, error, address, data, mask in self.apb])
-        write_file("ingest.hex", [f"{int(last):01x}{beat:016x}" for beat, last in self.ingest])
+        write_file("ingest.hex", [f"{errors << 1 | int(last):01x}{beat:016x}"
+                                  for beat, last, errors in self.ingest])
         write_file("expect.hex", [f"{int(last):01x}{beat:016x}" for beat, last in self.expect])
         print(f"{self.name}: {len(self.segments)} segments, {len(self.apb)} APB operations, "
               f"{len(self.ingest)} ingest beats, {len(self.expect)} output beats")
