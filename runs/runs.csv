@@ -9,3 +9,12 @@ bp_partition_synth_lanes4,bp_partition,synth,4736dde,-0.770,-47.514,,,,546766,31
 bp_partition_synth_lanes2,bp_partition,synth,4736dde,-0.553,-18.065,,,,441128,22307,LANES=2; synthesis estimate with ideal clocks before repair
 bp_partition_place_lanes4,bp_partition,place,4736dde,0.322,0.000,-0.671,0.087,,684196,37023,flow 8e758af; hold is at SRAM inputs with ideal clocks; utilization 77.2%
 bp_partition_place_lanes2,bp_partition,place,4736dde,0.314,0.000,-0.669,0.096,,569471,27759,LANES=2 trial; utilization 79.5%
+nokomis_fbp_synth,nokomis_fbp,synth,c697ed0,-1.533,,,,,620156,42506,top's own cells with partitions and SRAMs as boxes; netlist timing with ideal clocks before repair; outline 3423.36 x 2033.64 um = 6.962 mm2
+nokomis_fbp_place_1,nokomis_fbp,place,8198996,-0.976,-22.765,,,,,,flow de0c38e; early partition view 1111.68 um wide; no repair; SRAM capture flops free
+nokomis_fbp_place_2,nokomis_fbp,place,8198996,-1.118,-27.290,,,,,,capture flops in one strip at each SRAM's pin edge; no repair
+nokomis_fbp_place_3,nokomis_fbp,place,8198996,0.040,0.000,-0.516,,,,,setup repair after detailed placement
+nokomis_fbp_place_4,nokomis_fbp,place,8198996,-0.005,-0.006,-0.519,,,,,east channels closed to cells; HPWL 3.64 m against 3.91 m with them open
+nokomis_fbp_place_5,nokomis_fbp,place,1e71ff8,-0.044,-0.044,-0.645,,,747282,,partition view 1559.52 um wide (LANES=4); die 7.647 mm2 over the 7 mm2 limit
+nokomis_fbp_place_6,nokomis_fbp,place,1e71ff8,-0.016,-0.016,-0.513,,,748748,48723,port buffers sg13g2_buf_4; die 7.647 mm2
+nokomis_fbp_place_7,nokomis_fbp,place,c697ed0,-0.084,-0.346,-0.546,,,749777,48930,LANES=2 partition view 1389.60 um wide; die 6.962 mm2
+nokomis_fbp_place,nokomis_fbp,place,c697ed0,0.300,0.000,-0.542,,,753399,49059,flow 59216cc; capture strips in segments of eight bits; spine utilization 65.2%; ideal clocks; hold not repaired
