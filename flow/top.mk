@@ -12,27 +12,27 @@ TOP_PLACED   := $(TOP_DIR)/nokomis_fbp_placed.def
 TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # Partition views, slow and fast
-TOP_PARTITION_DIR      ?= $(CURDIR)/build/bp_partition/abstract
+TOP_PARTITION_DIR      ?= build/bp_partition/abstract
 TOP_PARTITION_LEF      ?= $(TOP_PARTITION_DIR)/bp_partition.lef
 TOP_PARTITION_LIB_SLOW ?= $(TOP_PARTITION_DIR)/bp_partition_slow.lib
 TOP_PARTITION_LIB_FAST ?= $(TOP_PARTITION_DIR)/bp_partition_fast.lib
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_DIR)/orfs \
-  TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_PARTITION_LEF=$(TOP_PARTITION_LEF) \
-  TOP_PARTITION_LIB_SLOW=$(TOP_PARTITION_LIB_SLOW) TOP_PARTITION_LIB_FAST=$(TOP_PARTITION_LIB_FAST)
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_PARTITION_LEF=$(abspath $(TOP_PARTITION_LEF)) \
+  TOP_PARTITION_LIB_SLOW=$(abspath $(TOP_PARTITION_LIB_SLOW)) TOP_PARTITION_LIB_FAST=$(abspath $(TOP_PARTITION_LIB_FAST))
 
 .PHONY: top-synth top-floorplan top-place top-def top-picture top-early
 
 # Synthesis, partitions as boxes of their Liberty view
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LIB_SLOW) $(TOP_PARTITION_LEF)
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LEF)
 	mkdir -p $(TOP_DIR)/synth
 	@echo "top-synth: $(words $(TOP_RTL)) RTL files, log in $(TOP_DIR)/synth/synth.log"
 	SYNTH_TOP=nokomis_fbp SYNTH_OUT=$(TOP_DIR)/synth SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
-	  SYNTH_BLACKBOXES=bp_partition SYNTH_EXTRA_LIBS=$(TOP_PARTITION_LIB_SLOW) \
-	  SYNTH_EXTRA_LEFS=$(TOP_PARTITION_LEF) PLATFORM_DIR=$(TOP_PLATFORM) THREADS=$(THREADS) \
+	  SYNTH_BLACKBOXES=bp_partition SYNTH_EXTRA_LIBS=$(abspath $(TOP_PARTITION_LIB_SLOW)) \
+	  SYNTH_EXTRA_LEFS=$(abspath $(TOP_PARTITION_LEF)) PLATFORM_DIR=$(TOP_PLATFORM) THREADS=$(THREADS) \
 	  $(call SYNTH_CMD,$(TOP_DIR)/synth) >$(TOP_DIR)/synth/synth.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/synth/synth.log; exit 1; }
 	@grep -i "area\|cells\|wns\|tns" $(TOP_DIR)/synth/area.txt $(TOP_DIR)/synth/synth.log | tail -8
@@ -71,9 +71,9 @@ top-def:
 	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_ODB_SDC=$(TOP_RESULTS)/3_place.sdc TOP_DEF=$(TOP_PLACED) \
 	  TOP_PLATFORM=$(TOP_PLATFORM) TOP_REPORT_PATHS=20 \
 	  TOP_SLOW_LIBS="$(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	    $(TOP_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(TOP_PARTITION_LIB_SLOW)" \
+	    $(TOP_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(abspath $(TOP_PARTITION_LIB_SLOW))" \
 	  TOP_FAST_LIBS="$(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-	    $(TOP_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib $(TOP_PARTITION_LIB_FAST)" \
+	    $(TOP_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib $(abspath $(TOP_PARTITION_LIB_FAST))" \
 	  $(PNR_CMD) $(TOP_FLOW)/report.tcl 2>&1 | tee $(TOP_DIR)/place_report.log
 
 top-picture:
