@@ -677,7 +677,13 @@ module nokomis_fbp_tb;
     repeat (40) @(posedge clk);
   endtask
 
-  // Cut APB accesses with the core reset in every handshake phase
+  // Cut APB accesses with the core reset in every handshake phase. Every
+  // fourth and fifth pulse lasts one or two cycles, shorter than the APB
+  // half's synchronizer, so that the core can come up under a request.
+  function automatic int pulse_cycles(input int step);
+    return (step % 4 == 0) ? 1 : (step % 4 == 1) ? 2 : 24;
+  endfunction
+
   task automatic core_reset_phases();
     logic [31:0] data;
     logic [31:0] low;
@@ -685,8 +691,8 @@ module nokomis_fbp_tb;
     bit error;
     bit done;
     int wait_cycles;
-    for (int step = 0; step < 12; step++) begin
-      automatic int entry = 496 + step;
+    for (int step = 0; step < 16; step++) begin
+      automatic int entry = 496 + step % 12;
       automatic logic [63:0] old_value = {draw(32'hFFFF_FFFF), draw(32'hFFFF_FFFF)};
       automatic logic [63:0] new_value = {draw(32'hFFFF_FFFF), draw(32'hFFFF_FFFF)};
       apb_write(REG_GEOMETRY + 13'(8 * entry), old_value[31:0], 1'b0);
@@ -697,7 +703,7 @@ module nokomis_fbp_tb;
         begin
           @(posedge apb_clk);
           #(step * 10.0 + 3.1);
-          pulse_core_reset(24);
+          pulse_core_reset(pulse_cycles(step));
         end
       join
       repeat (40) @(posedge clk);
@@ -707,13 +713,13 @@ module nokomis_fbp_tb;
         fail($sformatf("geometry entry %0d is %h after a cut write (pslverr %0d), expected %h or %h",
                        entry, {high, low}, error, new_value, old_value));
     end
-    for (int step = 0; step < 12; step++) begin
+    for (int step = 0; step < 16; step++) begin
       fork
         apb_access(1'b0, REG_ID, '0, data, error, done, wait_cycles);
         begin
           @(posedge apb_clk);
           #(step * 10.0 + 5.3);
-          pulse_core_reset(24);
+          pulse_core_reset(pulse_cycles(step + 1));
         end
       join
       if (data != (error ? 32'h0 : ID_VALUE))
@@ -723,9 +729,11 @@ module nokomis_fbp_tb;
   endtask
 
   // Cut APB accesses with the APB reset in every handshake phase
+  localparam int APB_RESET_STEPS = 36;
+
   task automatic apb_reset_pulse(input int step);
     @(posedge apb_clk);
-    #(step * 10.0 + 2.3);
+    #(step * 3.3 + 2.3);
     apb_rst_n = 1'b0;
     repeat (3) @(posedge apb_clk);
     #(7.1);
@@ -737,7 +745,7 @@ module nokomis_fbp_tb;
     bit error;
     bit done;
     int wait_cycles;
-    for (int step = 0; step < 12; step++) begin
+    for (int step = 0; step < APB_RESET_STEPS; step++) begin
       automatic logic [2:0] old_enable = irq_enable;
       automatic logic [2:0] new_enable = 3'(step + 1);
       irq_unknown = 1'b1;
@@ -766,8 +774,8 @@ module nokomis_fbp_tb;
     bit error;
     bit done;
     int wait_cycles;
-    for (int step = 0; step < 12; step++) begin
-      automatic int entry = 480 + step;
+    for (int step = 0; step < APB_RESET_STEPS; step++) begin
+      automatic int entry = 464 + step % 32;
       automatic logic [63:0] old_value = {draw(32'hFFFF_FFFF), draw(32'hFFFF_FFFF)};
       automatic logic [63:0] new_value = {draw(32'hFFFF_FFFF), draw(32'hFFFF_FFFF)};
       apb_write(REG_GEOMETRY + 13'(8 * entry), old_value[31:0], 1'b0);
@@ -783,7 +791,7 @@ module nokomis_fbp_tb;
         fail($sformatf("geometry entry %0d is %h after a cut write (done %0d), expected %h or %h",
                        entry, {high, low}, done, new_value, old_value));
     end
-    for (int step = 0; step < 12; step++) begin
+    for (int step = 0; step < APB_RESET_STEPS; step++) begin
       fork
         apb_access(1'b1, REG_MODE, 32'h0, data, error, done, wait_cycles);
         apb_reset_pulse(step);
