@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 -include flow/top.mk
+include ci.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c

@@ -1,0 +1,30 @@
+# Continuous integration
+
+CI_OUT := build/ci
+
+.PHONY: ci ci-function ci-flow ci-early ci-checks
+
+# Run every check that a landing must pass
+ci: ci-function ci-flow ci-early ci-checks
+	@echo "ci: every check passed or stands in signoff/pending"
+
+# Check the lock, the design description, the bench, coverage and mutants
+ci-function:
+	mkdir -p $(CI_OUT)
+	signoff run signoff/nokomis_fbp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(CI_OUT)/nokomis_fbp_function
+	signoff run signoff/bp_partition.toml --only lock,design,bench -j $(THREADS) \
+	  --out $(CI_OUT)/bp_partition_function
+
+# Build both levels at full size as far as the flow goes, with equivalence
+ci-flow:
+	$(MAKE) --no-print-directory partition
+	$(MAKE) --no-print-directory top-place
+
+# Hold both placed levels to their constraints before routing
+ci-early: ci-flow
+	$(MAKE) --no-print-directory partition-early top-early
+
+# Run the project's own checks on the placed levels
+ci-checks: ci-flow
+	$(MAKE) --no-print-directory floorplan-check
