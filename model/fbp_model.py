@@ -236,10 +236,17 @@ def drain(accumulators):
     return beats
 
 
+FULL_RATE_SCALE = 4608
+
+
+def max_scale(footprint, table):
+    return max(Geometry.unpack(table[entry_index(footprint.header.proj, q)]).scale
+               for q in range(PLANES))
+
+
 def issue_bound(footprint, table, lanes=4):
     """The specification's longest issue window of one computed footprint, in cycles."""
-    scale = max(Geometry.unpack(table[entry_index(footprint.header.proj, q)]).scale
-                for q in range(PLANES))
+    scale = max_scale(footprint, table)
     steps = 4 // lanes
     return 256 * max(steps * 2 * 4096, 3 * scale) // (2 * 4096) + 64
 

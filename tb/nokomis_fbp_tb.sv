@@ -3,7 +3,7 @@
 module nokomis_fbp_tb;
 
   localparam int MAX_SEGMENTS = 64;
-  localparam int SEGMENT_WORDS = 16;
+  localparam int SEGMENT_WORDS = 20;
   localparam int MAX_APB = 4096;
   localparam int MAX_BEATS = 16384;
   localparam int NEVER = 32'h7FFF_FFFF;
@@ -119,6 +119,11 @@ module nokomis_fbp_tb;
   int out_hold_at = NEVER;
   int in_gap_percent = 0;
   int out_stall_percent = 0;
+  int in_burst = 0;
+  int out_burst = 0;
+  int last_stalls [2] = '{0, 0};
+  int last_held = -1;
+  int in_gaps [2] = '{0, 0};
   bit segment_bp = 1'b0;
   longint first_in_cycle = -1;
   longint last_out_cycle = -1;
@@ -212,6 +217,13 @@ module nokomis_fbp_tb;
       s_axis_tvalid <= 1'b0;
     end else if (s_axis_tvalid && !accepted) begin
       s_axis_tvalid <= 1'b1;
+    end else if (in_burst > 0) begin
+      in_burst = in_burst - 1;
+      in_gaps[segment_bp] = in_gaps[segment_bp] + 1;
+      s_axis_tvalid <= 1'b0;
+    end else if (in_gap_percent > 0 && draw(1000) < 8) begin
+      in_burst = draw(40);
+      s_axis_tvalid <= 1'b0;
     end else if (in_next < in_end && in_next < in_stop && draw(100) >= in_gap_percent) begin
       s_axis_tvalid <= 1'b1;
       s_axis_tdata <= ingest[in_next][63:0];
@@ -226,9 +238,10 @@ module nokomis_fbp_tb;
   // Check the output stream
   always @(posedge clk) begin
     automatic bit stalled = m_axis_tvalid && !m_axis_tready;
-    automatic bit stall_burst = draw(1000) < 5;
+    if (stalled && m_axis_tlast)
+      last_stalls[segment_bp] = last_stalls[segment_bp] + 1;
     if (core_checks && rst_n) begin
-      if (previous_stalled && (!m_axis_tvalid || {m_axis_tlast, m_axis_tdata} != previous_beat))
+      if (previous_stalled && (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tdata} !== previous_beat))
         fail($sformatf("m_axis changed while stalled: valid %0d beat %h, held %h",
                        m_axis_tvalid, {m_axis_tlast, m_axis_tdata}, previous_beat));
       if (m_axis_tvalid && m_axis_tready) begin
@@ -249,9 +262,20 @@ module nokomis_fbp_tb;
     end
     previous_stalled = core_checks && rst_n && stalled;
     previous_beat = {m_axis_tlast, m_axis_tdata};
-    if (out_next >= out_hold_at)
-      m_axis_tready <= 1'b0;
-    else if (stall_burst)
+    if (out_burst > 0)
+      out_burst = out_burst - 1;
+    else if (out_stall_percent > 0 && draw(1000) < 8)
+      out_burst = 1 + draw(48);
+
+
+    // Hold every last beat for three cycles in the stall run
+    if (out_stall_percent > 0 && out_next < out_end && expected[out_next][64]) begin
+      if (m_axis_tvalid)
+        last_held = last_held + 1;
+    end else begin
+      last_held = -1;
+    end
+    if (out_next >= out_hold_at || out_burst > 0 || (last_held >= 0 && last_held < 3))
       m_axis_tready <= 1'b0;
     else
       m_axis_tready <= draw(100) >= out_stall_percent;
@@ -269,6 +293,9 @@ module nokomis_fbp_tb;
       if (core_quiet < 1000)
         core_quiet = core_quiet + 1;
     end
+    if (core_checks && $isunknown({s_axis_tready, m_axis_tvalid, irq}))
+      fail($sformatf("unknown control output: s_axis_tready %b m_axis_tvalid %b irq %b",
+                     s_axis_tready, m_axis_tvalid, irq));
     if (core_checks && (!rst_n || core_quiet <= 10)) begin
       if (s_axis_tready)
         fail($sformatf("s_axis_tready high %0d cycles after the core reset", core_quiet));
@@ -316,6 +343,8 @@ module nokomis_fbp_tb;
         fail("apb_pready high during the APB reset");
     end else begin
       apb_reset_edges = 0;
+      if (apb_checks && ($isunknown(apb_pready) || (apb_pready && $isunknown({apb_pslverr, apb_prdata}))))
+        fail($sformatf("unknown APB response: pready %b pslverr %b prdata %h", apb_pready, apb_pslverr, apb_prdata));
     end
   end
 
@@ -329,7 +358,7 @@ module nokomis_fbp_tb;
       pix_since_release = 0;
       if (pix_reset_edges >= 3)
         pix_checks = 1'b1;
-      if (pix_checks && pix_data_out != '0)
+      if (pix_checks && pix_data_out !== '0)
         fail($sformatf("pix_data_out %h during the pixel reset", pix_data_out));
     end else begin
       pix_reset_edges = 0;
@@ -337,10 +366,10 @@ module nokomis_fbp_tb;
         pix_since_release = pix_since_release + 1;
       if (pix_checks) begin
         if (pix_since_release <= 6) begin
-          if (pix_data_out != '0 && pix_data_out != pix_history[1])
+          if (pix_data_out !== '0 && pix_data_out !== pix_history[1])
             fail($sformatf("pix_data_out %h after the pixel reset, expected 0 or %h",
                            pix_data_out, pix_history[1]));
-        end else if (pix_data_out != pix_history[1]) begin
+        end else if (pix_data_out !== pix_history[1]) begin
           fail($sformatf("pix_data_out %h, expected %h", pix_data_out, pix_history[1]));
         end
       end
@@ -357,7 +386,11 @@ module nokomis_fbp_tb;
       fail($sformatf("pix_clk_out %b while pix_clk is %b", pix_clk_out, pix_clk));
   end
 
-  // Carry out one APB access; done is 0 when the APB reset cut it
+  // Carry out one APB access; done is 0 when the APB reset cut it. Half of
+  // the accesses that follow another at once start in its last cycle, with
+  // no idle cycle between the transfers.
+  realtime apb_end_time = -1.0;
+
   task automatic apb_access(input bit write, input logic [12:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit error, output bit done,
                             output int wait_cycles);
@@ -366,7 +399,8 @@ module nokomis_fbp_tb;
     error = 1'b0;
     done = 1'b0;
     wait_cycles = 0;
-    @(posedge apb_clk);
+    if ($realtime != apb_end_time || draw(2) == 0)
+      @(posedge apb_clk);
     if (!apb_rst_n)
       return;
     apb_psel <= 1'b1;
@@ -394,6 +428,7 @@ module nokomis_fbp_tb;
         wait_cycles = waited;
         apb_psel <= 1'b0;
         apb_penable <= 1'b0;
+        apb_end_time = $realtime;
         last_progress = cycle;
         return;
       end
@@ -494,6 +529,7 @@ module nokomis_fbp_tb;
   longint issue_start = 0;
   int carry_computed = 0;
   int carry_bound = 0;
+  int carry_steep = 0;
   int computed_total = 0;
   longint issue_total = 0;
 
@@ -503,6 +539,7 @@ module nokomis_fbp_tb;
     int polls = 0;
     int computed = segment_word(segment, 8) + carry_computed;
     int bound = segment_word(segment, lanes == 4 ? 9 : 15) + carry_bound;
+    int steep = segment_word(segment, 16) + carry_steep;
     bit has_stream = segment_word(segment, 4) != 0 || segment_word(segment, 6) != 0;
     wait_stream(segment);
     if (!has_stream)
@@ -510,13 +547,15 @@ module nokomis_fbp_tb;
 
     // Leave a tile open and judge only its error bits
     if (segment_word(segment, 0) & FLAG_OPEN) begin
-      carry_computed = carry_computed + computed;
-      carry_bound = carry_bound + bound;
+      carry_computed = computed;
+      carry_bound = bound;
+      carry_steep = steep;
       repeat (16) @(posedge clk);
       return;
     end
     carry_computed = 0;
     carry_bound = 0;
+    carry_steep = 0;
     repeat (4) @(posedge clk);
     do begin
       apb_read(REG_STATUS, '0, '0, 1'b0, status);
@@ -531,6 +570,11 @@ module nokomis_fbp_tb;
       fail($sformatf("ISSUE_CYCLES grew by %0d for %0d projections", issue - issue_start, computed));
     if (computed > 0 && issue - issue_start > bound)
       fail($sformatf("ISSUE_CYCLES grew by %0d, above the bound of %0d", issue - issue_start, bound));
+
+    // Expect no stall at all when every plane's scale is at most 9/8
+    if (steep == 0 && issue - issue_start != 1024 / lanes * computed)
+      fail($sformatf("ISSUE_CYCLES grew by %0d for %0d projections at full rate, expected %0d",
+                     issue - issue_start, computed, 1024 / lanes * computed));
     if (computed > 0)
       $display("segment %0d: %0d projections in %0d issue cycles (bound %0d)",
                segment, computed, issue - issue_start, bound);
@@ -553,6 +597,7 @@ module nokomis_fbp_tb;
     issue_start = 0;
     carry_computed = 0;
     carry_bound = 0;
+    carry_steep = 0;
     mode_bp = 1'b0;
   endtask
 
@@ -898,6 +943,14 @@ module nokomis_fbp_tb;
         $display("FIGURE workload_updates_per_cycle %0.3f", 4096.0 * computed_total / workload_cycles);
         $display("FIGURE cycles %0d", workload_cycles);
       end
+    end
+
+    // Make sure the stall run stalled both streams in both modes
+    if (test == "stalls") begin
+      $display("stalls: m_axis held on tlast %0d times in filter and %0d in backprojection mode, %0d and %0d ingest gap cycles",
+               last_stalls[0], last_stalls[1], in_gaps[0], in_gaps[1]);
+      if (last_stalls[0] == 0 || last_stalls[1] == 0 || in_gaps[0] == 0 || in_gaps[1] == 0)
+        fail("the stall run left a stream or a mode without stalls");
     end
 
     repeat (20) @(posedge clk);

@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import fbp_model as model  # noqa: E402
 from fbp_model import Geometry, Header  # noqa: E402
 
-SEGMENT_WORDS = 16
+SEGMENT_WORDS = 20
 FLAG_BP = 1
 FLAG_CUT = 2
 FLAG_BENCH = 4
@@ -44,7 +44,7 @@ class Run:
                      | (FLAG_BENCH if bench else 0) | (FLAG_PAUSE if pause else 0),
             "apb_first": len(self.apb), "in_first": len(self.ingest),
             "out_first": len(self.expect), "events": 0, "computed": 0,
-            "bound": 0, "bound_two_lanes": 0, "tiles": 0, "params": []})
+            "bound": 0, "bound_two_lanes": 0, "steep": 0, "tiles": 0, "params": []})
 
     def param(self, value):
         self.segments[-1]["params"].append(value)
@@ -102,6 +102,8 @@ class Run:
             segment["computed"] += 1
             segment["bound"] += model.issue_bound(received, self.engine.geometry)
             segment["bound_two_lanes"] += model.issue_bound(received, self.engine.geometry, lanes=2)
+            if model.max_scale(received, self.engine.geometry) > model.FULL_RATE_SCALE:
+                segment["steep"] += 1
         out, _ = self.engine.footprint(header_beat, beats)
         segment["events"] |= received.errors
         if out:
@@ -129,7 +131,7 @@ class Run:
                      segment["in_first"], in_end - segment["in_first"],
                      segment["out_first"], out_end - segment["out_first"],
                      segment["events"], segment["computed"], segment["bound"],
-                     segment["tiles"]] + params + [segment["bound_two_lanes"]]
+                     segment["tiles"]] + params + [segment["bound_two_lanes"], segment["steep"], 0, 0, 0]
             assert len(words) == SEGMENT_WORDS
             segment_lines.append(" ".join(f"{word & 0xFFFFFFFF:08x}" for word in words))
 
@@ -414,6 +416,20 @@ def edges():
             header = Header(proj=31, pitch=pitch, u0=517, v0=203 + index % 4, x0=448, y0=96)
         rows = 1 + index % 4
         run.footprint(header, random_words(rng, rows * pitch, 32767))
+    # Tile D: the south-east partition's planes at scale 2.0, the others at 1.0
+    run.segment(bp=True)
+    run.clear_irq()
+    uneven = {}
+    for proj in (20, 21, 22, 23):
+        uneven[proj] = plane_set(rng, [4096] * 12 + [8192] * 4, (700, 40), (900, 80),
+                                 spread_u=0.3, spread_v=0.05)
+        for q, geometry in enumerate(uneven[proj]):
+            run.write_geometry(proj, q, geometry)
+    run.configure_bp(4)
+    run.segment(bp=True)
+    for proj in (20, 21, 22, 23):
+        header, rows = covering_header(uneven[proj], proj, 672, 38)
+        run.footprint(header, random_words(rng, rows * header.pitch, 3000))
     run.segment(bp=True)
     run.clear_irq()
     run.read(model.REG_TILES)
