@@ -152,8 +152,9 @@ reset.
 
 Interrupt: ``irq`` is 1 while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is 1. It
 is registered, so it follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one ``clk``
-cycle later. An event sets its ``IRQ_STATUS`` bit two ``clk`` cycles after
-the handshake that causes it: the footprint's ``tlast`` beat on ``s_axis`` for
+cycle later. An event sets its ``IRQ_STATUS`` bit at the first rising ``clk``
+edge after the edge of the handshake that causes it, and ``irq`` rises at the
+second. The handshake is the footprint's ``tlast`` beat on ``s_axis`` for
 ``OVERFLOW`` and ``LENGTH``, and the tile's last beat on ``m_axis`` for
 ``TILE_DONE``. ``TILES`` steps in the same cycle as ``TILE_DONE`` is set.
 
