@@ -140,10 +140,9 @@ module nokomis_fbp_tb;
 
   logic [2:0] irq_enable = '0;
   logic [2:0] irq_known = '0;
-  logic [2:0] irq_possible = '0;
   int irq_settle = 0;
   bit irq_unknown = 1'b0;
-  int event_delay [3] = '{0, 0, 0};
+  longint event_due [3] = '{0, 0, 0};
   int tiles_done = 0;
   bit mode_bp = 1'b0;
 
@@ -304,32 +303,26 @@ module nokomis_fbp_tb;
     end
   end
 
-  // Expect an event's status bit two cycles after its handshake and irq one cycle later
+  // Expect an event's status bit at the first edge after its handshake and
+  // irq at the second, so irq is seen high from the third edge on
   task automatic raise_events(input logic [2:0] events);
     for (int bit_index = 0; bit_index < 3; bit_index++)
-      if (events[bit_index]) begin
-        irq_possible[bit_index] = 1'b1;
-        event_delay[bit_index] = 4;
-      end
+      if (events[bit_index])
+        event_due[bit_index] = cycle + 3;
   endtask
 
-  // Check irq against the known and possible status bits
+  // Check irq against the status bits at every edge
   always @(posedge clk) begin
     for (int bit_index = 0; bit_index < 3; bit_index++)
-      if (event_delay[bit_index] > 0) begin
-        event_delay[bit_index] = event_delay[bit_index] - 1;
-        if (event_delay[bit_index] == 0) begin
-          irq_known[bit_index] = 1'b1;
-          irq_possible[bit_index] = 1'b0;
-        end
+      if (event_due[bit_index] != 0 && cycle >= event_due[bit_index]) begin
+        irq_known[bit_index] = 1'b1;
+        event_due[bit_index] = 0;
       end
     if (irq_settle > 0)
       irq_settle = irq_settle - 1;
     else if (core_checks && rst_n && core_quiet > 2 && !irq_unknown) begin
-      if (irq && ((irq_known | irq_possible) & irq_enable) == 0)
-        fail($sformatf("irq high with status %b possible %b enable %b", irq_known, irq_possible, irq_enable));
-      if (!irq && (irq_known & irq_enable) != 0)
-        fail($sformatf("irq low with status %b enable %b", irq_known, irq_enable));
+      if (irq !== ((irq_known & irq_enable) != 0))
+        fail($sformatf("irq %b with status %b and enable %b", irq, irq_known, irq_enable));
     end
   end
 
@@ -591,8 +584,7 @@ module nokomis_fbp_tb;
   task automatic core_reset_state();
     irq_enable = '0;
     irq_known = '0;
-    irq_possible = '0;
-    event_delay = '{0, 0, 0};
+    event_due = '{0, 0, 0};
     tiles_done = 0;
     issue_start = 0;
     carry_computed = 0;
