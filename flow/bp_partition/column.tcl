@@ -1,14 +1,17 @@
 # Macro column
 
 # The six SRAMs stand in one column on the west side, from the south:
-# accumulators 3 and 2, the odd and even projection banks, accumulators 1 and 0.
+# accumulators 3 and 1, the odd and even projection banks, accumulators 2 and 0.
 # Each pair faces its pin edges across a logic band, and pairs meet back to
-# back. All pins of these macros lie on their lower edge, so the lower macro
+# back. Accumulators of rows r and r + 2 share a band, because at LANES = 2
+# one lane writes both. Paired otherwise, the lanes' read-modify-write and
+# address logic settles in the projection band between its two accumulators,
+# and the global route overflows there and over the macros. All pins of these macros lie on their lower edge, so the lower macro
 # of a pair is mirrored (MX) and the upper one stays R0.
 set ::column_pairs {
-  {u_acc_3 u_acc_2}
+  {u_acc_3 u_acc_1}
   {u_bank_odd u_bank_even}
-  {u_acc_1 u_acc_0}
+  {u_acc_2 u_acc_0}
 }
 set ::column_band_um 50.0
 set ::column_halo_um 10.0
