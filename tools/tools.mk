@@ -10,6 +10,11 @@ SYNTH_REF    = $(SYNTH_EXE) ref
 export OPENROAD_EXE := /usr/local/bin/laypnr
 PNR_CMD = $(OPENROAD_EXE) -no_splash -threads $(THREADS) -exit
 
+# Clock tree bounds of laypnr's tree builder, which otherwise spends skew on
+# timing. The register tree keeps within 0.2 ns, and its leaves aim at 0.2 ns
+# of slew at the slow corner, under 0.15 ns at the typical one.
+export CTS_BOUNDS := -max_skew 0.2 -max_sink_slew 0.2
+
 # Equivalence
 EQCHECK_EXE := /usr/local/bin/eqcheck
 
