@@ -21,7 +21,6 @@ FLAG_OPEN = 16
 
 OP_WRITE = 1
 OP_READ = 2
-ERR_ANY = 0xFF
 
 
 class Run:
@@ -54,13 +53,13 @@ class Run:
 
     # APB operations
 
-    def write(self, address, data, error=None):
-        seen = self.engine.apb_write(address, data)
-        self.apb.append((OP_WRITE, seen if error is None else error, address, data & 0xFFFFFFFF, 0))
+    def write(self, address, data):
+        error = self.engine.apb_write(address, data)
+        self.apb.append((OP_WRITE, error, address, data & 0xFFFFFFFF, 0))
 
-    def read(self, address, mask=0xFFFFFFFF, error=None):
-        data, seen = self.engine.apb_read(address)
-        self.apb.append((OP_READ, seen if error is None else error, address, data, mask))
+    def read(self, address, mask=0xFFFFFFFF):
+        data, error = self.engine.apb_read(address)
+        self.apb.append((OP_READ, error, address, data, mask))
 
     def configure_filter(self, coef, shift):
         self.write(model.REG_MODE, 0)
@@ -273,7 +272,7 @@ def filter_run():
     run.segment(bp=False)
     coef = [(-32768 if k % 2 else 32767) for k in range(17)]
     run.configure_filter(coef, 20)
-    peak = [(32767 if (j // 1) % 2 == 0 else -32768) for j in range(48)]
+    peak = [32767 if j % 2 == 0 else -32768 for j in range(48)]
     run.row(peak)
     run.row([-value - 1 for value in peak])
     run.segment(bp=False)
