@@ -714,8 +714,8 @@ module nokomis_fbp_tb;
     repeat (40) @(posedge clk);
   endtask
 
-  // Cut APB accesses with the core reset in every handshake phase. Every
-  // fourth and fifth pulse lasts one or two cycles, shorter than the APB
+  // Cut APB accesses with the core reset in every handshake phase. The first
+  // two pulses of every four last one and two cycles, shorter than the APB
   // half's synchronizer, so that the core can come up under a request.
   function automatic int pulse_cycles(input int step);
     return (step % 4 == 0) ? 1 : (step % 4 == 1) ? 2 : 24;
@@ -897,6 +897,7 @@ module nokomis_fbp_tb;
   initial begin
     string folder;
     longint workload_cycles;
+    bit figures_printed = 1'b0;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("lanes=%d", lanes));
@@ -929,7 +930,8 @@ module nokomis_fbp_tb;
 
     for (int segment = 0; segment < segment_count; segment++) begin
       run_segment(segment);
-      if (segment == 1 && test == "workload") begin
+      if (test == "workload" && computed_total > 0 && !figures_printed) begin
+        figures_printed = 1'b1;
         workload_cycles = last_out_cycle - first_in_cycle + 1;
         $display("FIGURE updates_per_cycle %0.3f", 4096.0 * computed_total / issue_total);
         $display("FIGURE workload_updates_per_cycle %0.3f", 4096.0 * computed_total / workload_cycles);
