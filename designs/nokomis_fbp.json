@@ -63,10 +63,38 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "nokomis_fbp_tb",
+    "files": [
+      "tb/nokomis_fbp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=filter",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=edges",
+      "+test=errors",
+      "+test=registers",
+      "+test=busy",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=pix_reset"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/fbp_model.py",
-  "macros": [],
+  "macros": [
+    "bp_partition",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/nokomis_fbp/config.mk",

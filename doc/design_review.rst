@@ -1,0 +1,207 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements alone,
+by working concrete cases through it. A second review of the plan found six
+more cases (S1 to S6). Every finding below was checked against the plan and
+the kit's views, and the plan was changed as stated. The last column names the
+testbench run (``+test=NAME``) or flow run that covers the case.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With registered partition ports, ``m_axis_tready`` falls in cycle e and
+       reaches the partition in e+2. Reads issued in e+1 and e+2 meet a full
+       skid buffer, and a beat is sent twice when ready rises again.
+     - serious
+     - Credit-based drain. The output FIFO grants one credit per free,
+       unpromised entry and is deeper than the round trip.
+     - ``stalls``: random ``m_axis_tready`` stalls during drains and on
+       ``tlast``, checked voxel by voxel
+   * - R2
+     - A tile at X0 = 64 with plane scale 0.875 and offset 10.0 sampled
+       u = -56 in place of 66, because the shifts left out the tile origin.
+     - serious
+     - The header carries X0 and Y0, and the top forms
+       shift = offset + scale x origin - footprint origin.
+     - ``workload``: several tiles at nonzero origins, planes of different
+       scales
+   * - R3
+     - Four adjacent voxels of one row a cycle touch 17 words of a bank in 16
+       cycles at scale 1.0, so throughput was 15.06.
+     - serious
+     - Lane y owns tile row y and the lanes step together along x. Full rate
+       holds to scale 9/8, with prefetch across plane changes. Above it the
+       lanes stall by the stated rule.
+     - ``workload`` prints ``FIGURE updates_per_cycle`` (goal 16.0);
+       ``edges`` runs a scale above 9/8
+   * - R4
+     - V0 = 101 put footprint row 0 in the odd bank, so a plane with
+       v = 0.25 interpolated the wrong pair of rows.
+     - serious
+     - Bank parity is counted from the footprint's first row.
+     - ``workload`` and ``edges`` with odd and even V0
+   * - R5
+     - ``apb_rst_n`` cleared request, address and data after the core's first
+       synchronizer stage took the request, and ``rst_n`` cleared the
+       acknowledge while ``apb_clk`` sampled it.
+     - serious
+     - Each half is reset by either reset, released in its own domain, and
+       the held address and data load only while the handshake is idle. S2
+       refines the assertion.
+     - ``apb_reset`` and ``core_reset``: each reset alone at many points of
+       an access, and an access in the first cycle after release
+   * - R6
+     - A mode write after 20 of 60 beats of a footprint sent the rest through
+       the FIR, and the sequencer waited for a ``tlast`` that never came.
+     - serious
+     - Operation-changing writes are carried out only while the engine is
+       idle, and otherwise end with ``apb_pslverr``.
+     - ``busy``: each such write in a footprint, in compute, in a held
+       drain and in a filter row
+   * - R7
+     - With ``LANES`` = 2 mapped as lane = x mod 2, a lane owned 512 voxels on
+       a 256-word bank and voxels wrapped onto others.
+     - serious
+     - Banks stay one per tile row. At ``LANES`` = 2, lane l serves rows l and
+       l + 2 on alternate steps.
+     - every run at both ``LANES`` values against the model
+       (``tests/run_lanes.sh``)
+   * - R8
+     - A footprint needing 294 words of one bank wrapped row 10 over row 0,
+       and a voxel left of the origin read the previous row's end.
+     - serious
+     - Rows are counted at ingest and an overflowing footprint is dropped up
+       to ``tlast`` with an error bit and ``irq``. Samples outside the
+       footprint read as zero.
+     - ``edges`` (every footprint edge, the largest footprints) and
+       ``errors`` (each drop rule)
+   * - R9
+     - The partition outline left 6 um for halos, and its east region could
+       not hold the logic placed there.
+     - serious
+     - A wider partition (about 1,300 x 1,040 um) with 50-um bands that hold
+       the read-modify-write adders and the window, recomputed from the
+       first synthesis.
+     - the partition's synthesis and placement runs, with the floorplan
+       check's utilization and halo figures
+   * - R10
+     - 33,000 spine cells at 65% and two SRAMs need about 1.0 mm2 against a
+       0.96 mm2 spine before halos.
+     - serious
+     - A spine about 460 um wide and a die of about 6.7 mm2, watched at every
+       synthesis.
+     - the top's synthesis and placement runs, with the floorplan check
+   * - S1
+     - The north-west partition got 16 credits ahead and one for each beat
+       that ``m_axis`` emptied, so it ended its drain holding 16. Either the
+       next partition's drain hung, or the next tile's drain sent 32 beats
+       into 16 entries.
+     - serious
+     - Each partition gets exactly 256 credits per drain, each against a free
+       and unpromised FIFO entry, so both sides end every drain with none
+       outstanding.
+     - ``stalls``: several tiles under heavy ``m_axis`` backpressure
+   * - S2
+     - An asynchronous ``apb_rst_n`` cleared the core half's write enable
+       inside the setup window of the configuration registers, and ``rst_n``
+       changed ``apb_pready`` at an ``apb_clk`` edge.
+     - serious
+     - Only a half's own reset acts asynchronously. The other domain's reset
+       is synchronized in the local clock and clears synchronously.
+     - ``apb_reset`` and ``core_reset``; the crossings check of sign-off
+   * - S3
+     - A dropped footprint either counted as a projection and made the next
+       footprint add to the previous tile's sums, or did not count and
+       misaligned every later tile.
+     - serious
+     - A dropped footprint counts as a projection that contributes nothing.
+       Write in place waits for the first computed projection, and a tile
+       with none drains zeros.
+     - ``errors``: each drop rule, a tile of only dropped footprints, and
+       the following tiles checked
+   * - S4
+     - At scale 1.5 the four lanes need four even rows, and the window held
+       three rows per bank. The row formula was also one short at scale 1.05.
+     - serious
+     - Four row slots per bank, one per lane, since each lane needs exactly
+       one even and one odd row. A plane spans at most
+       floor(3 x scale) + 3 rows.
+     - ``edges``: scales from 1.125 to 2.0 with fractional row shifts
+   * - S5
+     - With no room to prefetch the next plane, three plane changes cost at
+       least six cycles a projection, so throughput fell to 15.6.
+     - serious
+     - A second set of current and next words per row slot is filled for the
+       next plane while the current one runs.
+     - ``workload`` and ``edges`` require exactly 512 issue cycles a
+       projection (256 at ``LANES`` = 4) up to scale 9/8
+   * - S6
+     - A scanned reset synchronizer loaded with 0 reset the partition when
+       ``scan_en`` fell for capture, so the tester captured the reset state.
+     - serious
+     - A ``test_mode`` input at both levels bypasses every reset
+       synchronizer with its reset pin, held at 1 through shift and capture.
+     - the scan shift simulation and the ``shift`` timing mode
+
+Lesser findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - failing case
+     - fix
+     - covered by
+   * - The next tile's first projection could overwrite accumulators not yet
+       drained.
+     - No partition computes the next tile until every partition has drained.
+     - ``stalls``: back-to-back tiles under output stalls
+   * - The next projection's geometry could reach a partition while the last
+       issues still need the old one.
+     - A second geometry register set in the partition, and compute waits
+       for both footprint and geometry.
+     - ``edges``: one-beat footprints
+   * - A lane clock gate could close before the last read-modify-write.
+     - The gate stays enabled until the lane's last write leaves the
+       pipeline.
+     - ``errors``: tiles of one computed projection; gate-level simulation
+   * - The throughput figure left out the window's priming.
+     - Priming counts as part of the fill, and the testbench also prints the
+       whole-workload rate.
+     - ``workload`` prints both figures
+   * - The geometry SRAM had no write path, and a write beside a fill read
+       would be a write-through.
+     - APB writes the geometry only while idle.
+     - ``registers``: write and read-back of the whole table
+   * - The FIR needs 16 more cycles after a row's last input.
+     - Rows are filtered independently and the filter runs on without input.
+     - ``filter``: back-to-back rows of several lengths
+   * - The SRAM read budget was 0.3 to 0.5 ns optimistic.
+     - Budget corrected to about 1.0 ns of wire.
+     - placed and routed timing at the slow corner
+   * - ``MEN`` and ``WEN`` have a positive setup time, so early SRAM clocks
+       cost them.
+     - Budget states about 4.4 ns remaining.
+     - placed timing
+   * - The ingest budget left out setup and clock derate.
+     - Corrected to about 2.9 ns for 1.3 mm.
+     - placed timing of the ingest ports
+   * - The pixel bus's clock did not leave at the south edge.
+     - Forwarded ``pix_clk_out``, balanced with the stations.
+     - sign-off timing of the pixel ports; ``pix_reset`` and the pixel
+       bus check in every run
+   * - The IR-drop split of 1.5% per level has no spare.
+     - Kept, since the two levels' drops add to the 3% limit exactly.
+     - sign-off drop check at both levels
