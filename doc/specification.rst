@@ -382,3 +382,80 @@ the north half of the spine and station 2 in the south half, so a word on
 ``pix_data_in`` appears on ``pix_data_out`` two ``pix_clk`` cycles later. The
 ``pix_clk`` tree balances both stations and the forwarded ``pix_clk_out``,
 which leaves the south edge beside the bus.
+
+Floorplan
+---------
+
+The partitions sit 2x2 around a north-south spine that holds the top's logic,
+the two geometry SRAMs and the pixel stations. A partition is drawn once, with
+its pins on the east edge, and is placed R0 (north-west), MY (north-east), MX
+(south-west) and R180 (south-east), so every pin edge faces the spine. The
+geometry SRAMs are turned by 90 degrees and lie along the middle of the spine.
+
+Inside a partition the six SRAMs form a column on the west side, in
+face-to-face pairs whose pin edges share a 50 um logic band. Because lane
+``l`` serves tile rows ``l`` and ``l + 2`` at ``LANES`` = 2, the accumulators
+of rows ``r`` and ``r + 2`` share a band, and the projection banks share the
+middle one. Back-to-back edges carry no pins and are kept apart by the kit's
+spacing. The region between the column and the east edge holds the lanes,
+the control, the drain and the port registers. The capture flops of every SRAM
+output sit in short strips beside its pins.
+
+The sizes follow from the first synthesis (``LANES`` = 2) and are rederived
+at every synthesis:
+
+==========================  ==================================================
+item                        size
+==========================  ==================================================
+partition cells             441,128 um2, so 711,500 um2 of free rows at 62%
+partition SRAMs             571,428 um2
+partition outline           1,389.6 x 963.9 um (1.34 mm2), the height set by
+                            the column of six SRAMs and three bands
+top cells                   620,156 um2 before scan, placed in a spine
+                            634.6 um wide at 65% with both geometry SRAMs
+channels                    30.2 um (APB), 34.0 um (clock, reset, ingest and
+                            ``irq``), 34.0 um (output stream)
+die                         3,423.4 x 2,033.6 um = 6.96 mm2, against the
+                            7 mm2 limit
+==========================  ==================================================
+
+The west-edge interfaces need about 225 signals between the west edge and the
+spine, and no layer above Metal5 may carry them across a partition. They are
+therefore split over the three channels, each sized for about 60% use of its
+horizontal Metal3 and Metal5 tracks. The east partitions keep the same rows,
+so the four partitions are symmetric about the middle channel and the spine.
+The die has 0.5% of margin to its limit, so any growth of the top's logic must
+come from the spine's utilization, never from the partitions' 62%.
+
+Power
+~~~~~
+
+The supply is one VDD and one VSS, with each SRAM's array supply on VDD. A
+partition has Metal1 rails, horizontal Metal5 straps that cross every SRAM's
+Metal4 supply pins, and vertical TopMetal1 straps that are its supply pins.
+The top has Metal1 rails in the spine and channels, TopMetal1 straps shared
+with signals, and horizontal TopMetal2 straps for power only across the whole
+die, joined down to each partition's TopMetal1 pins. The static drop limit of
+3% is split equally, 1.5% in a partition and 1.5% at the top.
+
+Clocking
+~~~~~~~~
+
+``clk`` enters at the west end of the middle channel and runs to a root at
+the middle of the spine, from which four mirrored branches reach the
+partitions' ``clk`` pins. Each partition presents the same latency at its pin
+in all four placements, because the four copies are one layout. The top
+balances its own flops and its two SRAMs to the partitions' flops.
+
+An SRAM's clock pin carries an internal delay of about 0.9 ns that a flop does
+not have, and its clock-to-output is up to 5.33 ns at the slow corner. Every
+SRAM clock pin is therefore tapped about one internal delay ahead of the
+flops, which leaves about 1.0 ns of wire for the read path, and every SRAM
+output is captured by flops at its pins with no logic between. Skew is counted
+with an SRAM at its pin arrival plus its internal delay. Insertion delay must
+stay within 5.1 ns to any flop or SRAM clock pin, skew within 0.5 ns inside a
+partition and 0.8 ns across the domain. Hold is repaired at the fast corner,
+and hold buffers must stay under 2% of cell area.
+
+The ``pix_clk`` tree balances both stations and ``pix_clk_out``, so the
+downstream consumer's clock arrives at the tree's mean latency.
