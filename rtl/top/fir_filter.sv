@@ -17,8 +17,41 @@ module fir_filter (
   output logic              filter_active
 );
 
-  localparam int TAPS   = 33;
-  localparam int STAGES = 9;
+  localparam int TAPS        = 33;
+  localparam int STAGES      = 7;
+  localparam int TAP_GROUPS      = 9;
+  localparam int GROUP_WIDTH = 35;
+  localparam int ACC_WIDTH   = 38;
+
+  // Every Booth row is stored with its sign bit inverted, which adds 2^18 at the row's weight and makes
+  // it unsigned. A tap's eight rows then hold its product plus BIAS, never negative and below 2^34, so a
+  // pair of taps is exact in 35 bits. The total removes the 17 biases again.
+  localparam logic [ACC_WIDTH-1:0] BIAS   = 38'd21845 << 18;
+  localparam logic [ACC_WIDTH-1:0] UNBIAS = 38'd0 - 38'd17 * BIAS;
+
+  // Form the Booth radix-4 rows of one tap, with the negation carries in row 8
+  function automatic logic [8:0][GROUP_WIDTH-1:0] booth_rows(input logic signed [16:0] multiplicand,
+                                                             input logic [15:0] coefficient);
+    logic [16:0]        window;
+    logic               negative;
+    logic               one;
+    logic               two;
+    logic signed [18:0] selected;
+    logic [18:0]        row;
+
+    booth_rows = '0;
+    window     = {coefficient, 1'b0};
+    for (int i = 0; i < 8; i++) begin
+      negative = window[2*i+2];
+      one      = window[2*i+1] ^ window[2*i];
+      two      = (window[2*i+2] && !window[2*i+1] && !window[2*i]) || (!window[2*i+2] && window[2*i+1] && window[2*i]);
+      selected = one ? 19'(multiplicand) : two ? 19'(multiplicand) <<< 1 : 19'sd0;
+      row      = selected ^ {19{negative}};
+      row[18]  = !row[18];
+      booth_rows[i]       = GROUP_WIDTH'(row) << (2*i);
+      booth_rows[8][2*i]  = negative;
+    end
+  endfunction
 
   logic                     row_active;
   logic                     run_on;
@@ -35,12 +68,13 @@ module fir_filter (
   logic [STAGES-1:0]        tag_row_end;
   logic signed [15:0]       delay [TAPS];
   logic signed [16:0]       folded [17];
-  logic signed [25:0]       partial_low [17];
-  logic signed [24:0]       partial_high [17];
-  logic signed [32:0]       product [17];
-  logic signed [34:0]       group_sum [5];
-  logic signed [36:0]       pair_sum_0;
-  logic signed [35:0]       pair_sum_1;
+  logic [GROUP_WIDTH-1:0]   group_sum [TAP_GROUPS];
+  logic [GROUP_WIDTH-1:1]   group_carry [TAP_GROUPS];
+  logic [2*TAP_GROUPS+1:0][ACC_WIDTH-1:0] total_rows;
+  logic [ACC_WIDTH-1:0]     total_sum;
+  logic [ACC_WIDTH-1:0]     total_carry;
+  logic [ACC_WIDTH-1:0]     tree_sum;
+  logic [ACC_WIDTH-1:1]     tree_carry;
   logic signed [37:0]       rounded;
   logic signed [37:0]       round_value;
   logic signed [37:0]       shifted;
@@ -112,38 +146,70 @@ module fir_filter (
     folded[16] <= 17'(delay[16]);
   end
 
-  // Multiply by coefficient bytes
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 17; k++) begin
-      partial_low[k]  <= folded[k] * $signed({1'b0, fir_coef[k][7:0]});
-      partial_high[k] <= folded[k] * $signed(fir_coef[k][15:8]);
+  // Multiply taps in pairs into carry-save form
+  for (genvar g = 0; g < 8; g++) begin : g_pair
+    logic [17:0][GROUP_WIDTH-1:0] rows;
+    logic [GROUP_WIDTH-1:0]       sum;
+    logic [GROUP_WIDTH-1:0]       carry;
+
+    assign rows = {booth_rows(folded[2*g+1], fir_coef[2*g+1]), booth_rows(folded[2*g], fir_coef[2*g])};
+
+    carry_save_tree #(.ROWS(18), .WIDTH(GROUP_WIDTH)) u_tree (
+      .rows  (rows),
+      .sum   (sum),
+      .carry (carry)
+    );
+
+    always_ff @(posedge clk) begin
+      group_sum[g]   <= sum;
+      group_carry[g] <= carry[GROUP_WIDTH-1:1];
     end
   end
 
-  // Combine the byte products
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 17; k++) begin
-      product[k] <= (33'(partial_high[k]) <<< 8) + 33'(partial_low[k]);
-    end
-  end
+  // Multiply the centre tap alone
+  logic [8:0][GROUP_WIDTH-1:0] centre_rows;
+  logic [GROUP_WIDTH-1:0]      centre_sum;
+  logic [GROUP_WIDTH-1:0]      centre_carry;
 
-  // Adder tree
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 4; g++) begin
-      group_sum[g] <= 35'(product[4*g]) + 35'(product[4*g+1]) + 35'(product[4*g+2]) + 35'(product[4*g+3]);
-    end
-    group_sum[4] <= 35'(product[16]);
-  end
+  assign centre_rows = booth_rows(folded[16], fir_coef[16]);
+
+  carry_save_tree #(.ROWS(9), .WIDTH(GROUP_WIDTH)) u_centre_tree (
+    .rows  (centre_rows),
+    .sum   (centre_sum),
+    .carry (centre_carry)
+  );
 
   always_ff @(posedge clk) begin
-    pair_sum_0 <= 37'(group_sum[0]) + 37'(group_sum[1]) + 37'(group_sum[2]);
-    pair_sum_1 <= 36'(group_sum[3]) + 36'(group_sum[4]);
+    group_sum[8]   <= centre_sum;
+    group_carry[8] <= centre_carry[GROUP_WIDTH-1:1];
   end
 
+  // Compress every group with the rounding term and the bias correction
   assign round_value = (fir_shift == 5'd0) ? 38'sd0 : 38'sd1 <<< (fir_shift - 5'd1);
 
+  always_comb begin
+    for (int g = 0; g < TAP_GROUPS; g++) begin
+      total_rows[2*g]   = ACC_WIDTH'(group_sum[g]);
+      total_rows[2*g+1] = ACC_WIDTH'({group_carry[g], 1'b0});
+    end
+    total_rows[2*TAP_GROUPS]   = round_value;
+    total_rows[2*TAP_GROUPS+1] = UNBIAS;
+  end
+
+  carry_save_tree #(.ROWS(2*TAP_GROUPS+2), .WIDTH(ACC_WIDTH)) u_total_tree (
+    .rows  (total_rows),
+    .sum   (total_sum),
+    .carry (total_carry)
+  );
+
   always_ff @(posedge clk) begin
-    rounded <= 38'(pair_sum_0) + 38'(pair_sum_1) + round_value;
+    tree_sum   <= total_sum;
+    tree_carry <= total_carry[ACC_WIDTH-1:1];
+  end
+
+  // Resolve the carries, modulo 2^38
+  always_ff @(posedge clk) begin
+    rounded <= tree_sum + {tree_carry, 1'b0};
   end
 
   // Shift and saturate
@@ -172,5 +238,67 @@ module fir_filter (
   assign filter_data   = {result, packed_samples};
   assign filter_last   = tag_row_end[STAGES-1];
   assign filter_active = row_active || run_on || tag_output != '0;
+
+endmodule
+
+// Carry-save adder tree
+
+module carry_save_tree #(
+  parameter int ROWS  = 3,
+  parameter int WIDTH = 8
+) (
+  input  logic [ROWS-1:0][WIDTH-1:0] rows,
+  output logic [WIDTH-1:0]           sum,
+  output logic [WIDTH-1:0]           carry
+);
+
+  // Count the rows left after some levels of 3:2 counters
+  function automatic int rows_left(input int levels);
+    int count;
+    count = ROWS;
+    for (int level = 0; level < levels; level++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int level_count();
+    int levels;
+    levels = 0;
+    while (rows_left(levels) > 2) begin
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  localparam int LEVELS = level_count();
+
+  wire [WIDTH-1:0] node [LEVELS+1][ROWS];
+
+  for (genvar i = 0; i < ROWS; i++) begin : g_input
+    assign node[0][i] = rows[i];
+  end
+
+  // Reduce three rows to two at each level, passing the rest on
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    localparam int COUNT   = rows_left(level);
+    localparam int ADDERS  = COUNT / 3;
+
+    for (genvar j = 0; j < ADDERS; j++) begin : g_adder
+      wire [WIDTH-1:0] a = node[level][3*j];
+      wire [WIDTH-1:0] b = node[level][3*j+1];
+      wire [WIDTH-1:0] c = node[level][3*j+2];
+
+      assign node[level+1][2*j]   = a ^ b ^ c;
+      assign node[level+1][2*j+1] = ((a & b) | (a & c) | (b & c)) << 1;
+    end
+
+    for (genvar j = 3 * ADDERS; j < COUNT; j++) begin : g_pass
+      assign node[level+1][j - ADDERS] = node[level][j];
+    end
+  end
+
+  assign sum   = node[LEVELS][0];
+  assign carry = node[LEVELS][1];
 
 endmodule
