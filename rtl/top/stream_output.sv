@@ -24,7 +24,7 @@ module stream_output (
 );
 
   localparam int DEPTH = 16;
-  localparam int STORE = DEPTH - 1;
+  localparam int STORE = DEPTH - 2;
 
   logic [4:0]  promised;
   logic        granting;
@@ -35,8 +35,10 @@ module stream_output (
   logic        push;
   logic [63:0] push_data;
   logic        push_last;
+  logic        stage_valid;
+  logic [63:0] stage_data;
+  logic        stage_last;
   logic        pop;
-  logic        out_free;
   logic        from_store;
   logic [63:0] store_data [STORE];
   logic        store_last [STORE];
@@ -45,6 +47,11 @@ module stream_output (
   logic [3:0]  store_count;
   logic [63:0] head_data;
   logic        head_last;
+  logic [1:0]  slot_valid;
+  logic [63:0] slot_data [2];
+  logic [1:0]  slot_last;
+  logic        fill_select;
+  logic        port_select;
 
   // Credit count
   assign credit_available = promised < 5'(DEPTH);
@@ -108,8 +115,28 @@ module stream_output (
     end
   end
 
-  // Hold 15 entries behind the output register, which counts as the 16th; every beat enters the store
-  // first, so that tready only enables the output register and steps the read side
+  // Register every beat once ahead of the store, so that the drain wires from the partitions and the
+  // store's write decode fall in separate cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_data  <= '0;
+      stage_last  <= 1'b0;
+    end else begin
+      stage_valid <= push;
+      stage_data  <= push_data;
+      stage_last  <= push_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid) begin
+      store_data[write_pointer] <= stage_data;
+      store_last[write_pointer] <= stage_last;
+    end
+  end
+
+  // Read the store head
   always_comb begin
     head_data = store_data[0];
     head_last = store_last[0];
@@ -121,20 +148,42 @@ module stream_output (
     end
   end
 
+  // Two output slots, filled and emptied in turn, take the last two of the 16 entries. The store fills a
+  // slot only while it is empty, so m_axis_tready steps the slot flags alone and never enables the data.
+  assign from_store = !slot_valid[fill_select] && store_count != 4'd0;
   assign pop        = m_axis_tvalid && m_axis_tready;
-  assign out_free   = !m_axis_tvalid || m_axis_tready;
-  assign from_store = out_free && store_count != 4'd0;
+
+  assign m_axis_tvalid = slot_valid[port_select];
+  assign m_axis_tdata  = slot_data[port_select];
+  assign m_axis_tlast  = slot_last[port_select];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m_axis_tvalid <= 1'b0;
-      m_axis_tdata  <= '0;
-      m_axis_tlast  <= 1'b0;
-    end else if (out_free) begin
-      m_axis_tvalid <= from_store;
+      slot_valid  <= '0;
+      fill_select <= 1'b0;
+      port_select <= 1'b0;
+    end else begin
       if (from_store) begin
-        m_axis_tdata <= head_data;
-        m_axis_tlast <= head_last;
+        slot_valid[fill_select] <= 1'b1;
+        fill_select             <= !fill_select;
+      end
+      if (pop) begin
+        slot_valid[port_select] <= 1'b0;
+        port_select             <= !port_select;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_data <= '{default: '0};
+      slot_last <= '0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (from_store && fill_select == 1'(i)) begin
+          slot_data[i] <= head_data;
+          slot_last[i] <= head_last;
+        end
       end
     end
   end
@@ -148,30 +197,23 @@ module stream_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      store_data[write_pointer] <= push_data;
-      store_last[write_pointer] <= push_last;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       store_count   <= '0;
     end else begin
-      if (push) begin
+      if (stage_valid) begin
         write_pointer <= (write_pointer == 4'(STORE - 1)) ? 4'd0 : write_pointer + 4'd1;
       end
       if (from_store) begin
         read_pointer <= (read_pointer == 4'(STORE - 1)) ? 4'd0 : read_pointer + 4'd1;
       end
-      store_count <= store_count + 4'(push) - 4'(from_store);
+      store_count <= store_count + 4'(stage_valid) - 4'(from_store);
     end
   end
 
-  assign output_pending = m_axis_tvalid || store_count != 4'd0;
+  assign output_pending = stage_valid || store_count != 4'd0 || slot_valid != 2'd0;
 
   assert_drain_one_source: assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0({filter_push, drain_valid}));
@@ -180,6 +222,9 @@ module stream_output (
     drain_valid != 4'd0 |-> drain_valid == 4'd1 << (credit_index[9:8] - 2'(partition_wait)));
 
   assert_output_room: assert property (@(posedge clk) disable iff (!rst_n)
-    push |-> store_count != 4'(STORE) || from_store);
+    stage_valid |-> store_count != 4'(STORE) || from_store);
+
+  assert_output_stable: assert property (@(posedge clk) disable iff (!rst_n)
+    m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tlast));
 
 endmodule
