@@ -155,23 +155,96 @@ module reset_x_tb;
     apb_penable <= 1'b0;
     apb_pwrite <= 1'b0;
   endtask
+
+  // Filter one row of four beats and collect it from m_axis
+  task automatic filter_row();
+    int sent = 0;
+    int received = 0;
+    int last_at = -1;
+    for (int cycle = 0; cycle < 400 && last_at < 0; cycle++) begin
+      s_axis_tvalid <= sent < 4;
+      s_axis_tlast <= sent == 3;
+      s_axis_tdata <= {16'(sent + 4), 16'(sent + 3), 16'(sent + 2), 16'(sent + 1)};
+      @(posedge clk);
+      if (s_axis_tvalid && s_axis_tready === 1'b1) sent++;
+      if (m_axis_tvalid === 1'b1) begin
+        received++;
+        if (m_axis_tlast === 1'b1) last_at = received;
+      end
+    end
+    s_axis_tvalid <= 1'b0;
+    s_axis_tlast <= 1'b0;
+    $display("xcheck: filter row of %0d beats came out in %0d beats, tlast on beat %0d", sent, received, last_at);
+    if (sent != 4 || received != 4 || last_at != 4) begin
+      $error("xcheck: the filter row did not come out as sent");
+      errors++;
+    end
+  endtask
 `else
-  // Drain a tile of zeros against 256 credits
-  task automatic drain_zeros();
+  // Drain a tile against 256 credits
+  task automatic drain(input logic zeros);
     int beats = 0;
+    int last_at = -1;
     @(posedge clk);
     ctl_drain <= 1'b1;
-    ctl_first <= 1'b1;
+    ctl_first <= zeros;
     @(posedge clk);
     ctl_drain <= 1'b0;
     ctl_first <= 1'b0;
     for (int cycle = 0; cycle < 2000 && beats < 256; cycle++) begin
       drain_credit <= cycle < 256;
       @(posedge clk);
-      if (drain_valid === 1'b1) beats++;
+      if (drain_valid === 1'b1) begin
+        beats++;
+        if (drain_last === 1'b1) last_at = beats;
+      end
     end
     drain_credit <= 1'b0;
-    $display("xcheck: drain gave %0d of 256 beats", beats);
+    $display("xcheck: drain gave %0d of 256 beats, drain_last on beat %0d (%s)", beats, last_at, phase);
+  endtask
+
+  // Compute one projection of a two-row footprint at unit scale
+  task automatic projection();
+    int taken = 0;
+    int released = 0;
+    int busy = 0;
+    for (int plane = 0; plane < 4; plane++) begin
+      @(posedge clk);
+      geo_valid <= 1'b1;
+      geo_plane <= 2'(plane);
+      geo_scale <= 14'd4096;
+      geo_shift_u <= '0;
+      geo_shift_v <= '0;
+      geo_weight <= 12'd2048;
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      @(posedge clk);
+      geo_valid <= 1'b0;
+      fp_valid <= 1'b1;
+      fp_bank <= 1'(bank);
+      fp_addr <= '0;
+      fp_data <= {16'd400, 16'd300, 16'd200, 16'(100 + bank)};
+    end
+    @(posedge clk);
+    fp_valid <= 1'b0;
+    ctl_start <= 1'b1;
+    ctl_first <= 1'b1;
+    ctl_pitch <= 7'd1;
+    ctl_rows <= 10'd2;
+    @(posedge clk);
+    ctl_start <= 1'b0;
+    ctl_first <= 1'b0;
+    for (int cycle = 0; cycle < 4000 && !(released && busy && ctl_busy === 1'b0); cycle++) begin
+      @(posedge clk);
+      taken += ctl_taken === 1'b1;
+      released += ctl_released === 1'b1;
+      busy += ctl_busy === 1'b1;
+    end
+    $display("xcheck: projection gave %0d ctl_taken, %0d ctl_released and %0d busy cycles", taken, released, busy);
+    if (taken != 1 || released != 1 || busy == 0) begin
+      $error("xcheck: the projection did not run through");
+      errors++;
+    end
   endtask
 `endif
 
@@ -211,6 +284,7 @@ module reset_x_tb;
     join
     phase = "after release";
     cycles(60);
+    filter_row();
     apb_access(1'b0, 13'h000, '0);
     apb_access(1'b1, 13'h010, 32'h7);
     apb_access(1'b0, 13'h008, '0);
@@ -223,6 +297,7 @@ module reset_x_tb;
     @(negedge clk) rst_n = 1'b1;
     cycles(40);
     apb_access(1'b0, 13'h000, '0);
+    filter_row();
 
     phase = "apb_rst_n alone";
     @(negedge apb_clk) apb_rst_n = 1'b0;
@@ -241,13 +316,15 @@ module reset_x_tb;
     @(negedge clk) rst_n = 1'b1;
     phase = "after release";
     cycles(40);
-    drain_zeros();
+    drain(1'b1);
+    projection();
+    drain(1'b0);
     cycles(20);
 
     // Reset again in the middle of a drain
     phase = "rst_n during a drain";
     fork
-      drain_zeros();
+      drain(1'b1);
       begin
         cycles(100);
         @(negedge clk) rst_n = 1'b0;
