@@ -83,14 +83,14 @@ SCAN_CASES := $(CHECKS)/scan_cases
 
 scan-check-cases: check-netlist-bp_partition
 	mkdir -p $(SCAN_CASES)
-	python3 scripts/scan_lengths.py --partition-trace tests/scan/cases/partition_trace.log
+	python3 scripts/scan_lengths.py --partition-trace tests/scan/cases/partition_trace.txt
 	$(call expect_failure,scan-check-cases: length against the flow,python3 scripts/scan_lengths.py \
-	  --partition-trace tests/scan/cases/partition_trace.log --flow-partition-trace \
-	  tests/scan/cases/flow_partition_trace.log,$(SCAN_CASES)/flow_length.log,chain 3 traced with 10 flops)
+	  --partition-trace tests/scan/cases/partition_trace.txt --flow-partition-trace \
+	  tests/scan/cases/flow_partition_trace.txt,$(SCAN_CASES)/flow_length.log,chain 3 traced with 10 flops)
 	$(call expect_failure,scan-check-cases: broken trace,python3 scripts/scan_lengths.py --partition-trace \
-	  tests/scan/cases/partition_trace_broken.log,$(SCAN_CASES)/broken_trace.log,chain 2 stops after)
+	  tests/scan/cases/partition_trace_broken.txt,$(SCAN_CASES)/broken_trace.log,chain 2 stops after)
 	$(call expect_failure,scan-check-cases: missing chain,python3 scripts/scan_lengths.py --partition-trace \
-	  tests/scan/cases/partition_trace.log --top-trace tests/scan/cases/top_trace_missing_chain.log,\
+	  tests/scan/cases/partition_trace.txt --top-trace tests/scan/cases/top_trace_missing_chain.txt,\
 	  $(SCAN_CASES)/missing_chain.log,chains \[7\] missing)
 	python3 scripts/scan_lengths.py --partition-trace $(CHECK_WORK)/bp_partition_trace.log >$(SCAN_CASES)/partition.args
 	python3 scripts/scan_break.py $(CHECK_PARTITION_NETLIST) $(SCAN_CASES)/cut.v --module bp_partition --chains 4 --cut 1
