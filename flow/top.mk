@@ -119,3 +119,43 @@ floorplan-check-cases:
 	! python3 scripts/floorplan_check.py --lef $(TOP_CHECK_CASES)/cells.lef \
 	  --def $(TOP_CHECK_CASES)/good.def --max-utilization 0.70 --max-die 0.1
 	@echo "floorplan-check-cases: the check passed the good case and failed the three bad ones"
+
+# Equivalence of the placed netlist to the RTL in functional mode. The partitions and the geometry
+# SRAMs are compared at their pins, and the scan outputs are taken off both sides. Glitches on clocks
+# and resets and the APB crossing are not checked here, because the job has three clocks.
+TOP_EQUIV      := $(realpath build)/nokomis_fbp/eqcheck
+TOP_EQUIV_LIBS  = $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(TOP_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(realpath $(dir $(TOP_PARTITION_LIB_SLOW)))/$(notdir $(TOP_PARTITION_LIB_SLOW))
+TOP_EQUIV_RESETS = {rst_n: 0$(comma) apb_rst_n: 0$(comma) pix_rst_n: 0}
+
+.PHONY: top-eqcheck top-eqcheck-fault
+
+top-eqcheck: $(TOP_PLACED)
+	rm -rf $(TOP_EQUIV) && mkdir -p $(TOP_EQUIV)/in
+	cp -r $(TOP_DIR)/synth/stages $(TOP_EQUIV)/in/stages
+	@echo "top-eqcheck: writing the placed netlist without its scan outputs"
+	printf '%s\n' "read_db $(TOP_RESULTS)/3_place.odb" \
+	  'foreach bterm [[ord::get_db_block] getBTerms] {' \
+	  '  if {[string match {scan_out\[*} [$$bterm getName]]} { odb::dbBTerm_destroy $$bterm }' \
+	  '}' \
+	  "write_verilog $(TOP_EQUIV)/in/netlist.v" >$(TOP_EQUIV)/netlist.tcl
+	$(PNR_CMD) $(TOP_EQUIV)/netlist.tcl 2>&1 | tee $(TOP_EQUIV)/netlist.log
+	@echo "top-eqcheck: writing the reference from $(words $(TOP_RTL)) RTL files"
+	$(SYNTH_REF) --top nokomis_fbp --blackbox bp_partition --remove-port scan_out \
+	  $(foreach lib,$(TOP_EQUIV_LIBS),--lib $(lib)) -o $(TOP_EQUIV)/in/reference.v $(TOP_RTL) \
+	  2>&1 | tee $(TOP_EQUIV)/reference.log
+	$(call eqcheck_job,$(TOP_EQUIV)/job.yaml,in/reference.v,in/netlist.v,nokomis_fbp,clk apb_clk pix_clk,{scan_en: 0},in/stages,$(TOP_EQUIV_LIBS),$(TOP_EQUIV_RESETS))
+	@echo "top-eqcheck: proving, log in $(TOP_EQUIV)/eqcheck.log"
+	cd $(TOP_EQUIV) && $(EQCHECK_EXE) --config job.yaml
+
+# The same job on a copy of the netlist whose first nand2 is a nor2 must end in a difference (exit 1),
+# not in a refusal or an undecided proof
+top-eqcheck-fault: top-eqcheck
+	rm -rf $(TOP_EQUIV)_fault && mkdir -p $(TOP_EQUIV)_fault
+	cp -r $(TOP_EQUIV)/in $(TOP_EQUIV)/job.yaml $(TOP_EQUIV)_fault/
+	sed -i '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(TOP_EQUIV)_fault/in/netlist.v
+	! cmp -s $(TOP_EQUIV)/in/netlist.v $(TOP_EQUIV)_fault/in/netlist.v
+	cd $(TOP_EQUIV)_fault; status=0; $(EQCHECK_EXE) --config job.yaml || status=$$?; \
+	  echo "top-eqcheck-fault: exit $$status"; test $$status -eq 1
+	@echo "top-eqcheck-fault: the netlist with one gate changed failed, as it must"
