@@ -3,6 +3,7 @@
 include tools/tools.mk
 -include flow/top.mk
 include ci.mk
+include checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c

@@ -25,6 +25,6 @@ ci-flow:
 ci-early: ci-flow
 	$(MAKE) --no-print-directory partition-early top-early
 
-# Run the project's own checks on the placed levels
+# Run the project's own checks on the placed levels and their bad cases
 ci-checks: ci-flow
-	$(MAKE) --no-print-directory floorplan-check
+	$(MAKE) --no-print-directory floorplan-check checks
