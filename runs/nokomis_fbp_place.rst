@@ -129,6 +129,82 @@ In step 7 the reads of one SRAM stood at -0.075 ns behind max-capacitance
 buffers, because their flops had drifted along the one strip. Step 8 gave each eight output pins a segment of
 the strip beside them.
 
+Carry-save FIR products and output slots
+----------------------------------------
+
+In RTL e494283 the FIR forms each product as eight Booth radix-4 rows and
+never propagates a carry inside the multiplier. Each pair of taps, and the
+centre tap alone, is compressed to a registered sum and carry row. A second
+carry-save tree takes the nine pairs, the rounding term and the bias
+correction to two rows, and one 38-bit add follows. The filter is two stages
+shorter, seven registers from issue to ``result`` instead of nine, and no
+latency of the filter is stated anywhere, so the ports behave as before.
+
+The output stream registers each drain or filter beat once before the store.
+Two output slots, filled only while empty and presented in turn, replace the
+single output register, so ``m_axis_tready`` steps the slot flags and the
+credit count but enables no data flop. The store holds 14 entries and the two
+slots the other two of the 16 that the credits count.
+
+The run used the same flow commit, partition view and die as the run above::
+
+    report: clk      worst setup   0.279 ns,     0 failing ends, total     0.000 ns
+    report: apb_clk  worst setup   5.139 ns,     0 failing ends, total     0.000 ns
+    report: pix_clk  worst setup   3.247 ns,     0 failing ends, total     0.000 ns
+    floorplan_check: core 681305 um2 of cells in 1106704 um2 of free rows, utilization 61.6%
+    floorplan_check: spine from x 1394.40 to 1984.80 um, 620808 um2 of cells in 991145 um2 of free rows, utilization 62.6%
+
+=================================  ===============  ===============
+figure                             RTL c697ed0      RTL e494283
+=================================  ===============  ===============
+clk worst setup before repair      -2.973 ns        -1.625 ns
+clk total negative slack, same     -86.6 ns         -23.1 ns
+clk failing ends, same             151              63
+clk worst setup, placed            +0.300 ns        +0.279 ns
+worst hold (fast corner)           -0.542 ns        -0.548 ns
+FIR flops after synthesis          2,671            1,685
+standard cells                     49,059           45,917
+cell area                          753,399 um2      681,305 um2
+spine utilization                  65.2%            62.6%
+wire length (HPWL)                 3.87 m           3.64 m
+=================================  ===============  ===============
+
+The SRAM reads still hold the worst ends. The worst end of each FIR stage at
+placement is:
+
+=====================  ===============================================  ======  =========
+stage                  worst end                                        levels  slack
+=====================  ===============================================  ======  =========
+fold                   ``delay[24][1]`` to ``folded[8][15]``            20      +0.385 ns
+products               ``fir_coef[150]`` to ``group_sum[4][19]``        20      +0.469 ns
+total tree             ``group_sum[0][12]`` to ``tree_sum[12]``         18      +0.645 ns
+final add              ``tree_sum[2]`` to ``rounded[37]``               22      +0.967 ns
+=====================  ===============================================  ======  =========
+
+The fold and the final add are plain adders, which synthesis maps as ripple
+chains while they have slack, so their depth says little about their delay.
+The product stage starts at the coefficient registers in ``u_config_regs``
+and crosses to the FIR before the Booth selection. ``m_axis_tready`` now ends
+only in the credit count (6 levels and 4 buffers, +0.647 ns), the
+partitions' ``drain_valid`` in the new beat register (5 levels and 6 buffers,
++0.633 ns), and that register in the store at +1.339 ns.
+
+Before repair the worst end is ``u_fir_filter.delay[6][9]``. The credit count
+decides the FIR's issue, which loads all 528 delay-line flops, and repair
+buffers that net to +0.937 ns.
+
+The testbench passes nine of its ten tests on this RTL. The issue window still
+makes 8.000 updates per cycle, and the workload takes 15,790 cycles against
+15,789 before, the extra cycle being the new beat register. The edges
+test fails on ``ISSUE_CYCLES`` (16,447 against 16,384 for 32 projections), and
+it fails in the same way on RTL c697ed0, so the failure is not caused by this
+change. ``make top-eqcheck`` proves the placed netlist equal to the RTL in
+about 20 seconds. ``make top-eqcheck-fault`` turns one nand2 of the netlist
+into a nor2 and must see the proof end in a difference, which it does.
+
+The clock tree, routing and hold repair were not run on this RTL, so the
+margins above are still those of ideal clocks and estimated wires.
+
 What failed or was not checked
 ------------------------------
 

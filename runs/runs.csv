@@ -18,3 +18,5 @@ nokomis_fbp_place_5,nokomis_fbp,place,1e71ff8,-0.044,-0.044,-0.645,,,747282,,par
 nokomis_fbp_place_6,nokomis_fbp,place,1e71ff8,-0.016,-0.016,-0.513,,,748748,48723,port buffers sg13g2_buf_4; die 7.647 mm2
 nokomis_fbp_place_7,nokomis_fbp,place,c697ed0,-0.084,-0.346,-0.546,,,749777,48930,LANES=2 partition view 1389.60 um wide; die 6.962 mm2
 nokomis_fbp_place,nokomis_fbp,place,c697ed0,0.300,0.000,-0.542,,,753399,49059,flow 59216cc; capture strips in segments of eight bits; spine utilization 65.2%; ideal clocks; hold not repaired
+nokomis_fbp_synth_csa,nokomis_fbp,synth,e494283,-1.403,,,,,574659,40620,FIR products in carry-save form and output slots; geometry shift now the worst synthesis end; FIR flops 2671 to 1685
+nokomis_fbp_place_csa,nokomis_fbp,place,e494283,0.279,0.000,-0.548,,,681305,45917,flow 59216cc; FIR worst end +0.385 ns at 20 levels; -1.625 ns before repair; spine utilization 62.6%; ideal clocks; hold not repaired
