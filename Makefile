@@ -18,9 +18,12 @@ PARTITION_PARAMS = $(if $(LANES),LANES=$(LANES))
 PARTITION_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
 PARTITION_SDC = constraints/bp_partition.sdc
 PARTITION_FLOORPLAN_HOOKS = $(addprefix flow/bp_partition/,config.mk outline.tcl column.tcl scan_swap.tcl \
-  tracks.tcl macros.tcl pdn.tcl)
+  tracks.tcl macros.tcl pdn.tcl fastroute.tcl)
 PARTITION_PLACE_HOOKS = $(addprefix flow/bp_partition/,config.mk place_scan.tcl scan_stitch.tcl \
   scan_enable.tcl pins.tcl)
+PARTITION_CTS_HOOKS = $(addprefix flow/bp_partition/,config.mk route.mk clock_split.tcl clock_tap.tcl \
+  cts_repair.tcl) $(PARTITION_SDC) tools/tools.mk
+PARTITION_ROUTE_HOOKS = $(addprefix flow/bp_partition/,route.mk antenna_edge.tcl)
 
 # Partition build folders
 PARTITION_BUILD ?= build/bp_partition
@@ -28,12 +31,14 @@ PARTITION_SYNTH = $(PARTITION_BUILD)/synth
 PARTITION_WORK = $(CURDIR)/$(PARTITION_BUILD)/flow
 PARTITION_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/bp_partition/base
 PARTITION_PLACED = $(PARTITION_BUILD)/placed
+PARTITION_ROUTED = $(PARTITION_BUILD)/routed
 PARTITION_ABSTRACT = $(PARTITION_BUILD)/abstract
 PARTITION_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/bp_partition/config.mk WORK_HOME=$(PARTITION_WORK)
 
-.PHONY: all partition partition-synth partition-floorplan partition-place partition-abstract \
-        partition-eqcheck partition-early clean-partition
+.PHONY: all partition partition-synth partition-floorplan partition-place partition-cts \
+        partition-grt partition-route partition-final partition-routed partition-abstract \
+        partition-eqcheck partition-early partition-signoff clean-partition
 
 all: partition
 ifneq ($(wildcard flow/top.mk),)
@@ -41,7 +46,7 @@ all: top-place
 endif
 
 # Rebuild every partition result from the committed sources
-partition: partition-place partition-abstract partition-eqcheck partition-early
+partition: partition-place partition-routed partition-abstract partition-eqcheck partition-early
 
 # Synthesis
 partition-synth: $(PARTITION_SYNTH)/bp_partition.v
@@ -84,28 +89,77 @@ $(PARTITION_PLACED)/bp_partition.def: $(PARTITION_RESULTS)/3_place.odb flow/bp_p
 	QT_QPA_PLATFORM=offscreen DEF=$@ OUT=$(PARTITION_PLACED) \
 	  openroad -no_splash -exit flow/bp_partition/picture.tcl 2>&1 | tee $(PARTITION_PLACED)/picture.log
 
+# Clock tree: registers first, then the early SRAM tap, then setup and hold repair
+partition-cts: $(PARTITION_RESULTS)/4_cts.odb
+
+$(PARTITION_RESULTS)/4_cts.odb: $(PARTITION_RESULTS)/3_place.odb $(PARTITION_CTS_HOOKS)
+	$(PARTITION_FLOW_MAKE) do-cts
+
+# Global route with the edge diodes and antenna repair
+partition-grt: $(PARTITION_RESULTS)/5_1_grt.odb
+
+$(PARTITION_RESULTS)/5_1_grt.odb: $(PARTITION_RESULTS)/4_cts.odb $(PARTITION_ROUTE_HOOKS)
+	$(PARTITION_FLOW_MAKE) do-grt
+
+# Detailed route and fill cells
+partition-route: $(PARTITION_RESULTS)/5_route.odb
+
+$(PARTITION_RESULTS)/5_route.odb: $(PARTITION_RESULTS)/5_1_grt.odb
+	$(PARTITION_FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final report, extraction and GDS
+partition-final: $(PARTITION_RESULTS)/6_final.gds
+
+$(PARTITION_RESULTS)/6_final.gds $(PARTITION_RESULTS)/6_final.odb &: $(PARTITION_RESULTS)/5_route.odb \
+  flow/bp_partition/route.mk
+	$(PARTITION_FLOW_MAKE) do-finish
+	$(PARTITION_FLOW_MAKE) do-gds
+
+# Timing at each corner with extracted wires, clock figures, netlists and picture
+partition-routed: $(PARTITION_ROUTED)/bp_partition.def
+
+$(PARTITION_ROUTED)/bp_partition.def: $(PARTITION_RESULTS)/6_final.gds flow/bp_partition/route_report.tcl \
+  flow/bp_partition/picture.tcl $(PARTITION_SDC)
+	mkdir -p $(PARTITION_ROUTED)
+	for corner in slow fast; do \
+	  ODB=$(PARTITION_RESULTS)/6_final.odb OUT=$(PARTITION_ROUTED) CORNER=$$corner \
+	    $(PNR_CMD) flow/bp_partition/route_report.tcl 2>&1 | tee $(PARTITION_ROUTED)/$$corner.log; \
+	done
+	QT_QPA_PLATFORM=offscreen DEF=$@ OUT=$(PARTITION_ROUTED) IMAGE=bp_partition_route.png \
+	  openroad -no_splash -exit flow/bp_partition/picture.tcl 2>&1 | tee $(PARTITION_ROUTED)/picture.log
+
 # Abstract for the top: LEF and one timing view a corner
 PARTITION_VIEWS = $(PARTITION_ABSTRACT)/bp_partition.lef \
   $(foreach corner,slow typ fast,$(PARTITION_ABSTRACT)/bp_partition_$(corner).lib)
 
 partition-abstract: $(PARTITION_VIEWS)
 
-$(PARTITION_VIEWS) &: $(PARTITION_RESULTS)/3_place.odb flow/bp_partition/abstract.tcl $(PARTITION_SDC)
+# The views come from the routed partition once it exists or is being built,
+# and from the placement before.
+ifneq ($(wildcard $(PARTITION_RESULTS)/6_final.odb)$(filter all partition,$(or $(MAKECMDGOALS),all)),)
+PARTITION_VIEW_SOURCE = $(PARTITION_RESULTS)/6_final.odb
+PARTITION_VIEW_ROUTED = 1
+else
+PARTITION_VIEW_SOURCE = $(PARTITION_RESULTS)/3_place.odb
+PARTITION_VIEW_ROUTED = 0
+endif
+
+$(PARTITION_VIEWS) &: $(PARTITION_VIEW_SOURCE) flow/bp_partition/abstract.tcl $(PARTITION_SDC)
 	mkdir -p $(PARTITION_ABSTRACT)
 	for corner in slow typ fast; do \
-	  ODB=$< OUT=$(PARTITION_ABSTRACT) CORNER=$$corner TIMING_VIEW=1 \
+	  ODB=$< OUT=$(PARTITION_ABSTRACT) CORNER=$$corner TIMING_VIEW=1 ROUTED=$(PARTITION_VIEW_ROUTED) \
 	    $(PNR_CMD) flow/bp_partition/abstract.tcl 2>&1 | tee $(PARTITION_ABSTRACT)/$$corner.log; \
 	done
 
-# Equivalence of the placed, stitched netlist to the RTL, in functional mode
+# Equivalence of the routed netlist to the RTL, in functional mode
 PARTITION_EQUIV = $(realpath build)/bp_partition/eqcheck
 SLOW_CELLS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SLOW_SRAMS = $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-partition-eqcheck: $(PARTITION_PLACED)/bp_partition.def
+partition-eqcheck: $(PARTITION_ROUTED)/bp_partition.def
 	rm -rf $(PARTITION_EQUIV) && mkdir -p $(PARTITION_EQUIV)/in
-	cp $(PARTITION_PLACED)/bp_partition_functional.v $(PARTITION_EQUIV)/in/netlist.v
+	cp $(PARTITION_ROUTED)/bp_partition_functional.v $(PARTITION_EQUIV)/in/netlist.v
 	cp -r $(PARTITION_SYNTH)/stages $(PARTITION_EQUIV)/in/stages
 	$(SYNTH_REF) --top bp_partition $(addprefix -G ,$(PARTITION_PARAMS)) --remove-port scan_out \
 	  $(foreach lib,$(SLOW_CELLS) $(SLOW_SRAMS),--lib $(lib)) \
@@ -116,6 +170,10 @@ partition-eqcheck: $(PARTITION_PLACED)/bp_partition.def
 # Constraints and taps on the placed layout
 partition-early: $(PARTITION_PLACED)/bp_partition.def
 	signoff run signoff/bp_partition.toml -j $(THREADS) --early $< --out $(PARTITION_BUILD)/early
+
+# Whole sign-off of the routed partition, in both modes
+partition-signoff: $(PARTITION_ROUTED)/bp_partition.def
+	signoff run signoff/bp_partition.toml -j $(THREADS) --out $(PARTITION_BUILD)/signoff
 
 clean-partition:
 	rm -rf $(PARTITION_BUILD)

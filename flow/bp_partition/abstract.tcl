@@ -14,11 +14,21 @@ foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} 
 }
 read_db $::env(ODB)
 
-# Read the functional constraints without port drivers
+# Read the functional constraints without port drivers. A routed partition
+# has its tree, so its clock is propagated and its wires are extracted.
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
 set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built $routed
 read_sdc [file join [file dirname [info script]] ../../constraints/bp_partition.sdc]
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/bp_partition_$corner.spef
+  read_spef $out/bp_partition_$corner.spef
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Write the timing view, and the LEF once
 write_timing_model -library_name bp_partition_$corner $out/bp_partition_$corner.lib

@@ -40,3 +40,6 @@ export PRE_IO_PLACEMENT_TCL = $(PARTITION_FLOW)/pins.tcl
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree, routing and finishing
+include $(PARTITION_FLOW)/route.mk

@@ -18,5 +18,6 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width 480 $::env(OUT)/bp_partition_place.png
-puts "picture: wrote $::env(OUT)/bp_partition_place.png"
+set image [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "bp_partition_place.png"}]
+save_image -width 480 $::env(OUT)/$image
+puts "picture: wrote $::env(OUT)/$image"

@@ -1,0 +1,33 @@
+# bp_partition clock tree, routing and finishing settings
+
+# Clock tree
+# The SRAM clock pins leave the core clock before the tree and return on an
+# early tap after it. IHP's fanout limit of 8 binds the leaves, and CTS_ARGS
+# replaces every stock flag, so each one is given here. The skew and slew
+# bounds of the tree builder come from the tool bindings.
+export PRE_CTS_TCL = $(PARTITION_FLOW)/clock_split.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 $(CTS_BOUNDS)
+
+# Timing repair after the tree
+# The port budgets follow the tree, so the constraints are read again once it
+# is built, and setup and hold are repaired there rather than by the stock step.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PARTITION_FLOW)/cts_repair.tcl
+export PARTITION_SDC_FILE = $(PROJECT_DIR)/constraints/bp_partition.sdc
+# The SRAMs' address and data inputs hold for 0.7 to 1.0 ns after their clock
+# pin, which the early tap mostly takes back. The margin covers the rest.
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route
+# The floorplan reads the layer adjustments, so the placer sees the same room
+# for wires as the router.
+export FASTROUTE_TCL = $(PARTITION_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_FLOW)/antenna_edge.tcl
+
+# Fill
+# Decap cells break the kit's M1.b spacing rule, so the rows are filled with
+# plain fill cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# GDS
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
