@@ -135,8 +135,10 @@ module projection_window (
   next_record_ready: assert property (@(posedge clk) disable iff (!rst_n)
     plane_end && plane != 2'd3 |-> record_valid[!current]);
 
-  // The second set holds plane 3 once plane 2 runs
-  assign reads_done = plane[1] && record_valid[1] && done[0][1] && done[1][1];
+  // The second set holds plane 3 once plane 2 runs. Plane 3 can finish
+  // first when it spans three words or fewer, so plane 2 must be done too.
+  assign reads_done = plane[1] && record_valid[1] && done[0][1] && done[1][1]
+                      && (plane[0] || (done[0][0] && done[1][0]));
 
   // Issue once both banks hold the words of columns c and c + 1, and at a
   // projection's first step once the first words are all present
