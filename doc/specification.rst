@@ -163,6 +163,10 @@ cycle, so a plane takes 64 issue cycles and a projection 256. The throughput
 figure counts voxel updates over the cycles from each projection's first lane
 issue to its last (the issue window). At a scale of at most 9/8 the lanes never
 stall, plane changes included, and the engine makes 16.0 updates per cycle.
+The engine's issue window is open while any partition's is, so this rate needs
+the four partitions to issue in lockstep. They start each projection on the
+same cycle, and up to a scale of 9/8 every fill takes the same time, as given
+under Register window.
 The fill of a footprint, which ends when the window holds its first words, and
 the drain lie outside the issue window. The testbench also prints the rate over
 the whole workload, fills and drains included.
@@ -283,10 +287,21 @@ reads and those four cycles. The lanes therefore never wait up to a scale of
 9/8. Above it the same schedule runs, and every lane waits until the words of
 columns ``c`` and ``c + 1`` are in the window.
 
+With four lanes at a scale of 9/8, a plane spans at most 19 words. The first
+three were read during the previous plane, so the running plane needs at most
+48 reads a bank in its own 64 cycles and leaves at least 16 for the nine reads
+of the next plane. With two lanes a plane lasts 128 cycles and the margin is
+far larger.
+
 The window starts to read a projection's first plane when the projection
-becomes active (``ctl_taken``), and the first issue waits until both banks hold
-that plane's first three words, or all its words if it has fewer. These
-cycles count as fill.
+becomes active (``ctl_taken``), and the first issue needs both banks to hold
+that plane's first three words, or all its words if it has fewer. The plane's
+record is ready 8 cycles after the projection becomes active, and nine reads a
+bank and the four cycles of read latency follow. The first issue is therefore
+held until exactly 19 cycles after ``ctl_taken``, whatever the rows of the
+first plane, so that partitions that start together also issue together. A
+simulation assertion checks that the words are present by then up to a scale
+of 9/8. Above it the first issue can come later. These cycles count as fill.
 
 Clocks, resets and modes
 ------------------------

@@ -258,6 +258,31 @@ module partition_control #(
     end
   end
 
+  // Hold the first issue until FILL_CYCLES after start. That is the longest
+  // fill up to a scale of 9/8 (the record in 8 cycles, nine reads a bank and
+  // 4 cycles to the window), so the four partitions open their issue windows
+  // on the same cycle whatever the rows of their first planes.
+  localparam int FILL_CYCLES = 20;
+
+  logic [4:0] fill_count;
+  logic       filled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_count <= '0;
+    end else if (start) begin
+      fill_count <= 5'(FILL_CYCLES - 1);
+    end else if (!filled) begin
+      fill_count <= fill_count - 5'd1;
+    end
+  end
+
+  assign filled = fill_count == 5'd0;
+
+  // Check the timer against the window
+  fill_covers_priming: assert property (@(posedge clk) disable iff (!rst_n)
+    fill_count == 5'd1 && scale[0] <= 14'd4608 |=> step_ready);
+
   assign plane_end  = advance && x == 6'd63;
   assign shift      = advance && x != 6'd63 && u_ahead[19:14] != u_step[19:14];
   assign column     = u_step[13:12];
@@ -274,12 +299,12 @@ module partition_control #(
       end
     end
 
-    assign issue   = state == RUN && (row || step_ready);
+    assign issue   = state == RUN && (row || (filled && step_ready));
     assign advance = issue && row;
     assign address = {row, plane, x};
   end else begin : g_four_lanes
     assign row     = 1'b0;
-    assign issue   = state == RUN && step_ready;
+    assign issue   = state == RUN && filled && step_ready;
     assign advance = issue;
     assign address = {plane, x};
   end
