@@ -138,10 +138,17 @@ module fir_filter (
     end
   end
 
-  // Fold mirrored taps
+  // Fold mirrored taps, selecting the upper half by the carry of the lower one
   always_ff @(posedge clk) begin
     for (int k = 0; k < 16; k++) begin
-      folded[k] <= 17'(delay[k]) + 17'(delay[TAPS-1-k]);
+      logic [8:0]        low;
+      logic signed [8:0] high;
+      logic signed [8:0] high_carry;
+
+      low        = {1'b0, delay[k][7:0]} + {1'b0, delay[TAPS-1-k][7:0]};
+      high       = {delay[k][15], delay[k][15:8]} + {delay[TAPS-1-k][15], delay[TAPS-1-k][15:8]};
+      high_carry = {delay[k][15], delay[k][15:8]} + {delay[TAPS-1-k][15], delay[TAPS-1-k][15:8]} + 9'd1;
+      folded[k] <= {low[8] ? high_carry : high, low[7:0]};
     end
     folded[16] <= 17'(delay[16]);
   end
