@@ -139,6 +139,8 @@ carry-save tree takes the nine pairs, the rounding term and the bias
 correction to two rows, and one 38-bit add follows. The filter is two stages
 shorter, seven registers from issue to ``result`` instead of nine, and no
 latency of the filter is stated anywhere, so the ports behave as before.
+RTL b3abaac also folds the mirrored taps with a carry-select on the upper
+byte.
 
 The output stream registers each drain or filter beat once before the store.
 Two output slots, filled only while empty and presented in turn, replace the
@@ -146,64 +148,77 @@ single output register, so ``m_axis_tready`` steps the slot flags and the
 credit count but enables no data flop. The store holds 14 entries and the two
 slots the other two of the 16 that the credits count.
 
-The run used the same flow commit, partition view and die as the run above::
+Both runs used the same flow commit, partition view and die as the run
+above. The report of the last one reads::
 
-    report: clk      worst setup   0.279 ns,     0 failing ends, total     0.000 ns
-    report: apb_clk  worst setup   5.139 ns,     0 failing ends, total     0.000 ns
-    report: pix_clk  worst setup   3.247 ns,     0 failing ends, total     0.000 ns
-    floorplan_check: core 681305 um2 of cells in 1106704 um2 of free rows, utilization 61.6%
-    floorplan_check: spine from x 1394.40 to 1984.80 um, 620808 um2 of cells in 991145 um2 of free rows, utilization 62.6%
+    report: clk      worst setup   0.344 ns,     0 failing ends, total     0.000 ns
+    report: apb_clk  worst setup   5.041 ns,     0 failing ends, total     0.000 ns
+    report: pix_clk  worst setup   3.675 ns,     0 failing ends, total     0.000 ns
+    floorplan_check: core 684205 um2 of cells in 1110594 um2 of free rows, utilization 61.6%
+    floorplan_check: spine from x 1394.40 to 1986.72 um, 625587 um2 of cells in 995035 um2 of free rows, utilization 62.9%
 
-=================================  ===============  ===============
-figure                             RTL c697ed0      RTL e494283
-=================================  ===============  ===============
-clk worst setup before repair      -2.973 ns        -1.625 ns
-clk total negative slack, same     -86.6 ns         -23.1 ns
-clk failing ends, same             151              63
-clk worst setup, placed            +0.300 ns        +0.279 ns
-worst hold (fast corner)           -0.542 ns        -0.548 ns
-FIR flops after synthesis          2,671            1,685
-standard cells                     49,059           45,917
-cell area                          753,399 um2      681,305 um2
-spine utilization                  65.2%            62.6%
-wire length (HPWL)                 3.87 m           3.64 m
-=================================  ===============  ===============
+=================================  ===============  ===============  ===============
+figure                             RTL c697ed0      RTL e494283      RTL b3abaac
+=================================  ===============  ===============  ===============
+clk worst setup before repair      -2.973 ns        -1.625 ns        -1.093 ns
+clk total negative slack, same     -86.6 ns         -23.1 ns         -65.3 ns
+clk failing ends, same             151              63               99
+clk worst setup, placed            +0.300 ns        +0.279 ns        +0.344 ns
+worst FIR end, placed              +0.348 ns        +0.385 ns        +0.570 ns
+worst hold (fast corner)           -0.542 ns        -0.548 ns        -0.523 ns
+FIR flops after synthesis          2,671            1,685            1,685
+standard cells                     49,059           45,917           46,271
+cell area                          753,399 um2      681,305 um2      684,205 um2
+spine utilization                  65.2%            62.6%            62.9%
+wire length (HPWL)                 3.87 m           3.64 m           3.81 m
+=================================  ===============  ===============  ===============
 
 The SRAM reads still hold the worst ends. The worst end of each FIR stage at
-placement is:
+placement of RTL b3abaac is:
 
 =====================  ===============================================  ======  =========
 stage                  worst end                                        levels  slack
 =====================  ===============================================  ======  =========
-fold                   ``delay[24][1]`` to ``folded[8][15]``            20      +0.385 ns
-products               ``fir_coef[150]`` to ``group_sum[4][19]``        20      +0.469 ns
-total tree             ``group_sum[0][12]`` to ``tree_sum[12]``         18      +0.645 ns
-final add              ``tree_sum[2]`` to ``rounded[37]``               22      +0.967 ns
+fold                   ``delay[12][0]`` to ``folded[12][16]``           24      +0.576 ns
+products               ``fir_coef[5]`` to ``group_sum[0][7]``           18      +0.570 ns
+total tree             ``group_carry[6][29]`` to ``tree_sum[30]``       19      +0.668 ns
+final add              ``tree_sum[2]`` to ``rounded[32]``               24      +0.773 ns
 =====================  ===============================================  ======  =========
 
-The fold and the final add are plain adders, which synthesis maps as ripple
-chains while they have slack, so their depth says little about their delay.
-The product stage starts at the coefficient registers in ``u_config_regs``
-and crosses to the FIR before the Booth selection. ``m_axis_tready`` now ends
-only in the credit count (6 levels and 4 buffers, +0.647 ns), the
-partitions' ``drain_valid`` in the new beat register (5 levels and 6 buffers,
-+0.633 ns), and that register in the store at +1.339 ns.
+The products stage, which held 24 to 29 levels, now holds 18 to 19, and its
+worst end starts at the coefficient registers in ``u_config_regs``. The fold
+and the final add are plain adders, which synthesis and the repair build as
+chains of small cells while they have slack, so their depth says little about
+their delay. The carry-select fold moved that stage from +0.385 ns at 20
+levels to +0.576 ns at 24. ``m_axis_tready`` now ends only in the credit count
+(10 levels and 4 buffers, +0.803 ns), the partitions' ``drain_valid`` in the
+new beat register (5 levels and 7 buffers, +0.611 ns), and that register in
+the store at +0.803 ns.
 
-Before repair the worst end is ``u_fir_filter.delay[6][9]``. The credit count
-decides the FIR's issue, which loads all 528 delay-line flops, and repair
-buffers that net to +0.937 ns.
+The figures before repair move by more than the RTL explains. In the last run
+the worst end before repair is ``u_stream_ingest.row_base[5]``, and in the
+run of e494283 it was ``u_fir_filter.delay[6][9]``, where the credit count
+decides the FIR's issue and that loads all 528 delay-line flops. Repair
+closes both, the delay line at +0.697 ns.
 
-The testbench passes nine of its ten tests on this RTL. The issue window still
-makes 8.000 updates per cycle, and the workload takes 15,790 cycles against
-15,789 before, the extra cycle being the new beat register. The edges
-test fails on ``ISSUE_CYCLES`` (16,447 against 16,384 for 32 projections), and
-it fails in the same way on RTL c697ed0, so the failure is not caused by this
-change. ``make top-eqcheck`` proves the placed netlist equal to the RTL in
-about 20 seconds. ``make top-eqcheck-fault`` turns one nand2 of the netlist
-into a nor2 and must see the proof end in a difference, which it does.
+A shallower products stage was tried as well, with the coefficients held as
+Booth digits in 408 flops beside the multipliers. It cut that stage to 17 or
+18 levels at +0.437 ns and cost 35,000 um2, so it was left out.
+
+The testbench passes all ten of its tests on RTL b3abaac with the partition
+RTL of 20a458e. The issue window still makes 8.000 updates per cycle, and the
+workload takes 15,790 cycles against 15,789 before, the extra cycle being the
+new beat register. With the partition RTL before 20a458e the edges test failed
+on ``ISSUE_CYCLES`` (16,447 against 16,384 for 32 projections) with the old
+and the new top RTL alike. ``make top-eqcheck`` proves the placed netlist
+equal to the RTL in about 20 seconds. ``make top-eqcheck-fault`` turns one
+nand2 of the netlist into a nor2 and must see the proof end in a difference,
+which it does.
 
 The clock tree, routing and hold repair were not run on this RTL, so the
-margins above are still those of ideal clocks and estimated wires.
+margins above are still those of ideal clocks and estimated wires. The
+equivalence check covers the placed netlist, not a routed one, and it takes
+the partitions' contents from their own check.
 
 What failed or was not checked
 ------------------------------

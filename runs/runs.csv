@@ -20,3 +20,5 @@ nokomis_fbp_place_7,nokomis_fbp,place,c697ed0,-0.084,-0.346,-0.546,,,749777,4893
 nokomis_fbp_place,nokomis_fbp,place,c697ed0,0.300,0.000,-0.542,,,753399,49059,flow 59216cc; capture strips in segments of eight bits; spine utilization 65.2%; ideal clocks; hold not repaired
 nokomis_fbp_synth_csa,nokomis_fbp,synth,e494283,-1.403,,,,,574659,40620,FIR products in carry-save form and output slots; geometry shift now the worst synthesis end; FIR flops 2671 to 1685
 nokomis_fbp_place_csa,nokomis_fbp,place,e494283,0.279,0.000,-0.548,,,681305,45917,flow 59216cc; FIR worst end +0.385 ns at 20 levels; -1.625 ns before repair; spine utilization 62.6%; ideal clocks; hold not repaired
+nokomis_fbp_synth_fold,nokomis_fbp,synth,b3abaac,-1.859,,,,,577245,41054,carry-select fold; FIR products now the worst synthesis end
+nokomis_fbp_place_fold,nokomis_fbp,place,b3abaac,0.344,0.000,-0.523,,,684205,46271,flow 59216cc; carry-select fold; FIR worst end +0.570 ns; -1.093 ns before repair; spine utilization 62.9%; ideal clocks; hold not repaired
