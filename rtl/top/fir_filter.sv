@@ -19,7 +19,7 @@ module fir_filter (
 
   localparam int TAPS        = 33;
   localparam int STAGES      = 7;
-  localparam int TAP_GROUPS      = 9;
+  localparam int TAP_GROUPS  = 9;
   localparam int GROUP_WIDTH = 35;
   localparam int ACC_WIDTH   = 38;
 
