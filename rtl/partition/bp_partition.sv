@@ -128,6 +128,10 @@ module bp_partition #(
   logic             write_valid;
   logic [ADDRESS_WIDTH-1:0] write_address;
   logic             write_first;
+  // Unused with four lanes
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]       write_upper;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   partition_control #(
     .LANES         (LANES),
@@ -179,7 +183,8 @@ module bp_partition #(
     .read_address   (read_address),
     .write_valid    (write_valid),
     .write_address  (write_address),
-    .write_first    (write_first)
+    .write_first    (write_first),
+    .write_upper    (write_upper)
   );
 
   // Register window
@@ -233,7 +238,7 @@ module bp_partition #(
     assign slot = 2'(lane) + {row, 1'b0};
 
     if (LANES == 2) begin : g_alternate
-      assign lane_accumulator[lane] = accumulator[lane + 2 * write_address[8]];
+      assign lane_accumulator[lane] = accumulator[lane + 2 * write_upper[lane]];
     end else begin : g_direct
       assign lane_accumulator[lane] = accumulator[lane];
     end

@@ -50,7 +50,8 @@ module partition_control #(
   output logic [ADDRESS_WIDTH-1:0] read_address,
   output logic             write_valid,
   output logic [ADDRESS_WIDTH-1:0] write_address,
-  output logic             write_first
+  output logic             write_first,
+  output logic [1:0]       write_upper
 );
 
   // Port registers
@@ -338,5 +339,16 @@ module partition_control #(
   assign write_valid   = stage_valid[6];
   assign write_address = stage_address[6];
   assign write_first   = stage_first[6];
+
+  // Give each lane a copy of the write row of its own for its accumulator
+  // select, since one flop drove all 64 select pins and the read-modify-write
+  // adder behind them
+  if (LANES == 2) begin : g_write_upper
+    always_ff @(posedge clk) begin
+      write_upper <= {2{stage_address[5][ADDRESS_WIDTH-1]}};
+    end
+  end else begin : g_no_upper
+    assign write_upper = '0;
+  end
 
 endmodule
