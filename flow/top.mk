@@ -159,3 +159,51 @@ top-eqcheck-fault: top-eqcheck
 	cd $(TOP_EQUIV)_fault; status=0; $(EQCHECK_EXE) --config job.yaml || status=$$?; \
 	  echo "top-eqcheck-fault: exit $$status"; test $$status -eq 1
 	@echo "top-eqcheck-fault: the netlist with one gate changed failed, as it must"
+
+# Clock tree, routing and finishing, each stage again whenever one of its hooks changes
+TOP_PARTITION_GDS ?= $(PARTITION_RESULTS)/6_final.gds
+TOP_CTS_HOOKS := $(addprefix $(TOP_FLOW)/,route.mk clock_plan.tcl cts_repair.tcl) $(TOP_SDC)
+TOP_GRT_HOOKS := $(addprefix $(TOP_FLOW)/,fastroute.tcl antenna_edge.tcl)
+TOP_ROUTED := $(TOP_DIR)/routed/nokomis_fbp.def
+
+.PHONY: top-cts top-grt top-route top-final top-routed
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS)
+	$(TOP_ORFS) do-cts
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_GRT_HOOKS)
+	$(TOP_ORFS) do-grt
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The partition's GDS, with its SRAMs, is merged into the top's
+top-final: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.odb &: $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) TOP_PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS)) do-finish
+	$(TOP_ORFS) TOP_PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS)) do-gds
+
+# Extracted timing at both corners, clock figures, the DEF and the picture
+top-routed: $(TOP_ROUTED)
+
+$(TOP_ROUTED): $(TOP_RESULTS)/6_final.odb $(TOP_FLOW)/route_report.tcl $(TOP_FLOW)/picture.tcl $(TOP_SDC)
+	mkdir -p $(TOP_DIR)/routed
+	for corner in slow fast; do \
+	  TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_OUT=$(TOP_DIR)/routed TOP_CORNER=$$corner TOP_SDC_FILE=$(TOP_SDC) \
+	    TOP_PLATFORM=$(TOP_PLATFORM) TOP_SRAM=RM_IHPSG13_1P_256x64_c2_bm_bist \
+	    TOP_PARTITION_LIB=$(abspath $(TOP_PARTITION_DIR))/bp_partition_$$corner.lib \
+	    $(PNR_CMD) $(TOP_FLOW)/route_report.tcl 2>&1 | tee $(TOP_DIR)/routed/$$corner.log; \
+	done
+	TOP_LEFS="$(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(TOP_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(TOP_PARTITION_LEF)" \
+	  TOP_DEF=$(TOP_ROUTED) TOP_PICTURE=$(TOP_DIR)/routed/nokomis_fbp_route.png TOP_PICTURE_UM_PER_PIXEL=3 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl
+	convert $(TOP_DIR)/routed/nokomis_fbp_route.png -colors 32 PNG8:$(TOP_DIR)/routed/nokomis_fbp_route_small.png
+	@echo "top-routed: wrote $(TOP_DIR)/routed/nokomis_fbp_route_small.png for the run record"

@@ -69,3 +69,6 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY   = 0.65
 export BUFFER_PORTS_ARGS = -buffer_cell sg13g2_buf_4
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
+
+# Clock tree, routing and finishing
+include $(TOP_FLOW_DIR)/route.mk
