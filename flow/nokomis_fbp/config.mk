@@ -62,6 +62,7 @@ export TOP_SRAM_TM1_OFFSET_UM = 8.5
 
 # Placement
 export PRE_IO_PLACEMENT_TCL          = $(TOP_FLOW_DIR)/pins.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_FLOW_DIR)/west_channels.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/place_scan.tcl
 export IO_PLACER_H     = Metal3 Metal5
 export IO_PLACER_V     = Metal2
