@@ -429,6 +429,41 @@ def edges():
     for proj in (20, 21, 22, 23):
         header, rows = covering_header(uneven[proj], proj, 672, 38)
         run.footprint(header, random_words(rng, rows * header.pitch, 3000))
+
+    # Tile E: the south-east partition behind. Its first three planes stall
+    # across a wide footprint, and its last plane spans one or two words, which
+    # are read during the plane before. The others release their banks first,
+    # so the short footprint that follows and the next header arrive while the
+    # south-east pending set is still full.
+    run.segment(bp=True)
+    run.clear_irq()
+    behind = list(range(24, 30))
+    footprints = {}
+    for index, proj in enumerate(behind):
+        wide = index % 2 == 0
+        header = Header(proj=proj, pitch=34 if wide else 2, u0=300 + 3 * index, v0=120 + index,
+                        x0=64 * index, y0=8)
+        footprints[proj] = (header, 9 if wide else 3)
+        for q in range(model.PLANES):
+            weight = rng.randint(1000, 3000)
+            if not wide:
+                geometry = geometry_for_shift(4096, weight, header, rng.randint(-(60 << 12), 4 << 12),
+                                              rng.randint(-(2 << 12), 1 << 12))
+            elif q < 12:
+                geometry = geometry_for_shift(4096, weight, header, rng.randint(0, 60 << 12),
+                                              rng.randint(0, 4 << 12))
+            elif q < 15:
+                geometry = geometry_for_shift(8192, weight, header, rng.randint(0, 4 << 12),
+                                              rng.randint(0, 1 << 12))
+            else:
+                geometry = geometry_for_shift(256, weight, header, rng.randint(0, 120 << 12),
+                                              rng.randint(0, 7 << 12))
+            run.write_geometry(proj, q, geometry)
+    run.configure_bp(len(behind))
+    run.segment(bp=True)
+    for proj in behind:
+        header, rows = footprints[proj]
+        run.footprint(header, random_words(rng, rows * header.pitch, 3000))
     run.segment(bp=True)
     run.clear_irq()
     run.read(model.REG_TILES)
