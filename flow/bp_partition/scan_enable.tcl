@@ -32,7 +32,9 @@ proc drive_group {block master name sinks} {
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # A net named like its driver breaks netlist readers, which keep one
+  # name space for cells and wires.
+  set net [odb::dbNet_create $block ${name}_out]
   [$buffer findITerm X] connect $net
   foreach sink $sinks {
     [lindex $sink 0] connect $net
