@@ -130,7 +130,7 @@ for {set stage 0} {$stage < 6} {incr stage} {
     break
   }
   set buffer [insert_buffer -buffer_cell $delay_master -load_pins $tree_roots \
-    -location [list $delay_x $delay_y] -buffer_name register_delay -net_name register_delay]
+    -location [list $delay_x $delay_y] -buffer_name register_delay -net_name register_clock]
   puts "clock tap: inserted $buffer"
   set tree_roots [get_pins -of_objects [get_cells [get_name $buffer]] -filter "direction == input"]
   estimate_parasitics -placement

@@ -23,6 +23,11 @@ export HOLD_SLACK_MARGIN = 0.1
 # for wires as the router.
 export FASTROUTE_TCL = $(PARTITION_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_FLOW)/antenna_edge.tcl
+# The projection band's east end stays 2 to 3% over the global router's
+# capacity at these adjustments, and the detailed router clears it, so the
+# global route goes on with that overflow rather than stop.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+  -allow_congestion
 
 # Fill
 # Decap cells break the kit's M1.b spacing rule, so the rows are filled with
