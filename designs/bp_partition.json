@@ -29,7 +29,41 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "nokomis_fbp_tb",
+    "files": [
+      "rtl/top/apb_bridge.sv",
+      "rtl/top/apb_core_half.sv",
+      "rtl/top/apb_slave_half.sv",
+      "rtl/top/bp_sequencer.sv",
+      "rtl/top/config_regs.sv",
+      "rtl/top/fir_filter.sv",
+      "rtl/top/footprint_broadcast.sv",
+      "rtl/top/geometry_table.sv",
+      "rtl/top/nokomis_fbp.sv",
+      "rtl/top/pixel_stations.sv",
+      "rtl/top/stream_ingest.sv",
+      "rtl/top/stream_output.sv",
+      "tb/nokomis_fbp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_partition_nw",
+    "plusargs": [
+      "+test=workload",
+      "+test=filter",
+      "+test=registers",
+      "+test=edges",
+      "+test=errors",
+      "+test=busy",
+      "+test=stalls",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=pix_reset"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/fbp_model.py",
   "macros": [
