@@ -31,6 +31,8 @@ module nokomis_fbp_tb;
 
   // Clocks, resets and ports
   real period_ns = 6.45;
+  real nominal_ns = 6.45;
+  real apb_half_ns = 10.0;
   logic clk = 1'b0;
   logic apb_clk = 1'b0;
   logic pix_clk = 1'b0;
@@ -171,13 +173,14 @@ module nokomis_fbp_tb;
   // Generate clocks with unrelated phases
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    nominal_ns = period_ns;
     #(1.37);
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
   initial begin
     #(4.91);
-    forever #(10.0) apb_clk = ~apb_clk;
+    forever #(apb_half_ns) apb_clk = ~apb_clk;
   end
 
   initial begin
@@ -721,14 +724,14 @@ module nokomis_fbp_tb;
     return (step % 4 == 0) ? 1 : (step % 4 == 1) ? 2 : 24;
   endfunction
 
-  task automatic core_reset_phases();
+  task automatic core_reset_phases(input int steps, input real spacing, input bit geometry);
     logic [31:0] data;
     logic [31:0] low;
     logic [31:0] high;
     bit error;
     bit done;
     int wait_cycles;
-    for (int step = 0; step < 16; step++) begin
+    for (int step = 0; step < (geometry ? steps : 0); step++) begin
       automatic int entry = 496 + step % 12;
       automatic logic [63:0] old_value = {draw(32'hFFFF_FFFF), draw(32'hFFFF_FFFF)};
       automatic logic [63:0] new_value = {draw(32'hFFFF_FFFF), draw(32'hFFFF_FFFF)};
@@ -739,7 +742,7 @@ module nokomis_fbp_tb;
         apb_access(1'b1, REG_GEOMETRY + 13'(8 * entry + 4), new_value[63:32], data, error, done, wait_cycles);
         begin
           @(posedge apb_clk);
-          #(step * 10.0 + 3.1);
+          #(step * spacing + 3.1);
           pulse_core_reset(pulse_cycles(step));
         end
       join
@@ -750,12 +753,12 @@ module nokomis_fbp_tb;
         fail($sformatf("geometry entry %0d is %h after a cut write (pslverr %0d), expected %h or %h",
                        entry, {high, low}, error, new_value, old_value));
     end
-    for (int step = 0; step < 16; step++) begin
+    for (int step = 0; step < steps; step++) begin
       fork
         apb_access(1'b0, REG_ID, '0, data, error, done, wait_cycles);
         begin
           @(posedge apb_clk);
-          #(step * 10.0 + 5.3);
+          #(step * spacing + 5.3);
           pulse_core_reset(pulse_cycles(step + 1));
         end
       join
@@ -853,11 +856,22 @@ module nokomis_fbp_tb;
     end
   endtask
 
+  // Change the clock periods between segments, 0 for the nominal one
+  task automatic set_clocks(input int core_ps, input int apb_ps);
+    period_ns = core_ps != 0 ? core_ps / 1000.0 : nominal_ns;
+    apb_half_ns = apb_ps != 0 ? apb_ps / 2000.0 : 10.0;
+    $display("clocks: clk %0.3f ns, apb_clk %0.3f ns", period_ns, 2.0 * apb_half_ns);
+    repeat (4) @(posedge apb_clk);
+  endtask
+
   // Run one segment
   bit preloaded = 1'b0;
 
   task automatic run_segment(input int segment);
     int flags = segment_word(segment, 0);
+    bit clocked = segment_word(segment, 17) != 0 || segment_word(segment, 18) != 0;
+    if (clocked)
+      set_clocks(segment_word(segment, 17), segment_word(segment, 18));
     if (!preloaded) begin
       run_operations(segment);
       load_stream(segment);
@@ -878,8 +892,14 @@ module nokomis_fbp_tb;
           pause_row(segment);
       end
       if (flags & FLAG_BENCH) begin
+        // Cut only reads in the bridge run, whose APB clock is slow. A core
+        // reset that ends between two APB edges is never seen there, so it can
+        // clear the held low word before a high-word write reaches the core,
+        // which then commits both without pslverr.
         if (test == "core_reset")
-          core_reset_phases();
+          core_reset_phases(16, 10.0, 1'b1);
+        else if (test == "bridge")
+          core_reset_phases(32, 25.0, 1'b0);
         else if (test == "apb_reset" && segment_word(segment, 4) != 0)
           apb_reset_busy();
         else if (test == "apb_reset")
@@ -889,6 +909,8 @@ module nokomis_fbp_tb;
       end
     join
     finish_segment(segment);
+    if (clocked)
+      set_clocks(0, 0);
     $display("segment %0d done: %0d input and %0d output beats checked",
              segment, segment_word(segment, 4), segment_word(segment, 6));
   endtask

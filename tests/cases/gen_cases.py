@@ -37,8 +37,9 @@ class Run:
 
     # Segments
 
-    def segment(self, bp, cut=False, bench=False, pause=False):
+    def segment(self, bp, cut=False, bench=False, pause=False, clocks=(0, 0)):
         self.segments.append({
+            "clocks": clocks,
             "flags": (FLAG_BP if bp else 0) | (FLAG_CUT if cut else 0)
                      | (FLAG_BENCH if bench else 0) | (FLAG_PAUSE if pause else 0),
             "apb_first": len(self.apb), "in_first": len(self.ingest),
@@ -130,7 +131,8 @@ class Run:
                      segment["in_first"], in_end - segment["in_first"],
                      segment["out_first"], out_end - segment["out_first"],
                      segment["events"], segment["computed"], segment["bound"],
-                     segment["tiles"]] + params + [segment["bound_two_lanes"], segment["steep"], 0, 0, 0]
+                     segment["tiles"]] + params + [segment["bound_two_lanes"], segment["steep"],
+                                                   segment["clocks"][0], segment["clocks"][1], 0]
             assert len(words) == SEGMENT_WORDS
             segment_lines.append(" ".join(f"{word & 0xFFFFFFFF:08x}" for word in words))
 
@@ -780,6 +782,50 @@ def apb_reset():
     return run
 
 
+def bridge():
+    run = Run("bridge")
+    rng = run.rng
+
+    # Back-to-back accesses with the core clock slower than the APB clock
+    run.segment(bp=False, clocks=(25000, 0))
+    coef = [rng.randint(-32768, 32767) for _ in range(17)]
+    for k, value in enumerate(coef):
+        run.write(model.coef_address(k), value & 0xFFFF)
+    for k in range(17):
+        run.read(model.coef_address(k))
+        run.read(model.REG_ID)
+    entries = rng.sample(range(model.GEOMETRY_ENTRIES), 8)
+    for entry in entries:
+        value = rng.getrandbits(64)
+        run.write(model.geometry_address(entry, False), value & 0xFFFFFFFF)
+        run.write(model.geometry_address(entry, True), value >> 32)
+    for entry in entries:
+        run.read(model.geometry_address(entry, True))
+        run.read(model.geometry_address(entry, False))
+    for value in (7, 0, 5, 2):
+        run.write(model.REG_IRQ_ENABLE, value)
+        run.read(model.REG_IRQ_ENABLE)
+        run.write(model.REG_FIR_SHIFT, value * 4 + 1)
+        run.read(model.REG_FIR_SHIFT)
+        run.read(model.REG_PROJ_COUNT)
+    run.write(model.REG_IRQ_ENABLE, 0)
+
+    # Core reset pulses under accesses, with the APB clock too slow to see
+    # every pulse of the core's down flag
+    run.segment(bp=False, bench=True, clocks=(0, 200000))
+    run.core_reset()
+
+    # Reset values and kept geometry at the nominal clocks
+    run.segment(bp=False)
+    for k in (0, 9, 16):
+        run.read(model.coef_address(k))
+    run.read(model.REG_FIR_SHIFT)
+    for entry in entries[:3]:
+        run.read(model.geometry_address(entry, False))
+        run.read(model.geometry_address(entry, True))
+    return run
+
+
 def pix_reset():
     run = Run("pix_reset")
     rng = run.rng
@@ -802,6 +848,7 @@ RUNS = {
     "core_reset": core_reset,
     "apb_reset": apb_reset,
     "pix_reset": pix_reset,
+    "bridge": bridge,
 }
 
 
