@@ -58,7 +58,8 @@ proc view_table {file type} {
 
 set registers {}
 foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
-  if {![get_property [$pin instance] is_macro]} {
+  set cell [$pin instance]
+  if {![get_property $cell is_macro] && [get_property $cell ref_name] ne $::env(TOP_SRAM)} {
     lappend registers [clock_arrival $pin]
   }
 }
