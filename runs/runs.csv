@@ -22,3 +22,7 @@ nokomis_fbp_synth_csa,nokomis_fbp,synth,e494283,-1.403,,,,,574659,40620,FIR prod
 nokomis_fbp_place_csa,nokomis_fbp,place,e494283,0.279,0.000,-0.548,,,681305,45917,flow 59216cc; FIR worst end +0.385 ns at 20 levels; -1.625 ns before repair; spine utilization 62.6%; ideal clocks; hold not repaired
 nokomis_fbp_synth_fold,nokomis_fbp,synth,b3abaac,-1.859,,,,,577245,41054,carry-select fold; FIR products now the worst synthesis end
 nokomis_fbp_place_fold,nokomis_fbp,place,b3abaac,0.344,0.000,-0.523,,,684205,46271,flow 59216cc; carry-select fold; FIR worst end +0.570 ns; -1.093 ns before repair; spine utilization 62.9%; ideal clocks; hold not repaired
+nokomis_fbp_grt_open,nokomis_fbp,grt,8dcc02f,,,,0.089,,,,flow 15f0a55; logic spread into the west channels; 23148 gcell edges short of tracks; global route failed
+nokomis_fbp_cts,nokomis_fbp,cts,8dcc02f,0.330,0.000,0.102,,,,,flow 6b850a8; views of the routed partition of c697ed0; both corners in one session; hold cells 0.30% of cell area
+nokomis_fbp_grt,nokomis_fbp,grt,8dcc02f,0.061,0.000,0.100,0.036,,,,flow 6b850a8; soft blockages over the west channels; no gcell edge over its real capacity
+nokomis_fbp_route,nokomis_fbp,route,8dcc02f,0.111,0.000,0.102,0.036,0,710071,48464,flow 4be9558; WNS slow and hold fast with extraction; clk insertion 3.070 ns; skew 1.348 ns and 0.243 ns without the partitions' own spread; hold cells 0.34%
