@@ -31,6 +31,9 @@ proc view_latency {file type slew} {
   if {![regexp {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $block -> template values]} {
     error "clock balance: no table under $type in $file"
   }
+  if {$template eq "scalar"} {
+    return $values
+  }
   set at [string first "lu_table_template($template)" $text]
   if {$at < 0 || ![regexp {index_1\("([^"]+)"\)} [string range $text $at [expr {$at + 300}]] -> indices]} {
     error "clock balance: no template $template in $file"
