@@ -22,9 +22,17 @@ set ::clock_tree_built $routed
 read_sdc [file join [file dirname [info script]] ../../constraints/bp_partition.sdc]
 if {$routed} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+# Extraction refuses a routed layout with shorts. The views then carry
+# estimates from the global routes, so that the top can go on, and the log
+# says so.
+if {$routed && ![catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
   write_spef $out/bp_partition_$corner.spef
   read_spef $out/bp_partition_$corner.spef
+} elseif {$routed} {
+  puts "abstract: extraction refused the layout ($message), so the views carry global route estimates"
+  source $platform/setRC.tcl
+  estimate_parasitics -global_routing
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement

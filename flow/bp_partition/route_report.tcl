@@ -16,9 +16,6 @@ read_db $::env(ODB)
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] ../../constraints/bp_partition.sdc]
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/bp_partition_$corner.spef
-read_spef $out/bp_partition_$corner.spef
 
 # Write the layout and netlists once
 if {$corner eq "slow"} {
@@ -27,8 +24,22 @@ if {$corner eq "slow"} {
   puts "route report: wrote $out/bp_partition.def and $out/bp_partition.v"
 }
 
+# Extract the wires. Extraction refuses a layout with shorts, and the report
+# then goes on from the global routes and says so in every figure's line.
+set source extracted
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  puts "route report: extraction refused the layout ($message)"
+  puts "route report: the figures below are estimates from the global routes"
+  set source estimated
+  source $platform/setRC.tcl
+  estimate_parasitics -global_routing
+} else {
+  write_spef $out/bp_partition_$corner.spef
+  read_spef $out/bp_partition_$corner.spef
+}
+
 # Report setup and hold
-puts "route report: $corner corner"
+puts "route report: $corner corner, $source wires"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
