@@ -22,6 +22,9 @@ nokomis_fbp_synth_csa,nokomis_fbp,synth,e494283,-1.403,,,,,574659,40620,FIR prod
 nokomis_fbp_place_csa,nokomis_fbp,place,e494283,0.279,0.000,-0.548,,,681305,45917,flow 59216cc; FIR worst end +0.385 ns at 20 levels; -1.625 ns before repair; spine utilization 62.6%; ideal clocks; hold not repaired
 nokomis_fbp_synth_fold,nokomis_fbp,synth,b3abaac,-1.859,,,,,577245,41054,carry-select fold; FIR products now the worst synthesis end
 nokomis_fbp_place_fold,nokomis_fbp,place,b3abaac,0.344,0.000,-0.523,,,684205,46271,flow 59216cc; carry-select fold; FIR worst end +0.570 ns; -1.093 ns before repair; spine utilization 62.9%; ideal clocks; hold not repaired
+bp_partition_grt_pairs01,bp_partition,grt,c697ed0,,,,0.100,,,,accumulators 0 and 1 paired; 614 nets leave the projection band through 316 tracks; global route failed
+bp_partition_route_pairs02,bp_partition,route,c697ed0,0.144,0.000,0.041,0.022,0,594151,29488,flow 2554180 with the tap at a fixed 0.9 ns; WNS slow and hold fast with extraction; hold cells 0.80% of cell area
+bp_partition_route_8dcc02f,bp_partition,route,8dcc02f,,,,0.025,1958,,,detailed route gave up at the projection band's east end; extraction refused the shorts
 nokomis_fbp_grt_open,nokomis_fbp,grt,8dcc02f,,,,0.089,,,,flow 15f0a55; logic spread into the west channels; 23148 gcell edges short of tracks; global route failed
 nokomis_fbp_cts,nokomis_fbp,cts,8dcc02f,0.330,0.000,0.102,,,,,flow 6b850a8; views of the routed partition of c697ed0; both corners in one session; hold cells 0.30% of cell area
 nokomis_fbp_grt,nokomis_fbp,grt,8dcc02f,0.061,0.000,0.100,0.036,,,,flow 6b850a8; soft blockages over the west channels; no gcell edge over its real capacity

@@ -1,0 +1,212 @@
+bp_partition: clock tree, routing and GDS
+=========================================
+
+The partition was taken from its placement through the clock tree, global
+and detailed routing, fill and GDS at full size, with ``LANES = 2``. One
+command rebuilds it from the RTL, and ``make partition`` adds the views for
+the top, the equivalence check and the early sign-off::
+
+    make partition-routed
+
+The routed database is ``6_final.odb`` in
+``build/bp_partition/flow/results/ihp-sg13g2/bp_partition/base``, and
+``build/bp_partition/routed`` holds the DEF, the netlists, the extracted
+timing reports at both corners and the picture.
+
+Two states are recorded here. The flow closed on the RTL of commit
+``c697ed0``: no router violation, no antenna fault, setup and hold met at
+both corners. On the RTL of commit ``8dcc02f``, which fixes the fill timer
+and copies the write row for each lane, the same flow leaves 1,958 router
+violations at the east end of the projection band. That routed database is
+the current one, and it is the one that was signed off.
+
+Stage times
+-----------
+
+Times are wall clock on four threads, from the run on ``c697ed0``.
+
+=========================================  ==========
+stage                                      time
+=========================================  ==========
+synthesis                                  10 s
+floorplan, macros, power grid              1 s
+placement, scan chains, repair             22 s
+clock tree, SRAM tap, setup and hold       31 s
+global route, edge diodes, antennas        29 s
+detailed route, antenna repair             12.5 min
+fill cells                                 under 1 s
+final report and extraction                4 s
+GDS                                        11 s
+extracted reports at two corners, picture  40 s
+=========================================  ==========
+
+The whole ``make partition-routed`` took 14 min 49 s, so the CI path
+through detailed routing stays near a quarter of an hour. When the detailed
+route does not close, the router gives up after six rounds and two calls,
+which took 10 min.
+
+Clock tree
+----------
+
+The SRAM clock pins (``A_CLK`` and ``B_CLK``) are taken off ``clk`` before
+the tree is built (``clock_split.tcl``), so the tree balances the 5,766
+registers and the 56 clock gates alone. The tree keeps to fanout 8 at the
+leaves and to 0.2 ns of skew. After the tree, ``clock_tap.tcl`` hangs the
+SRAMs on an early tap: a root buffer beside the clock pin, a trunk buffer in
+the projection band and one leaf buffer for each band of the macro column,
+all ``sg13g2_buf_16``. It then puts buffers between the port and the
+register tree, one at a time, until the SRAMs lead the registers by their
+internal delay. That delay is taken from the SRAM Liberty, as the hold time
+of the first address pin for a rising input at the slew that the layout
+gives: 0.73 ns on average at the slow corner, against the 0.9 ns that the
+plan assumed from the tables' low-slew corner.
+
+In the closed run the tap was tuned to a fixed 0.9 ns, and the tree got two
+delay buffers. Measured on the extracted layout at the slow corner, the
+register clock pins saw 1.44 to 1.74 ns (early arrival), and the SRAM clock
+pins 0.54 to 0.62 ns. Counting each SRAM at its pin arrival plus its
+internal delay (0.67 ns for the projection banks and 0.79 ns for the
+accumulators at their slews) gives a skew of 0.53 ns, just over the
+specification's 0.5 ns. With the internal delay taken from the Liberty, the
+tap gets one delay buffer, the estimated lead drops from 0.93 to 0.75 ns,
+and the skew to 0.29 ns.
+
+=============================  ===========  ================
+figure (slow corner)           two buffers  one buffer
+=============================  ===========  ================
+target lead                    0.90 ns      0.73 ns
+registers, mean (estimate)     1.57 ns      1.38 ns
+SRAM pins, mean (estimate)     0.64 ns      0.64 ns
+lead (estimate)                0.93 ns      0.75 ns
+register clock pins            1.44-1.74    1.37-1.56 ns
+skew with SRAM internal delay  0.53 ns      0.29 ns
+largest insertion delay        1.84 ns      1.56 ns
+=============================  ===========  ================
+
+The two-buffer column is extracted, and the one-buffer column is timed on
+the global routes, because extraction refuses the current layout (see
+below). At the fast corner the one-buffer tree gives 0.58 to 0.74 ns at the
+registers, 0.19 ns of skew with the SRAMs counted and 0.74 ns of insertion
+delay.
+
+Hold cells stay far below 2% of the cell area, because the early tap takes
+back most of the SRAM inputs' hold time: 465 cells and 4,770 um2 of
+594,151 um2 (0.80%) in the closed run, and 251 cells and 3,322 um2 (0.56%)
+with one delay buffer, at a hold margin of 0.1 ns.
+``scan_en`` is left free while setup and hold are repaired, so the chain
+links are repaired as well.
+
+Routing
+-------
+
+The first global route failed. With accumulators 0 and 1 paired in one
+band and 2 and 3 in the other, each lane wrote one accumulator in the north
+band and one in the south band. The placer put the lanes' read-modify-write
+and the shared read address logic halfway between them, in the projection
+band, and 614 nets had to leave that band through its east end, against
+316 tracks. The fix pairs rows ``r`` and ``r + 2``, so that each lane's two
+accumulators face one band.
+
+================================  ================  ================
+figure at global route            rows 0, 1 paired  rows 0, 2 paired
+================================  ================  ================
+nets leaving the projection band  614               394
+die area over capacity            10%               2.2%
+tightest area                     231%              181%
+result                            failed            routed clean
+================================  ================  ================
+
+The global route keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and
+Metal5 free for the detailed router, and the floorplan sets the same
+adjustments so that the placer sees them. At these settings the east end of
+the projection band stays 2 to 3% over capacity, and the global route goes
+on with that overflow. On ``c697ed0`` the detailed router cleared it in
+12.5 min. On ``8dcc02f`` it started from 4,642 violations and gave up at
+1,958, nearly all of them shorts and spacing faults within 150 um of the
+band's east end (x 650 to 850 um, y 450 to 550 um).
+
+These changes were tried at global route on the newer RTL and did not bring
+the overflow down:
+
+=============================================  =======================
+change                                         die area over capacity
+=============================================  =======================
+none                                           2.5%
+adjustments 0.5, 0.3, 0.15                     2.7% to 3.0%
+projection band 80 um (others 50 um)           3.5%
+bands 40, 70 and 40 um                         5.9%
+partial blockage in the band (20% or 40%)      26%, tie cells driven
+                                               out of the band
+no logic in the band's last 150 um             2.7%
+no logic in 60 um east of the band's mouth     2.4%
+=============================================  =======================
+
+The band carries the capture strips of both projection banks, the bank
+write and address registers, about 430 tie cells for the banks' unused
+inputs, and the first buffers of the capture flops' fanout of 24 into the
+window. Every net between these and the east half of the partition leaves
+through the 51 um at the band's east end, where Metal3 and Metal5 give
+about 240 horizontal tracks.
+
+Results
+-------
+
+Figures are from extracted parasitics, each corner in a session of its own
+(``route_report.tcl``), with 5% derates and the specification's
+uncertainties.
+
+==========================  ====================  ====================
+figure                      ``c697ed0``           ``8dcc02f``
+==========================  ====================  ====================
+wires                       extracted             global routes
+WNS, slow                   +0.144 ns             +0.476 ns
+TNS, slow                   0                     0
+worst hold, slow            +0.112 ns             +0.277 ns
+WNS, fast                   +1.397 ns             +1.422 ns
+worst hold, fast            +0.041 ns             +0.045 ns
+global route overflow       2.2% of the die       2.5% of the die
+router violations           0                     1,958
+antenna faults (flow)       0                     0
+hold cells                  0.80% of cell area    0.56% of cell area
+==========================  ====================  ====================
+
+Extraction refuses the newer layout because of its shorts (486 faults), so
+its figures come from the global routes and are estimates. Of the 1,958
+router violations, 1,351 are shorts and 602 spacing faults, 1,752 of them
+between x 600 and 850 um and y 440 and 560 um. The worst setup path of the closed run is the
+accumulator write data, from a lane's update register through the adder of
+the read-modify-write::
+
+    1.654    1.654   clock network delay (propagated)
+    1.328    2.982 ^ g_lane[0].u_lane.update[0]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+    ...
+    0.191    7.361 ^ _17757_/Y (sg13g2_xnor2_1)
+    0.000    7.361 ^ g_port[0].u_port.write_data[29]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+   -0.350    7.505   library setup time
+             0.144   slack (MET)
+
+Its first net drives 0.228 pF with a slew of 1.43 ns, because
+``update[0]`` reaches both of lane 0's accumulator ports. The worst hold is
+at the footprint inputs at the fast corner, where ``fp_data`` reaches the
+write registers in the projection band through 0.116 pF of wire.
+
+The picture shows the current layout, with the supply straps left out.
+
+.. image:: bp_partition_route.png
+
+What failed or went unchecked
+-----------------------------
+
+* The detailed route does not close on the current RTL. The projection
+  band's east end is the cause, and none of the placement changes above
+  moved it. The next step is a floorplan change that gives that band's
+  traffic a second exit, for example splitting the two projection banks
+  into different bands, or keeping the window's fanout buffers east of the
+  column.
+* The skew figure with SRAMs counted at pin arrival plus internal delay was
+  0.53 ns in the closed run, over the 0.5 ns limit. The tap now follows the
+  Liberty's internal delay and gives 0.29 ns, but on global route estimates
+  only, because the layout that has it is not clean.
+* Flat timing across the top, the partition's IR drop outside the sign-off
+  run and the top's antenna check on the merged GDS were not run.
+* The global route overflow is not zero at any setting tried.
