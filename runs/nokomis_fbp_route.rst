@@ -21,7 +21,7 @@ Run
 
 ============================  ==============================================
 top RTL                       commit 8dcc02f
-flow                          commit 4be9558
+flow                          commit 60c823a (commit 4be9558 gave the same figures)
 partition views               routed partition of RTL c697ed0 (flow 2554180),
                               1389.12 x 963.90 um
 die                           3380.16 x 2033.64 um, 6.874 mm2
@@ -45,7 +45,11 @@ in that SPEF. The routed partition is 0.48 um narrower and its pins lie up to
 2.5 um apart from the placed one, so the top was synthesized and placed again
 with these views before the clock tree. You repeat that with
 ``TOP_PARTITION_DIR=build/nokomis_fbp/partition_views`` and
-``TOP_PARTITION_GDS`` naming the matching GDS.
+``TOP_PARTITION_GDS`` naming the matching GDS. The balance reads a clock tree
+path of 0 ns from the placed views (tried on the view alone, not in a whole
+run), and then stops the clock tree stage with::
+
+    clock balance: the partition view gives no clock latency, so it was written before the partition's tree
 
 Stage times
 ~~~~~~~~~~~
