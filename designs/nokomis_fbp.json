@@ -85,7 +85,8 @@
       "+test=busy",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=pix_reset"
+      "+test=pix_reset",
+      "+test=bridge"
     ]
   },
   "spec": "doc/specification.rst",
