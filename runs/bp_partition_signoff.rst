@@ -1,0 +1,148 @@
+bp_partition: first whole sign-off
+==================================
+
+The routed partition was signed off with every check, in both modes (func
+at 6.451 ns and shift at 40 ns), on the layout from the RTL of commit
+``8dcc02f``. You repeat the run with::
+
+    make partition-signoff
+
+which runs ``signoff run signoff/bp_partition.toml`` with its report in
+``build/bp_partition/signoff``. The layout is the one that the detailed
+router left with 1,958 violations at the east end of the projection band
+(see the routing record), so the layout checks were expected to fail. The
+run took 26 minutes on four threads.
+
+Verdict
+-------
+
+The run ends::
+
+    SIGNOFF FAIL bp_partition (not signed off): 18 passed; failed: mutants,
+    gatesim, routing, antenna, power, ir, drc, lvs, slack, electrical,
+    record; not applicable: frozen, rebuilt, levels, goals, faults
+
+Its figures include a worst setup slack of -0.148 ns and a worst hold slack
+of +0.045 ns over both modes and all corners, 594,190 um2 of cells and
+1.89 m of signal wire.
+
+=============  =======  ===============================================
+check          result   figure or cause
+=============  =======  ===============================================
+lock           pass
+design         pass     14 items
+size           pass     21,991 of the 52,000 planned cells
+bench          pass     13 items, the top's testbench with the
+                        partition at ``u_partition_nw``
+coverage       pass
+mutants        error    bench does not build with a mutant inside
+gatesim        error    bench does not build on the netlists
+equiv          pass     scan_en held at 0, scan outputs not compared
+rtl            pass
+structure      pass
+crossings      pass
+placement      pass
+macros         pass
+grid           pass
+routing        fail     1,199 shorts, 12 failing rule items
+antenna        fail     1 net, ratio 357.66 against 200
+power          error    workload does not build on the final netlist
+ir             error    no power without the workload
+drc            fail     7 rules, 625 markers, at the router's faults
+lvs            fail     10 shorts
+corners        pass
+parasitics     pass
+slack          fail     setup -0.148 ns, func at the slow corner
+clocks         pass
+electrical     fail     slew and capacitance at 7 and 5 pins
+sdc            pass
+constrained    pass
+exceptions     pass
+record         error    no row for the partition in runs/signoff.csv
+levels         n/a      no hardened block inside the partition
+goals          n/a      no goal with a bound
+faults         n/a      no planted fault listed
+=============  =======  ===============================================
+
+The testbench and its assertions
+--------------------------------
+
+Every check that runs the top's testbench with the partition as a netlist
+or with a mutant built in stops at the same line of the top's RTL, an
+assertion that reads the partition's write registers by hierarchy::
+
+    %Error: rtl/top/nokomis_fbp.sv:504:74: Can't find definition of
+    'u_footprint_writer' in dotted scope/variable:
+    'u_partition_nw.u_footprint_writer'
+
+The same testbench passes all ten runs on the RTL (``bench``), and the
+routed netlist is proved equal to the RTL (``equiv`` and ``rtl``, and the
+project's own equivalence check on the routed netlist). The assertion has
+to observe the partition at its ports, or be left out of the builds that
+replace the partition, before ``mutants``, ``gatesim``, ``power`` and
+``ir`` can run. That file belongs to the top's RTL.
+
+Routing, LVS and antennas
+-------------------------
+
+The router's checker finds the faults that the detailed router left::
+
+    fail shorts: 1199 shorts: net9323 to
+      u_projection_window.g_bank[0].u_window.capture[53] on Metal2 at
+      4.320 507.570 um, fp_data[6] to net7530 on Metal2 at 4.800 510.090 um
+    fail rules/Short/Metal4: 532 ... _00443_ and clknet_3_2_0_clk at
+      712.205 473.760 um
+
+Most lie at the projection band's east end (x 600 to 850 um). A second
+group lies in the 10 um between the die's west edge and the macro column
+(x 4 to 10 um, y 395 to 510 um), where wires between the bands pass the
+projection banks on the west. LVS sees ten of them as shorts, one between
+VDD and VSS through a signal wire. The antenna check finds one net that
+the flow's own check passed, the read address input of an accumulator
+port::
+
+    Net: _01485_
+      Pin:   g_port\[2\].u_port.read_address\[0\]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+    fail nets: 1 nets break an antenna rule: _01485_ on Metal3 ...
+      (ratio 357.66, at most 200.00)
+
+The kit's DRC deck marks the same places. Spacing on Metal2 to Metal5
+(M2.b to M5.b) accounts for 619 of its 625 markers. One NW.b1 marker, at
+(402.64, 456.21) um on the edge of the odd projection bank, is the only one
+away from a router fault, and was not looked into::
+
+    fail rule/M4.b: 372 of '5.17. M4.b: Min. Metal4 space or notch: 0.21 um.'
+      at (712.21, 459.25) in bp_partition, (803.50, 496.21) in bp_partition
+
+Timing
+------
+
+Timing is clean but for one group of paths at the slow corner in func
+mode::
+
+    fail setup/func/slow_1p08V_125C: -0.14845 ns (at least 0),
+      u_drain_unit.zero$_DFFE_PN0P_/Q to u_drain_unit.drain_data[1]$_DFF_P_/D;
+      5 of 11961 endpoints miss, by 0.3316 ns in all
+
+The path runs through a string of four inverters that repair added, two of
+which drive 217 and 335 fF with slews of 1.2 to 1.4 ns. The same nets
+break the electrical limits (``rebuffer8163`` to ``rebuffer8166``, slew up
+to 2.76 ns against 2.51 ns, and 417 fF against 300 fF), and so does the
+capture flop ``u_projection_window.g_bank[0].u_window.capture[53]``, whose
+output reaches the window registers east of the column through the
+congested band end. The projection banks' ``A_DIN[63]`` pins see 0.626 ns
+of slew against the macro's 0.595 ns. All of these follow the detours
+around the congested band end, so they are expected to move with the
+floorplan fix rather than with repair settings.
+
+Open items
+----------
+
+Every failing item stands in ``signoff/pending`` with its figure and cause.
+Nothing of the run is signed off. The layout checks need a clean detailed
+route first, and the four simulation checks need the top's assertion
+changed. The ``record`` check needs a row in ``runs/signoff.csv``, which is
+written by a run with ``--record``. It is left for the first run whose layout
+checks pass, so that the row does not fix the figures of a broken layout.
+Shift mode was timed (its setup, hold and electrical items pass where func
+passes), but the scan chains were not flushed in simulation here.
