@@ -210,3 +210,8 @@ What failed or went unchecked
 * Flat timing across the top, the partition's IR drop outside the sign-off
   run and the top's antenna check on the merged GDS were not run.
 * The global route overflow is not zero at any setting tried.
+* While the route has shorts, extraction refuses the layout, so
+  ``make partition`` stops at the flow's final report and writes no GDS.
+  The GDS that was signed off was streamed from the same database with the
+  flow's ``do-gds`` step by hand, and the reports and views fell back to
+  global route estimates.
