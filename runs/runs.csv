@@ -29,4 +29,4 @@ nokomis_fbp_grt_open,nokomis_fbp,grt,8dcc02f,,,,0.089,,,,flow 15f0a55; logic spr
 nokomis_fbp_cts,nokomis_fbp,cts,8dcc02f,0.330,0.000,0.102,,,,,flow 6b850a8; views of the routed partition of c697ed0; both corners in one session; hold cells 0.30% of cell area
 nokomis_fbp_grt,nokomis_fbp,grt,8dcc02f,0.061,0.000,0.100,0.036,,,,flow 6b850a8; soft blockages over the west channels; no gcell edge over its real capacity
 nokomis_fbp_route,nokomis_fbp,route,8dcc02f,0.111,0.000,0.102,0.036,0,710071,48464,flow 4be9558; WNS slow and hold fast with extraction; clk insertion 3.070 ns; skew 1.348 ns and 0.243 ns without the partitions' own spread; hold cells 0.34%
-bp_partition_signoff_8dcc02f,bp_partition,signoff,8dcc02f,-0.148,-0.332,0.045,0.025,625,594190,,whole sign-off in func and shift; FAIL; drc counts the kit deck's markers and the router's checker finds 1199 shorts; flow a8bc448
+bp_partition_signoff_8dcc02f,bp_partition,signoff,8dcc02f,-0.148,-0.332,0.045,0.025,625,594190,,whole sign-off in func and shift; FAIL; drc counts the kit deck's markers and the router's checker finds 1199 shorts; flow f557f7f
