@@ -77,19 +77,24 @@ set partition_latency [expr {($partition_min + $partition_max) / 2.0}]
 puts [format "clock balance: partition registers %.3f to %.3f ns behind the pin, mean taken as %.3f ns" \
   $partition_min $partition_max $partition_latency]
 
-# Delay the register tree, or the partition branches, until the top's registers meet the partitions' mean
+# Delay the register tree, or the partition branches, until the top's registers meet the partitions' mean.
+# The side to delay is chosen once, so that an overshoot ends the loop rather than delaying both sides.
 set register_roots [get_pins -of_objects [get_nets clock_registers] -filter "direction == input"]
 set branch_roots [get_pins {clock_half_north/A clock_half_south/A}]
 set step $::env(TOP_CLOCK_BALANCE_STEP_NS)
+set side 0
 for {set stage 0} {$stage < $::env(TOP_CLOCK_BALANCE_STAGES)} {incr stage} {
   set partitions [expr {[mean_arrival $partition_pins slow clk] + $partition_latency}]
   set registers [mean_clock_arrival clk slow]
   set gap [expr {$partitions - $registers}]
   puts [format "clock balance: partitions %.3f ns, registers %.3f ns, gap %.3f ns" $partitions $registers $gap]
-  if {abs($gap) < $step} {
+  if {$side == 0} {
+    set side [expr {$gap > 0 ? 1 : -1}]
+  }
+  if {$side * $gap < $step} {
     break
   }
-  if {$gap > 0} {
+  if {$side > 0} {
     set register_roots [delay_ahead $register_roots clock_register_delay_$stage]
   } else {
     set branch_roots [delay_ahead $branch_roots clock_branch_delay_$stage]
@@ -173,7 +178,7 @@ proc cell_area {} {
 
 # Repair setup, then hold
 estimate_parasitics -placement
-repair_timing_helper -setup
+repair_timing_helper -setup -setup_margin $::env(TOP_CTS_SETUP_MARGIN_NS)
 set area_before [cell_area]
 set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing_helper -hold

@@ -21,6 +21,9 @@ export TOP_CLOCK_BALANCE_STAGES = 16
 # The SRAMs' address and data inputs hold for up to 1 ns after their clock
 # pin, which the early tap mostly takes back. The margin covers the rest.
 export HOLD_SLACK_MARGIN = 0.1
+# Setup reads 0.6 to 0.9 ns worse at global route than after the tree, and the
+# repair there is slow, so the tree stage repairs setup with this margin.
+export TOP_CTS_SETUP_MARGIN_NS = 0.3
 
 # Global route
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
