@@ -16,14 +16,22 @@ both corners, and the picture.
 
 .. image:: nokomis_fbp_route.png
 
+The top was routed twice on partition views with clock latency. The current
+run uses the views that ``make partition-abstract`` wrote at 04:01 from the
+routed partition of RTL 8dcc02f. That layout still holds the router's shorts,
+so its views time the global routes rather than extracted wires. The earlier
+run used views written from the clean routed partition of RTL c697ed0. The
+current run misses setup at the slow corner by 0.146 ns on two paths.
+
 Run
 ---
 
 ============================  ==============================================
 top RTL                       commit 8dcc02f
-flow                          commit 60c823a (commit 4be9558 gave the same figures)
-partition views               routed partition of RTL c697ed0 (flow 2554180),
-                              1389.12 x 963.90 um
+flow                          commit 630d4f7
+partition views               ``make partition-abstract`` on the routed
+                              partition of RTL 8dcc02f, 1389.12 x 963.90 um,
+                              copied to ``build/nokomis_fbp/partition_views_8dcc02f``
 die                           3380.16 x 2033.64 um, 6.874 mm2
 threads                       4
 ============================  ==============================================
@@ -31,40 +39,43 @@ threads                       4
 Partition views
 ~~~~~~~~~~~~~~~
 
-The views in ``build/bp_partition/abstract`` were still those of the placed
-partition, 1389.60 um wide, with no clock latency (its clock tree path tables
-read zero). ``make partition-abstract`` on the routed partition stopped in
-extraction at both routed databases that existed, because the router had left
-527 shorts that the extractor refuses. The views of this run were therefore
-written in ``build/nokomis_fbp/partition_views`` with the partition's own
-abstract script, from the routed database of RTL c697ed0 and the SPEF of its
-final report, one corner a session. They carry the partition's clock latency:
-its registers lie 0.520 to 1.852 ns behind its ``clk`` pin at the slow corner,
-for the pin slew of 0.043 ns. 3,022 of the partition's nets had no parasitics
-in that SPEF. The routed partition is 0.48 um narrower and its pins lie up to
-2.5 um apart from the placed one, so the top was synthesized and placed again
-with these views before the clock tree. You repeat that with
-``TOP_PARTITION_DIR=build/nokomis_fbp/partition_views`` and
-``TOP_PARTITION_GDS`` naming the matching GDS. The balance reads a clock tree
-path of 0 ns from the placed views (tried on the view alone, not in a whole
-run), and then stops the clock tree stage with::
+The views in ``build/bp_partition/abstract`` were those of the placed
+partition until 04:01, 1389.60 um wide, with clock tree paths of 0 ns. The
+routed partition is 0.48 um narrower and its pins lie up to 2.5 um apart, so
+the top is synthesized and placed again with the routed views before the
+clock tree. The views were copied, with the matching GDS, before the run,
+because the partition was being rebuilt at the same time. You repeat the run
+with ``TOP_PARTITION_DIR=build/nokomis_fbp/partition_views_8dcc02f`` and
+``TOP_PARTITION_GDS`` naming that GDS. The partition's registers lie 0.515 to
+1.515 ns behind its ``clk`` pin in these views at the slow corner, against
+0.520 to 1.852 ns in those of c697ed0.
+
+The earlier views could not come from ``make partition-abstract``, whose
+extraction stopped on the 527 shorts of both routed partitions then present.
+They were written in ``build/nokomis_fbp/partition_views`` with the
+partition's own abstract script, from the routed database of RTL c697ed0 and
+the SPEF of its final report, in which 3,022 nets had no parasitics. The
+balance reads a clock tree path of 0 ns from the placed views (tried on the
+view alone, not in a whole run), and then stops the clock tree stage with::
 
     clock balance: the partition view gives no clock latency, so it was written before the partition's tree
 
 Stage times
 ~~~~~~~~~~~
 
-Times are wall clock on four threads.
+Times are wall clock on four threads. Detailed routing took 2.0 minutes on
+the earlier run and 8.2 minutes on the current one, whose global route was
+more crowded.
 
 =========================================  ==========
 stage                                      time
 =========================================  ==========
-synthesis, floorplan, placement, DEF       1.6 min
-clock tree, balance, setup and hold        55 s
-global route, edge diodes, repair          51 s
-detailed route, antenna repair             2.0 min
+synthesis, floorplan, placement, DEF       1.1 to 1.6 min
+clock tree, balance, setup and hold        36 s
+global route, edge diodes, repair          43 s
+detailed route, antenna repair             8.2 min
 fill cells                                 under 1 s
-final report and GDS merge                 26 s
+final report and GDS merge                 29 s
 extracted reports at two corners, picture  22 s
 =========================================  ==========
 
@@ -73,28 +84,29 @@ Results
 
 Slack is from the routed layout with extracted wires, each corner in a
 session of its own. The clock tree stage and global route give the flow's
-estimates.
+estimates, from one session for both corners.
 
-==============================  ==============  ==============  ==============
-figure                          clock tree      global route    routed
-==============================  ==============  ==============  ==============
-setup WNS, slow                 +0.330 ns       +0.061 ns       +0.111 ns
-setup WNS, fast                 --              --              +2.154 ns
-setup TNS                       0.0 ns          0.0 ns          0.0 ns
-hold WNS, fast                  +0.102 ns       +0.100 ns       +0.102 ns
-hold WNS, slow                  --              --              +0.259 ns
-global route overflow           --              0 tracks        --
-router violations               --              --              0
-antenna faults (flow's check)   --              0               0
-standard cells                  --              --              48,464
-cell area                       --              --              710,071 um2
-hold cells                      163             189             193
-hold cell area share            0.30%           --              0.34%
-==============================  ==============  ==============  ==============
+==============================  ==============  ==============  ==============  ==============
+figure                          clock tree      global route    routed          c697ed0 views
+==============================  ==============  ==============  ==============  ==============
+setup WNS, slow                 +0.412 ns       -0.541 ns       -0.146 ns       +0.111 ns
+setup TNS, slow                 0.0 ns          -2.73 ns        -0.200 ns       0.0 ns
+setup WNS, fast                 --              --              +2.157 ns       +2.154 ns
+hold WNS, fast                  +0.100 ns       +0.083 ns       +0.081 ns       +0.102 ns
+hold WNS, slow                  --              --              +0.307 ns       +0.259 ns
+global route overflow           --              0 tracks        --              0 tracks
+die over adjusted capacity      --              4.5%            --              3.6%
+router violations               --              --              0               0
+antenna faults (flow's check)   --              0               0               0
+standard cells                  --              --              48,089          48,464
+cell area                       --              --              707,086 um2     710,071 um2
+hold cells                      162             184             194             193
+hold cell area share            0.29%           --              0.35%           0.34%
+==============================  ==============  ==============  ==============  ==============
 
-The standard cells include 1,053 antenna diodes. At the clock tree stage
-the figures of both corners come from one session, so "setup WNS, slow"
-there is the worst of both.
+The last column is the routed layout of the earlier run (flow 60c823a, which
+differs in the balance and the setup margin described below). The standard
+cells include about 1,050 antenna diodes.
 
 Clock tree
 ~~~~~~~~~~
@@ -110,36 +122,44 @@ delayed until the top's registers meet the partitions' mean register time
 (pin arrival plus the mean of the view's two clock tree paths), and the SRAM
 taps until they lead the registers by the SRAMs' internal delay::
 
-    clock balance: partitions 2.401 ns, registers 1.884 ns, gap 0.517 ns
-    clock balance: partitions 2.401 ns, registers 2.365 ns, gap 0.036 ns
-    clock balance: SRAM internal delay 0.752 ns, lead 0.738 ns
-    clock balance: pix_clk stations 0.969 ns, pix_clk_out 0.978 ns, gap -0.009 ns
+    clock balance: partition registers 0.515 to 1.515 ns behind the pin, mean taken as 1.015 ns
+    clock balance: partitions 2.227 ns, registers 1.923 ns, gap 0.304 ns
+    clock balance: partitions 2.227 ns, registers 2.330 ns, gap -0.103 ns
+    clock balance: SRAM internal delay 0.685 ns, lead 0.704 ns
+    clock balance: pix_clk stations 0.976 ns, pix_clk_out 0.979 ns, gap -0.004 ns
+
+Each delay buffer ahead of the register tree adds about 0.4 ns, so the
+balance ends within one buffer of its aim. It picks the side to delay once
+and stops at the first overshoot. Before that rule, the run on these views
+overshot, then delayed the partition branches and the registers in turn, and
+left 0.37 ns more on every core clock path (partition pins at 1.571 ns).
 
 On the routed layout, with extracted wires:
 
-==============================  ==================  ==================
-core clock                      slow                fast
-==============================  ==================  ==================
-partition ``clk`` pins          1.227 to 1.245 ns   0.546 to 0.566 ns
-partition registers             1.722 to 3.070 ns   0.770 to 1.294 ns
-top registers (4,228)           2.330 to 2.573 ns   0.997 to 1.086 ns
-SRAMs, pin plus internal delay  2.462 to 2.468 ns   1.042 to 1.050 ns
-insertion delay, largest        3.070 ns            1.294 ns
-skew, whole domain              1.348 ns            0.524 ns
-skew, top registers and SRAMs   0.243 ns            0.090 ns
-==============================  ==================  ==================
+==============================  ==================  ==================  ==================
+core clock                      slow                fast                slow, c697ed0 views
+==============================  ==================  ==================  ==================
+partition ``clk`` pins          1.233 to 1.265 ns   0.544 to 0.578 ns   1.227 to 1.245 ns
+partition registers             1.724 to 2.754 ns   0.785 to 1.286 ns   1.722 to 3.070 ns
+top registers (4,228)           2.427 to 2.575 ns   1.032 to 1.097 ns   2.330 to 2.573 ns
+SRAMs, pin plus internal delay  2.337 to 2.346 ns   0.957 to 0.967 ns   2.462 to 2.468 ns
+insertion delay, largest        2.754 ns            1.286 ns            3.070 ns
+skew, whole domain              1.030 ns            0.501 ns            1.348 ns
+skew, top registers and SRAMs   0.238 ns            0.140 ns            0.243 ns
+==============================  ==================  ==================  ==================
 
 The insertion delay stays well inside 5.1 ns. The skew across the domain is
-the partition's own spread of 1.33 ns behind its pin, which the top can't
-narrow. The top's registers, SRAMs and the four partitions' means lie within
-0.25 ns of each other.
+set by the partition's own spread of 1.0 ns behind its pin (1.33 ns in the
+c697ed0 views), which the top can't narrow. In the current run the top's
+registers lie 0.26 ns after the partitions' mean at the slow corner, the
+overshoot of the last delay buffer.
 
 ``pix_clk`` is split at its port into the stations' tree and a chain of five
 repeaters to ``pix_clk_out``. In the first run the forwarded clock hung on
 the stations' tree, since the tree builder counted its buffer as a sink, and
 left 1.78 ns after the port against 0.88 ns at the stations. The split brought
-it to within 0.01 ns of the stations' mean. ``apb_clk`` has its own tree of
-29 buffers, 0.98 ns deep.
+it to within 0.01 ns of the stations' mean. ``apb_clk`` has its own tree,
+0.57 ns deep.
 
 Global route
 ------------
@@ -164,23 +184,26 @@ tightest area                           326%, APB mouth   141%, NW pin edge
 result                                  failed            routed
 ======================================  ================  ================
 
-The last route left no gcell edge over its real capacity. 3.6% of the die
-stands over the adjusted capacity, most of it at the north-west partition's
-pin edge beside the spine. Layer use:
+Both later runs left no gcell edge over its real capacity. The share of the
+die over the adjusted capacity rose from 3.6% on the c697ed0 views to 4.5% on
+the current ones, most of it at the west partitions' pin edges beside the
+spine (147% at x 1368 to 1397 um, y 1310 to 1339 um). Layer use in the
+current run:
 
 ==========  ==========  ==========
 layer       direction   use
 ==========  ==========  ==========
-Metal2      vertical    58.7%
-Metal3      horizontal  42.9%
-Metal4      vertical    62.6%
-Metal5      horizontal  42.6%
-TopMetal1   vertical    58.3%
+Metal2      vertical    65.8%
+Metal3      horizontal  44.3%
+Metal4      vertical    65.2%
+Metal5      horizontal  39.9%
+TopMetal1   vertical    59.3%
 ==========  ==========  ==========
 
-Detailed routing cleared its violations in 17 passes, from 10,713 to 0.
-Antenna repair after it added 233 jumpers and 36 diodes, and the router then
-found no violation. No signal wire lies on TopMetal2.
+Detailed routing started from 20,831 violations (10,713 on the c697ed0 views)
+and cleared them in 16 passes. Antenna repair after it added 269 jumpers and
+32 diodes, and the router then found no violation. No signal wire lies on
+TopMetal2.
 
 Worst paths
 -----------
@@ -188,45 +211,60 @@ Worst paths
 =================================================  ============================================  =========  =======
 start                                              end                                           slack      corner
 =================================================  ============================================  =========  =======
-``u_apb_bridge.u_apb_core_half.reg_addr[9]``       ``u_config_regs.reg_rdata[5]``                +0.111 ns  slow
-``u_config_regs.fir_coef[39]``                     ``u_fir_filter.group_sum[1][25]``             +0.127 ns  slow
-``u_config_regs.fir_coef[40]``                     ``u_fir_filter.group_carry[1][26]``           +0.138 ns  slow
-``pix_data_in[33]``                                ``u_pixel_stations.station1[33]``             +0.102 ns  fast
-``u_geometry_table.sram_wdata[16]``                geometry SRAM 0 data input                    +0.111 ns  fast
+``u_apb_bridge.u_apb_core_half.reg_addr[9]``       ``u_config_regs.reg_rdata[3]``                -0.146 ns  slow
+``u_config_regs.fir_coef[67]``                     ``u_fir_filter.group_sum[2][19]``             -0.054 ns  slow
+``u_config_regs.fir_coef[82]``                     ``u_fir_filter.group_sum[2][22]``             +0.033 ns  slow
+``pix_data_in[73]``                                ``u_pixel_stations.station1[73]``             +0.081 ns  fast
+``u_geometry_table.read_valid[0]``                 ``u_geometry_table.read_valid[1]``            +0.118 ns  fast
 =================================================  ============================================  =========  =======
 
-The worst setup path is the configuration read mux, whose address decode
-drives long wires through small repair buffers::
+The worst setup path is the configuration read mux. Its address decode and
+read select drive long wires from single-drive cells, which the repair at
+global route left in place, and the launching register's clock arrives
+0.32 ns after the capturing one's::
 
-     4    0.102    0.661    0.713    4.439 ^ _37379_/Y (sg13g2_nor2b_2)
-     1    0.170    0.873    0.829    6.530 v rebuffer12589/X (sg13g2_buf_1)
-     1    0.080    0.419    0.734    7.264 v _37646_/X (sg13g2_and4_1)
-                                     8.274   data arrival time
-                                     0.111   slack (MET)
+                            2.631    2.631   clock network delay (propagated)
+     2    0.119    0.749    0.648    4.533 ^ _37333_/Y (sg13g2_inv_1)
+     5    0.089    0.584    0.822    5.355 v rebuffer9384/Y (sg13g2_inv_1)
+     1    0.136    1.261    1.205    7.034 v _37902_/Y (sg13g2_nand2_1)
+                                     8.516   data arrival time
+                            2.314    8.765   clock network delay (propagated)
+                                    -0.146   slack (VIOLATED)
 
-A register on the read data ahead of the mux, or sizing those buffers, would
-give it room. The FIR products follow, as at placement.
+The same path held +0.111 ns on the c697ed0 views, where its worst cell was a
+buffer of size 1 driving 0.170 pF. The read mux gathers some 300
+configuration registers spread over the spine, so a register on the read data
+ahead of the mux, or a second cycle for the read, would give it room in the
+RTL. The FIR products follow, as at placement. Setup read +0.25 ns after the
+tree and -0.66 ns at global route before the tree stage repaired with a margin
+of 0.3 ns, which took the routed miss from -0.172 to -0.146 ns and the total
+from -1.119 to -0.200 ns.
 
 What failed or was not checked
 ------------------------------
 
-* The partition views are not those of the committed flow. They come from an
-  older routed partition (RTL c697ed0) through the flow's SPEF, because
-  ``make partition-abstract`` can't extract either routed partition. Once the
-  partition's views are rebuilt from a clean routed database, the top must be
-  run again from synthesis.
-* The skew across the core clock domain is 1.35 ns at the slow corner, over
-  the specification's 0.8 ns, because of the partition's internal spread.
+* Setup misses by 0.146 ns at the slow corner on the configuration read mux
+  and by 0.054 ns on one FIR product, with the current partition views.
+* The current partition views time the partition's global routes, because
+  its routed layout still holds the router's shorts and extraction refuses
+  it. Once the partition routes clean, the top must be run again from
+  synthesis with its new views.
+* The skew across the core clock domain is 1.03 ns at the slow corner
+  (1.35 ns with the c697ed0 views), over the specification's 0.8 ns, because
+  of the partition's internal spread.
+* Each delay buffer of the balance is about 0.4 ns, so the top's registers
+  can end up to that far from the partitions' mean (0.26 ns late now). A
+  smaller delay cell ahead of the register tree was not tried.
 * The 128 SRAM read data pins break their Liberty capacitance limit at both
   corners, as at placement. They need a macro pin entry in the sign-off
   configuration or a stronger capture.
-* The placement with the channel blockages has not been put through
-  ``make top-floorplan-check``, the equivalence check or the scan and reset
-  simulations.
+* Hold at the fast corner is +0.081 ns on pixel inputs, under the repair's
+  0.1 ns margin but met.
+* The placement with the channel blockages passed ``make top-floorplan-check``
+  on the c697ed0 views. It has not been put through the equivalence check or
+  the scan and reset simulations.
 * Sign-off's slack, clock, electrical, antenna, DRC and LVS checks were not
   run on the routed layout, since the sign-off configuration still names the
-  placed DEF. The early run on the routed DEF, with these views, passed its
+  placed DEF. The early run on the routed DEF of the c697ed0 views passed its
   lock, exceptions, constrained and sdc checks.
-* The kit's DRC and LVS decks were not run on the merged GDS. The stricter
-  antenna deck for the partitions' edges was started on it and had not ended
-  when this record was written.
+* The kit's DRC and LVS decks were not run on the merged GDS.

@@ -30,3 +30,5 @@ nokomis_fbp_cts,nokomis_fbp,cts,8dcc02f,0.330,0.000,0.102,,,,,flow 6b850a8; view
 nokomis_fbp_grt,nokomis_fbp,grt,8dcc02f,0.061,0.000,0.100,0.036,,,,flow 6b850a8; soft blockages over the west channels; no gcell edge over its real capacity
 nokomis_fbp_route,nokomis_fbp,route,8dcc02f,0.111,0.000,0.102,0.036,0,710071,48464,flow 4be9558; WNS slow and hold fast with extraction; clk insertion 3.070 ns; skew 1.348 ns and 0.243 ns without the partitions' own spread; hold cells 0.34%
 bp_partition_signoff_8dcc02f,bp_partition,signoff,8dcc02f,-0.148,-0.332,0.045,0.025,625,594190,,whole sign-off in func and shift; FAIL; drc counts the kit deck's markers and the router's checker finds 1199 shorts; flow f557f7f
+nokomis_fbp_route_8dcc02f_a,nokomis_fbp,route,8dcc02f,-0.172,-1.119,0.077,0.045,0,707785,,flow 60c823a; views of the routed partition of 8dcc02f from global route estimates; balance delayed both sides (partition pins 1.571 ns); setup -0.660 ns at global route
+nokomis_fbp_route_8dcc02f,nokomis_fbp,route,8dcc02f,-0.146,-0.200,0.081,0.045,0,707086,48089,flow 630d4f7; balance delays one side; setup repaired with 0.3 ns margin after the tree; read mux and one FIR product miss; clk skew 1.030 ns and 0.238 ns without the partitions' own spread; hold cells 0.35%
