@@ -485,25 +485,12 @@ module nokomis_fbp (
     .pix_clk_out  (pix_clk_out)
   );
 
-  // Every accepted footprint word reaches the projection banks of all four partitions within five
-  // cycles. The check starts from the spine register (cycle 1), which holds the port's value free of
-  // any race with the driver of s_axis.
-  property footprint_written(logic [1:0] write, logic [7:0] addr, logic [63:0] data);
-    @(posedge clk) disable iff (!core_rst_n)
-      $past(fp_valid, 4) |->
-           (($past(fp_bank, 4) ? write[1] : write[0])
-             && addr == $past(fp_addr, 4) && data == $past(fp_data, 4))
-        || (($past(fp_bank, 4) ? $past(write[1], 1) : $past(write[0], 1))
-             && $past(addr, 1) == $past(fp_addr, 4) && $past(data, 1) == $past(fp_data, 4))
-        || (($past(fp_bank, 4) ? $past(write[1], 2) : $past(write[0], 2))
-             && $past(addr, 2) == $past(fp_addr, 4) && $past(data, 2) == $past(fp_data, 4))
-        || (($past(fp_bank, 4) ? $past(write[1], 3) : $past(write[0], 3))
-             && $past(addr, 3) == $past(fp_addr, 4) && $past(data, 3) == $past(fp_data, 4));
-  endproperty
-
-  assert_footprint_nw: assert property (footprint_written(u_partition_nw.u_footprint_writer.bank_write, u_partition_nw.u_footprint_writer.bank_addr, u_partition_nw.u_footprint_writer.bank_data));
-  assert_footprint_ne: assert property (footprint_written(u_partition_ne.u_footprint_writer.bank_write, u_partition_ne.u_footprint_writer.bank_addr, u_partition_ne.u_footprint_writer.bank_data));
-  assert_footprint_sw: assert property (footprint_written(u_partition_sw.u_footprint_writer.bank_write, u_partition_sw.u_footprint_writer.bank_addr, u_partition_sw.u_footprint_writer.bank_data));
-  assert_footprint_se: assert property (footprint_written(u_partition_se.u_footprint_writer.bank_write, u_partition_se.u_footprint_writer.bank_addr, u_partition_se.u_footprint_writer.bank_data));
+  // Every accepted footprint word is in the spine register one cycle later. Each partition's own
+  // fill assertion then carries it from its ports into the projection banks in the next cycle,
+  // so a word is written at most three cycles after acceptance. The check stays on the top's own
+  // nets, so that it holds with a partition's netlist in place of its RTL.
+  footprint_spine: assert property (@(posedge clk) disable iff (!core_rst_n)
+    sample_write |=> fp_valid && fp_bank == $past(sample_bank) && fp_addr == $past(sample_addr)
+      && fp_data == $past(s_axis_tdata));
 
 endmodule
