@@ -16,8 +16,8 @@ both corners, and the picture.
 
 .. image:: nokomis_fbp_route.png
 
-The top was routed twice on partition views with clock latency. The current
-run uses the views that ``make partition-abstract`` wrote at 04:01 from the
+The top was routed on two sets of partition views with clock latency. The
+current run uses the views that ``make partition-abstract`` wrote from the
 routed partition of RTL 8dcc02f. That layout still holds the router's shorts,
 so its views time the global routes rather than extracted wires. The earlier
 run used views written from the clean routed partition of RTL c697ed0. The
@@ -40,8 +40,8 @@ Partition views
 ~~~~~~~~~~~~~~~
 
 The views in ``build/bp_partition/abstract`` were those of the placed
-partition until 04:01, 1389.60 um wide, with clock tree paths of 0 ns. The
-routed partition is 0.48 um narrower and its pins lie up to 2.5 um apart, so
+partition until shortly before this run, 1389.60 um wide, with clock tree
+paths of 0 ns. The routed partition is 0.48 um narrower and its pins lie up to 2.5 um apart, so
 the top is synthesized and placed again with the routed views before the
 clock tree. The views were copied, with the matching GDS, before the run,
 because the partition was being rebuilt at the same time. You repeat the run
