@@ -41,9 +41,9 @@ Partition views
 
 The views in ``build/bp_partition/abstract`` were those of the placed
 partition until shortly before this run, 1389.60 um wide, with clock tree
-paths of 0 ns. The routed partition is 0.48 um narrower and its pins lie up to 2.5 um apart, so
-the top is synthesized and placed again with the routed views before the
-clock tree. The views were copied, with the matching GDS, before the run,
+paths of 0 ns. The routed partition is 0.48 um narrower and its pins lie up
+to 2.5 um apart, so the top is synthesized and placed again with the routed
+views before the clock tree. The views were copied, with the matching GDS, before the run,
 because the partition was being rebuilt at the same time. You repeat the run
 with ``TOP_PARTITION_DIR=build/nokomis_fbp/partition_views_8dcc02f`` and
 ``TOP_PARTITION_GDS`` naming that GDS. The partition's registers lie 0.515 to
@@ -267,4 +267,8 @@ What failed or was not checked
   run on the routed layout, since the sign-off configuration still names the
   placed DEF. The early run on the routed DEF of the c697ed0 views passed its
   lock, exceptions, constrained and sdc checks.
-* The kit's DRC and LVS decks were not run on the merged GDS.
+* The kit's DRC and LVS decks were not run on the merged GDS. The kit's
+  antenna deck, made stricter so that a driver joined only by a higher metal
+  no longer counts as a diode, reported no item on the merged GDS of the
+  c697ed0 views in 45 minutes on one core. It was not run on the current
+  layout, and it was not seen to fail on a layout with a known antenna fault.
