@@ -2,10 +2,10 @@
 
 CI_OUT := build/ci
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks
+.PHONY: ci ci-function ci-flow ci-layout ci-early ci-checks
 
 # Run every check that a landing must pass
-ci: ci-function ci-flow ci-early ci-checks
+ci: ci-function ci-flow ci-layout ci-early ci-checks
 	@echo "ci: every check passed or stands in signoff/pending"
 
 # Check the lock, the design description, the bench, coverage and mutants
@@ -16,15 +16,24 @@ ci-function:
 	signoff run signoff/bp_partition.toml --only lock,design,bench -j $(THREADS) \
 	  --out $(CI_OUT)/bp_partition_function
 
-# Build both levels at full size as far as the flow goes, with equivalence
+# Build both levels at full size through routing and GDS, with equivalence
 ci-flow:
-	$(MAKE) --no-print-directory partition
-	$(MAKE) --no-print-directory top-place
+	$(MAKE) --no-print-directory partition-final
+	$(MAKE) --no-print-directory partition-routed partition-abstract partition-eqcheck
+	$(MAKE) --no-print-directory top-final top-eqcheck
+
+# Hold both routed levels to placement, macro, grid, routing, antenna and slack
+# checks; a miss that signoff/pending does not list fails
+ci-layout: ci-flow
+	signoff run signoff/bp_partition.toml --only placement,macros,grid,routing,antenna,slack -j $(THREADS) \
+	  --out $(CI_OUT)/bp_partition_layout
+	signoff run signoff/nokomis_fbp.toml --only placement,macros,grid,routing,antenna,slack -j $(THREADS) \
+	  --out $(CI_OUT)/nokomis_fbp_layout
 
 # Hold both placed levels to their constraints before routing
 ci-early: ci-flow
 	$(MAKE) --no-print-directory partition-early top-early
 
-# Run the project's own checks on the placed levels and their bad cases
+# Run the project's own checks on both levels and their bad cases
 ci-checks: ci-flow
 	$(MAKE) --no-print-directory floorplan-check checks

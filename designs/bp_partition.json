@@ -54,15 +54,19 @@
     "plusargs": [
       "+test=workload",
       "+test=filter",
-      "+test=registers",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=edges",
       "+test=errors",
+      "+test=registers",
       "+test=busy",
-      "+test=stalls",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=pix_reset"
-    ]
+      "+test=pix_reset",
+      "+test=bridge"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 20
   },
   "spec": "doc/specification.rst",
   "model": "model/fbp_model.py",
