@@ -32,3 +32,4 @@ nokomis_fbp_route,nokomis_fbp,route,8dcc02f,0.111,0.000,0.102,0.036,0,710071,484
 bp_partition_signoff_8dcc02f,bp_partition,signoff,8dcc02f,-0.148,-0.332,0.045,0.025,625,594190,,whole sign-off in func and shift; FAIL; drc counts the kit deck's markers and the router's checker finds 1199 shorts; flow f557f7f
 nokomis_fbp_route_8dcc02f_a,nokomis_fbp,route,8dcc02f,-0.172,-1.119,0.077,0.045,0,707785,,flow 60c823a; views of the routed partition of 8dcc02f from global route estimates; balance delayed both sides (partition pins 1.571 ns); setup -0.660 ns at global route
 nokomis_fbp_route_8dcc02f,nokomis_fbp,route,8dcc02f,-0.146,-0.200,0.081,0.045,0,707086,48089,flow 630d4f7; balance delays one side; setup repaired with 0.3 ns margin after the tree; read mux and one FIR product miss; clk skew 1.030 ns and 0.238 ns without the partitions' own spread; hold cells 0.35%
+nokomis_fbp_signoff_layout,nokomis_fbp,signoff,8dcc02f,-0.536,-4.661,0.088,,0,707090,,sign-off placement macros grid routing antenna slack only; APB read multiplexer misses; flow 630d4f7
