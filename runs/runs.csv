@@ -33,3 +33,4 @@ bp_partition_signoff_8dcc02f,bp_partition,signoff,8dcc02f,-0.148,-0.332,0.045,0.
 nokomis_fbp_route_8dcc02f_a,nokomis_fbp,route,8dcc02f,-0.172,-1.119,0.077,0.045,0,707785,,flow 60c823a; views of the routed partition of 8dcc02f from global route estimates; balance delayed both sides (partition pins 1.571 ns); setup -0.660 ns at global route
 nokomis_fbp_route_8dcc02f,nokomis_fbp,route,8dcc02f,-0.146,-0.200,0.081,0.045,0,707086,48089,flow 630d4f7; balance delays one side; setup repaired with 0.3 ns margin after the tree; read mux and one FIR product miss; clk skew 1.030 ns and 0.238 ns without the partitions' own spread; hold cells 0.35%
 nokomis_fbp_signoff_layout,nokomis_fbp,signoff,8dcc02f,-0.536,-4.661,0.088,,0,707090,,sign-off placement macros grid routing antenna slack only; APB read multiplexer misses; flow 630d4f7
+bp_partition_signoff_function,bp_partition,signoff,8dcc02f,,,,,,,,bench mutants gatesim power ir of the routed partition after the footprint assertion moved to the top's nets: all pass; mutants 29 of 30 and 20 of 20; power 31.6 mW; drop 0.062%

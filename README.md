@@ -39,7 +39,7 @@ estimates where the router left shorts.
 | outline within 7 mm2 | 3,379.2 x 2,033.6 um = 6.872 mm2 | `nokomis_fbp_signoff`, 8dcc02f |
 | router DRC clean | top: 0 markers; partition: 1,958 violations, not met | `nokomis_fbp_signoff`; `bp_partition_route`, 8dcc02f |
 | layers: partition to Metal5, top to TopMetal1 | met in both routed layouts (sign-off top_layer items) | `nokomis_fbp_signoff`, 8dcc02f; sign-off layout run of the partition, 8dcc02f |
-| static IR drop 1.5% per level | not run | |
+| static IR drop 1.5% per level | partition 0.062% (VDD, fed at its TopMetal1 pins, 31.6 mW workload); top not run | sign-off power and ir of the partition, 8dcc02f |
 | 16 voxel updates per cycle | 8.000 at `LANES` = 2; 16.000 at `LANES` = 4 | bench `workload`, 8dcc02f |
 | footprint in the banks within 5 cycles | 3 cycles, asserted in every run | bench, 8dcc02f |
 | exactly two pixel-bus stations | two in the RTL; no netlist count yet | |
