@@ -75,9 +75,9 @@ Open (each miss of a sign-off check stands in `signoff/pending`):
   the 7 mm2 outline.
 * Skew across the core clock domain (1.03 ns against 0.8 ns).
 * No whole sign-off run of the top has been made, and the partition's whole
-  run ended in SIGNOFF FAIL. Static IR drop, flat timing across both levels,
-  the count of pixel-bus stations in the netlist and the gate-level runs of
-  the top have not been run.
+  run ended in SIGNOFF FAIL on the router's faults. The top's static drop,
+  flat timing across both levels, the count of pixel-bus stations in the
+  netlist and the top's gate-level runs have not been run.
 * The RTL is not frozen.
 
 ## Building and testing
