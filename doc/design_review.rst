@@ -152,7 +152,9 @@ Serious findings
      - serious
      - A ``test_mode`` input at both levels bypasses every reset
        synchronizer with its reset pin, held at 1 through shift and capture.
-     - the scan shift simulation and the ``shift`` timing mode
+     - the scan shift simulation and the ``shift`` timing mode hold
+       ``test_mode`` at 1; a capture-cycle simulation that shows the case
+       is not yet run
 
 Lesser findings
 ---------------

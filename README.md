@@ -78,6 +78,8 @@ Open (each miss of a sign-off check stands in `signoff/pending`):
   run ended in SIGNOFF FAIL on the router's faults. The top's static drop,
   flat timing across both levels, the count of pixel-bus stations in the
   netlist and the top's gate-level runs have not been run.
+* No scan capture simulation has been run, so the reset bypass of
+  `test_mode` is shown in shift only.
 * The RTL is not frozen.
 
 ## Building and testing
