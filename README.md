@@ -8,15 +8,16 @@ geometry table, the AXI4-Stream and APB interfaces, the sequencer and a
 backprojection partition, `bp_partition`, around a north-south spine. There
 are 26 SRAMs: six in each partition and two at the top.
 
-![Placed top level](runs/nokomis_fbp_place.png)
+![Routed top level](runs/nokomis_fbp_route.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and `doc/design_review.rst` keeps the design review with
 the run that covers each finding. Run records are in `runs/`.
 
-**The design is not signed off.** It has been placed at both levels and the
-partition has been routed; the top has not been routed and no whole sign-off
-run has passed at either level.
+**The design is not signed off.** Both levels have been routed at full size,
+but the partition's route on the current RTL leaves router violations, the
+top misses setup on one path group, and no whole sign-off run has passed at
+either level.
 
 ## Targets and results
 
@@ -96,17 +97,20 @@ The test command, which continuous integration runs through `.ci/run`, is:
     make ci
 
 It runs sign-off's lock, design, bench, coverage and mutant checks, builds
-both levels at full size as far as the flow goes, proves the partition's and
-the top's placed netlists equal to the RTL, runs sign-off's early checks on
-both placed layouts, and runs the project's own floorplan, scan shift and
-reset X checks with their failing cases.
+both levels at full size through routing and GDS, proves the partition's
+routed netlist and the top's placed netlist equal to the RTL, holds both
+routed layouts to sign-off's placement, macro, grid, routing, antenna and
+slack checks, runs sign-off's early checks on both placed layouts, and runs
+the project's own floorplan, scan shift and reset X checks with their failing
+cases. A miss that `signoff/pending` does not list fails it.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make partition` | the partition from RTL through placement, its views, equivalence and early checks |
-| `make top-place` | the top through placement |
+| `make partition` | the partition from RTL through routing, its views, equivalence and early checks |
+| `make top-routed` | the top through routing, GDS and its extracted reports |
+| `make partition-signoff` | a whole sign-off run of the partition |
 | `make checks` | scan shift and reset X simulations on both levels, with their bad cases |
 | `make floorplan-check` | utilization and channel widths of both levels, with its bad cases |
 | `tests/run_lanes.sh 4` | the testbench on the partition built with `LANES` = 4 |
