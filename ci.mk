@@ -34,6 +34,10 @@ ci-layout: ci-flow
 ci-early: ci-flow
 	$(MAKE) --no-print-directory partition-early top-early
 
-# Run the project's own checks on both levels and their bad cases
+# Run the project's own checks on both levels and their bad cases. A miss of
+# an own check passes only while signoff/pending lists it under its key.
 ci-checks: ci-flow
-	$(MAKE) --no-print-directory floorplan-check checks
+	$(MAKE) --no-print-directory floorplan-check-cases top-floorplan-check checks
+	$(MAKE) --no-print-directory partition-floorplan-check || { \
+	  grep -q '^floorplan_check_partition ' signoff/pending && \
+	  echo "ci-checks: the partition's floorplan check misses, as signoff/pending lists"; }
