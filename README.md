@@ -69,6 +69,11 @@ Open (each miss of a sign-off check stands in `signoff/pending`):
   at the east end of the projection band, with the antenna, slack and
   electrical misses that follow from them. A clean route was reached on RTL
   c697ed0, before the fill-time and bank-release fixes.
+* The placed partition stands at 80.9% utilization, against the 70% that
+  the project's floorplan check holds a placed partition to: the outline
+  starts at 62% of the synthesized area, and scan flops, tie cells and
+  repair buffers add the rest. This density is the likely cause of the
+  route's failure at the projection band.
 * The top misses setup by 0.536 ns on the APB read multiplexer.
 * The throughput goal of 16.0 updates per cycle: `LANES` is 2, the accepted
   value nearest the planned 26,000 cells per partition, and the requirements
