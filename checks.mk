@@ -26,12 +26,14 @@ CHECK_TOP_NETLIST := $(CHECK_WORK)/nokomis_fbp.v
 CHECK_RTL_PARTITION := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/bp_partition.json'))['files']))")
 CHECK_RTL_TOP := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/nokomis_fbp.json'))['files']))")
 SCAN_BENCH := tests/scan/scan_shift_tb.sv
+CAPTURE_BENCH := tests/scan/scan_capture_tb.sv
 XCHECK_BENCH := tests/xcheck/reset_x_tb.sv
 
 .PHONY: checks scan-check scan-check-partition scan-check-top scan-check-cases \
+        scan-capture scan-capture-partition scan-capture-top scan-capture-cases \
         xcheck xcheck-rtl xcheck-netlist xcheck-partition xcheck-top xcheck-cases
 
-checks: scan-check scan-check-cases xcheck xcheck-cases
+checks: scan-check scan-check-cases scan-capture scan-capture-cases xcheck xcheck-cases
 
 # Write each level's netlist and trace its chains. The layouts are read where
 # the flow left them and are never rebuilt here. These targets stay out of
@@ -102,6 +104,44 @@ scan-check-cases: check-netlist-bp_partition
 	  $(SCAN_CASES)/partition.args)),$(SCAN_CASES)/cut.log,chain 1 is -1 flops long)
 	$(call expect_failure,scan-check-cases: swapped links,$(call SIM_RUN,$(SCAN_CASES)/swap.f,scan_shift_tb,,$$(cat \
 	  $(SCAN_CASES)/partition.args)),$(SCAN_CASES)/swap.log,chain 0 is [0-9]+ flops long$(comma) the trace says)
+
+# Scan capture with every reset synchronizer loaded with 0. One capture clock
+# with test_mode at 1 must leave every other flop as the same capture does with
+# the synchronizers at 1.
+scan-capture: scan-capture-partition scan-capture-top
+
+$(CHECK_WORK)/capture_partition.args: check-netlist-bp_partition
+	python3 scripts/scan_lengths.py --partition-trace $(CHECK_WORK)/bp_partition_trace.log >$@
+
+$(CHECK_WORK)/capture_top.args: check-netlist-bp_partition check-netlist-nokomis_fbp
+	python3 scripts/scan_lengths.py --partition-trace $(CHECK_WORK)/bp_partition_trace.log \
+	  --top-trace $(CHECK_WORK)/nokomis_fbp_trace.log >$@
+
+scan-capture-partition: $(CHECK_WORK)/capture_partition.args
+	$(call sim_options,$(CHECK_WORK)/capture_partition.f,$(CHECK_PARTITION_NETLIST) $(CAPTURE_BENCH))
+	@echo "scan-capture: bp_partition $(CHECK_STAGE) netlist, test_mode at 1"
+	$(call SIM_RUN,$(CHECK_WORK)/capture_partition.f,scan_capture_tb,,$$(cat $<)) \
+	  2>&1 | grep -v warning | tee $(CHECK_WORK)/capture_partition.log
+	grep -q "CAPTURE PASS" $(CHECK_WORK)/capture_partition.log
+
+scan-capture-top: $(CHECK_WORK)/capture_top.args
+	$(call sim_options,$(CHECK_WORK)/capture_top.f,$(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST) $(CAPTURE_BENCH))
+	@echo "scan-capture: nokomis_fbp $(CHECK_STAGE) netlist with four partition netlists, test_mode at 1"
+	$(call SIM_RUN,$(CHECK_WORK)/capture_top.f,scan_capture_tb,SCAN_TOP,$$(cat $<)) \
+	  2>&1 | grep -v warning | tee $(CHECK_WORK)/capture_top.log
+	grep -q "CAPTURE PASS" $(CHECK_WORK)/capture_top.log
+
+# The same captures with test_mode at 0, where the synchronizers reset the design
+scan-capture-cases: $(CHECK_WORK)/capture_partition.args $(CHECK_WORK)/capture_top.args
+	mkdir -p $(SCAN_CASES)
+	$(call sim_options,$(SCAN_CASES)/capture_partition.f,$(CHECK_PARTITION_NETLIST) $(CAPTURE_BENCH))
+	$(call sim_options,$(SCAN_CASES)/capture_top.f,$(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST) $(CAPTURE_BENCH))
+	$(call expect_failure,scan-capture-cases: partition without bypass,$(call SIM_RUN,\
+	  $(SCAN_CASES)/capture_partition.f,scan_capture_tb,,$$(cat $(CHECK_WORK)/capture_partition.args) \
+	  +capture_test_mode=0),$(SCAN_CASES)/capture_partition.log,flops differ from the capture with the synchronizers)
+	$(call expect_failure,scan-capture-cases: top without bypass,$(call SIM_RUN,$(SCAN_CASES)/capture_top.f,\
+	  scan_capture_tb,SCAN_TOP,$$(cat $(CHECK_WORK)/capture_top.args) +capture_test_mode=0),\
+	  $(SCAN_CASES)/capture_top.log,flops differ from the capture with the synchronizers)
 
 # Reset X check of the RTL and of the netlists, both levels
 XCHECK_WORK := $(CHECKS)/xcheck
