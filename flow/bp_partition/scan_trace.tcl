@@ -1,8 +1,51 @@
 # Scan chain trace
 
+# Tell how a cell passes a chain: "same" or "inverted" for a cell with one
+# signal input and one signal output whose Liberty function is that input or
+# its complement (buffers, inverters, hold delay cells), "none" otherwise.
+# Such a cell without a Liberty view stops the trace, since its polarity is
+# unknown.
+proc chain_pass {master} {
+  global chain_pass_cache
+  set name [$master getName]
+  if {[info exists chain_pass_cache($name)]} {
+    return $chain_pass_cache($name)
+  }
+  set inputs {}
+  set outputs {}
+  set others 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    switch [$mterm getIoType] {
+      INPUT {lappend inputs [$mterm getName]}
+      OUTPUT {lappend outputs [$mterm getName]}
+      default {incr others}
+    }
+  }
+  set pass [list none {}]
+  if {[llength $inputs] == 1 && [llength $outputs] == 1 && !$others && ![$master isBlock]} {
+    set input [lindex $inputs 0]
+    set output [lindex $outputs 0]
+    set pin [get_lib_pins -quiet $name/$output]
+    if {[llength $pin] == 0} {
+      error "scan trace: $name has no Liberty view, so its polarity on a chain is unknown"
+    }
+    set function [string map {" " ""} [get_property [lindex $pin 0] function]]
+    if {$function eq $input} {
+      set pass [list same $output]
+    } elseif {$function in [list "!$input" "$input'" "!($input)"]} {
+      set pass [list inverted $output]
+    }
+  }
+  set chain_pass_cache($name) $pass
+  return $pass
+}
+
 # Find what a chain reaches from a net: a scan data pin, its scan_out port, or
-# nothing. Buffers and inverter pairs that repair put on the way are passed
-# over; a link through an odd number of inverters is reported as inverted.
+# nothing. Single-input cells that repair put on the way are passed over, and
+# a link through an odd number of inverting cells is reported as inverted.
 proc chain_next {net output} {
   set queue [list [list $net 0]]
   while {[llength $queue]} {
@@ -19,15 +62,15 @@ proc chain_next {net output} {
       }
     }
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
       if {![$iterm isInputSignal]} {
         continue
       }
-      if {[string match sg13g2_buf_* $master]} {
-        lappend queue [list [[$inst findITerm X] getNet] $inverted]
-      } elseif {[string match sg13g2_inv_* $master]} {
-        lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+      set inst [$iterm getInst]
+      lassign [chain_pass [$inst getMaster]] pass pin
+      if {$pass eq "same"} {
+        lappend queue [list [[$inst findITerm $pin] getNet] $inverted]
+      } elseif {$pass eq "inverted"} {
+        lappend queue [list [[$inst findITerm $pin] getNet] [expr {!$inverted}]]
       }
     }
     set queue [lsearch -all -inline -not -index 0 $queue NULL]
