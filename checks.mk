@@ -30,10 +30,10 @@ CAPTURE_BENCH := tests/scan/scan_capture_tb.sv
 XCHECK_BENCH := tests/xcheck/reset_x_tb.sv
 
 .PHONY: checks scan-check scan-check-partition scan-check-top scan-check-cases \
-        scan-capture scan-capture-partition scan-capture-top scan-capture-cases \
+        scan-capture scan-capture-partition scan-capture-top scan-capture-cases scan-trace-flow \
         xcheck xcheck-rtl xcheck-netlist xcheck-partition xcheck-top xcheck-cases
 
-checks: scan-check scan-check-cases scan-capture scan-capture-cases xcheck xcheck-cases
+checks: scan-check scan-check-cases scan-capture scan-capture-cases scan-trace-flow xcheck xcheck-cases
 
 # Write each level's netlist and trace its chains. The layouts are read where
 # the flow left them and are never rebuilt here. These targets stay out of
@@ -75,7 +75,7 @@ scan-check-top: check-netlist-bp_partition check-netlist-nokomis_fbp
 define expect_failure
 	if $(2) >$(3) 2>&1; then echo "$(1): passed, but must fail"; exit 1; fi
 	grep -qE "$(4)" $(3) || { grep -v warning $(3) | tail -20; echo "$(1): failed without '$(4)'"; exit 1; }
-	grep -v warning $(3) | grep -E "ERROR|scan lengths:" | head -6
+	grep -v warning $(3) | grep -E "ERROR|Error:|scan lengths:" | head -6
 	@echo "$(1): failed as it must"
 endef
 
@@ -142,6 +142,44 @@ scan-capture-cases: $(CHECK_WORK)/capture_partition.args $(CHECK_WORK)/capture_t
 	$(call expect_failure,scan-capture-cases: top without bypass,$(call SIM_RUN,$(SCAN_CASES)/capture_top.f,\
 	  scan_capture_tb,SCAN_TOP,$$(cat $(CHECK_WORK)/capture_top.args) +capture_test_mode=0),\
 	  $(SCAN_CASES)/capture_top.log,flops differ from the capture with the synchronizers)
+
+# The flow's own chain trace on the partition layout of the chosen stage, then
+# on copies with an inverter put before the middle flop's scan data pin, which
+# must count one inverting link, and with that pin cut, which must fail
+FLOW_TRACE := $(CHECK_WORK)/flow_trace
+FLOW_TRACE_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FLOW_TRACE_PICK := 'set block [ord::get_db_block]' 'set flops {}' \
+  'foreach inst [$$block getInsts] {' \
+  '  if {[string match sg13g2_sdf* [[$$inst getMaster] getName]]} { lappend flops [$$inst getName] }' \
+  '}' \
+  'set pin [[$$block findInst [lindex [lsort $$flops] [expr {[llength $$flops] / 2}]]] findITerm SCD]' \
+  'set net [$$pin getNet]' 'puts "scan trace case: [[$$pin getInst] getName] SCD on [$$net getName]"' \
+  '$$pin disconnect'
+FLOW_TRACE_INVERTER := 'set inverter [odb::dbInst_create $$block [[ord::get_db] findMaster sg13g2_inv_1] case_inverter]' \
+  'set link [odb::dbNet_create $$block case_link]' '[$$inverter findITerm A] connect $$net' \
+  '[$$inverter findITerm Y] connect $$link' '$$pin connect $$link'
+
+# Write a trace script: $(1) script, $(2) Tcl lines that change the layout first
+define flow_trace_script
+	printf '%s\n' "read_liberty $(FLOW_TRACE_LIB)" "read_db $(CHECK_PARTITION_ODB)" $(2) \
+	  "source $(CURDIR)/flow/bp_partition/scan_trace.tcl" >$(1)
+endef
+
+scan-trace-flow:
+	@test -f $(CHECK_PARTITION_ODB) || { echo "checks: $(CHECK_PARTITION_ODB) is missing, build it first"; exit 1; }
+	mkdir -p $(FLOW_TRACE)
+	$(call flow_trace_script,$(FLOW_TRACE)/layout.tcl,)
+	$(call flow_trace_script,$(FLOW_TRACE)/inverter.tcl,$(FLOW_TRACE_PICK) $(FLOW_TRACE_INVERTER))
+	$(call flow_trace_script,$(FLOW_TRACE)/cut.tcl,$(FLOW_TRACE_PICK))
+	@echo "scan-trace-flow: bp_partition $(CHECK_STAGE) layout"
+	$(PNR_CMD) $(FLOW_TRACE)/layout.tcl >$(FLOW_TRACE)/layout.log 2>&1 || { tail -20 $(FLOW_TRACE)/layout.log; exit 1; }
+	grep "scan trace:" $(FLOW_TRACE)/layout.log
+	$(PNR_CMD) $(FLOW_TRACE)/inverter.tcl >$(FLOW_TRACE)/inverter.log 2>&1 || { tail -20 $(FLOW_TRACE)/inverter.log; exit 1; }
+	grep "scan trace" $(FLOW_TRACE)/inverter.log
+	test $$(grep -c "scan trace: chain [0-9]* has .* and 1 inverting links" $(FLOW_TRACE)/inverter.log) -eq 1
+	@echo "scan-trace-flow: the chain through the added inverter has one inverting link"
+	$(call expect_failure,scan-trace-flow: cut scan data pin,$(PNR_CMD) $(FLOW_TRACE)/cut.tcl,$(FLOW_TRACE)/cut.log,the chains are broken)
+	grep "scan trace: .* \(stops\|on chains\)" $(FLOW_TRACE)/cut.log
 
 # Reset X check of the RTL and of the netlists, both levels
 XCHECK_WORK := $(CHECKS)/xcheck
