@@ -121,26 +121,51 @@ floorplan-check-cases:
 	  --def $(TOP_CHECK_CASES)/good.def --max-utilization 0.70 --max-die 0.1
 	@echo "floorplan-check-cases: the check passed the good case and failed the three bad ones"
 
-# Equivalence of the placed netlist to the RTL in functional mode. The partitions and the geometry
-# SRAMs are compared at their pins, and the scan outputs are taken off both sides. Glitches on clocks
-# and resets and the APB crossing are not checked here, because the job has three clocks.
+# Equivalence of the routed netlist, or of the placed one before routing, to the RTL in functional
+# mode. The partitions and the geometry SRAMs are compared at their pins, and the scan outputs are
+# taken off both sides. Glitches on clocks and resets and the APB crossing are not checked here,
+# because the job has three clocks.
 TOP_EQUIV      := $(realpath build)/nokomis_fbp/eqcheck
 TOP_EQUIV_LIBS  = $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(TOP_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(realpath $(dir $(TOP_PARTITION_LIB_SLOW)))/$(notdir $(TOP_PARTITION_LIB_SLOW))
 TOP_EQUIV_RESETS = {rst_n: 0$(comma) apb_rst_n: 0$(comma) pix_rst_n: 0}
 
+# The routed netlist is taken once the routed top exists or is being built
+ifneq ($(wildcard $(TOP_RESULTS)/6_final.odb)$(filter top-final top-routed,$(MAKECMDGOALS)),)
+TOP_EQUIV_STAGE = routed
+TOP_EQUIV_ODB = $(TOP_RESULTS)/6_final.odb
+else
+TOP_EQUIV_STAGE = placed
+TOP_EQUIV_ODB = $(TOP_RESULTS)/3_place.odb
+endif
+
 .PHONY: top-eqcheck top-eqcheck-fault
 
-top-eqcheck: $(TOP_PLACED)
+# Fill and antenna cells are left out of the netlist, since they have no function
+top-eqcheck: $(if $(filter routed,$(TOP_EQUIV_STAGE)),$(TOP_EQUIV_ODB),$(TOP_PLACED))
 	rm -rf $(TOP_EQUIV) && mkdir -p $(TOP_EQUIV)/in
 	cp -r $(TOP_DIR)/synth/stages $(TOP_EQUIV)/in/stages
-	@echo "top-eqcheck: writing the placed netlist without its scan outputs"
-	printf '%s\n' "read_db $(TOP_RESULTS)/3_place.odb" \
-	  'foreach bterm [[ord::get_db_block] getBTerms] {' \
+	@echo "top-eqcheck: writing the $(TOP_EQUIV_STAGE) netlist without its scan outputs and physical cells"
+	printf '%s\n' "read_db $(TOP_EQUIV_ODB)" \
+	  'set block [ord::get_db_block]' \
+	  'foreach bterm [$$block getBTerms] {' \
 	  '  if {[string match {scan_out\[*} [$$bterm getName]]} { odb::dbBTerm_destroy $$bterm }' \
 	  '}' \
-	  "write_verilog $(TOP_EQUIV)/in/netlist.v" >$(TOP_EQUIV)/netlist.tcl
+	  'set physical {}' \
+	  'foreach inst [$$block getInsts] {' \
+	  '  set master [$$inst getMaster]' \
+	  '  if {[regexp {^(CORE_SPACER|CORE_ANTENNACELL|CORE_WELLTAP|ENDCAP)} [$$master getType]]} {' \
+	  '    dict incr physical [$$master getName]' \
+	  '  }' \
+	  '}' \
+	  'puts "top-eqcheck: left out $$physical"' \
+	  'set netlist $(TOP_EQUIV)/in/netlist.v' \
+	  'if {[dict size $$physical]} {' \
+	  '  write_verilog -remove_cells [dict keys $$physical] $$netlist' \
+	  '} else {' \
+	  '  write_verilog $$netlist' \
+	  '}' >$(TOP_EQUIV)/netlist.tcl
 	$(PNR_CMD) $(TOP_EQUIV)/netlist.tcl 2>&1 | tee $(TOP_EQUIV)/netlist.log
 	@echo "top-eqcheck: writing the reference from $(words $(TOP_RTL)) RTL files"
 	$(SYNTH_REF) --top nokomis_fbp --blackbox bp_partition --remove-port scan_out \
