@@ -1,4 +1,4 @@
-# Scan shift and reset X checks of both levels
+# Scan and reset X checks of both levels
 
 include tools/checks.mk
 

@@ -1,10 +1,10 @@
-Scan shift and reset X simulations
-==================================
+Scan and reset X simulations
+============================
 
-Sign-off neither traces the scan chains nor looks for unknown control outputs
-after reset, so the project runs two simulations of its own on both levels.
-Both start from unknown registers in four states, with the kit's cell models
-without timing and the SRAMs in their functional form.
+Sign-off neither traces the scan chains, nor simulates a capture, nor looks for
+unknown control outputs after reset, so the project runs three simulations of
+its own on both levels. All start from unknown registers in four states, with
+the kit's cell models without timing and the SRAMs in their functional form.
 
 The scan shift simulation writes each level's netlist from its layout, traces
 the chains on the same database and compares the traced lengths with the
@@ -16,20 +16,30 @@ single walking one gives each chain's length, and a 32-bit pseudo-random stream
 (more than twice the longest chain) must come out intact one chain length
 later. The top runs whole, with its four partitions as their own netlists.
 
+The scan capture simulation loads a pattern in which every reset synchronizer
+flop holds 0, gives one capture clock with ``scan_en`` at 0, ``test_mode`` at
+1 and every reset port released, and unloads. It is described under Scan
+capture below.
+
 The reset X simulation asserts every reset from the unknown start, releases
 them, and then applies each reset alone while the other domains run. It samples
 every control output at each falling edge of its clock and fails on any
 unknown value from four cycles after the first reset onwards.
 
-==========================  ==================================================
-target                      runs
-==========================  ==================================================
-``make scan-check``         partition (4 chains) and top (24 chains)
-``make xcheck``             RTL of both levels, then both netlists
-``make scan-check-cases``   cases that the scan check must refuse
-``make xcheck-cases``       cases that the reset X check must refuse
-``make checks``             all four
-==========================  ==================================================
+============================  ================================================
+target                        runs
+============================  ================================================
+``make scan-check``           partition (4 chains) and top (24 chains)
+``make xcheck``               RTL of both levels, then both netlists
+``make scan-check-cases``     cases that the scan check must refuse
+``make scan-capture``         partition and top, ``test_mode`` at 1
+``make scan-capture-cases``   both levels with ``test_mode`` at 0, which must
+                              fail
+``make scan-trace-flow``      the flow's chain trace on the partition layout,
+                              and on two altered copies
+``make xcheck-cases``         cases that the reset X check must refuse
+``make checks``               all of the above
+============================  ================================================
 
 The netlists come from the placed layouts (``3_place.odb``) unless you give
 ``CHECK_STAGE=routed``, which takes ``6_final.odb`` of both levels. The targets
@@ -114,6 +124,76 @@ projection of a two-row footprint (one ``ctl_taken``, one ``ctl_released``,
 512 busy cycles with ``LANES`` = 2), drains it and is reset in the middle of a
 third drain.
 
+Scan capture
+------------
+
+Each reset synchronizer has both of its flops in the chains. In test mode its
+output mux passes the reset port, so a 0 shifted into a synchronizer must not
+reach any reset pin during capture. The testbench shows this in four steps:
+
+#. It finds the chain and position of every synchronizer flop with walking
+   ones, watched at the flop's ``Q`` pin in the netlist (three passes for the
+   partition, five for the top, with a binary code of the chain number).
+#. It loads one pseudo-random pattern three times, with the synchronizer flops
+   at 1, at 0 and at 1 again, and gives one capture clock after each load. Each
+   capture is unloaded while the next pattern is loaded.
+#. It takes the reset image. The pattern and then its inverse are loaded, the
+   reset ports are pulsed low between two shift edges, and the chains are
+   unloaded. A flop that unloads the same known value both times is reset by
+   the ports.
+#. It compares the unloaded captures flop by flop, with the synchronizer flops
+   left out.
+
+The check passes only if all of the following hold:
+
+* every flop unloads the same value after the capture with the synchronizers
+  at 0 as after the capture with them at 1, which is its functional next value,
+* the two captures with the synchronizers at 1 agree flop by flop, so that a
+  capture depends on the loaded pattern alone,
+* the capture changes at least one flop, and at least one flop that the ports
+  reset captures a value other than its reset value, so that a reset during
+  capture would be seen.
+
+The testbench forces the read data of every SRAM to 0. The SRAMs are clocked
+in shift and capture alike, so their read data depends on earlier patterns.
+Without the force, 192 flops of the partition captured unknown values from the
+first load and known ones from the repeated load, and the second condition
+failed.
+
+=========================  ===================================================
+checks and RTL             commit 33e20da
+placed layouts             partition of 06:57, top of 04:36
+routed layouts             partition of 03:57, top of 04:29
+time                       7 s for the partition, 17 s for the top, 13 s for
+                           both failing cases, on 4 threads
+=========================  ===================================================
+
+==========  ======  ========  ==========  ========  ==========  ======  ======
+level       stage   flops     changed     reset     away        differ  result
+                    compared  by capture  by ports  from reset
+==========  ======  ========  ==========  ========  ==========  ======  ======
+partition   placed  5,771     896         107       43          0       pass
+top         placed  27,682    5,029       1,771     776         0       pass
+partition   routed  5,771     896         107       43          0       pass
+top         routed  27,682    5,029       1,771     776         0       pass
+==========  ======  ========  ==========  ========  ==========  ======  ======
+
+The top's counts take in its four partitions, which run as their own netlists.
+The flops reset by the ports are exactly the flops whose reset pin is not tied
+high in the netlist: 107 in the partition besides its two synchronizer flops,
+and 1,343 of the top's own besides its six, plus four times 107. Every one of
+them therefore takes its reset from the port in test mode.
+
+With ``test_mode`` at 0 in the capture cycle (shift still runs at 1), the
+synchronizers at 0 reset their domains as soon as ``scan_en`` falls, and the
+check fails on both levels::
+
+    capture: 502 flops differ from the capture with the synchronizers at 1, 43 of 43 at their reset value
+    capture: 3505 flops differ from the capture with the synchronizers at 1, 776 of 776 at their reset value
+
+Beyond the flops that are reset, about 460 flops of the partition and 2,700 of
+the top differ because their inputs come from reset flops.
+
 Failing cases
 -------------
 
@@ -135,6 +215,11 @@ top RTL, ``slot_valid`` of the output store    ``m_axis_tvalid`` unknown in all 
 without reset                                  and the filter rows do not come out
 partition RTL, ``drain_valid`` without reset   ``drain_valid`` unknown in 11 of 3176 samples,
                                                during each reset
+partition netlist, capture with ``test_mode``  502 flops differ from the capture with the
+at 0                                           synchronizers at 1
+top netlists, capture with ``test_mode`` at 0  3,505 flops differ
+flow's trace, middle scan flop's scan data     chain 2 stops after 1,387 flops, 57 flops on no
+pin cut                                        chain, error raised
 =============================================  =============================================
 
 Routed partition
@@ -161,20 +246,46 @@ scan shift                 not run            pass
 reset X                    not run            pass
 =========================  =================  =================
 
-Note that the flow's own chain trace will stop in the same way on every routed
-layout until it also passes over delay cells.
+The flow's own chain trace now passes over every cell with one signal input
+and one signal output whose Liberty function is that input or its complement,
+which takes in the delay cells, and counts the inverting ones for parity.
+Antenna cells have no output and are not followed. ``make scan-trace-flow``
+runs it on the partition layout of the chosen stage, then on a copy with an
+inverter put before the middle scan flop's scan data pin, which must show one
+inverting link, and on a copy with that pin cut, which must fail. The same
+trace in the placement report still finds every chain.
+
+=========================  =================  =================
+flow's chain trace         buffers and        single-input
+                           inverters only     cells
+=========================  =================  =================
+placed partition           5773 of 5773       5773 of 5773
+routed partition           2789 of 5773       5773 of 5773
+added inverter             not run            one chain with 1
+                                              inverting link
+cut scan data pin          not run            fails, chain 2
+                                              stops short
+=========================  =================  =================
 
 Not checked
 -----------
 
-* The top has not been routed yet, so ``CHECK_STAGE=routed`` fails for the top
-  targets.
+* The shift and reset X simulations have been run on the placed top only. The
+  capture simulation ran on both stages.
 * The simulations have no delays, so shift timing, hold on the chains and
   clock skew between the domains are left to timing sign-off. All clock ports
   run in phase from one testbench clock.
-* Capture is not simulated. The scan check never drops ``scan_en`` with
-  ``test_mode`` at 1, so it does not show that the reset bypass and the forced
-  clock gates hold a loaded pattern through capture.
+* Only one capture clock and one pattern are simulated, with every clock port
+  pulsed together and no delays. Capture timing, skew between the domains and
+  hold on the capture paths are left to timing sign-off.
+* The SRAMs are forced to read 0 in the capture simulation, so the paths from
+  their read data are not captured as they are on a tester.
+* The capture rule compares the netlist with itself. It finds every effect of
+  the synchronizers, but it does not show that the functional next values are
+  those of the RTL, which the equivalence checks cover.
+* The capture simulation reaches the synchronizer flops by their instance
+  names in the netlist, so it stops with an elaboration error if synthesis
+  names them differently.
 * The top's partitions are the partition's current netlist. The top was placed
   against the partition's abstract, which is checked only through its ports.
 * Inputs are held at known values, and only one seed is run. An unknown
