@@ -152,9 +152,11 @@ Serious findings
      - serious
      - A ``test_mode`` input at both levels bypasses every reset
        synchronizer with its reset pin, held at 1 through shift and capture.
-     - the scan shift simulation and the ``shift`` timing mode hold
-       ``test_mode`` at 1; a capture-cycle simulation that shows the case
-       is not yet run
+     - ``make scan-capture``: one capture clock on both netlist levels with
+       every synchronizer flop loaded with 0 and ``test_mode`` at 1 leaves
+       every other flop as with the synchronizers at 1, and the same capture
+       with ``test_mode`` at 0 fails (``make scan-capture-cases``); the scan
+       shift simulation and the ``shift`` timing mode hold ``test_mode`` at 1
 
 Lesser findings
 ---------------
