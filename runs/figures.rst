@@ -1,0 +1,167 @@
+Project figures of the routed layouts
+=====================================
+
+The specification sets several targets that sign-off does not measure: the
+core clock's insertion delay and skew, the hold cells' share of the cell
+area, the two pixel stations and the footprint latency. The project measures
+them on the routed layouts of both levels with its own scripts. You run them
+all, with a PASS or FAIL line for each and a summary, with::
+
+    make figures
+
+``make figures-cases`` runs each check on generated good and bad inputs. Every
+check passes its good input and fails each bad one: a clock with an extra
+delay, a tree too long for the insertion limit, a SPEF without one clock wire,
+a SPEF older than its layout, a missing SPEF or netlist, a late flop inside a
+block, a third pixel station, a station on the core clock, an unparsed
+netlist line, hold cells over 2%, three extra footprint stages and a bank
+input tied to a constant.
+
+How the figures are measured
+----------------------------
+
+Each level's netlist is written from its routed database. The clock figures
+(``scripts/clock_figures.tcl``) load one corner a session, read that corner's
+SPEF and remove the derates, so that every arrival is the nominal one. Every
+flop clock pin and every SRAM clock pin on ``clk`` is a sink. A flop counts at
+its pin arrival. An SRAM counts at its pin arrival plus its internal delay,
+taken by the rule of the partition's clock tap and the top's clock balance:
+the library hold time of the port's first address pin for a rising input.
+Here it is taken for each port at the corner of the session, where the flow
+averages it at the slow corner. Insertion delay is the latest pin arrival.
+At the top, the partition's netlist and SPEF are read under each of the four
+instances, so the partition's flops are timed flat and not through its view.
+A SPEF older than its layout, or a driver with a load that no SPEF covers,
+stops the figure as a FAIL.
+
+The netlist figures (``scripts/netlist_figures.py``) read the same netlists
+with the kit's Liberty:
+
+* Hold cells are the instances that the flow's hold repair names ``hold*``.
+  Their area is divided by that of every standard cell of the level that has
+  a signal pin, so fill cells are left out.
+* Register stages are counted through every input of a logic cell and the
+  functional data input of a register, never its scan input. A register that
+  holds its own value counts once.
+* The pixel stations are the registers at each depth between ``pix_data_in``
+  and ``pix_data_out``. Each station register's clock is traced through the
+  tree to its port.
+* The footprint stages run from ``s_axis_tdata`` to the ``A_DIN`` pins of the
+  projection banks in all four partitions. A bank writes a word at the edge
+  after its last register, so N stages give N + 1 cycles, as the
+  specification's Interfaces section counts them.
+
+Layouts
+-------
+
+==================  ==============================================================
+level               layout
+==================  ==============================================================
+``bp_partition``    routed database of RTL 8dcc02f that the partition's route
+                    record describes, with the router's 1,958 violations
+``nokomis_fbp``     routed database of RTL 8dcc02f and flow 630d4f7 that the
+                    top's route record describes, on the views of that partition
+scripts             commit 92f7e13
+==================  ==============================================================
+
+Results
+-------
+
+==================================  ================  ===================  ===================  ==========
+figure                              target            slow                 fast                 result
+==================================  ================  ===================  ===================  ==========
+partition insertion delay           5.1 ns at most    not measured         not measured         FAIL
+partition skew                      0.5 ns at most    not measured         not measured         FAIL
+top insertion delay, flat           5.1 ns at most    not measured         not measured         FAIL
+domain skew, flat                   0.8 ns at most    not measured         not measured         FAIL
+skew in each partition, flat        0.5 ns at most    not measured         not measured         FAIL
+hold cells, partition               under 2%          0.56%                --                   PASS
+hold cells, top                     under 2%          0.35%                --                   PASS
+pixel register stages               exactly 2         2                    --                   PASS
+pixel stations                      2 of 144 bits     2 of 144 bits        --                   PASS
+pixel station clock                 ``pix_clk``       ``pix_clk`` (288)    --                   PASS
+footprint latency                   5 cycles at most  3 (2 stages)         --                   PASS
+==================================  ================  ===================  ===================  ==========
+
+The netlist figures read::
+
+    PASS hold cells bp_partition: 251 cells, 3322 um2 of 594516 um2 standard-cell area (0.56%), limit under 2%
+    PASS hold cells nokomis_fbp: 194 cells, 2449 um2 of 708249 um2 standard-cell area (0.35%), limit under 2%
+    PASS pixel stations nokomis_fbp: 2 stations of 144, 144 bits, exactly 2 of 144 required
+    PASS footprint stages nokomis_fbp: 2 to 2 register stages from s_axis_tdata[*] to the A_DIN[*] pins of 8 banks, written 3 cycles after acceptance, limit 5
+
+The spine register in ingest is the only top stage and the bank data
+register the only partition stage. Besides the 288 station registers,
+``pix_clk`` clocks only the two stages of its reset synchronizer.
+
+The partition's wires
+~~~~~~~~~~~~~~~~~~~~~
+
+None of the clock figures could be measured, because no SPEF belongs to the
+routed partition. Extraction refuses that layout for its 486 faults, so the
+partition's route report fell back to global route estimates and wrote no
+SPEF. The files it left are those of an earlier route::
+
+    FAIL bp_partition slow: build/bp_partition/routed/bp_partition_slow.spef is older than
+      .../bp_partition/base/6_final.odb, so it belongs to an earlier route
+
+Read under one of the top's instances anyway, that SPEF leaves 23,906
+drivers partly unannotated, so it was also extracted from another netlist. The top's
+own SPEF was written after its layout and covers every driver with a load.
+The clock figures will be measured once the partition routes clean and its
+report writes the SPEF of both corners.
+
+Figures from an extraction that keeps the faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For information, the partition was also extracted with its faults kept, into
+a SPEF outside the flow's folders, and the clock figures were run on it with
+``FIGURES_PARTITION_SPEF_DIR`` set. None of the 100 nets that the extraction
+names at the faults is a clock net. These values are not figures of the
+project, since the layout is not clean.
+
+==================================  ================  ================
+figure                              slow              fast
+==================================  ================  ================
+partition insertion delay           1.581 ns          0.681 ns
+partition skew                      0.364 ns          0.155 ns
+top insertion delay, flat           2.803 ns          1.240 ns
+domain skew, flat                   0.467 ns          0.287 ns
+skew in each partition, flat        0.364 ns          0.155 ns
+top registers and SRAMs             2.337 to 2.575    0.957 to 1.097
+==================================  ================  ================
+
+The top's route record gave 1.030 ns of skew across the domain at the slow
+corner. It took each partition at its pin arrival plus the view's clock tree
+paths, 0.515 to 1.515 ns. In flat timing the partitions' sinks, each SRAM at
+its sampling time, lie 2.408 to 2.803 ns after the top's clock port and the
+top's own sinks 2.337 to 2.575 ns, so the domain's skew is 0.47 ns. The view's
+shortest path lies close to the projection banks' pin arrival (0.557 ns in
+the partition's own report), so the view appears to count an SRAM at its pin
+and not at its sampling time.
+
+What failed or went unchecked
+-----------------------------
+
+* Every clock figure fails as not measured, at both levels and both corners,
+  until the partition has a SPEF of its current routed layout.
+* The freshness rule compares file times. Coverage catches a SPEF of another
+  netlist, but not one of the same netlist from another route that was
+  written later.
+* The 144 output buffers of ``pix_data_out`` at the top are delay cells
+  (2,351 um2) that do not carry the flow's hold name. The share counts only
+  the named hold cells. With them it would be 0.68%.
+* The stage counts are structural. A register loop through two or more
+  registers on a counted path makes the figure fail as not countable rather
+  than be counted. The pixel figure does not check that each output bit comes
+  from its own input bit, nor that station 1 lies in the north half of the
+  spine and station 2 in the south.
+* The footprint figure follows the data into ``A_DIN`` only, not the bank's
+  address, enable or write pins.
+* The SRAM internal delay is the hold time of the worst hold path into the
+  first address pin, which depends on that path's slew. It is the flow's
+  rule, not a datasheet figure.
+* The fast corner pairs the cells' 1.32 V, -40 C view with the SRAMs'
+  1.32 V, -55 C view, as the flow's reports do.
+* The clock figures were taken with the layout tool's timer alone. No second
+  timer has read the same netlists and SPEF.
