@@ -4,6 +4,8 @@ include tools/tools.mk
 -include flow/top.mk
 include ci.mk
 include checks.mk
+-include figures.mk
+-include flat.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -38,7 +40,8 @@ PARTITION_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all partition partition-synth partition-floorplan partition-place partition-cts \
         partition-grt partition-route partition-final partition-routed partition-abstract \
-        partition-eqcheck partition-early partition-signoff clean-partition
+        partition-eqcheck partition-early partition-signoff clean-partition \
+        top-signoff signoff checks-routed
 
 all: partition
 ifneq ($(wildcard flow/top.mk),)
@@ -176,6 +179,28 @@ partition-early: $(PARTITION_PLACED)/bp_partition.def
 # Whole sign-off of the routed partition, in both modes
 partition-signoff: $(PARTITION_ROUTED)/bp_partition.def
 	signoff run signoff/bp_partition.toml -j $(THREADS) --out $(PARTITION_BUILD)/signoff
+
+# Whole sign-off of the routed top, in both modes
+top-signoff:
+	signoff run signoff/nokomis_fbp.toml -j $(THREADS) --out build/nokomis_fbp/signoff
+
+# Rebuild both levels from the checkout to GDS, then run every sign-off check
+# and the project's own scripts. Each step runs even when an earlier one
+# fails, and the last line gives the count of failed steps.
+SIGNOFF_STEPS := partition-signoff top-signoff checks-routed flat-timing figures \
+  partition-floorplan-check top-floorplan-check
+
+signoff:
+	$(MAKE) --no-print-directory partition top-final top-routed top-eqcheck
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
+	test $$failed -eq 0
+
+checks-routed:
+	$(MAKE) --no-print-directory checks CHECK_STAGE=routed
 
 clean-partition:
 	rm -rf $(PARTITION_BUILD)
