@@ -55,6 +55,7 @@ module config_regs (
   logic [3:0]  status;
   logic        is_geometry;
   logic        is_coef;
+  logic        is_control;
   logic        known;
   logic        read_only;
   logic        changes_operation;
@@ -62,7 +63,14 @@ module config_regs (
   logic        refused;
   logic        table_access;
   logic        table_high;
-  logic [31:0] read_value;
+  logic [31:0] control_value;
+  logic [15:0] coef_value;
+  logic        read_pending;
+  logic        read_error;
+  logic        read_control;
+  logic        read_coef;
+  logic [31:0] read_control_value;
+  logic [15:0] read_coef_value;
   logic [2:0]  irq_clear;
 
   // Status bits
@@ -73,7 +81,8 @@ module config_regs (
   // Address decode
   assign is_geometry = reg_addr[12];
   assign is_coef     = reg_addr[12:2] >= 11'd16 && reg_addr[12:2] <= 11'd32;
-  assign known       = is_geometry || is_coef || reg_addr[12:2] <= ADDR_TILES;
+  assign is_control  = reg_addr[12:2] <= ADDR_TILES;
+  assign known       = is_geometry || is_coef || is_control;
   assign read_only   = reg_addr[12:2] == ADDR_ID || reg_addr[12:2] == ADDR_STATUS
                     || reg_addr[12:2] == ADDR_ISSUE_CYCLES || reg_addr[12:2] == ADDR_TILES;
   assign changes_operation = is_geometry || is_coef || reg_addr[12:2] == ADDR_MODE
@@ -100,23 +109,44 @@ module config_regs (
   // A high-word write or any read of the geometry goes to the table; a low-word write stays in the bridge
   assign table_access = is_geometry && !refused && !(reg_write && !reg_addr[2]);
 
+  // Select within each group by the low address bits alone
   always_comb begin
-    read_value = '0;
-    case (reg_addr[12:2])
-      ADDR_ID:           read_value = ID_VALUE;
-      ADDR_MODE:         read_value[0] = mode_bp;
-      ADDR_STATUS:       read_value[3:0] = status;
-      ADDR_IRQ_STATUS:   read_value[2:0] = irq_status;
-      ADDR_IRQ_ENABLE:   read_value[2:0] = irq_enable;
-      ADDR_PROJ_COUNT:   read_value[5:0] = proj_count;
-      ADDR_FIR_SHIFT:    read_value[4:0] = fir_shift;
-      ADDR_ISSUE_CYCLES: read_value = issue_cycles;
-      ADDR_TILES:        read_value = tiles;
-      default:           read_value = '0;
+    control_value = '0;
+    case (reg_addr[5:2])
+      4'(ADDR_ID):           control_value = ID_VALUE;
+      4'(ADDR_MODE):         control_value[0] = mode_bp;
+      4'(ADDR_STATUS):       control_value[3:0] = status;
+      4'(ADDR_IRQ_STATUS):   control_value[2:0] = irq_status;
+      4'(ADDR_IRQ_ENABLE):   control_value[2:0] = irq_enable;
+      4'(ADDR_PROJ_COUNT):   control_value[5:0] = proj_count;
+      4'(ADDR_FIR_SHIFT):    control_value[4:0] = fir_shift;
+      4'(ADDR_ISSUE_CYCLES): control_value = issue_cycles;
+      4'(ADDR_TILES):        control_value = tiles;
+      default:               control_value = '0;
     endcase
-    for (int k = 0; k < 17; k++) begin
-      if (reg_addr[12:2] == 11'(16 + k)) begin
-        read_value[15:0] = fir_coef[k];
+  end
+
+  // Coefficient k lies at word 16 + k, so bit 7 marks k = 16 and bits 5:2 give every lower k
+  assign coef_value = reg_addr[7] ? fir_coef[16] : fir_coef[reg_addr[5:2]];
+
+  // Register the read's group and first-level values in the strobe cycle. The answer follows one cycle
+  // later, because the multiplexer over the spread-out registers does not settle in one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending       <= 1'b0;
+      read_error         <= 1'b0;
+      read_control       <= 1'b0;
+      read_coef          <= 1'b0;
+      read_control_value <= '0;
+      read_coef_value    <= '0;
+    end else begin
+      read_pending <= reg_strobe && !reg_write && !table_access;
+      if (reg_strobe && !reg_write) begin
+        read_error         <= refused;
+        read_control       <= is_control;
+        read_coef          <= is_coef;
+        read_control_value <= control_value;
+        read_coef_value    <= coef_value;
       end
     end
   end
@@ -125,7 +155,6 @@ module config_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_done      <= 1'b0;
-      reg_rdata     <= '0;
       reg_error     <= 1'b0;
       table_request <= 1'b0;
       table_high    <= 1'b0;
@@ -135,15 +164,30 @@ module config_regs (
       if (reg_strobe && table_access) begin
         table_request <= 1'b1;
         table_high    <= reg_addr[2];
-      end else if (reg_strobe) begin
+      end else if (reg_strobe && reg_write) begin
         reg_done  <= 1'b1;
         reg_error <= refused;
-        reg_rdata <= (refused || reg_write) ? '0 : read_value;
+      end else if (read_pending) begin
+        reg_done  <= 1'b1;
+        reg_error <= read_error;
       end else if (table_done) begin
         reg_done  <= 1'b1;
         reg_error <= 1'b0;
-        reg_rdata <= reg_write ? '0 : (table_high ? table_rdata[63:32] : table_rdata[31:0]);
       end
+    end
+  end
+
+  // Load the read data apart from the decode, so that no address path reaches it. A write clears it at its
+  // strobe, a table write too, which is harmless because the bridge takes the data only with reg_done.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else if (reg_strobe && reg_write) begin
+      reg_rdata <= '0;
+    end else if (read_pending) begin
+      reg_rdata <= read_control ? read_control_value : read_coef ? {16'd0, read_coef_value} : '0;
+    end else if (table_done) begin
+      reg_rdata <= reg_write ? '0 : (table_high ? table_rdata[63:32] : table_rdata[31:0]);
     end
   end
 
