@@ -137,6 +137,26 @@ for {set stage 0} {$stage < 6} {incr stage} {
 }
 puts "clock tap: $stage delay buffers ahead of the register tree"
 
+# Delay the tap instead where it leads by more than a small step, because
+# skew counts each SRAM at its pin arrival plus its internal delay. Each
+# buffer stands beside the trunk tap and drives its input alone.
+set tap_roots [get_pins sram_tap_trunk/A]
+set trunk_box [[$block findInst sram_tap_trunk] getBBox]
+set tap_delay_x [expr {double([$trunk_box xMin]) / $dbu - 5.0}]
+set tap_delay_y [expr {double([$trunk_box yMin]) / $dbu}]
+for {set tap_stage 0} {$tap_stage < 4} {incr tap_stage} {
+  set lead [expr {[mean_clock_arrival clk slow] - [mean_arrival $sram_pins slow]}]
+  if {$lead <= $internal_delay + 0.1} {
+    break
+  }
+  set buffer [insert_buffer -buffer_cell $delay_master -load_pins $tap_roots \
+    -location [list $tap_delay_x $tap_delay_y] -buffer_name sram_tap_delay -net_name sram_tap_clock]
+  puts "clock tap: inserted $buffer"
+  set tap_roots [get_pins -of_objects [get_cells [get_name $buffer]] -filter "direction == input"]
+  estimate_parasitics -placement
+}
+puts "clock tap: $tap_stage delay buffers ahead of the SRAM tap"
+
 # Report the lead at both corners
 foreach corner {slow fast} {
   set registers [mean_clock_arrival clk $corner]

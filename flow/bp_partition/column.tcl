@@ -13,7 +13,11 @@ set ::column_pairs {
   {u_bank_odd u_bank_even}
   {u_acc_2 u_acc_0}
 }
-set ::column_band_um 50.0
+# The projection band carries both banks' read data, their shared write data
+# and addresses out of its east end, and the detailed route failed at its
+# mouth when all three bands were 50 um tall. It gets 8 um that the
+# accumulator bands give up, so the column and the outline keep their size.
+set ::column_bands_um {46.0 58.0 46.0}
 set ::column_halo_um 10.0
 
 # Back-to-back edges are kept apart by the widest Metal4 spacing of the kit,
@@ -38,11 +42,11 @@ proc column_macro {block pattern} {
 proc column_plan {block x0 y0 row_height} {
   set dbu [[$block getDataBase] getTech]
   set dbu [$dbu getDbUnitsPerMicron]
-  set band [expr {round($::column_band_um * $dbu)}]
   set gap [expr {round($::column_gap_um * $dbu)}]
   set plan {}
   set y $y0
-  foreach pair $::column_pairs {
+  foreach pair $::column_pairs band_um $::column_bands_um {
+    set band [expr {round($band_um * $dbu)}]
     lassign $pair lower upper
     set lower [column_macro $block $lower]
     set upper [column_macro $block $upper]

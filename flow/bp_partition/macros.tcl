@@ -64,6 +64,7 @@ foreach entry $plan {
   # Cut the strip into segments of eight pins, split midway between pins
   set left [$box xMin]
   set segments 0
+  set depth([$inst getName]) 0
   for {set first 0} {$first < [llength $captures]} {incr first $bits} {
     set group [lrange $captures $first [expr {$first + $bits - 1}]]
     set next [lindex $captures [expr {$first + $bits}] 0]
@@ -91,6 +92,20 @@ foreach entry $plan {
     }
     set left $right
     incr segments
+    set depth([$inst getName]) [expr {max($rows, $depth([$inst getName]))}]
   }
   puts "macros: [llength $captures] capture flops of [$inst getName] in $segments segments at its pin edge"
 }
+
+# Keep other logic out of the projection band between its capture strips.
+# Both banks' read data, their write data and addresses leave the band at its
+# east end, and logic placed in the band adds its own wires to that mouth,
+# where the global route overflowed. The blockage is soft, so repair buffers
+# can still stand on the wires.
+set odd [column_macro $block u_bank_odd]
+set even [column_macro $block u_bank_even]
+set low [expr {[[$odd getBBox] yMax] + $depth([$odd getName]) * $row_height}]
+set high [expr {[[$even getBBox] yMin] - $depth([$even getName]) * $row_height}]
+set region [lmap value [list [[$odd getBBox] xMin] $low [[$odd getBBox] xMax] $high] {expr {double($value) / $dbu}}]
+create_blockage -soft -region $region
+puts [format "macros: soft blockage over the projection band (%.2f %.2f) to (%.2f %.2f)" {*}$region]

@@ -53,12 +53,11 @@ foreach entry $plan {
   set widest [expr {max($widest, [$master getWidth])}]
   set halo_area [expr {$halo_area + $::column_halo_um * [$master getHeight] / $dbu}]
 }
-set pairs [llength $::column_pairs]
 set stacked 0
 foreach entry $plan {
   set stacked [expr {$stacked + [[[lindex $entry 0] getMaster] getHeight]}]
 }
-set bands [expr {$pairs * $::column_band_um * $dbu}]
+set bands [expr {[tcl::mathop::+ {*}$::column_bands_um] * $dbu}]
 set gaps [expr {$column_height - $stacked - $bands}]
 set halo_area [expr {$halo_area + double($gaps) * $widest / ($dbu * $dbu)}]
 

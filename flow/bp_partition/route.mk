@@ -17,6 +17,10 @@ export PARTITION_SDC_FILE = $(PROJECT_DIR)/constraints/bp_partition.sdc
 # The SRAMs' address and data inputs hold for 0.7 to 1.0 ns after their clock
 # pin, which the early tap mostly takes back. The margin covers the rest.
 export HOLD_SLACK_MARGIN = 0.1
+# Setup is repaired with 0.3 ns in hand after the tree and at global route,
+# because the read-modify-write and lane paths lost that much to detours
+# between the placement estimate and the extracted layout.
+export SETUP_SLACK_MARGIN = 0.3
 
 # Global route
 # The floorplan reads the layer adjustments, so the placer sees the same room
