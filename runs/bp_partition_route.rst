@@ -13,12 +13,13 @@ The routed database is ``6_final.odb`` in
 ``build/bp_partition/routed`` holds the DEF, the netlists, the extracted
 timing reports at both corners and the picture.
 
-Two states are recorded here. The flow closed on the RTL of commit
-``c697ed0``: no router violation, no antenna fault, setup and hold met at
-both corners. On the RTL of commit ``8dcc02f``, which fixes the fill timer
-and copies the write row for each lane, the same flow leaves 1,958 router
-violations at the east end of the projection band. That routed database is
-the current one, and it is the one that was signed off.
+The flow first closed on the RTL of commit ``c697ed0``. On the RTL of commit
+``8dcc02f``, which fixes the fill timer and copies the write row for each
+lane, the same floorplan left 1,958 router violations at the east end of the
+projection band. With flow commit ``5d2f3a2`` the projection band is taller
+and kept free of other logic, and the partition routes with no violation and
+meets setup and hold with extracted wires. That routed database is the
+current one.
 
 Stage times
 -----------
@@ -148,47 +149,75 @@ window. Every net between these and the east half of the partition leaves
 through the 51 um at the band's east end, where Metal3 and Metal5 give
 about 240 horizontal tracks.
 
+Keeping logic out of the band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the capture strips, the bank registers and the tie cells need to stand
+in the band. Everything else that the placer put there (window registers,
+their multiplexers and repair buffers) only added wires to the band's mouth.
+A soft blockage now covers the band between its two capture strips, so the
+placer keeps its logic east of the column while repair buffers can still
+stand on the band's wires. The band then carries little more than the
+banks' own signals, and a taller band no longer fills with logic. The
+accumulator bands give up 4 um each, so the column and the outline keep
+their size.
+
+================================  ============  ============  ============  ============
+figure                            50/50/50 um   50/50/50 um   44/62/44 um   46/58/46 um
+                                                keepout       keepout       keepout
+================================  ============  ============  ============  ============
+gcell congestion total            3,968         3,049         3,473         4,041
+die area over capacity            2.5%          1.4%          1.6%          1.7%
+tightest area                     200%          133%          125%          133%
+router violations                 1,958         2,001 (left)  0             0
+detailed route                    10 min        stopped       5 min         1 min
+WNS, slow, extracted              --            --            -0.519 ns     +0.019 ns
+worst hold, fast, extracted       --            --            +0.027 ns     +0.094 ns
+================================  ============  ============  ============  ============
+
+The tightest areas moved from the projection band's mouth to the mouth of
+the north accumulator band. At 44 um that band's congestion also delayed
+the tap of accumulators 0 and 2 at global route. The hold repair there then
+put six delay cells on each of accumulator 2's write data inputs, which the
+extracted layout showed to hold by 1.68 ns, and they cost 0.52 ns of setup.
+At 46 um no such chains were added. The read-modify-write and lane paths
+lost up to 0.8 ns between the tree's placement estimate and extraction, so
+setup is now repaired with 0.3 ns in hand after the tree and at global
+route. A run without any repair at global route met setup by 0.354 ns but
+missed hold by 0.101 ns at the fast corner.
+
 Results
 -------
 
 Figures are from extracted parasitics, each corner in a session of its own
 (``route_report.tcl``), with 5% derates and the specification's
-uncertainties.
+uncertainties. The middle column rests on global-route estimates, because
+extraction refused the layout with shorts.
 
-==========================  ====================  ====================
-figure                      ``c697ed0``           ``8dcc02f``
-==========================  ====================  ====================
-wires                       extracted             global routes
-WNS, slow                   +0.144 ns             +0.476 ns
-TNS, slow                   0                     0
-worst hold, slow            +0.112 ns             +0.277 ns
-WNS, fast                   +1.397 ns             +1.422 ns
-worst hold, fast            +0.041 ns             +0.045 ns
-global route overflow       2.2% of the die       2.5% of the die
-router violations           0                     1,958
-antenna faults (flow)       0                     0
-hold cells                  0.80% of cell area    0.56% of cell area
-==========================  ====================  ====================
+==========================  ====================  ====================  ====================
+figure                      ``c697ed0``           ``8dcc02f``           ``8dcc02f``, flow
+                                                                        ``5d2f3a2``
+==========================  ====================  ====================  ====================
+wires                       extracted             global routes         extracted
+WNS, slow                   +0.144 ns             +0.476 ns             +0.019 ns
+TNS, slow                   0                     0                     0
+worst hold, slow            +0.112 ns             +0.277 ns             +0.236 ns
+WNS, fast                   +1.397 ns             +1.422 ns             +1.485 ns
+worst hold, fast            +0.041 ns             +0.045 ns             +0.094 ns
+register clock pins, slow   1.44 to 1.74 ns       --                    1.318 to 1.534 ns
+SRAM sampling, slow         --                    --                    1.191 to 1.426 ns
+skew with SRAMs, slow       0.53 ns               --                    0.343 ns
+router violations           0                     1,958                 0
+antenna faults (flow)       0                     0                     0
+hold cells                  0.80% of cell area    0.56% of cell area    0.91% of cell area
+==========================  ====================  ====================  ====================
 
-Extraction refuses the newer layout because of its shorts (486 faults), so
-its figures come from the global routes and are estimates. Of the 1,958
-router violations, 1,351 are shorts and 602 spacing faults, 1,752 of them
-between x 600 and 850 um and y 440 and 560 um. The worst setup path of the closed run is the
-accumulator write data, from a lane's update register through the adder of
-the read-modify-write::
-
-    1.654    1.654   clock network delay (propagated)
-    1.328    2.982 ^ g_lane[0].u_lane.update[0]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
-    ...
-    0.191    7.361 ^ _17757_/Y (sg13g2_xnor2_1)
-    0.000    7.361 ^ g_port[0].u_port.write_data[29]$_DFF_P_/D (sg13g2_sdfrbpq_1)
-   -0.350    7.505   library setup time
-             0.144   slack (MET)
-
-Its first net drives 0.228 pF with a slew of 1.43 ns, because
-``update[0]`` reaches both of lane 0's accumulator ports. The worst hold is
-at the footprint inputs at the fast corner, where ``fp_data`` reaches the
-write registers in the projection band through 0.116 pF of wire.
+At the fast corner the current layout has 0.175 ns of skew and 0.663 ns of
+insertion delay. In the current run the register tree came out 0.2 ns
+faster than before, so the tap put two buffers ahead of it, and the SRAMs
+lead the registers by 0.788 ns against their mean internal delay of
+0.69 ns. Where the lead is over the internal delay by more than 0.1 ns, the
+tap now puts delay buffers ahead of the SRAM tap instead.
 
 The picture shows the current layout, with the supply straps left out.
 
@@ -197,21 +226,12 @@ The picture shows the current layout, with the supply straps left out.
 What failed or went unchecked
 -----------------------------
 
-* The detailed route does not close on the current RTL. The projection
-  band's east end is the cause, and none of the placement changes above
-  moved it. The next step is a floorplan change that gives that band's
-  traffic a second exit, for example splitting the two projection banks
-  into different bands, or keeping the window's fanout buffers east of the
-  column.
-* The skew figure with SRAMs counted at pin arrival plus internal delay was
-  0.53 ns in the closed run, over the 0.5 ns limit. The tap now follows the
-  Liberty's internal delay and gives 0.29 ns, but on global route estimates
-  only, because the layout that has it is not clean.
-* Flat timing across the top, the partition's IR drop outside the sign-off
-  run and the top's antenna check on the merged GDS were not run.
-* The global route overflow is not zero at any setting tried.
-* While the route has shorts, extraction refuses the layout, so
-  ``make partition`` stops at the flow's final report and writes no GDS.
-  The GDS that was signed off was streamed from the same database with the
-  flow's ``do-gds`` step by hand, and the reports and views fell back to
-  global route estimates.
+* Setup holds by 0.019 ns in the flow's own extracted report. Sign-off's
+  figure follows in the sign-off record.
+* The global route stays 1.7% of the die over capacity, now at the mouth of
+  the north accumulator band. The detailed router clears it in a minute.
+* The placed partition stands at about 80% utilization, over the 70% that
+  the project's floorplan check holds a placed partition to. The route
+  closes at that density once the projection band is kept free of logic.
+* The older layout's figures of 8dcc02f are estimates, since extraction
+  refused its shorts.

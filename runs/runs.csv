@@ -34,3 +34,9 @@ nokomis_fbp_route_8dcc02f_a,nokomis_fbp,route,8dcc02f,-0.172,-1.119,0.077,0.045,
 nokomis_fbp_route_8dcc02f,nokomis_fbp,route,8dcc02f,-0.146,-0.200,0.081,0.045,0,707086,48089,flow 630d4f7; balance delays one side; setup repaired with 0.3 ns margin after the tree; read mux and one FIR product miss; clk skew 1.030 ns and 0.238 ns without the partitions' own spread; hold cells 0.35%
 nokomis_fbp_signoff_layout,nokomis_fbp,signoff,8dcc02f,-0.536,-4.661,0.088,,0,707090,,sign-off placement macros grid routing antenna slack only; APB read multiplexer misses; flow 630d4f7
 bp_partition_signoff_function,bp_partition,signoff,8dcc02f,,,,,,,,bench mutants gatesim power ir of the routed partition after the footprint assertion moved to the top's nets: all pass; mutants 29 of 30 and 20 of 20; power 31.6 mW; drop 0.062%
+bp_partition_grt_band70,bp_partition,grt,8dcc02f,,,,0.096,,,,bands 40/70/40 um; the taller band filled with window logic; gcell congestion total 8617 against 3968 at 50/50/50; 5.9% of the die over capacity
+bp_partition_grt_keepout50,bp_partition,grt,8dcc02f,,,,0.089,,,,bands 50/50/50 um with the projection band kept free of logic between its capture strips; congestion total 3049; 1.4% of the die over capacity; detailed route stopped at 2001 violations after six rounds
+bp_partition_route_keepout62,bp_partition,route,8dcc02f,-0.519,-8.841,0.027,0.097,0,596558,,bands 44/62/44 um with the keepout; no router violation; six hold delay cells on acc_2 B_DIN paths from the global-route hold repair cost 0.52 ns of setup; RMW paths -0.44 ns; skew 0.607 ns
+bp_partition_route_keepout58,bp_partition,route,8dcc02f,0.000,0.000,0.099,0.101,0,598395,,bands 46/58/46 um with the keepout and the SRAM tap delay rule; no router violation; skew 0.295 ns; hold cells 0.99%
+bp_partition_route_margin,bp_partition,route,8dcc02f,0.019,0.000,0.094,0.101,0,595666,,flow 5d2f3a2: bands 46/58/46 um with the keepout and setup repaired with 0.3 ns in hand; no router violation; WNS slow and hold fast with extraction; skew 0.343 ns; hold cells 0.91%
+bp_partition_route_skipgrt,bp_partition,route,8dcc02f,0.354,0.000,-0.101,0.097,0,598197,,bands 44/62/44 um with no repair at global route; hold misses by 0.101 ns at the fast corner and skew 0.702 ns after two SRAM tap delays
