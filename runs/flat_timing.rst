@@ -1,0 +1,159 @@
+Flat timing across both levels
+==============================
+
+The top is timed with each of its four ``bp_partition`` instances as the
+partition's own routed netlist and wires, and again with the partition's
+timing view in their place, as the top's flow times it. The requirements
+hand the top a view whose timing matches the flat timing within 150 ps at
+every partition clock and data pin, so each boundary pin is compared between
+the two. You run it with::
+
+    make flat-timing
+    make flat-timing-cases
+
+``make flat-timing`` writes ``build/flat/slow.rpt``, ``build/flat/fast.rpt``
+and ``build/flat/summary.txt`` in about half a minute, and fails if any pin
+differs by more than 150 ps. Each corner has a session of its own for each
+view, slow first. The flat session reads the top's routed netlist and SPEF,
+the partition's routed netlist as a module, and the partition's SPEF under
+each instance. The model session reads the top with the partition's Liberty
+view of that corner. Both read the top's constraints in functional mode with
+propagated clocks.
+
+Data pins are compared by the worst slack through the pin, setup at the slow
+corner and hold at the fast one. The clock pin is compared at both ends of
+the partition's internal clock tree: the view's minimum and maximum clock
+tree paths, taken at the pin's slew and added to the pin's early and late
+arrival, against the earliest and latest flat arrival at the partition's
+registers and SRAM clock pins. Pins without a path in either view are listed
+by name. A session fails on a missing input, a SPEF that annotates no driver,
+a loaded driver left without parasitics, a design with no constrained path,
+or a pin whose slack differs from that of the worst path through it.
+
+Run
+---
+
+=====================  ==================================================
+top layout             RTL 997513a, flow 5d2f3a2, routed on the views below
+partition layout       RTL 8dcc02f, flow 5d2f3a2, routed with no violation
+partition wires        extracted, ``build/bp_partition/routed``
+partition views        ``make partition-abstract`` on that routed layout
+top wires              extracted, ``build/nokomis_fbp/routed``
+mode                   func
+threads                4
+=====================  ==================================================
+
+The top's netlist is written again from its routed database, because the
+flow's final netlist leaves out the antenna diodes (1,065 in the current top) that the top's
+SPEF names, whose nodes were otherwise dropped as the SPEF was read.
+
+Results
+-------
+
+The earlier layouts are the top of RTL 8dcc02f (flow 630d4f7) on the
+partition with the router's shorts. Extraction refused that partition, so
+its wires there were the global route estimates that its views were also
+written from (``FLAT_PARTITION_WIRES=estimated``).
+
+==================================  ==============  ==============  ==============  ==============
+figure                              slow, earlier   slow, current   fast, earlier   fast, current
+==================================  ==============  ==============  ==============  ==============
+flat setup WNS                      -0.146 ns       +0.019 ns       +2.156 ns       +2.169 ns
+flat setup TNS                      -0.200 ns       0.0 ns          0.0 ns          0.0 ns
+flat hold WNS                       +0.262 ns       +0.324 ns       +0.083 ns       +0.100 ns
+setup WNS with the views            -0.146 ns       +0.376 ns       +2.139 ns       +2.084 ns
+data pins compared                  1,000           1,000           996             996
+data pins without a path            8               8               12              12
+clock pins compared                 4               4               4               4
+worst data difference               +2.114 ns       +2.088 ns       +0.137 ns       +0.142 ns
+worst clock difference              0.075 ns        0.074 ns        0.035 ns        0.032 ns
+pins over 150 ps                    11              15              0               0
+result                              FAIL            FAIL            PASS            PASS
+==================================  ==============  ==============  ==============  ==============
+
+The flat setup WNS of +0.019 ns lies inside ``u_partition_sw``, on the
+partition's own path from ``u_partition_control.stage_first[6]``, which the
+view hides. It equals the partition's own slack. The pins without a path are
+``scan_en`` and ``test_mode`` of each instance, held by case analysis, and at
+the fast corner also ``rst_n``, whose hold check is false.
+
+The view's clock tree paths hold to 25 ps at the first sink and 74 ps at the
+last at the slow corner::
+
+    pin                       flat min model min    diff  flat max model max    diff  registers  SRAM pins
+    u_partition_ne/clk           1.673     1.698   0.025     2.901     2.827  -0.074       5773         10
+
+Pins over 150 ps
+----------------
+
+Fifteen pins fail at the slow corner, in three groups:
+
+=================================  ==============  ==============  ==================  =======================
+pins                               flat slack      view's slack    view minus flat     cause
+=================================  ==============  ==============  ==================  =======================
+``rst_n`` of all four              3.49 to 4.04    5.58 to 6.09    +2.05 to +2.09      top's reset bound
+``scan_out`` (4 se, 3 sw)          0.81 to 1.58    0.60 to 1.43    -0.15 to -0.21      port budget reference
+``fp_data`` (19, 31 ne, 20 se sw)  1.36 to 2.65    1.19 to 2.47    -0.17 to -0.18      lumped pin load
+=================================  ==============  ==============  ==================  =======================
+
+Slack and differences are in ns.
+
+The top bounds ``rst_n`` by a ``set_max_delay`` of one core period from its
+port, with no endpoint named. In the flat view that bound reaches through the
+partition's ``rst_n`` to the bypass input of its reset synchronizer, where
+the path ends, because ``test_mode`` holds the multiplexer's select in
+functional use::
+
+    u_partition_ne/u_reset_sync.stage2$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)    8.537    2.960    5.577 (MET)
+    u_partition_ne/u_reset_sync.u_bypass/A1 (sg13g2_mux2_2)                     6.451    2.960    3.491 (MET)
+
+The view carries the recovery check only, with 5.578 ns, so the model agrees
+with the flat recovery check to 1 ps. Both meet. The difference goes away once
+the top's reset bound names its own endpoints, or once the comparison is made
+by check type rather than by the worst path through the pin. Neither has
+been done.
+
+The port budgets count from the register nearest the mean clock arrival. The
+flat view counts the partitions' registers into that mean, which puts it at
+2.617 ns against 2.479 ns for the top's own registers, and picks a register
+in ``u_partition_se``. Paths to the top's scan outputs then gain the shift of
+0.138 ns and, for the south partitions, which share the reference register's
+half of the tree, a larger reconvergence credit (0.172 against 0.091 ns on
+``u_partition_se/scan_out[1]``).
+The view's slack is the lower one here, so the view is pessimistic. Sign-off
+times the partitions by their view and takes the top's own mean.
+
+On the footprint data, which the top broadcasts to all four partitions over
+long buffered wires, the view is pessimistic by up to 0.18 ns at the slow
+corner and optimistic by up to 0.14 ns for hold at the fast one. On the
+earlier layouts each top buffer on such a path was 0.04 to 0.08 ns slower in
+the model session, with the same slew and load, because the view lumps each
+input's inner wire into one pin capacitance where the flat view sees the
+partition's own wire.
+
+What failed or went unchecked
+-----------------------------
+
+* Flat timing does not close at the slow corner: 15 pins differ from the view
+  by more than 150 ps, for the three reasons above. The fast corner passes.
+* On the earlier layouts, the partition's routed SPEF was from an older
+  layout. The flat session stopped on it with ``23905 drivers have parasitics
+  on part of their net only``, and that run was repeated on estimates.
+* The flat view reads the top's constraints only. The partition's own
+  exceptions (its reset bound and false hold) are absent there, so its inner
+  reset paths are timed by the top's.
+* Only functional mode is compared, setup only at the slow corner and hold
+  only at the fast one. Shift mode is not run.
+* The clock comparison looks up the view's tables for a rising clock by
+  linear interpolation in slew, and handles one clock pin a partition.
+* Every bad input failed with its own message: a view with the setup of
+  ``ctl_first`` 0.3 ns later (each instance's ``ctl_first`` then 0.36 ns off), a
+  missing top SPEF, a partition SPEF whose names are all changed, one with
+  half its nets, and constraints under which no path is constrained. The
+  cases take the partition's global route estimates, so that they run on any
+  routed layout.
+* The flow's copy of the 1P SRAM's slow view gives ``A_DOUT`` a capacitance
+  limit of ``"6.4e-14"`` in a library whose unit is the picofarad, where the
+  kit's own view gives 0.064 pF. The flat sessions read the kit's view. The
+  two time alike, but the flow's copy may be the reason why the top's SRAM
+  read data pins break their capacitance limit. This was not checked further.
