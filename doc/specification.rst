@@ -408,13 +408,19 @@ its pins on the east edge, and is placed R0 (north-west), MY (north-east), MX
 geometry SRAMs are turned by 90 degrees and lie along the middle of the spine.
 
 Inside a partition the six SRAMs form a column on the west side, in
-face-to-face pairs whose pin edges share a 50 um logic band. Because lane
-``l`` serves tile rows ``l`` and ``l + 2`` at ``LANES`` = 2, the accumulators
-of rows ``r`` and ``r + 2`` share a band, and the projection banks share the
-middle one. Back-to-back edges carry no pins and are kept apart by the kit's
-spacing. The region between the column and the east edge holds the lanes,
-the control, the drain and the port registers. The capture flops of every SRAM
-output sit in short strips beside its pins.
+face-to-face pairs whose pin edges share a logic band: 46 um for each
+accumulator pair and 58 um for the projection banks, whose band carries the
+window's read traffic to the lanes. Because lane ``l`` serves tile rows ``l``
+and ``l + 2`` at ``LANES`` = 2, the accumulators of rows ``r`` and ``r + 2``
+share a band, and the projection banks share the middle one. Back-to-back
+edges carry no pins and are kept apart by the kit's spacing; where the two
+macros of such a pair end at different x, one row beside the narrower one is
+kept free of cells, since cells there leave less than the kit's minimum PWell
+width between NWells (NW.b1). The region between the column and the east edge
+holds the lanes, the control, the drain and the port registers. The capture
+flops of every SRAM output sit in short strips beside its pins, and a soft
+placement blockage keeps other logic out of the projection band between the
+strips, so that the band's wires have room.
 
 The sizes follow from the first synthesis (``LANES`` = 2) and are rederived
 at every synthesis:
@@ -466,7 +472,13 @@ An SRAM's clock pin carries an internal delay of about 0.9 ns that a flop does
 not have, and its clock-to-output is up to 5.33 ns at the slow corner. Every
 SRAM clock pin is therefore tapped about one internal delay ahead of the
 flops, which leaves about 1.0 ns of wire for the read path, and every SRAM
-output is captured by flops at its pins with no logic between. Skew is counted
+output is captured by flops at its pins with no logic between. In a
+partition, the SRAM clock pins leave the register tree and hang on a tap of
+their own: a root beside the ``clk`` pin, a trunk buffer east of the macro
+column level with the middle band, and one leaf buffer in each band, so that
+no tap wire crosses the macros. Buffers go ahead of the register tree until
+the SRAM pins lead the registers by the SRAMs' internal delay at the slow
+corner, and ahead of the trunk where they lead by more than 0.1 ns beyond it. Skew is counted
 with an SRAM at its pin arrival plus its internal delay. Insertion delay must
 stay within 5.1 ns to any flop or SRAM clock pin, skew within 0.5 ns inside a
 partition and 0.8 ns across the domain. Hold is repaired at the fast corner,

@@ -56,21 +56,30 @@ if {$grouped != [llength $::sram_clock_pins]} {
   error "clock tap: $grouped of [llength $::sram_clock_pins] SRAM clock pins lie in a band"
 }
 
-# Place a root tap beside the clock port and a trunk tap in the middle band
+# Place a root tap beside the clock port and a trunk tap in the middle band,
+# east of the macro column. The macros block the lower metals and carry the
+# grid's straps above, so a trunk inside the column reached the outer bands
+# only by detours: one routed trunk net was 4.9 mm long and its outer leaves
+# came 0.57 ns after the middle one. From east of the column, each band's wire
+# runs north or south through logic rows and then west along its own band.
 set port_box [$clock_port getBBox]
 set port_x [expr {[$port_box xMin] - round(20 * $dbu)}]
 set port_y [$port_box yMin]
 set root [tap_cell sram_tap_root $tap_master $clock_net $port_x $port_y]
 
+set column_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set column_east [expr {max($column_east, [[$inst getBBox] xMax])}]
+  }
+}
 set middle [lindex $bands [expr {[llength $bands] / 2}]]
-set trunk_x 0
 set trunk_y 0
 foreach iterm $middle {
   lassign [$iterm getAvgXY] found x y
-  incr trunk_x $x
   incr trunk_y $y
 }
-set trunk_x [expr {$trunk_x / [llength $middle] + round(20 * $dbu)}]
+set trunk_x [expr {$column_east + round(($::column_halo_um + 20) * $dbu)}]
 set trunk_y [expr {$trunk_y / [llength $middle]}]
 set trunk [tap_cell sram_tap_trunk $tap_master $root $trunk_x $trunk_y]
 

@@ -33,6 +33,15 @@ for {set i 1} {$i < [llength $boxes]} {incr i 2} {
   }
   set right [expr {max([$lower xMax], [$upper xMax]) + $halo}]
   odb::dbBlockage_create $block [$lower xMin] [$lower yMax] $right [$upper yMin]
+
+  # Keep one more row free beside the narrower macro, where the wider one's
+  # well edge faces cells across the gap. Cells in that row broke the kit's
+  # 1.8 um PWell width between NWells (NW.b1).
+  if {[$upper xMax] < [$lower xMax]} {
+    odb::dbBlockage_create $block [$upper xMax] [$upper yMin] $right [expr {[$upper yMin] + $row_height}]
+  } elseif {[$lower xMax] < [$upper xMax]} {
+    odb::dbBlockage_create $block [$lower xMax] [expr {[$lower yMax] - $row_height}] $right [$lower yMax]
+  }
 }
 
 # Keep each SRAM's capture registers in a strip along its pin edge, eight

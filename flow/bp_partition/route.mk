@@ -15,14 +15,24 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PARTITION_FLOW)/cts_repair.tcl
 export PARTITION_SDC_FILE = $(PROJECT_DIR)/constraints/bp_partition.sdc
 # The SRAMs' address and data inputs hold for 0.7 to 1.0 ns after their clock
-# pin, which the early tap mostly takes back. The margin covers the rest.
-export HOLD_SLACK_MARGIN = 0.1
-# Setup is repaired with 0.3 ns in hand after the tree and at global route,
+# pin, which the early tap mostly takes back. The margin covers the rest, and
+# the routed tap wires, which reach the SRAM pins up to 0.1 ns later than the
+# placement estimate: with 0.1 ns the accumulators' write data missed hold by
+# 0.084 ns at the fast corner once routed.
+export HOLD_SLACK_MARGIN = 0.2
+# Setup is repaired with 0.3 ns in hand after the tree,
 # because the read-modify-write and lane paths lost that much to detours
 # between the placement estimate and the extracted layout.
 export SETUP_SLACK_MARGIN = 0.3
 
 # Global route
+# Timing is not repaired at global route. There the estimate of one leaf
+# buffer of the register tree read 1.05 ns at the fast corner where the
+# extracted layout gives 0.15 ns, and hold repair put up to 2.4 ns of delay
+# cells on the footprint inputs behind it, which then missed setup by 0.66 ns.
+# Setup and hold are repaired after the tree on placement estimates, and the
+# routed layout is judged with extraction.
+export SKIP_INCREMENTAL_REPAIR = 1
 # The floorplan reads the layer adjustments, so the placer sees the same room
 # for wires as the router.
 export FASTROUTE_TCL = $(PARTITION_FLOW)/fastroute.tcl

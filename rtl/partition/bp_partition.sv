@@ -127,7 +127,7 @@ module bp_partition #(
   logic [ADDRESS_WIDTH-1:0] read_address;
   logic             write_valid;
   logic [ADDRESS_WIDTH-1:0] write_address;
-  logic             write_first;
+  logic [LANES-1:0] write_first;
   // Unused with four lanes
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]       write_upper;
@@ -255,7 +255,7 @@ module bp_partition #(
       .fraction_u  (fraction_u),
       .fraction_v  (fraction_v[slot]),
       .weight      (stage_weight),
-      .first       (write_first),
+      .first       (write_first[lane]),
       .accumulator (lane_accumulator[lane]),
       .write_data  (lane_write_data[lane])
     );

@@ -50,7 +50,7 @@ module partition_control #(
   output logic [ADDRESS_WIDTH-1:0] read_address,
   output logic             write_valid,
   output logic [ADDRESS_WIDTH-1:0] write_address,
-  output logic             write_first,
+  output logic [LANES-1:0] write_first,
   output logic [1:0]       write_upper
 );
 
@@ -314,7 +314,7 @@ module partition_control #(
   // meets stage 5, the read leaves from stage 3 and the write from stage 6
   logic [6:1]                          stage_valid;
   logic [6:1][ADDRESS_WIDTH-1:0]       stage_address;
-  logic [6:1]                          stage_first;
+  logic [5:1]                          stage_first;
   logic [4:1][11:0]                    weights;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -327,7 +327,7 @@ module partition_control #(
 
   always_ff @(posedge clk) begin
     stage_address <= {stage_address[5:1], address};
-    stage_first   <= {stage_first[5:1], first};
+    stage_first   <= {stage_first[4:1], first};
     weights       <= {weights[3:1], active_weight[plane]};
   end
 
@@ -338,7 +338,13 @@ module partition_control #(
   assign read_address  = stage_address[3];
   assign write_valid   = stage_valid[6];
   assign write_address = stage_address[6];
-  assign write_first   = stage_first[6];
+
+  // Give each lane a copy of the first-projection flag of its own, since one
+  // flop drove the write-in-place select of every lane's accumulator adder:
+  // at sign-off its wire to both lanes left 0.17 ns of setup short
+  always_ff @(posedge clk) begin
+    write_first <= {LANES{stage_first[5]}};
+  end
 
   // Give each lane a copy of the write row of its own for its accumulator
   // select, since one flop drove all 64 select pins and the read-modify-write
