@@ -14,6 +14,10 @@ times. Each partition backprojects four planes of a 16-plane pass with
 ``LANES`` lanes, so that the engine makes 16 voxel updates per cycle while it
 computes.
 
+The RTL that this specification describes is frozen at commit ``aaf1da0``.
+A later RTL change needs a reason from a sign-off or run report, a review
+finding or a failing test, and names it.
+
 Operation
 ---------
 
@@ -436,8 +440,8 @@ top cells                   620,156 um2 before scan, placed in a spine
                             634.6 um wide at 65% with both geometry SRAMs
 channels                    30.2 um (APB), 34.0 um (clock, reset, ingest and
                             ``irq``), 34.0 um (output stream)
-die                         3,423.4 x 2,033.6 um = 6.96 mm2, against the
-                            7 mm2 limit
+die                         3,385.9 x 2,033.6 um = 6.886 mm2 routed at
+                            commit aaf1da0, against the 7 mm2 limit
 ==========================  ==================================================
 
 The west-edge interfaces need about 225 signals between the west edge and the
@@ -445,7 +449,7 @@ spine, and no layer above Metal5 may carry them across a partition. They are
 therefore split over the three channels, each sized for about 60% use of its
 horizontal Metal3 and Metal5 tracks. The east partitions keep the same rows,
 so the four partitions are symmetric about the middle channel and the spine.
-The die has 0.5% of margin to its limit, so any growth of the top's logic must
+The die has 1.6% of margin to its limit, so any growth of the top's logic must
 come from the spine's utilization, never from the partitions' 62%.
 
 Power

@@ -21,6 +21,39 @@ and kept free of other logic, and the partition routes with no violation and
 meets setup and hold with extracted wires. That routed database is the
 current one.
 
+Runs on commit aaf1da0
+----------------------
+
+Four runs followed the per-lane write-first flag (RTL) and the free row
+beside the narrower macro of each back-to-back pair. Each row of
+``runs/runs.csv`` named below holds its figures; times and slack come from
+the flow's extracted reports at one corner a session.
+
+* ``bp_partition_route_firstcopy`` (8 threads): the SRAM tap's trunk buffer
+  stood inside the macro column. Its routed net was 4.9 mm long, detouring
+  round the macros, and the accumulators' clock pins came 0.54 ns after the
+  banks': skew 0.738 ns, setup -0.254 ns, hold -0.190 ns at the fast corner.
+* ``bp_partition_route_trunkeast`` (8 threads): the trunk east of the column.
+  Skew fell to 0.351 ns (0.229 ns fast), but setup read -0.660 ns on the
+  footprint inputs, behind four hold delay cells each. At global route the
+  estimate of one leaf buffer of the register tree (``clkbuf_6_9__f_clk``)
+  read 1.045 ns at the fast corner, against 0.146 ns extracted, and the
+  global-route hold repair padded every input behind it.
+* ``bp_partition_route_skipgrt2`` (7 threads): no timing repair at global
+  route. Setup +0.251 ns, hold -0.084 ns at the accumulators' write data.
+* ``bp_partition_route_hold02`` (7 threads, and the same layout again from
+  ``make ci`` at 4 threads): hold margin 0.2 ns after the tree. Setup
+  +0.118 ns, hold -0.030 ns (fast), skew 0.371 ns slow and 0.246 ns fast,
+  insertion delay 1.746 ns, no router violation, routed netlist equivalent to
+  the RTL. Hold cells are 2,747, 6.34% of the cell area, against the 2%
+  target. Sign-off's slack check on this layout reads setup -0.152 ns at 13
+  endpoints (``u_projection_window.head[2]`` to the lanes' ``delta0``) and hold
+  -0.092 ns at 26 footprint inputs at the fast corner; its routing, antenna,
+  grid, macro and placement checks pass. DRC, LVS, electrical, power and drop
+  were not run on this layout.
+
+The picture at the end of this record is of that last layout.
+
 Stage times
 -----------
 
@@ -225,6 +258,9 @@ The picture shows the current layout, with the supply straps left out.
 
 What failed or went unchecked
 -----------------------------
+
+The items below are of the layout of flow commit 5d2f3a2 on RTL 8dcc02f.
+On commit aaf1da0 the misses are those of "Runs on commit aaf1da0" above.
 
 * Setup holds by 0.019 ns in the flow's own extracted report. Sign-off's
   figure follows in the sign-off record.

@@ -40,3 +40,9 @@ bp_partition_route_keepout62,bp_partition,route,8dcc02f,-0.519,-8.841,0.027,0.09
 bp_partition_route_keepout58,bp_partition,route,8dcc02f,0.000,0.000,0.099,0.101,0,598395,,bands 46/58/46 um with the keepout and the SRAM tap delay rule; no router violation; skew 0.295 ns; hold cells 0.99%
 bp_partition_route_margin,bp_partition,route,8dcc02f,0.019,0.000,0.094,0.101,0,595666,,flow 5d2f3a2: bands 46/58/46 um with the keepout and setup repaired with 0.3 ns in hand; no router violation; WNS slow and hold fast with extraction; skew 0.343 ns; hold cells 0.91%
 bp_partition_route_skipgrt,bp_partition,route,8dcc02f,0.354,0.000,-0.101,0.097,0,598197,,bands 44/62/44 um with no repair at global route; hold misses by 0.101 ns at the fast corner and skew 0.702 ns after two SRAM tap delays
+bp_partition_route_firstcopy,bp_partition,route,aaf1da0,-0.254,,-0.190,,0,,,RTL with the per-lane write-first flag and the NW.b1 row on flow 5d2f3a2 at 8 threads: trunk tap inside the macro column routed 4.9 mm and put the accumulator SRAM clocks 0.54 ns after the banks; skew 0.738 ns; hold cells 1.62%
+bp_partition_route_trunkeast,bp_partition,route,aaf1da0,-0.660,,0.069,,0,,,trunk tap east of the macro column at 8 threads: skew 0.351 ns slow and 0.229 ns fast; global-route hold repair on an estimate of 1.05 ns for one register-tree leaf buffer (0.15 ns extracted) put 2.4 ns of delay cells on the footprint inputs
+bp_partition_route_skipgrt2,bp_partition,route,aaf1da0,0.251,,-0.084,,0,,,no timing repair at global route at 7 threads: skew 0.349 ns; hold misses at the accumulators' write data by 0.084 ns at the fast corner
+bp_partition_route_hold02,bp_partition,route,aaf1da0,0.118,,-0.030,,0,,,no repair at global route and hold margin 0.2 ns at 7 threads (the committed flow): flow's extracted report; skew 0.371 ns slow and 0.246 ns fast; sign-off slack on this layout: setup -0.152 ns at 13 endpoints and hold -0.092 ns at 26 footprint inputs at the fast corner; routing passes
+nokomis_fbp_signoff_layout_aaf1da0,nokomis_fbp,signoff,aaf1da0,-0.441,-4.176,0.095,,0,720610,,sign-off placement macros grid routing antenna slack of the top built by make ci at 4 threads: routing and antenna pass; setup misses at 29 endpoints from u_partition_ne/drain_valid to u_stream_output.stage_data; die 3385.92 x 2033.64 um; global route up to 145% at the spine's middle
+bp_partition_signoff_layout_aaf1da0,bp_partition,signoff,aaf1da0,-0.152,-0.926,-0.092,,0,631260,,sign-off placement macros grid routing antenna slack of the partition built by make ci at 4 threads (same layout as the 7-thread run): routing and antenna pass; hold misses on 26 footprint inputs at the fast corner
