@@ -32,6 +32,11 @@ PARTITION_BUILD ?= build/bp_partition
 PARTITION_SYNTH = $(PARTITION_BUILD)/synth
 PARTITION_WORK = $(CURDIR)/$(PARTITION_BUILD)/flow
 PARTITION_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/bp_partition/base
+# The timing ECO on the routed layout is the flow's variant eco, which holds
+# the final database, reports and GDS.
+PARTITION_FINAL = $(PARTITION_WORK)/results/ihp-sg13g2/bp_partition/eco
+PARTITION_ECO_LOGS = $(PARTITION_WORK)/logs/ihp-sg13g2/bp_partition/eco
+PARTITION_ECO_REPORTS = $(PARTITION_WORK)/reports/ihp-sg13g2/bp_partition/eco
 PARTITION_PLACED = $(PARTITION_BUILD)/placed
 PARTITION_ROUTED = $(PARTITION_BUILD)/routed
 PARTITION_ABSTRACT = $(PARTITION_BUILD)/abstract
@@ -39,7 +44,7 @@ PARTITION_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/bp_partition/config.mk WORK_HOME=$(PARTITION_WORK)
 
 .PHONY: all partition partition-synth partition-floorplan partition-place partition-cts \
-        partition-grt partition-route partition-final partition-routed partition-abstract \
+        partition-grt partition-route partition-eco partition-final partition-routed partition-abstract \
         partition-eqcheck partition-early partition-signoff clean-partition \
         top-signoff signoff checks-routed
 
@@ -110,24 +115,48 @@ partition-route: $(PARTITION_RESULTS)/5_route.odb
 $(PARTITION_RESULTS)/5_route.odb: $(PARTITION_RESULTS)/5_1_grt.odb
 	$(PARTITION_FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final report, extraction and GDS
-partition-final: $(PARTITION_RESULTS)/6_final.gds
+# Timing ECO on the routed layout, with margins for sign-off's extraction
+partition-eco: $(PARTITION_FINAL)/5_route.odb
 
-$(PARTITION_RESULTS)/6_final.gds $(PARTITION_RESULTS)/6_final.odb &: $(PARTITION_RESULTS)/5_route.odb \
-  flow/bp_partition/route.mk
-	$(PARTITION_FLOW_MAKE) do-finish || { \
+include flow/bp_partition/eco.mk
+
+SLOW_CELLS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SLOW_SRAMS = $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+FAST_CELLS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+FAST_SRAMS = $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+
+$(PARTITION_FINAL)/5_route.odb: $(PARTITION_RESULTS)/5_route.odb flow/eco.tcl \
+  flow/bp_partition/eco.mk $(PARTITION_SDC)
+	mkdir -p $(PARTITION_FINAL) $(PARTITION_ECO_LOGS) $(PARTITION_ECO_REPORTS)
+	cp $(PARTITION_RESULTS)/5_route.sdc $(PARTITION_FINAL)/5_route.sdc
+	ODB=$< OUT=$@.tmp REPORT_DIR=$(PARTITION_ECO_REPORTS) ECO_SDC=$(PARTITION_SDC) \
+	  ECO_SLOW_LIBS="$(SLOW_CELLS) $(SLOW_SRAMS)" ECO_FAST_LIBS="$(FAST_CELLS) $(FAST_SRAMS)" \
+	  ECO_KEEP_CELLS="$(PARTITION_ECO_KEEP_CELLS)" \
+	  ECO_SETUP_MARGIN=$(PARTITION_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(PARTITION_ECO_HOLD_MARGIN) \
+	  ECO_SCAN_HOLD_MARGIN=$(PARTITION_ECO_SCAN_HOLD_MARGIN) \
+	  FILL_CELLS="$(PARTITION_FILL_CELLS)" \
+	  $(PNR_CMD) flow/eco.tcl 2>&1 | tee $(PARTITION_ECO_LOGS)/5_4_eco.log
+	mv $@.tmp $@
+
+# Final report, extraction and GDS of the repaired layout
+partition-final: $(PARTITION_FINAL)/6_final.gds
+
+$(PARTITION_FINAL)/6_final.gds $(PARTITION_FINAL)/6_final.odb &: $(PARTITION_FINAL)/5_route.odb
+	$(PARTITION_FLOW_MAKE) FLOW_VARIANT=eco do-finish || { \
 	  echo "partition-final: extraction refused the routed layout, so the final report uses global-route estimates"; \
-	  $(PARTITION_FLOW_MAKE) RCX_RULES= do-6_report; }
-	$(PARTITION_FLOW_MAKE) do-gds
+	  $(PARTITION_FLOW_MAKE) FLOW_VARIANT=eco RCX_RULES= do-6_report; }
+	$(PARTITION_FLOW_MAKE) FLOW_VARIANT=eco do-gds
 
 # Timing at each corner with extracted wires, clock figures, netlists and picture
 partition-routed: $(PARTITION_ROUTED)/bp_partition.def
 
-$(PARTITION_ROUTED)/bp_partition.def: $(PARTITION_RESULTS)/6_final.gds flow/bp_partition/route_report.tcl \
+$(PARTITION_ROUTED)/bp_partition.def: $(PARTITION_FINAL)/6_final.gds flow/bp_partition/route_report.tcl \
   flow/bp_partition/picture.tcl $(PARTITION_SDC)
 	mkdir -p $(PARTITION_ROUTED)
 	for corner in slow fast; do \
-	  ODB=$(PARTITION_RESULTS)/6_final.odb OUT=$(PARTITION_ROUTED) CORNER=$$corner \
+	  ODB=$(PARTITION_FINAL)/6_final.odb OUT=$(PARTITION_ROUTED) CORNER=$$corner \
 	    $(PNR_CMD) flow/bp_partition/route_report.tcl 2>&1 | tee $(PARTITION_ROUTED)/$$corner.log; \
 	done
 	QT_QPA_PLATFORM=offscreen DEF=$@ OUT=$(PARTITION_ROUTED) IMAGE=bp_partition_route.png \
@@ -141,8 +170,8 @@ partition-abstract: $(PARTITION_VIEWS)
 
 # The views come from the routed partition once it exists or is being built,
 # and from the placement before.
-ifneq ($(wildcard $(PARTITION_RESULTS)/6_final.odb)$(filter all partition,$(or $(MAKECMDGOALS),all)),)
-PARTITION_VIEW_SOURCE = $(PARTITION_RESULTS)/6_final.odb
+ifneq ($(wildcard $(PARTITION_FINAL)/6_final.odb)$(filter all partition,$(or $(MAKECMDGOALS),all)),)
+PARTITION_VIEW_SOURCE = $(PARTITION_FINAL)/6_final.odb
 PARTITION_VIEW_ROUTED = 1
 else
 PARTITION_VIEW_SOURCE = $(PARTITION_RESULTS)/3_place.odb
@@ -158,9 +187,6 @@ $(PARTITION_VIEWS) &: $(PARTITION_VIEW_SOURCE) flow/bp_partition/abstract.tcl $(
 
 # Equivalence of the routed netlist to the RTL, in functional mode
 PARTITION_EQUIV = $(realpath build)/bp_partition/eqcheck
-SLOW_CELLS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SLOW_SRAMS = $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 partition-eqcheck: $(PARTITION_ROUTED)/bp_partition.def
 	rm -rf $(PARTITION_EQUIV) && mkdir -p $(PARTITION_EQUIV)/in

@@ -8,8 +8,8 @@ CHECK_WORK := $(CHECKS)/$(CHECK_STAGE)
 
 # Layouts of the chosen stage, placed or routed
 ifeq ($(CHECK_STAGE),routed)
-CHECK_PARTITION_ODB := build/bp_partition/flow/results/ihp-sg13g2/bp_partition/base/6_final.odb
-CHECK_TOP_ODB := build/nokomis_fbp/orfs/results/ihp-sg13g2/nokomis_fbp/base/6_final.odb
+CHECK_PARTITION_ODB := build/bp_partition/flow/results/ihp-sg13g2/bp_partition/eco/6_final.odb
+CHECK_TOP_ODB := build/nokomis_fbp/orfs/results/ihp-sg13g2/nokomis_fbp/eco/6_final.odb
 else ifeq ($(CHECK_STAGE),placed)
 CHECK_PARTITION_ODB := build/bp_partition/flow/results/ihp-sg13g2/bp_partition/base/3_place.odb
 CHECK_TOP_ODB := build/nokomis_fbp/orfs/results/ihp-sg13g2/nokomis_fbp/base/3_place.odb

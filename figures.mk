@@ -5,8 +5,8 @@ FIGURES_LOGS := $(FIGURES_DIR)/logs
 FIGURES_CASES := $(FIGURES_DIR)/cases
 
 # Routed layouts and their wires, read where the flow leaves them and never rebuilt here
-FIGURES_PARTITION_ODB ?= $(PARTITION_RESULTS)/6_final.odb
-FIGURES_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+FIGURES_PARTITION_ODB ?= $(PARTITION_FINAL)/6_final.odb
+FIGURES_TOP_ODB ?= $(TOP_FINAL)/6_final.odb
 FIGURES_PARTITION_SPEF_DIR ?= $(PARTITION_ROUTED)
 FIGURES_TOP_SPEF_DIR ?= $(TOP_DIR)/routed
 FIGURES_PARTITION_NETLIST := $(FIGURES_DIR)/bp_partition.v

@@ -1,9 +1,9 @@
 # Flat timing of the top with its partitions, against the partition's views
 
 FLAT ?= build/flat
-FLAT_TOP_RESULTS ?= build/nokomis_fbp/orfs/results/ihp-sg13g2/nokomis_fbp/base
+FLAT_TOP_RESULTS ?= build/nokomis_fbp/orfs/results/ihp-sg13g2/nokomis_fbp/eco
 FLAT_TOP_ROUTED ?= build/nokomis_fbp/routed
-FLAT_PARTITION_RESULTS ?= build/bp_partition/flow/results/ihp-sg13g2/bp_partition/base
+FLAT_PARTITION_RESULTS ?= build/bp_partition/flow/results/ihp-sg13g2/bp_partition/eco
 FLAT_PARTITION_ROUTED ?= build/bp_partition/routed
 FLAT_PARTITION_VIEWS ?= build/bp_partition/abstract
 FLAT_SDC ?= constraints/nokomis_fbp.sdc

@@ -486,7 +486,12 @@ corner, and ahead of the trunk where they lead by more than 0.1 ns beyond it. Sk
 with an SRAM at its pin arrival plus its internal delay. Insertion delay must
 stay within 5.1 ns to any flop or SRAM clock pin, skew within 0.5 ns inside a
 partition and 0.8 ns across the domain. Hold is repaired at the fast corner,
-and hold buffers must stay under 2% of cell area.
+and hold buffers must stay under 2% of cell area. After the tree, functional
+paths are repaired with 0.2 ns of hold in hand and the scan links, which join
+neighbouring flops and only shift patterns, with 0.05 ns. Each level's routed
+layout then passes a timing ECO on extracted wires, which repairs setup and
+hold with margins that cover the difference between the flow's extraction
+and sign-off's corner extraction, and routes only what it changed.
 
 The ``pix_clk`` tree balances both stations and ``pix_clk_out``, so the
 downstream consumer's clock arrives at the tree's mean latency.

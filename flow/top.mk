@@ -8,6 +8,9 @@ TOP_RTL      ?= $(sort $(wildcard $(CURDIR)/rtl/common/*.sv)) \
                 $(sort $(wildcard $(CURDIR)/rtl/top/*.sv))
 TOP_NETLIST  := $(TOP_DIR)/synth/nokomis_fbp.v
 TOP_RESULTS  := $(TOP_DIR)/orfs/results/ihp-sg13g2/nokomis_fbp/base
+# The timing ECO on the routed layout is the flow's variant eco, which holds
+# the final database, reports and GDS.
+TOP_FINAL    := $(TOP_DIR)/orfs/results/ihp-sg13g2/nokomis_fbp/eco
 TOP_PLACED   := $(TOP_DIR)/nokomis_fbp_placed.def
 TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -38,10 +41,10 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LEF)
 	@grep -i "area\|cells\|wns\|tns" $(TOP_DIR)/synth/area.txt $(TOP_DIR)/synth/synth.log | tail -8
 
 # Hand the netlist and constraints to the stock flow
-$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC)
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW)/repair_limits.sdc
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cat $(TOP_SDC) $(TOP_FLOW)/repair_limits.sdc >$(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_ORFS) do-1_synth
 
 # Floorplan, macros, scan swap and power grid, again whenever one of their hooks changes
@@ -132,9 +135,9 @@ TOP_EQUIV_LIBS  = $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TOP_EQUIV_RESETS = {rst_n: 0$(comma) apb_rst_n: 0$(comma) pix_rst_n: 0}
 
 # The routed netlist is taken once the routed top exists or is being built
-ifneq ($(wildcard $(TOP_RESULTS)/6_final.odb)$(filter top-final top-routed,$(MAKECMDGOALS)),)
+ifneq ($(wildcard $(TOP_FINAL)/6_final.odb)$(filter top-final top-routed,$(MAKECMDGOALS)),)
 TOP_EQUIV_STAGE = routed
-TOP_EQUIV_ODB = $(TOP_RESULTS)/6_final.odb
+TOP_EQUIV_ODB = $(TOP_FINAL)/6_final.odb
 else
 TOP_EQUIV_STAGE = placed
 TOP_EQUIV_ODB = $(TOP_RESULTS)/3_place.odb
@@ -187,7 +190,7 @@ top-eqcheck-fault: top-eqcheck
 	@echo "top-eqcheck-fault: the netlist with one gate changed failed, as it must"
 
 # Clock tree, routing and finishing, each stage again whenever one of its hooks changes
-TOP_PARTITION_GDS ?= $(PARTITION_RESULTS)/6_final.gds
+TOP_PARTITION_GDS ?= $(PARTITION_FINAL)/6_final.gds
 TOP_CTS_HOOKS := $(addprefix $(TOP_FLOW)/,route.mk clock_plan.tcl cts_repair.tcl) $(TOP_SDC)
 TOP_GRT_HOOKS := $(addprefix $(TOP_FLOW)/,fastroute.tcl antenna_edge.tcl)
 TOP_ROUTED := $(TOP_DIR)/routed/nokomis_fbp.def
@@ -209,20 +212,43 @@ top-route: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The partition's GDS, with its SRAMs, is merged into the top's
-top-final: $(TOP_RESULTS)/6_final.gds
+# Timing ECO on the routed layout, with margins for sign-off's extraction
+include $(TOP_FLOW)/eco.mk
 
-$(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.odb &: $(TOP_RESULTS)/5_route.odb
-	$(TOP_ORFS) TOP_PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS)) do-finish
-	$(TOP_ORFS) TOP_PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS)) do-gds
+.PHONY: top-eco
+top-eco: $(TOP_FINAL)/5_route.odb
+
+$(TOP_FINAL)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(CURDIR)/flow/eco.tcl $(TOP_FLOW)/eco.mk $(TOP_SDC) \
+  $(TOP_FLOW)/repair_limits.sdc
+	mkdir -p $(TOP_FINAL) $(TOP_DIR)/orfs/logs/ihp-sg13g2/nokomis_fbp/eco $(TOP_DIR)/orfs/reports/ihp-sg13g2/nokomis_fbp/eco
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_FINAL)/5_route.sdc
+	ODB=$< OUT=$@.tmp REPORT_DIR=$(TOP_DIR)/orfs/reports/ihp-sg13g2/nokomis_fbp/eco ECO_SDC=$(TOP_SDC) \
+	  ECO_REPAIR_LIMITS=$(TOP_FLOW)/repair_limits.sdc \
+	  PLATFORM_DIR=$(TOP_PLATFORM) \
+	  ECO_SLOW_LIBS="$(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    $(TOP_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(abspath $(TOP_PARTITION_LIB_SLOW))" \
+	  ECO_FAST_LIBS="$(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	    $(TOP_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib $(abspath $(TOP_PARTITION_LIB_FAST))" \
+	  ECO_KEEP_CELLS="$(TOP_ECO_KEEP_CELLS)" \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO_SCAN_HOLD_MARGIN=$(TOP_ECO_SCAN_HOLD_MARGIN) FILL_CELLS="$(TOP_FILL_CELLS)" \
+	  $(PNR_CMD) $(CURDIR)/flow/eco.tcl 2>&1 | tee $(TOP_DIR)/orfs/logs/ihp-sg13g2/nokomis_fbp/eco/5_4_eco.log
+	mv $@.tmp $@
+
+# The partition's GDS, with its SRAMs, is merged into the top's
+top-final: $(TOP_FINAL)/6_final.gds
+
+$(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.odb &: $(TOP_FINAL)/5_route.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco TOP_PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS)) do-finish
+	$(TOP_ORFS) FLOW_VARIANT=eco TOP_PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS)) do-gds
 
 # Extracted timing at both corners, clock figures, the DEF and the picture
 top-routed: $(TOP_ROUTED)
 
-$(TOP_ROUTED): $(TOP_RESULTS)/6_final.odb $(TOP_FLOW)/route_report.tcl $(TOP_FLOW)/picture.tcl $(TOP_SDC)
+$(TOP_ROUTED): $(TOP_FINAL)/6_final.odb $(TOP_FLOW)/route_report.tcl $(TOP_FLOW)/picture.tcl $(TOP_SDC)
 	mkdir -p $(TOP_DIR)/routed
 	for corner in slow fast; do \
-	  TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_OUT=$(TOP_DIR)/routed TOP_CORNER=$$corner TOP_SDC_FILE=$(TOP_SDC) \
+	  TOP_ODB=$(TOP_FINAL)/6_final.odb TOP_OUT=$(TOP_DIR)/routed TOP_CORNER=$$corner TOP_SDC_FILE=$(TOP_SDC) \
 	    TOP_PLATFORM=$(TOP_PLATFORM) TOP_SRAM=RM_IHPSG13_1P_256x64_c2_bm_bist \
 	    TOP_PARTITION_LIB=$(abspath $(TOP_PARTITION_DIR))/bp_partition_$$corner.lib \
 	    $(PNR_CMD) $(TOP_FLOW)/route_report.tcl 2>&1 | tee $(TOP_DIR)/routed/$$corner.log; \

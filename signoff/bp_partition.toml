@@ -5,8 +5,8 @@ design = "designs/bp_partition.json"
 
 [files]
 synth = "build/bp_partition/synth/bp_partition.v"
-def = "build/bp_partition/flow/results/ihp-sg13g2/bp_partition/base/6_final.def"
-gds = "build/bp_partition/flow/results/ihp-sg13g2/bp_partition/base/6_final.gds"
+def = "build/bp_partition/flow/results/ihp-sg13g2/bp_partition/eco/6_final.def"
+gds = "build/bp_partition/flow/results/ihp-sg13g2/bp_partition/eco/6_final.gds"
 
 [[mode]]
 name = "func"

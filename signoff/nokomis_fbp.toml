@@ -9,8 +9,8 @@ partition = "build/bp_partition/abstract"
 
 [files]
 synth = "build/nokomis_fbp/synth/nokomis_fbp.v"
-def = "build/nokomis_fbp/orfs/results/ihp-sg13g2/nokomis_fbp/base/6_final.def"
-gds = "build/nokomis_fbp/orfs/results/ihp-sg13g2/nokomis_fbp/base/6_final.gds"
+def = "build/nokomis_fbp/orfs/results/ihp-sg13g2/nokomis_fbp/eco/6_final.def"
+gds = "build/nokomis_fbp/orfs/results/ihp-sg13g2/nokomis_fbp/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -23,7 +23,7 @@ sdc = ["constraints/nokomis_fbp.sdc"]
 [[macro]]
 name = "bp_partition"
 lef = "$partition/bp_partition.lef"
-gds = "build/bp_partition/flow/results/ihp-sg13g2/bp_partition/base/6_final.gds"
+gds = "build/bp_partition/flow/results/ihp-sg13g2/bp_partition/eco/6_final.gds"
 lib = { slow = "$partition/bp_partition_slow.lib", typical = "$partition/bp_partition_typ.lib", fast = "$partition/bp_partition_fast.lib" }
 
 [[macro]]

@@ -33,7 +33,21 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 set before_hold [cell_area]
 set cells_before [llength [[ord::get_db_block] getInsts]]
+# Hold is repaired in two passes. The functional paths get the full margin
+# first, with the scan data pins left out; the scan links, which join
+# neighbouring flops on one leaf of the tree and only shift patterns, then get
+# a margin of their own. With one margin of 0.2 ns for both, 5,676 endpoints
+# fell within it, nearly all at scan data pins, and hold cells took 6.3% of
+# the cell area.
+set scan_data_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SCD"]
+puts "cts repair: [llength $scan_data_pins] scan data pins get the scan links' hold margin"
+set_false_path -hold -to $scan_data_pins
 repair_timing_helper -hold
+unset_path_exceptions -hold -to $scan_data_pins
+set functional_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(SCAN_HOLD_SLACK_MARGIN)
+repair_timing_helper -hold
+set ::env(HOLD_SLACK_MARGIN) $functional_margin
 set hold_area [expr {[cell_area] - $before_hold}]
 set hold_cells [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 puts [format "cts repair: hold repair added %d cells, %.0f um2, %.2f%% of the cell area" \

@@ -20,6 +20,9 @@ export PARTITION_SDC_FILE = $(PROJECT_DIR)/constraints/bp_partition.sdc
 # placement estimate: with 0.1 ns the accumulators' write data missed hold by
 # 0.084 ns at the fast corner once routed.
 export HOLD_SLACK_MARGIN = 0.2
+# The scan links get their own, smaller margin: each joins two flops that
+# stitching by location puts close together, mostly on one leaf net.
+export SCAN_HOLD_SLACK_MARGIN = 0.05
 # Setup is repaired with 0.3 ns in hand after the tree,
 # because the read-modify-write and lane paths lost that much to detours
 # between the placement estimate and the extracted layout.
