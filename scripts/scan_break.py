@@ -28,7 +28,7 @@ def read_instances(text, module):
 
 
 def trace_chains(instances, chains):
-    """Follow each chain from scan_in[k] through buffers and inverters; return its flops in order."""
+    """Follow each chain from scan_in[k] through buffers, hold delay cells and inverters; return its flops in order."""
     loads = {}
     for instance in instances:
         cell, name, pins = instance[:3]
@@ -47,7 +47,7 @@ def trace_chains(instances, chains):
                     order.append(instance)
                     queue = [pins["Q"]]
                     break
-                if cell.startswith("sg13g2_buf_"):
+                if cell.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
                     queue.append(pins["X"])
                 elif cell.startswith("sg13g2_inv_"):
                     queue.append(pins["Y"])
