@@ -9,6 +9,8 @@ SYNTH_REF    = $(SYNTH_EXE) ref
 # Place and route: the stock flow runs on this binary
 export OPENROAD_EXE := /usr/local/bin/laypnr
 PNR_CMD = $(OPENROAD_EXE) -no_splash -threads $(THREADS) -exit
+# The router's own repair and wiring commands of the timing ECO
+export ECO_TOOL_SCRIPT := $(CURDIR)/tools/eco.tcl
 
 # Clock tree bounds of laypnr's tree builder, which otherwise spends skew on
 # timing. The register tree keeps within 0.2 ns, and its leaves aim at 0.2 ns
