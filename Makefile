@@ -127,7 +127,7 @@ FAST_CELLS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 FAST_SRAMS = $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 
-$(PARTITION_FINAL)/5_route.odb: $(PARTITION_RESULTS)/5_route.odb flow/eco.tcl \
+$(PARTITION_FINAL)/5_route.odb: $(PARTITION_RESULTS)/5_route.odb flow/eco.tcl tools/eco.tcl \
   flow/bp_partition/eco.mk $(PARTITION_SDC)
 	mkdir -p $(PARTITION_FINAL) $(PARTITION_ECO_LOGS) $(PARTITION_ECO_REPORTS)
 	cp $(PARTITION_RESULTS)/5_route.sdc $(PARTITION_FINAL)/5_route.sdc

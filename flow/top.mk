@@ -218,7 +218,7 @@ include $(TOP_FLOW)/eco.mk
 .PHONY: top-eco
 top-eco: $(TOP_FINAL)/5_route.odb
 
-$(TOP_FINAL)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(CURDIR)/flow/eco.tcl $(TOP_FLOW)/eco.mk $(TOP_SDC) \
+$(TOP_FINAL)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(CURDIR)/flow/eco.tcl $(CURDIR)/tools/eco.tcl $(TOP_FLOW)/eco.mk $(TOP_SDC) \
   $(TOP_FLOW)/repair_limits.sdc
 	mkdir -p $(TOP_FINAL) $(TOP_DIR)/orfs/logs/ihp-sg13g2/nokomis_fbp/eco $(TOP_DIR)/orfs/reports/ihp-sg13g2/nokomis_fbp/eco
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_FINAL)/5_route.sdc
