@@ -40,13 +40,20 @@ reason = "the top's flops become scan flops after the floorplan and are stitched
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.u_apb_slave_half.request", "u_apb_bridge.u_apb_slave_half.apb_up", "u_apb_bridge.u_apb_core_half.acknowledge", "u_bp_sequencer.engine_ready"]
-reason = "request and acknowledge, and each half's view of the other domain's reset, cross the APB bridge through two-flop synchronizers"
+from = ["u_apb_bridge.u_apb_slave_half.request", "u_apb_bridge.u_apb_slave_half.apb_up", "u_apb_bridge.u_apb_core_half.acknowledge", "u_apb_bridge.u_apb_core_half.core_down"]
+reason = "request and acknowledge, and each half's view of the other domain's reset and of the engine's readiness, cross the APB bridge through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.u_apb_slave_half.held_*", "u_apb_bridge.u_apb_core_half.response_*"]
 reason = "the held access and the response load only while the handshake is idle, and are read once the synchronized request or acknowledge qualifies them"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_partition_ne", "u_partition_nw", "u_partition_se", "u_partition_sw"]
+modes = ["func"]
+reason = "each partition releases rst_n through its own two-flop synchronizer, which the partition's own sign-off checks as a reset crossing"
 
 [[crossing]]
 scheme = "reset"
@@ -59,3 +66,8 @@ scheme = "other"
 from = ["rst_n", "apb_rst_n", "pix_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in shift, so the resets reach the registers directly and are held inactive while patterns shift"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses, so the two low bits of the APB byte address are ignored, as the interface description states"
