@@ -8,9 +8,11 @@ the top, the equivalence check and the early sign-off::
 
     make partition-routed
 
-The routed database is ``6_final.odb`` in
-``build/bp_partition/flow/results/ihp-sg13g2/bp_partition/base``, and
-``build/bp_partition/routed`` holds the DEF, the netlists, the extracted
+The routed database of the flow is ``5_route.odb`` in
+``build/bp_partition/flow/results/ihp-sg13g2/bp_partition/base``. The timing
+ECO (``make partition-eco``) repairs it into the flow's variant ``eco``, whose
+``6_final.odb``, DEF and GDS are the partition's final layout, and
+``build/bp_partition/routed`` holds its DEF, the netlists, the extracted
 timing reports at both corners and the picture.
 
 The flow first closed on the RTL of commit ``c697ed0``. On the RTL of commit
@@ -20,6 +22,43 @@ projection band. With flow commit ``5d2f3a2`` the projection band is taller
 and kept free of other logic, and the partition routes with no violation and
 meets setup and hold with extracted wires. That routed database is the
 current one.
+
+Runs with the timing ECO (flow commit 25b73b9, RTL aaf1da0)
+-----------------------------------------------------------
+
+The layout of the runs below failed sign-off's slack check while the flow's
+own extracted report passed: sign-off extracts the slow corner with the
+capacitance 12% over and the fast corner 12% under the nominal rules, and
+its resistances differ from the flow's extraction. Two changes followed,
+both at four threads, each figure from the row of ``runs/runs.csv`` named.
+
+* ``bp_partition_route_scanhold``: hold after the tree in two passes. With
+  one margin of 0.2 ns, 5,676 endpoints fell within it, nearly all at scan
+  data pins, and hold repair put in 2,747 cells (6.34% of the cell area).
+  The functional paths now get the 0.2 ns first with the scan data pins left
+  out of hold, and the scan links, which join neighbouring flops, then get
+  0.05 ns: 1,037 endpoints within the margin, 850 cells (1.74%). The
+  detailed route has no violation; the flow's extracted report reads setup
+  +0.271 ns and hold -0.008 ns at the fast corner.
+* ``bp_partition_eco``: the timing ECO (``flow/eco.tcl``) on that routed
+  database. It takes the fill cells out, repairs on extracted wires with
+  0.35 ns of setup and 0.05 ns of hold in hand (scan links 0.05 ns, in a
+  second repair), routes only the changes, lays the fill cells again and
+  checks the wiring. It resized one cell and added 152 hold cells in two
+  minutes. The flow's extracted report reads setup +0.409 ns and hold
+  +0.095 ns; sign-off reads setup +0.319 ns (slow corner) and hold
+  +0.076 ns (fast corner), so the margins leave 0.09 and 0.02 ns of the gap
+  unused. Hold cells are 1,002 (11,634 um2, 1.93% of the cell area).
+
+A whole sign-off run of this layout, in both modes, passed every check:
+timing, electrical, routing, antenna, DRC, LVS, drop, power, equivalence,
+gate-level simulation, bench, coverage and mutants (see
+``runs/bp_partition_signoff.rst``). The project's figures on it
+(``make figures``, see ``runs/figures.rst``) give an insertion delay of
+1.679 ns, skew of 0.377 ns at the slow and 0.201 ns at the fast corner with
+the SRAMs at pin arrival plus internal delay, and hold cells at 1.93%.
+
+The picture at the end of this record is of this layout.
 
 Runs on commit aaf1da0
 ----------------------
@@ -51,8 +90,6 @@ the flow's extracted reports at one corner a session.
   -0.092 ns at 26 footprint inputs at the fast corner; its routing, antenna,
   grid, macro and placement checks pass. DRC, LVS, electrical, power and drop
   were not run on this layout.
-
-The picture at the end of this record is of that last layout.
 
 Stage times
 -----------
@@ -258,6 +295,23 @@ The picture shows the current layout, with the supply straps left out.
 
 What failed or went unchecked
 -----------------------------
+
+On the current layout (flow commit 25b73b9):
+
+* The placed partition stands at 81.0% utilization, over the 70% that the
+  project's floorplan check holds a placed partition to (listed in
+  ``signoff/pending``). The route closes at that density.
+* The global route stays about 2% over capacity at the projection band's
+  east end and goes on with that overflow; the detailed router clears it.
+* The ECO's margins rest on one layout's gap between the flow's extraction
+  and sign-off's (0.115 ns of setup, 0.011 ns of hold); a layout with longer
+  wires on its worst paths can need more. Sign-off's slack check is what
+  judges each layout.
+* The mutant check passes its bars with one survivor: a window record's
+  valid bit stuck at 1 (``projection_window.sv`` line 156), seen only
+  through ``u_partition_control.step_ready``. No test yet kills it.
+
+Earlier layouts:
 
 The items below are of the layout of flow commit 5d2f3a2 on RTL 8dcc02f.
 On commit aaf1da0 the misses are those of "Runs on commit aaf1da0" above.

@@ -1,5 +1,61 @@
-bp_partition: first whole sign-off
-==================================
+bp_partition: whole sign-off
+============================
+
+The routed partition of flow commit 25b73b9 (RTL ``aaf1da0``, the RTL
+freeze), after its timing ECO, was run through every check in both modes
+(func at 6.451 ns and shift at 40 ns) and passed. You repeat the run with::
+
+    make partition-signoff
+
+which runs ``signoff run signoff/bp_partition.toml`` with its report in
+``build/bp_partition/signoff``. The layout was built by ``make ci-flow`` at
+four threads. The run took 32 minutes on four threads, beside other jobs.
+
+Verdict
+-------
+
+The run ends::
+
+    PASS  slack        39 of 39 items passed, 640 s
+    PASS  lvs          11 of 11 items passed, 553 s
+    PASS  drc          3 of 3 items passed, 1850 s
+    PASS  mutants      2 of 2 items passed, 1926 s
+            note: survivor 4 (all): rtl/partition/projection_window.sv:156: u_projection_window.g_bank[0].u_window.record_valid[1] stuck at 1 in 'record_valid[current]', in the logic of u_partition_control.step_ready
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bp_partition: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+=========================  ================================================
+figure                     value
+=========================  ================================================
+setup slack                +0.319 ns (func, slow corner)
+hold slack                 +0.076 ns (func and shift, fast corner)
+clock latency, skew        1.557 ns mean, 0.386 ns (sign-off's figures)
+power                      31.8 mW on the workload (typical corner)
+static drop                0.084% (1.0 mV)
+DRC                        no violation; SRAM insides not checked (the
+                           kit's black boxes); density not checked
+cells                      22,362 synthesized; 602,716 um2 of cells
+die                        1390.56 x 963.90 um
+wire                       1.79 m of signal wire
+bench                      8 updates per cycle; 4.15 on the workload
+coverage, mutants          100% of lines and branches; 96.7% of mutants,
+                           100% of control mutants
+=========================  ================================================
+
+The run before it, on the same layout with the pending rows of the earlier
+layout still listed, passed every check as well, and failed only on those
+rows, since nothing failed under them. It wrote the figures of
+``runs/signoff.csv`` with ``--record``.
+
+Mutant survivor 4 sets a window record's valid bit to 1 where
+``step_ready`` reads it. A set's word counts are cleared in every cycle in
+which its record is not valid, so ``bank_ready`` already implies a valid
+record, except in the cycle in which the record is released. No test kills
+the mutant. That it cannot change the ports is reasoned from the RTL here,
+not proved.
+
+Earlier run, RTL 8dcc02f
+------------------------
 
 The routed partition was signed off with every check, in both modes (func
 at 6.451 ns and shift at 40 ns), on the layout from the RTL of commit

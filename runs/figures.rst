@@ -51,6 +51,44 @@ with the kit's Liberty:
   after its last register, so N stages give N + 1 cycles, as the
   specification's Interfaces section counts them.
 
+Results on the ECO layouts (flow 25b73b9, RTL aaf1da0)
+------------------------------------------------------
+
+``make figures`` on the layouts that ``make ci-flow`` builds, both through
+their timing ECO, met all 22 figures::
+
+    figures: 22 figures met, 0 missed or not measured
+
+==================================  ================  ===================  ===================  ==========
+figure                              target            slow                 fast                 result
+==================================  ================  ===================  ===================  ==========
+partition insertion delay           5.1 ns at most    1.679 ns             0.783 ns             PASS
+partition skew                      0.5 ns at most    0.377 ns             0.201 ns             PASS
+top insertion delay, flat           5.1 ns at most    2.891 ns             1.335 ns             PASS
+domain skew, flat                   0.8 ns at most    0.481 ns             0.294 ns             PASS
+skew in each partition, flat        0.5 ns at most    0.378 ns             0.201 ns             PASS
+hold cells, partition               under 2%          1.93%                --                   PASS
+hold cells, top                     under 2%          0.34%                --                   PASS
+pixel register stages               exactly 2         2                    --                   PASS
+pixel stations                      2 of 144 bits     2 of 144 bits        --                   PASS
+pixel station clock                 ``pix_clk``       ``pix_clk`` (288)    --                   PASS
+footprint latency                   5 cycles at most  3 (2 stages)         --                   PASS
+==================================  ================  ===================  ===================  ==========
+
+Some of the report's lines::
+
+    PASS nokomis_fbp slow: skew across nokomis_fbp 0.481 ns (2.475 to 2.956 ns), limit 0.8 ns
+    PASS nokomis_fbp slow: skew inside u_partition_ne 0.378 ns (2.577 to 2.955 ns, 5784 sinks), limit 0.5 ns
+    PASS hold cells bp_partition: 1002 cells, 11634 um2 of 603116 um2 standard-cell area (1.93%), limit under 2%
+    PASS hold cells nokomis_fbp: 197 cells, 2517 um2 of 735968 um2 standard-cell area (0.34%), limit under 2%
+
+Besides the hold cells, the partition holds 5 and the top 144 delay cells
+that synthesis or repair placed under other names (0.01% and 0.32% of the
+area), which the hold figure does not count.
+
+Earlier run, RTL 8dcc02f
+------------------------
+
 Layouts
 -------
 

@@ -30,6 +30,38 @@ by name. A session fails on a missing input, a SPEF that annotates no driver,
 a loaded driver left without parasitics, a design with no constrained path,
 or a pin whose slack differs from that of the worst path through it.
 
+Run on the ECO layouts (flow 25b73b9, RTL aaf1da0)
+--------------------------------------------------
+
+Both levels were rebuilt with the timing ECO and timed flat again. The fast
+corner passes at every pin. The slow corner fails on 9 of 1,000 data pins,
+against 15 on the layouts of RTL 997513a. The flat design meets setup by
+0.346 ns and hold by 0.244 ns at the slow corner, and by 2.098 ns and
+0.094 ns at the fast corner::
+
+    flat timing slow: FAIL, 1000 data pins and 4 clock pins compared, 8 without a path, 9 over 150 ps, worst data difference +2.086 ns at u_partition_nw/rst_n, worst clock difference 0.081 ns, flat setup WNS 0.346 ns, hold WNS 0.244 ns
+    flat timing fast: PASS, 996 data pins and 4 clock pins compared, 12 without a path, 0 over 150 ps, worst data difference +0.140 ns at u_partition_se/fp_data[14], worst clock difference 0.038 ns, flat setup WNS 2.098 ns, hold WNS 0.094 ns
+
+===============================  ==========  ==========  ===========
+pin (slow corner, setup)         flat        view        difference
+===============================  ==========  ==========  ===========
+``rst_n``, all four partitions   3.10-3.83   5.19-5.92   +2.06-2.09
+``u_partition_se/scan_out[0:3]`` 0.94-1.10   0.75-0.91   -0.19
+``u_partition_se/fp_data[14]``   2.650       2.462       -0.188
+===============================  ==========  ==========  ===========
+
+The ``rst_n`` pins differ because the two sessions bound different paths.
+Flat, the worst path runs from the port to the partition's reset
+synchronizer bypass under the top's bound of the reset. With the view, it
+ends at the partition pin under the bound that the partition's own
+constraints give the port. The comparison of this pin therefore says nothing
+about the view's accuracy; the view's figure is the more pessimistic. The
+other five pins are all on the south-east copy and differ by 38 to 41 ps
+more than the limit. Their cause was not looked into, and they stay open.
+
+Earlier run
+-----------
+
 Run
 ---
 

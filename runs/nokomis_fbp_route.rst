@@ -16,6 +16,77 @@ both corners, and the picture.
 
 .. image:: nokomis_fbp_route.png
 
+Current layout (flow commit 25b73b9, RTL aaf1da0)
+-------------------------------------------------
+
+The picture above is of this layout. ``make ci-flow`` builds it from the
+checkout at four threads: the partition through its ECO and views, then the
+top from synthesis on those views through routing, its own timing ECO into
+the flow's variant ``eco``, fill and GDS. The top's final layout is
+``6_final.odb`` in ``build/nokomis_fbp/orfs/results/ihp-sg13g2/nokomis_fbp/eco``.
+
+============================  ==============================================
+top and partition RTL         commit aaf1da0 (RTL freeze)
+flow                          commit 25b73b9
+partition views               ``make partition-abstract``, one corner a
+                              session, from the partition's ECO layout
+die                           3385.92 x 2033.64 um, 6.886 mm2
+threads                       4
+============================  ==============================================
+
+On the layout of the same RTL before these changes, sign-off's setup check
+missed by 0.441 ns at 29 endpoints, all from the partitions' ``drain_valid``
+into the output stream's ``stage_data``. The worst path spent 2.70 ns in the
+north-east partition's view, whose ``drain_valid`` pin drove 310 fF over the
+spine with a 0.83 ns transition, then 1.54 ns in an ``a22oi_1`` that drove
+570 um from the north to the south drain pins at a 1.98 ns transition, and
+1.44 ns in the ``nand3_1`` after it. The library's transition limit is
+2.5 ns, so no repair step touched those gates. Three runs followed, each a
+row of ``runs/runs.csv``:
+
+* ``nokomis_fbp_eco_nolimit``: the timing ECO alone. The flow's extraction
+  read -0.053 ns before and -0.046 ns after; setup repair on the routed
+  layout could not mend a gate that drives 570 um.
+* ``nokomis_fbp_eco_limit1_sdc``: a transition limit of 1.0 ns in the
+  constraints. Repair now buffers the drain multiplexer's long wires at
+  placement, and the flow's extracted report reads setup +0.376 ns and hold
+  +0.101 ns after the ECO. Sign-off's slack passes (setup +0.118 ns, hold
+  +0.087 ns), but its electrical check then held the signed-off constraints'
+  limit and found 47 pins over 1.0 ns at the slow corner, the worst 1.476 ns
+  on a pixel-station wire that the flow's extraction reads at 0.46 ns. On
+  that net sign-off's parasitics carry 4,465 ohm against the flow
+  extraction's 1,070 ohm with the same capacitance.
+* ``nokomis_fbp_eco``: the 1.0 ns target moved out of the signed-off
+  constraints into the flow's own (``flow/nokomis_fbp/repair_limits.sdc``,
+  added to the copy that the flow reads and to the ECO's session). The
+  layout is the same as the run before, and sign-off holds transitions to
+  the library's 2.5 ns: slack, electrical, routing, antenna, grid,
+  placement, macro and clock checks pass.
+
+Figures of this layout: the flow's extracted report reads setup +0.376 ns
+(slow) and hold +0.101 ns (fast); the ECO resized 14 cells and added 14
+buffers and two hold cells. Hold cells are 197 (0.34% of the cell area).
+The project's figures give an insertion delay of 2.891 ns at the slow
+corner, a skew of 0.481 ns across the core clock domain (0.294 ns fast) and
+0.378 ns inside each partition, with the SRAMs at pin arrival plus internal
+delay. The route report's own figure of 0.857 ns counts each partition from
+its view's shortest to longest clock tree path, whose shortest path is the
+SRAM tap's pin arrival without the SRAM's internal delay, so it is not the
+specification's figure. Flat timing across both levels: see
+``runs/flat_timing.rst``.
+
+What is open on this layout:
+
+* The global route still overflows at the middle of the spine, which the
+  detailed route clears with no violation.
+* The wire resistance of sign-off's parasitics is up to four times the
+  flow's on long nets, so the flow reads transitions and delays of the
+  longest wires optimistic. The ECO's margins and the 1.0 ns target cover
+  the present layout; nothing in the flow measures the gap net by net.
+
+Earlier runs
+------------
+
 The top was routed on two sets of partition views with clock latency. The
 current run uses the views that ``make partition-abstract`` wrote from the
 routed partition of RTL 8dcc02f. That layout still holds the router's shorts,

@@ -46,3 +46,8 @@ bp_partition_route_skipgrt2,bp_partition,route,aaf1da0,0.251,,-0.084,,0,,,no tim
 bp_partition_route_hold02,bp_partition,route,aaf1da0,0.118,,-0.030,,0,,,no repair at global route and hold margin 0.2 ns at 7 threads (the committed flow): flow's extracted report; skew 0.371 ns slow and 0.246 ns fast; sign-off slack on this layout: setup -0.152 ns at 13 endpoints and hold -0.092 ns at 26 footprint inputs at the fast corner; routing passes
 nokomis_fbp_signoff_layout_aaf1da0,nokomis_fbp,signoff,aaf1da0,-0.441,-4.176,0.095,,0,720610,,sign-off placement macros grid routing antenna slack of the top built by make ci at 4 threads: routing and antenna pass; setup misses at 29 endpoints from u_partition_ne/drain_valid to u_stream_output.stage_data; die 3385.92 x 2033.64 um; global route up to 145% at the spine's middle
 bp_partition_signoff_layout_aaf1da0,bp_partition,signoff,aaf1da0,-0.152,-0.926,-0.092,,0,631260,,sign-off placement macros grid routing antenna slack of the partition built by make ci at 4 threads (same layout as the 7-thread run): routing and antenna pass; hold misses on 26 footprint inputs at the fast corner
+bp_partition_route_scanhold,bp_partition,route,aaf1da0,0.271,0.000,-0.008,,0,601679,,flow 25b73b9 before its ECO stage at 4 threads: hold after the tree in two passes (functional paths 0.2 ns with the scan data pins left out; scan links 0.05 ns); 1037 endpoints within the margin against 5676 with one margin; 850 hold cells (1.74%); skew 0.318 ns slow; flow's extracted report
+bp_partition_eco,bp_partition,eco,aaf1da0,0.409,0.000,0.095,,0,602716,,flow 25b73b9 at 4 threads: ECO on extracted wires with 0.35 ns setup and 0.05 ns hold in hand (scan links 0.05 ns) adds 152 hold cells; 1002 hold cells (1.93%); flow's extracted report; sign-off slack setup +0.319 ns and hold +0.076 ns (fast); whole sign-off passes every check but the pending rows that nothing failed under
+nokomis_fbp_eco,nokomis_fbp,eco,aaf1da0,0.376,0.000,0.101,,0,732593,,flow 25b73b9 at 4 threads with the 1.0 ns transition target: before the ECO +0.194 ns; flow's extracted report; sign-off slack setup +0.118 ns and hold +0.087 ns; electrical routing antenna grid placement macros clocks pass; skew across the domain 0.481 ns slow (figures); 197 hold cells (0.34%)
+nokomis_fbp_eco_limit1_sdc,nokomis_fbp,eco,aaf1da0,0.376,0.000,0.101,,0,732593,,the same layout with set_max_transition 1.0 in the signed-off constraints: sign-off electrical fails 47 pins at the slow corner (worst 1.476 ns on a pixel-station wire that the flow's extraction reads at 0.46 ns; signoff's wire resistance on that net is 4465 ohm against the flow's 1070); the target moved into the flow's own constraints
+nokomis_fbp_eco_nolimit,nokomis_fbp,eco,aaf1da0,-0.046,-0.046,0.101,,0,713433,,flow with the ECO and no transition target: the drain multiplexer's a22oi_1 and nand3_1 drive 570 um and 240 um at 1.85 and 1.31 ns transitions; the ECO's setup repair moved -0.053 to -0.046 ns only

@@ -42,9 +42,31 @@ target                        runs
 ============================  ================================================
 
 The netlists come from the placed layouts (``3_place.odb``) unless you give
-``CHECK_STAGE=routed``, which takes ``6_final.odb`` of both levels. The targets
+``CHECK_STAGE=routed``, which takes the final ``6_final.odb`` of both levels
+(the flow's variant ``eco``). The targets
 never rebuild a layout and fail if one is missing. Results and logs go to
 ``build/checks``.
+
+Routed run on the ECO layouts (flow 25b73b9, RTL aaf1da0)
+--------------------------------------------------------
+
+``make checks-routed`` on both levels' ECO layouts passed: the four chains
+of the partition and the 24 of the top shift every pattern, the capture
+cycle leaves every synchronizer flop at 0 in test mode, no control output
+is unknown after reset (five at the partition, seven at the top), and
+every bad case fails as it must. The first try stopped in the bad cases::
+
+    scan break: chain 1 has 0 flops in build/checks/routed/bp_partition.v
+    scan break: chain 1 is too short to cut
+
+The case maker (``scripts/scan_break.py``) followed buffers and inverters
+only. The routed partition holds 528 delay cells, many of them on scan
+links since the two-margin hold repair, and chain 1 meets one before its
+first flop. It follows delay cells too
+since commit f47eb56, and then finds 1,444, 1,444, 1,444 and 1,442 flops.
+
+Earlier run
+-----------
 
 Run
 ---
