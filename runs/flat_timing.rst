@@ -57,7 +57,9 @@ ends at the partition pin under the bound that the partition's own
 constraints give the port. The comparison of this pin therefore says nothing
 about the view's accuracy; the view's figure is the more pessimistic. The
 other five pins are all on the south-east copy and differ by 38 to 41 ps
-more than the limit. Their cause was not looked into, and they stay open.
+more than the limit. At each of them the view reads the smaller slack, so
+the top timed on the view is pessimistic there, not optimistic. Their cause
+was not looked into further, and they stay open.
 
 Earlier run
 -----------
