@@ -36,9 +36,9 @@ module nokomis_fbp_tb;
   logic clk = 1'b0;
   logic apb_clk = 1'b0;
   logic pix_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic apb_rst_n = 1'b0;
-  logic pix_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic apb_rst_n = 1'b1;
+  logic pix_rst_n = 1'b1;
 
   logic [63:0] s_axis_tdata = '0;
   logic s_axis_tvalid = 1'b0;
@@ -941,8 +941,15 @@ module nokomis_fbp_tb;
     end
     $display("test %s, seed %0d, %0d segments, clk period %0.3f ns", test, seed, segment_count, period_ns);
 
+    // Assert the resets with a falling edge before the first clock edge, so
+    // that every asynchronous reset acts at once from any start state
+    #(0.1);
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    pix_rst_n = 1'b0;
+
     // Release the resets at unrelated times
-    #(63.1);
+    #(63.0);
     pix_rst_n = 1'b1;
     #(38.3);
     apb_rst_n = 1'b1;
