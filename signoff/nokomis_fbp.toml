@@ -71,3 +71,7 @@ reason = "test_mode bypasses the reset synchronizers in shift, so the resets rea
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words at word-aligned addresses, so the two low bits of the APB byte address are ignored, as the interface description states"
+
+[[retimed]]
+registers = ["u_fir_filter.group_carry", "u_fir_filter.tree_carry", "u_fir_filter.tree_sum"]
+reason = "the FIR's carry-save adder tree holds each partial sum as a sum and a carry word, which the RTL only ever adds together; synthesis rebuilds the adders, so the words of a pair differ bit for bit from the RTL's, and make top-eqcheck proves the routed top equal to the RTL at its outputs with registers matched freely"
