@@ -63,7 +63,9 @@ foreach {low high} $channel_rows {
 set sram_master [[$block findInst [lindex $srams 0]] getMaster]
 set sram_long [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_short [expr {[$sram_master getHeight] / double($dbu)}]
-set sram_gap [expr {2 * $site_width}]
+# Six sites between the pair: their N-wells reach the macro edges, and a gap
+# of two sites broke the 1.8 um well spacing (NW.b1) all along it.
+set sram_gap [expr {6 * $site_width}]
 set spine_llx [expr {$core_llx + $partition_width}]
 set pair_width [expr {2 * $sram_short + $sram_gap}]
 set sram_x [expr {$spine_llx + $site_width * round(($::top_spine_width - $pair_width) / 2 / $site_width)}]
