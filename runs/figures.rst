@@ -51,6 +51,22 @@ with the kit's Liberty:
   after its last register, so N stages give N + 1 cycles, as the
   specification's Interfaces section counts them.
 
+Results on the final layouts (commit b100f9a)
+---------------------------------------------
+
+After the gap between the top's geometry SRAMs was widened, ``make figures``
+met all 22 figures again. The partition's figures are unchanged; the top's
+are:
+
+==================================  ================  ===================  ===================  ==========
+figure                              target            slow                 fast                 result
+==================================  ================  ===================  ===================  ==========
+top insertion delay, flat           5.1 ns at most    2.918 ns             1.359 ns             PASS
+domain skew, flat                   0.8 ns at most    0.547 ns             0.312 ns             PASS
+skew in each partition, flat        0.5 ns at most    0.378 ns             0.201 ns             PASS
+hold cells, top                     under 2%          0.31% (234 cells)    --                   PASS
+==================================  ================  ===================  ===================  ==========
+
 Results on the ECO layouts (flow 25b73b9, RTL aaf1da0)
 ------------------------------------------------------
 

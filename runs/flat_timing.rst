@@ -30,6 +30,31 @@ by name. A session fails on a missing input, a SPEF that annotates no driver,
 a loaded driver left without parasitics, a design with no constrained path,
 or a pin whose slack differs from that of the worst path through it.
 
+Run on the final layouts (commit b100f9a, RTL aaf1da0)
+------------------------------------------------------
+
+Commit ``b100f9a`` widened the gap between the top's geometry SRAMs, and the
+top's placement and scan wiring moved with it. On that top, with the same
+partition, the fast corner passes again and the slow corner fails on 36
+pins. The flat design meets setup by 0.370 ns and hold by 0.192 ns at the
+slow corner::
+
+    flat timing slow: FAIL, 1000 data pins and 4 clock pins compared, 8 without a path, 36 over 150 ps, worst data difference +2.112 ns at u_partition_nw/rst_n, worst clock difference 0.081 ns, flat setup WNS 0.370 ns, hold WNS 0.192 ns
+    flat timing fast: PASS, 996 data pins and 4 clock pins compared, 12 without a path, 0 over 150 ps, worst data difference +0.100 ns at u_partition_ne/scan_out[1], worst clock difference 0.038 ns, flat setup WNS 2.117 ns, hold WNS 0.104 ns
+
+=====================================  ===============  ==============================
+pins (slow corner, setup)              difference       view against flat
+=====================================  ===============  ==============================
+``rst_n``, all four partitions         +2.06 to +2.11   bounded differently, as below
+``scan_in[0:3]``, all four             +0.18            optimistic
+``scan_out[0:3]``, all four            -0.16 to -0.25   pessimistic
+=====================================  ===============  ==============================
+
+The comparison runs in functional mode at 6.451 ns, while the scan pins
+shift at 40 ns. The view's 0.18 ns of optimism at ``scan_in`` is still a
+miss of this comparison, and stays open with the others; its cause was not
+looked into.
+
 Run on the ECO layouts (flow 25b73b9, RTL aaf1da0)
 --------------------------------------------------
 

@@ -19,7 +19,12 @@ both corners, and the picture.
 Current layout (flow commit 25b73b9, RTL aaf1da0)
 -------------------------------------------------
 
-The picture above is of this layout. ``make ci-flow`` builds it from the
+Commit ``b100f9a`` then widened the gap between the geometry SRAMs from two
+sites to six, after sign-off's DRC found well-spacing markers all along it
+(see ``runs/nokomis_fbp_signoff.rst``). The picture above is of that final
+layout. Its flow report reads setup +0.370 ns and hold +0.104 ns after the
+ECO (row ``nokomis_fbp_sramgap``); the figures below are of the layout
+before that change. ``make ci-flow`` builds it from the
 checkout at four threads: the partition through its ECO and views, then the
 top from synthesis on those views through routing, its own timing ECO into
 the flow's variant ``eco``, fill and GDS. The top's final layout is

@@ -51,3 +51,4 @@ bp_partition_eco,bp_partition,eco,aaf1da0,0.409,0.000,0.095,,0,602716,,flow 25b7
 nokomis_fbp_eco,nokomis_fbp,eco,aaf1da0,0.376,0.000,0.101,,0,732593,,flow 25b73b9 at 4 threads with the 1.0 ns transition target: before the ECO +0.194 ns; flow's extracted report; sign-off slack setup +0.118 ns and hold +0.087 ns; electrical routing antenna grid placement macros clocks pass; skew across the domain 0.481 ns slow (figures); 197 hold cells (0.34%)
 nokomis_fbp_eco_limit1_sdc,nokomis_fbp,eco,aaf1da0,0.376,0.000,0.101,,0,732593,,the same layout with set_max_transition 1.0 in the signed-off constraints: sign-off electrical fails 47 pins at the slow corner (worst 1.476 ns on a pixel-station wire that the flow's extraction reads at 0.46 ns; signoff's wire resistance on that net is 4465 ohm against the flow's 1070); the target moved into the flow's own constraints
 nokomis_fbp_eco_nolimit,nokomis_fbp,eco,aaf1da0,-0.046,-0.046,0.101,,0,713433,,flow with the ECO and no transition target: the drain multiplexer's a22oi_1 and nand3_1 drive 570 um and 240 um at 1.85 and 1.31 ns transitions; the ECO's setup repair moved -0.053 to -0.046 ns only
+nokomis_fbp_sramgap,nokomis_fbp,eco,aaf1da0,0.370,0.000,0.104,,0,736360,,commit b100f9a at 4 threads (make ci): six sites between the geometry SRAMs; flow's extracted report after the ECO; sign-off setup +0.093 ns and hold +0.105 ns; electrical fails on one SRAM input transition at the fast corner (0.396 ns against 0.38) and the port buffer of s_axis_tvalid; skew across the domain 0.547 ns slow; 234 hold cells (0.31%)

@@ -14,11 +14,14 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and `doc/design_review.rst` keeps the design review with
 the run that covers each finding. Run records are in `runs/`.
 
-**The design is not signed off.** Both levels are routed at full size from
-one command, and both routes end with no router violation. The partition
-misses setup and hold at sign-off by up to 0.15 ns, and the top misses setup
-by 0.44 ns on the drain handshake into the output stream. No whole sign-off
-run has passed at either level. The RTL is frozen (see below).
+**The design is not signed off.** The partition `bp_partition` passes a
+whole sign-off run in both modes (SIGNOFF PASS). The top's whole run passed
+26 checks, left the throughput goal open and failed three (DRC, gate-level
+simulation and the register comparison with the RTL). All three were fixed.
+On the fixed layout, gate-level simulation, the register comparison and
+timing pass, two electrical items now fail, and DRC has not finished. Both
+levels are built from the checkout by one command, through routing, a timing
+ECO on the routed layout and GDS. The RTL is frozen (see below).
 
 ## RTL freeze
 
@@ -31,28 +34,30 @@ commit that makes it names that reason.
 ## Targets and results
 
 Each figure names the run record in `runs/` (or the row of `runs/runs.csv`)
-and the commit it comes from. The partition's figures come from the layout
-that `make partition-routed` builds from commit `aaf1da0`; the same layout
-came out of two runs at four and seven threads.
+and the commit it comes from. The layouts are those that `make ci-flow`
+builds at four threads on the RTL of `aaf1da0`: the partition's is the same
+from flow commit `25b73b9` on, and the top's is that of commit `b100f9a`,
+which widened the gap between the geometry SRAMs. `runs/signoff.csv` is
+written by `signoff run --record` and holds the figures that sign-off
+recorded from these layouts.
 
 | target | measured | run, commit |
 |---|---|---|
-| core clock 6.451 ns, slow corner, 5% OCV | partition, flow's extracted report: setup +0.118 ns, hold -0.030 ns (fast); sign-off: setup -0.152 ns at 13 endpoints, hold -0.092 ns at 26 footprint inputs (fast), not met | `runs.csv` row `bp_partition_route_hold02`, aaf1da0 |
-| | top, sign-off slack on the routed layout: setup -0.441 ns at 29 endpoints (partition drain handshake into the output stream), hold +0.095 ns | `runs.csv` row `nokomis_fbp_signoff_layout_aaf1da0`, aaf1da0 |
-| insertion delay at most 5.1 ns | partition 1.746 ns (slow) | `bp_partition_route_hold02`, aaf1da0 |
-| skew 0.5 ns in a partition, 0.8 ns across the domain | partition 0.371 ns slow, 0.246 ns fast, SRAMs at pin plus internal delay; across the domain not measured on this layout | `bp_partition_route_hold02`, aaf1da0 |
-| hold buffers under 2% of cell area | partition 6.34% (2,747 cells, 40,044 um2), not met: the 0.2 ns hold margin | `bp_partition_route_hold02`, aaf1da0 |
+| core clock 6.451 ns, slow corner, 5% OCV | partition: setup +0.319 ns, hold +0.076 ns (fast corner), both modes; top: setup +0.093 ns, hold +0.105 ns | `runs/bp_partition_signoff.rst` (25b73b9), `runs/nokomis_fbp_signoff.rst` (b100f9a) |
+| insertion delay at most 5.1 ns | 2.918 ns at the top (slow corner), 1.679 ns inside the partition | `runs/figures.rst`, b100f9a |
+| skew 0.5 ns in a partition, 0.8 ns across the domain | 0.378 ns inside each partition and 0.547 ns across the core clock domain (slow corner; 0.201 and 0.312 ns fast), SRAMs at pin arrival plus internal delay | `runs/figures.rst`, b100f9a |
+| hold buffers under 2% of cell area | partition 1.93% (1,002 cells), top 0.31% (234 cells) | `runs/figures.rst`, b100f9a |
 | starting utilization 62% in partitions | 62% at the floorplan | `bp_partition_synth`, 4736dde |
 | channels at most 40 um | 30.2, 34.0 and 34.0 um | `nokomis_fbp_place`, c697ed0 |
-| outline within 7 mm2 | 3,385.9 x 2,033.6 um = 6.886 mm2 | `nokomis_fbp_signoff_layout_aaf1da0`, aaf1da0 |
-| router DRC clean | 0 violations at both levels; sign-off's routing and antenna checks pass at both | `bp_partition_route_hold02`, `nokomis_fbp_signoff_layout_aaf1da0`, aaf1da0 |
-| static IR drop 1.5% per level | partition 0.062% (31.6 mW workload) on an earlier layout; not run on this one | `bp_partition_signoff`, 8dcc02f |
-| 16 voxel updates per cycle | 8.000 at `LANES` = 2; 16.000 at `LANES` = 4 | bench `workload`, 8dcc02f |
-| footprint in the banks within 5 cycles | 3 cycles, asserted in every run | bench, aaf1da0 |
-| exactly two pixel-bus stations | two in the routed top netlist of RTL 997513a | `figures`, 997513a |
-| flat timing within 150 ps of the partition model | fast corner met; slow corner not met on 15 pins (reset bound, port budget reference, lumped input load), on the layouts of RTL 997513a | `flat_timing`, 997513a |
-| bench, coverage, mutants | bench passes at both levels; coverage and mutant bars met | sign-off function checks, aaf1da0 |
-| equivalence | partition routed netlist proved equal to the RTL | `make partition-eqcheck`, aaf1da0 |
+| outline within 7 mm2 | 3,385.92 x 2,033.64 um = 6.886 mm2 | `runs/nokomis_fbp_route.rst`, b100f9a |
+| DRC and LVS clean | partition: no DRC violation, LVS passes; top: LVS passes; DRC failed on 260 NW.b1 markers between the geometry SRAMs, whose gap was widened since, and was not finished on the fixed layout | `runs/bp_partition_signoff.rst`, `runs/nokomis_fbp_signoff.rst` |
+| static IR drop 1.5% per level | partition 0.084% at 31.8 mW; top 0.074% at 175.3 mW | sign-off, 25b73b9 |
+| 16 voxel updates per cycle | 8.000 at `LANES` = 2; 16.000 at `LANES` = 4 | bench `workload`, 8dcc02f; sign-off bench, aaf1da0 |
+| footprint in the banks within 5 cycles | 3 cycles | `runs/figures.rst`, b100f9a |
+| exactly two pixel-bus stations | two stations of 144 bits, two register stages | `runs/figures.rst`, b100f9a |
+| flat timing within 150 ps of the partition model | fast corner met; slow corner not met on 36 pins: the four `rst_n` pins, bounded differently in the two sessions, and every partition's `scan_in` (view 0.18 ns optimistic) and `scan_out` (view up to 0.25 ns pessimistic) | `runs/flat_timing.rst`, b100f9a |
+| bench, coverage, mutants | pass at both levels: 100% of lines and branches; one partition mutant survives (see Open) | sign-off, 25b73b9 and b100f9a |
+| equivalence | both routed netlists proved equal to the RTL | `make partition-eqcheck`, `make top-eqcheck`, b100f9a |
 
 ## Closed and open
 
@@ -64,40 +69,46 @@ Closed:
   self-checking testbench that passes, with full line and branch coverage and
   the mutant bars met.
 * Constraints of both modes at both levels; both levels synthesized,
-  floorplanned, scan-stitched, placed, clock-tree built and routed at full
-  size through GDS.
-* The partition's detailed route: no router violation, with the projection
-  band at 58 um, the band kept free of other logic between its capture strips,
-  and the SRAM tap's trunk east of the macro column (skew 0.37 ns).
+  floorplanned, scan-stitched, placed, clock-tree built, routed, repaired by
+  a timing ECO on the routed layout and written to GDS at full size.
+* The partition's whole sign-off: SIGNOFF PASS in both modes, with DRC, LVS,
+  drop, power, timing, electrical, equivalence and gate-level simulation.
+* Hold repair in two margins (0.2 ns for functional paths, 0.05 ns for scan
+  links), which took the partition's hold cells from 6.34% to 1.93%.
+* The top's drain paths: the flow repairs transitions to 1.0 ns, so the drain
+  multiplexer's wires across the spine are buffered and the 0.441 ns setup
+  miss is gone.
 * The project's own floorplan, scan shift, scan capture, reset X, flat timing
-  and figure scripts, each seen to fail on bad inputs.
+  and figure scripts, each seen to fail on bad inputs, and every figure of
+  the project's own scripts met but flat timing.
 
 Open (each miss of a sign-off check stands in `signoff/pending`):
 
-* The partition misses setup by 0.152 ns at 13 endpoints and hold by
-  0.092 ns at 26 footprint inputs at the fast corner at sign-off, while the
-  flow's own extracted report reads +0.118 and -0.030 ns. The gap between
-  the flow's extraction and sign-off's, and a scripted ECO stage on the routed
-  database, are the next steps.
-* The partition's hold cells are 6.34% of its cell area against 2%, from
-  the 0.2 ns hold margin after the tree.
-* The top misses setup by 0.441 ns at 29 endpoints, from the north-east
-  partition's `drain_valid` to the output stream's stage register.
-* The top's global route runs over capacity at the middle of the spine (up to
-  145% in a gcell, 6% of the die over 100%). The detailed route clears it at
-  four threads, but the same flow at eight threads stopped at global route
-  before the overflow was allowed, so the margin is thin. The top's skew
-  across the domain, drop and whole sign-off are not measured on this commit.
-* No whole sign-off run has been made on this commit at either level: DRC,
-  LVS, electrical, power and the run record stand open.
-* Flat timing at the slow corner: 15 pins over 150 ps on the layouts of RTL
-  997513a.
+* The top's electrical check on its final layout: one SRAM data input at a
+  0.396 ns transition at the fast corner against its 0.38 ns limit, and
+  `s_axis_tvalid` without a port buffer after repair rebuilt its load.
+  Both appeared with the wider SRAM gap, and the layout before it passed
+  every electrical item.
+* The top's DRC on its final layout, which widens the gap between the
+  geometry SRAMs against the 260 NW.b1 markers of the whole run, did not
+  finish in this session.
+* Flat timing at the slow corner: 36 pins over 150 ps (see
+  `runs/flat_timing.rst`).
 * The throughput goal of 16.0 updates per cycle: `LANES` is 2, the accepted
   value nearest the planned 26,000 cells per partition, and the requirements
   state that throughput halves at 2. `LANES` = 4 gives 16.0 but does not fit
   the 7 mm2 outline.
-* The placed partition stands above the 70% utilization that the project's
-  floorplan check holds a placed partition to.
+* The placed partition stands at 81.0% utilization, above the 70% that the
+  project's floorplan check holds a placed partition to.
+* One mutant of the partition survives: a window record's valid bit stuck at
+  1 where `step_ready` reads it. No test kills it, and the RTL suggests that
+  it cannot change the ports, which is not proved.
+* The flow's extraction reads the resistance of long wires up to four times
+  lower than sign-off's parasitics, so the ECO's margins are set from
+  sign-off's figures on the present layouts, and a new layout must be
+  judged by sign-off again.
+* The top's global route runs over capacity at the middle of the spine and
+  goes on with that overflow; the detailed route clears it.
 
 ## Building and testing
 
@@ -113,8 +124,8 @@ The test command, which continuous integration runs through `.ci/run`, is:
     make ci
 
 It runs sign-off's lock, design, bench, coverage and mutant checks, builds
-both levels at full size through routing and GDS, proves the partition's
-routed netlist and the top's placed netlist equal to the RTL, holds both
+both levels at full size through routing, the timing ECO and GDS, proves both
+levels' routed netlists equal to the RTL, holds both
 routed layouts to sign-off's placement, macro, grid, routing, antenna and
 slack checks, runs sign-off's early checks on both placed layouts, and runs
 the project's own floorplan, scan shift and reset X checks with their failing
@@ -127,6 +138,9 @@ Other targets:
 | `make partition` | the partition from RTL through routing, its views, equivalence and early checks |
 | `make top-routed` | the top through routing, GDS and its extracted reports |
 | `make partition-signoff` | a whole sign-off run of the partition |
+| `make top-signoff` | a whole sign-off run of the top |
+| `make signoff` | both levels from the checkout, both whole sign-off runs and every project script |
+| `make figures`, `make flat-timing` | the project's clock, hold, pixel-bus and footprint figures, and flat timing |
 | `make checks` | scan shift and reset X simulations on both levels, with their bad cases |
 | `make floorplan-check` | utilization and channel widths of both levels, with its bad cases |
 | `tests/run_lanes.sh 4` | the testbench on the partition built with `LANES` = 4 |
