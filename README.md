@@ -90,8 +90,8 @@ Open (each miss of a sign-off check stands in `signoff/pending`):
   Both appeared with the wider SRAM gap, and the layout before it passed
   every electrical item.
 * The top's DRC on its final layout, which widens the gap between the
-  geometry SRAMs against the 260 NW.b1 markers of the whole run, did not
-  finish in this session.
+  geometry SRAMs against the 260 NW.b1 markers of the whole run, has not
+  finished.
 * Flat timing at the slow corner: 36 pins over 150 ps (see
   `runs/flat_timing.rst`).
 * The throughput goal of 16.0 updates per cycle: `LANES` is 2, the accepted
