@@ -127,7 +127,7 @@ FAST_CELLS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 FAST_SRAMS = $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 
-$(PARTITION_FINAL)/5_route.odb: $(PARTITION_RESULTS)/5_route.odb flow/eco.tcl tools/eco.tcl \
+$(PARTITION_FINAL)/5_route.odb: $(PARTITION_RESULTS)/5_route.odb flow/eco.tcl flow/cut_resistance.tcl tools/eco.tcl \
   flow/bp_partition/eco.mk $(PARTITION_SDC)
 	mkdir -p $(PARTITION_FINAL) $(PARTITION_ECO_LOGS) $(PARTITION_ECO_REPORTS)
 	cp $(PARTITION_RESULTS)/5_route.sdc $(PARTITION_FINAL)/5_route.sdc
@@ -153,7 +153,7 @@ $(PARTITION_FINAL)/6_final.gds $(PARTITION_FINAL)/6_final.odb &: $(PARTITION_FIN
 partition-routed: $(PARTITION_ROUTED)/bp_partition.def
 
 $(PARTITION_ROUTED)/bp_partition.def: $(PARTITION_FINAL)/6_final.gds flow/bp_partition/route_report.tcl \
-  flow/bp_partition/picture.tcl $(PARTITION_SDC)
+  flow/cut_resistance.tcl flow/bp_partition/picture.tcl $(PARTITION_SDC)
 	mkdir -p $(PARTITION_ROUTED)
 	for corner in slow fast; do \
 	  ODB=$(PARTITION_FINAL)/6_final.odb OUT=$(PARTITION_ROUTED) CORNER=$$corner \
@@ -178,7 +178,7 @@ PARTITION_VIEW_SOURCE = $(PARTITION_RESULTS)/3_place.odb
 PARTITION_VIEW_ROUTED = 0
 endif
 
-$(PARTITION_VIEWS) &: $(PARTITION_VIEW_SOURCE) flow/bp_partition/abstract.tcl $(PARTITION_SDC)
+$(PARTITION_VIEWS) &: $(PARTITION_VIEW_SOURCE) flow/bp_partition/abstract.tcl flow/cut_resistance.tcl $(PARTITION_SDC)
 	mkdir -p $(PARTITION_ABSTRACT)
 	for corner in slow typ fast; do \
 	  ODB=$< OUT=$(PARTITION_ABSTRACT) CORNER=$$corner TIMING_VIEW=1 ROUTED=$(PARTITION_VIEW_ROUTED) \

@@ -31,9 +31,10 @@ XCHECK_BENCH := tests/xcheck/reset_x_tb.sv
 
 .PHONY: checks scan-check scan-check-partition scan-check-top scan-check-cases \
         scan-capture scan-capture-partition scan-capture-top scan-capture-cases scan-trace-flow \
-        xcheck xcheck-rtl xcheck-netlist xcheck-partition xcheck-top xcheck-cases
+        xcheck xcheck-rtl xcheck-netlist xcheck-partition xcheck-top xcheck-cases cut-resistance-cases
 
-checks: scan-check scan-check-cases scan-capture scan-capture-cases scan-trace-flow xcheck xcheck-cases
+checks: scan-check scan-check-cases scan-capture scan-capture-cases scan-trace-flow xcheck xcheck-cases \
+  cut-resistance-cases
 
 # Write each level's netlist and trace its chains. The layouts are read where
 # the flow left them and are never rebuilt here. These targets stay out of
@@ -231,3 +232,21 @@ xcheck-cases:
 	  XCHECK_TOP),$(XCHECK_CASES)/top.log,m_axis_tvalid unknown in)
 	$(call expect_failure,xcheck-cases: drain_valid without reset,$(call SIM_RUN,$(XCHECK_CASES)/partition.f,\
 	  reset_x_tb),$(XCHECK_CASES)/partition.log,drain_valid unknown in)
+
+# The flow's via resistance for extraction (flow/cut_resistance.tcl): the
+# kit's technology LEF must give every cut layer its own resistance, and a
+# LEF whose Via1 has none must stop the flow rather than leave it at the
+# estimate's value.
+CUT_CASES := tests/cases/cut_resistance
+
+cut-resistance-cases:
+	mkdir -p $(CHECKS)
+	CASE_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PNR_CMD) $(CUT_CASES)/cases.tcl >$(CHECKS)/cut_resistance_kit.log 2>&1 \
+	  || { tail -5 $(CHECKS)/cut_resistance_kit.log; exit 1; }
+	grep -qx 'cut resistance case: Via1 20.0' $(CHECKS)/cut_resistance_kit.log \
+	  || { cat $(CHECKS)/cut_resistance_kit.log; echo "cut-resistance-cases: Via1 is not 20 ohm a cut"; exit 1; }
+	if CASE_LEF=$(CUT_CASES)/missing.lef $(PNR_CMD) $(CUT_CASES)/cases.tcl >$(CHECKS)/cut_resistance_missing.log 2>&1; then \
+	  cat $(CHECKS)/cut_resistance_missing.log; echo "cut-resistance-cases: the LEF without Via1's resistance passed"; exit 1; fi
+	grep -q 'gives no resistance for the cut layer Via1' $(CHECKS)/cut_resistance_missing.log \
+	  || { cat $(CHECKS)/cut_resistance_missing.log; echo "cut-resistance-cases: failed without naming Via1"; exit 1; }
+	@echo "cut-resistance-cases: the kit's LEF gave 20 ohm a cut on Via1, and the LEF without it stopped the flow"

@@ -18,6 +18,9 @@ if {[info exists ::env(ECO_REPAIR_LIMITS)] && $::env(ECO_REPAIR_LIMITS) ne ""} {
 }
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+# Extract with the technology LEF's via resistance, as sign-off does
+source [file join [file dirname [info script]] cut_resistance.tcl]
+restore_cut_resistance $platform/lef/sg13g2_tech.lef
 
 # Leave scan enable free, so that the scan links keep their hold checks
 unset_case_analysis [get_ports scan_en]

@@ -218,7 +218,7 @@ include $(TOP_FLOW)/eco.mk
 .PHONY: top-eco
 top-eco: $(TOP_FINAL)/5_route.odb
 
-$(TOP_FINAL)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(CURDIR)/flow/eco.tcl $(CURDIR)/tools/eco.tcl $(TOP_FLOW)/eco.mk $(TOP_SDC) \
+$(TOP_FINAL)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/cut_resistance.tcl $(CURDIR)/tools/eco.tcl $(TOP_FLOW)/eco.mk $(TOP_SDC) \
   $(TOP_FLOW)/repair_limits.sdc
 	mkdir -p $(TOP_FINAL) $(TOP_DIR)/orfs/logs/ihp-sg13g2/nokomis_fbp/eco $(TOP_DIR)/orfs/reports/ihp-sg13g2/nokomis_fbp/eco
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_FINAL)/5_route.sdc
@@ -245,7 +245,8 @@ $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.odb &: $(TOP_FINAL)/5_route.odb
 # Extracted timing at both corners, clock figures, the DEF and the picture
 top-routed: $(TOP_ROUTED)
 
-$(TOP_ROUTED): $(TOP_FINAL)/6_final.odb $(TOP_FLOW)/route_report.tcl $(TOP_FLOW)/picture.tcl $(TOP_SDC)
+$(TOP_ROUTED): $(TOP_FINAL)/6_final.odb $(TOP_FLOW)/route_report.tcl $(CURDIR)/flow/cut_resistance.tcl \
+  $(TOP_FLOW)/picture.tcl $(TOP_SDC)
 	mkdir -p $(TOP_DIR)/routed
 	for corner in slow fast; do \
 	  TOP_ODB=$(TOP_FINAL)/6_final.odb TOP_OUT=$(TOP_DIR)/routed TOP_CORNER=$$corner TOP_SDC_FILE=$(TOP_SDC) \

@@ -23,6 +23,9 @@ read_sdc [file join [file dirname [info script]] ../../constraints/bp_partition.
 if {$routed} {
   set_propagated_clock [all_clocks]
 }
+# Extract with the technology LEF's via resistance, as sign-off does
+source [file join [file dirname [info script]] ../cut_resistance.tcl]
+restore_cut_resistance $platform/lef/sg13g2_tech.lef
 # Extraction refuses a routed layout with shorts. The views then carry
 # estimates from the global routes, so that the top can go on, and the log
 # says so.

@@ -24,6 +24,10 @@ if {$corner eq "slow"} {
   puts "route report: wrote $out/bp_partition.def and $out/bp_partition.v"
 }
 
+# Extract with the technology LEF's via resistance, as sign-off does
+source [file join [file dirname [info script]] ../cut_resistance.tcl]
+restore_cut_resistance $platform/lef/sg13g2_tech.lef
+
 # Extract the wires. Extraction refuses a layout with shorts, and the report
 # then goes on from the global routes and says so in every figure's line.
 set source extracted

@@ -14,6 +14,9 @@ read_db $::env(TOP_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
+# Extract with the technology LEF's via resistance, as sign-off does
+source [file join [file dirname [info script]] ../cut_resistance.tcl]
+restore_cut_resistance $platform/lef/sg13g2_tech.lef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/nokomis_fbp_$corner.spef
 read_spef $out/nokomis_fbp_$corner.spef
