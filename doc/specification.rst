@@ -371,7 +371,11 @@ synchronizer stage cannot reset the loaded pattern before capture. In
 enable. Full scan covers every flop, in chains that never mix clocks and never
 end on a synchronizer's first stage. A partition has four chains. The top has
 eight of its own (six on ``clk``, one on ``apb_clk``, one on ``pix_clk``) and
-passes the partitions' sixteen through its own ports.
+passes the partitions' sixteen through its own ports. ``scan_en`` and
+``test_mode`` reach their loads through buffer trees of fanout 8 at most,
+built from the placed cells; at the top each first-level group lies within
+300 um (half perimeter), since the die is too wide for groups of equal
+count. Every signal port of either level meets a buffer.
 
 Interfaces
 ----------
@@ -491,7 +495,11 @@ paths are repaired with 0.2 ns of hold in hand and the scan links, which join
 neighbouring flops and only shift patterns, with 0.05 ns. Each level's routed
 layout then passes a timing ECO on extracted wires, which repairs setup and
 hold with margins that cover the difference between the flow's extraction
-and sign-off's corner extraction, and routes only what it changed.
+and sign-off's corner extraction, pads only the ends that miss the hold
+margin, and routes only what it changed. Every extraction of a routed
+layout in the flow counts the technology's via resistance of 20 ohm a cut
+on Via1 to Via4, as sign-off does; the placement estimates' 2 ohm read
+long wires with many vias up to three times too fast.
 
 The ``pix_clk`` tree balances both stations and ``pix_clk_out``, so the
 downstream consumer's clock arrives at the tree's mean latency.

@@ -56,8 +56,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_HOOKS
 	$(TOP_ORFS) do-floorplan
 
 # Placement with scan stitching, then the report, the DEF and the picture
-TOP_PLACE_HOOKS := $(addprefix $(TOP_FLOW)/,config.mk pins.tcl west_channels.tcl place_scan.tcl scan_stitch.tcl \
-  place_repair.tcl) \
+TOP_PLACE_HOOKS := $(addprefix $(TOP_FLOW)/,config.mk pins.tcl west_channels.tcl port_buffers.tcl place_scan.tcl \
+  scan_stitch.tcl scan_enable_again.tcl global_place_done.tcl place_repair.tcl) \
   $(CURDIR)/flow/bp_partition/scan_enable.tcl
 top-place: $(TOP_PLACED)
 

@@ -143,8 +143,12 @@ set pixel_net [[$block findBTerm pix_clk] getNet]
 lassign [box_um [[$block findBTerm pix_clk] getBBox]] port_x north_y
 set stations [clock_buffer pix_clk_station_tap sg13g2_buf_16 $pixel_net $port_x [expr {$north_y - $offset}] \
   pix_clk_stations]
+# The port buffer of pix_clk_out is kept as built (port_buffers.tcl): release
+# it, so that its input joins the repeaters and the balance can delay them;
+# cts_repair.tcl keeps it again with the other hand-built clock cells.
 set forward_cell [[[[$block findBTerm pix_clk_out] getNet] getFirstOutput] getInst]
 set forward_input [$forward_cell findITerm A]
+$forward_cell setDoNotTouch 0
 foreach iterm [$pixel_net getITerms] {
   if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "pix_clk_station_tap"} {
     $iterm disconnect

@@ -68,7 +68,12 @@ export IO_PLACER_H     = Metal3 Metal5
 export IO_PLACER_V     = Metal2
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY   = 0.65
-export BUFFER_PORTS_ARGS = -buffer_cell sg13g2_buf_4
+# The ports are buffered by port_buffers.tcl, ahead of the stock step
+export DONT_BUFFER_PORTS     = 1
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/port_buffers.tcl
+export TOP_PORT_BUFFER_ARGS  = -buffer_cell sg13g2_buf_4
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_done.tcl
+export TOP_SCAN_ENABLE_SPAN_UM = 300
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
 # Clock tree, routing and finishing

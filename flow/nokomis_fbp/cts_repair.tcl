@@ -143,9 +143,10 @@ for {set stage 0} {$stage < $::env(TOP_CLOCK_BALANCE_STAGES)} {incr stage} {
   }
 }
 
-# Keep the hand-built clock cells as they are
+# Keep the hand-built clock cells as they are, and pix_clk_out's port buffer
 set hand_cells [get_cells {clock_trunk_* clock_root clock_half_* clock_branch_* clock_sram_* clock_register_*
   pix_clk_forward_* pix_clk_station_*}]
+set_dont_touch [get_cells -of_objects $forward_driver]
 set_dont_touch $hand_cells
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $hand_cells -filter "direction == output"]]
 
