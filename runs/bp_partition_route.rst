@@ -23,8 +23,43 @@ and kept free of other logic, and the partition routes with no violation and
 meets setup and hold with extracted wires. That routed database is the
 current one.
 
-Runs with the timing ECO (flow commit 25b73b9, RTL aaf1da0)
------------------------------------------------------------
+Current layout: via resistance and hold padding in the ECO (flow commit c0316d1)
+--------------------------------------------------------------------------------
+
+The flow's extraction of a routed layout read each via on Via1 to Via4 at
+2 ohm a cut: the platform's ``setRC.tcl``, which sets the resistances of the
+placement and global-route estimates, writes them into the database's
+technology, and the extractor takes them from there. Sign-off's extraction
+takes the technology LEF's 20 ohm a cut. On one routed top net with 80
+single-cut vias the flow read 620 ohm and sign-off 2,079 ohm. Every
+extraction of a routed layout in the flow (the ECO, the routed reports, the
+partition's views and flat timing) now first sets each cut layer back to
+the LEF's resistance (``flow/cut_resistance.tcl``, with a case in
+``tests/cases/cut_resistance`` that must stop on a LEF without it).
+
+The routed database before the ECO is the same as below. With the vias
+counted, the ECO starts from setup +0.261 ns and hold -0.051 ns (29 ends
+under the margin), both at four threads, each a row of ``runs/runs.csv``:
+
+* ``bp_partition_eco_viares_holdpad``: the ECO as before. Its hold repair
+  padded every end under the margin, met or not, and added 218 and then 117
+  hold buffers; hold cells rose to 1,185 (2.15% of the cell area), over the
+  2% bar.
+* ``bp_partition_eco_viares``: hold repair pads only the ends that miss the
+  margin (``-hold_missed_only``, in ``tools/eco.tcl``): 12 and 5 hold
+  buffers reach the same +0.05 ns. The flow's extracted report reads setup
+  +0.423 ns (slow) and hold +0.052 ns (fast); hold cells are 867 (10,631
+  um2, 1.77% of the cell area).
+
+A whole sign-off run of this layout passed every check in both modes,
+setup +0.319 ns and hold +0.036 ns (``runs/bp_partition_signoff.rst``).
+The project's figures on it (``runs/figures.rst``) give an insertion delay
+of 1.776 ns (slow) and skew of 0.385 ns slow and 0.260 ns fast, with the
+SRAMs at pin arrival plus internal delay. The picture at the end of this
+record is of this layout.
+
+Earlier runs with the timing ECO (flow commit 25b73b9, RTL aaf1da0)
+-----------------------------------------------------------------
 
 The layout of the runs below failed sign-off's slack check while the flow's
 own extracted report passed: sign-off extracts the slow corner with the
@@ -57,8 +92,6 @@ gate-level simulation, bench, coverage and mutants (see
 (``make figures``, see ``runs/figures.rst``) give an insertion delay of
 1.679 ns, skew of 0.377 ns at the slow and 0.201 ns at the fast corner with
 the SRAMs at pin arrival plus internal delay, and hold cells at 1.93%.
-
-The picture at the end of this record is of this layout.
 
 Runs on commit aaf1da0
 ----------------------

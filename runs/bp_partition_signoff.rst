@@ -1,6 +1,75 @@
 bp_partition: whole sign-off
 ============================
 
+The routed partition of flow commit ``c0316d1`` (RTL ``aaf1da0``, the RTL
+freeze) was run through every check in both modes (func at 6.451 ns and
+shift at 40 ns) and passed. Its layout differs from the earlier run's below
+only in the timing ECO, which now extracts with the technology LEF's via
+resistance and pads only the hold ends that miss the margin (see
+``runs/bp_partition_route.rst``). You repeat the run with::
+
+    make partition-signoff
+
+which runs ``signoff run signoff/bp_partition.toml`` with its report in
+``build/bp_partition/signoff``. This run was made with ``-j 3 --record``
+into its own folder, beside the top's flow, and took 46 minutes; it wrote
+the partition's rows of ``runs/signoff.csv``.
+
+Verdict
+-------
+
+The run ends::
+
+    PASS  slack        39 of 39 items passed, 380 s
+    PASS  lvs          11 of 11 items passed, 1338 s
+    PASS  drc          3 of 3 items passed, 2657 s
+            note: density was not checked
+    PASS  gatesim      24 of 24 items passed, 2683 s
+    PASS  mutants      2 of 2 items passed, 2779 s
+            note: survivor 4 (all): rtl/partition/projection_window.sv:156: u_projection_window.g_bank[0].u_window.record_valid[1] stuck at 1 in 'record_valid[current]', in the logic of u_partition_control.step_ready
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bp_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Every other check (lock, design, size, structure, placement, grid,
+crossings, antenna, equiv, parasitics, electrical, corners, exceptions,
+constrained, clocks, sdc, rtl, routing, power, macros, bench, coverage, ir)
+passed. The record check is not applicable in a run that writes the
+record.
+
+=========================  ================================================
+figure                     value
+=========================  ================================================
+setup slack                +0.319 ns (func, slow corner)
+hold slack                 +0.036 ns (func and shift, fast corner)
+clock latency, skew        1.557 ns mean, 0.380 ns (sign-off's figures)
+power                      31.8 mW on the workload (typical corner)
+static drop                0.084% (1.0 mV)
+DRC                        no violation; SRAM insides not checked (the
+                           kit's black boxes); density not checked
+cells                      22,362 synthesized; 601,855 um2 of cells
+die                        1390.56 x 963.90 um
+wire                       1.79 m of signal wire
+bench                      8 updates per cycle; 4.15 on the workload
+coverage, mutants          100% of lines and branches; 96.7% of mutants,
+                           100% of control mutants
+=========================  ================================================
+
+Hold slack fell from +0.076 ns to +0.036 ns: the ECO now brings each end
+that misses to its 0.05 ns margin on the flow's extraction and leaves the
+others as they are, where it padded every end before, and sign-off's fast
+corner reads wire capacitance 12% lower than the flow does. The bench,
+coverage and mutant checks ran on the bench whose resets act 0.1 ns after
+start, and the gate-level runs from random and all-ones starts passed.
+
+Mutant survivor 4 sets a window record's valid bit to 1 where
+``step_ready`` reads it. A set's word counts are cleared in every cycle in
+which its record is not valid, so ``bank_ready`` already implies a valid
+record, except in the cycle in which the record is released. No test kills
+the mutant. That it cannot change the ports is reasoned from the RTL here,
+not proved.
+
+Earlier run, flow 25b73b9
+-------------------------
 The routed partition of flow commit 25b73b9 (RTL ``aaf1da0``, the RTL
 freeze), after its timing ECO, was run through every check in both modes
 (func at 6.451 ns and shift at 40 ns) and passed. You repeat the run with::
@@ -11,8 +80,8 @@ which runs ``signoff run signoff/bp_partition.toml`` with its report in
 ``build/bp_partition/signoff``. The layout was built by ``make ci-flow`` at
 four threads. The run took 32 minutes on four threads, beside other jobs.
 
-Verdict
--------
+Verdict, flow 25b73b9
+~~~~~~~~~~~~~~~~~~~~~
 
 The run ends::
 

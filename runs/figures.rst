@@ -51,8 +51,45 @@ with the kit's Liberty:
   after its last register, so N stages give N + 1 cycles, as the
   specification's Interfaces section counts them.
 
-Results on the final layouts (commit b100f9a)
----------------------------------------------
+Results on the current layouts (flow e75e1d4, partition c0316d1)
+----------------------------------------------------------------
+
+``make figures`` on the layouts whose ECO and reports extract with the
+technology LEF's via resistance, with the top's port buffers and scan
+enable tree built anew (see both route records), met all 22 figures::
+
+    figures: 22 figures met, 0 missed or not measured
+
+==================================  ================  ===================  ===================  ==========
+figure                              target            slow                 fast                 result
+==================================  ================  ===================  ===================  ==========
+partition insertion delay           5.1 ns at most    1.776 ns             0.897 ns             PASS
+partition skew                      0.5 ns at most    0.385 ns             0.260 ns             PASS
+top insertion delay, flat           5.1 ns at most    3.070 ns             1.538 ns             PASS
+domain skew, flat                   0.8 ns at most    0.555 ns             0.420 ns             PASS
+skew in each partition, flat        0.5 ns at most    0.385 ns             0.260 ns             PASS
+hold cells, partition               under 2%          1.77% (867 cells)    --                   PASS
+hold cells, top                     under 2%          0.32% (207 cells)    --                   PASS
+pixel register stages               exactly 2         2                    --                   PASS
+pixel stations                      2 of 144 bits     2 of 144 bits        --                   PASS
+pixel station clock                 ``pix_clk``       ``pix_clk`` (288)    --                   PASS
+footprint latency                   5 cycles at most  3 (2 stages)         --                   PASS
+==================================  ================  ===================  ===================  ==========
+
+Some of the report's lines::
+
+    PASS nokomis_fbp slow: skew across nokomis_fbp 0.555 ns (2.539 to 3.095 ns), limit 0.8 ns
+    PASS nokomis_fbp slow: skew inside u_partition_ne 0.385 ns (2.710 to 3.095 ns, 5784 sinks), limit 0.5 ns
+    PASS hold cells bp_partition: 867 cells, 10631 um2 of 602255 um2 standard-cell area (1.77%), limit under 2%
+    PASS hold cells nokomis_fbp: 207 cells, 2346 um2 of 739594 um2 standard-cell area (0.32%), limit under 2%
+
+Insertion delay grew by 0.10 to 0.15 ns and skew by up to 0.11 ns against
+the layouts below. The figures' SPEFs now carry 20 ohm a via where they
+carried 2, and both trees were built again, so the two causes are not
+separated here.
+
+Results on the layouts of commit b100f9a
+---------------------------------------
 
 After the gap between the top's geometry SRAMs was widened, ``make figures``
 met all 22 figures again. The partition's figures are unchanged; the top's

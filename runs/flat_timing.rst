@@ -30,7 +30,43 @@ by name. A session fails on a missing input, a SPEF that annotates no driver,
 a loaded driver left without parasitics, a design with no constrained path,
 or a pin whose slack differs from that of the worst path through it.
 
-Run on the final layouts (commit b100f9a, RTL aaf1da0)
+Run on the current layouts (flow e75e1d4, partition c0316d1)
+------------------------------------------------------------
+
+Both levels' SPEFs now carry the technology LEF's 20 ohm a via, and the
+partition's views were written from that extraction. The fast corner passes
+and the slow corner fails on 40 pins. The flat design meets setup by
+0.374 ns and hold by 0.194 ns at the slow corner, and hold by 0.053 ns at
+the fast one::
+
+    flat timing slow: FAIL, 1000 data pins and 4 clock pins compared, 8 without a path, 40 over 150 ps, worst data difference +2.204 ns at u_partition_ne/rst_n, worst clock difference 0.085 ns, flat setup WNS 0.374 ns, hold WNS 0.194 ns
+    flat timing fast: PASS, 996 data pins and 4 clock pins compared, 12 without a path, 0 over 150 ps, worst data difference +0.133 ns at u_partition_ne/fp_data[17], worst clock difference 0.043 ns, flat setup WNS 1.967 ns, hold WNS 0.053 ns
+
+=====================================  ===============  ==============================
+pins (slow corner, setup)              difference       view against flat
+=====================================  ===============  ==============================
+``rst_n``, all four partitions         +2.19 to +2.20   bounded differently, as below
+``scan_in[0:3]``, all four             +0.17            optimistic
+``scan_out[0:3]``, all four            -0.16 to -0.24   pessimistic
+``fp_data[1]``, ``[14]``, ``[17]``,    -0.16 to -0.19   pessimistic
+``[21]`` of ``u_partition_ne``
+=====================================  ===============  ==============================
+
+The report also shows that the mean register clock arrival of ``clk``, from
+which the top's port budgets count, is 2.765 ns in the flat session and
+2.602 ns in the model session, since the flat session counts the
+partitions' registers too. Every ``scan_in`` and ``scan_out`` path starts
+or ends at a top port, so those pins move by about that 0.163 ns between
+the sessions before any error of the view; once that is taken off, they
+differ by 0.01 ns (``scan_in``) and 0.01 to 0.08 ns (``scan_out``). The
+comparison does not take it off, and the pins stay open as they are
+measured. The four ``fp_data`` pins of the north-east partition, the
+farthest from the stream input, arrive with 0.52 to 0.57 ns transitions
+through chains of small repair inverters; the view's setup there is 0.16 to
+0.19 ns pessimistic against the flat timing, and the cause inside the view's
+tables was not looked into.
+
+Run on the layouts of commit b100f9a (RTL aaf1da0)
 ------------------------------------------------------
 
 Commit ``b100f9a`` widened the gap between the top's geometry SRAMs, and the

@@ -16,8 +16,68 @@ both corners, and the picture.
 
 .. image:: nokomis_fbp_route.png
 
-Current layout (flow commit 25b73b9, RTL aaf1da0)
+Current layout (flow commit e75e1d4, RTL aaf1da0)
 -------------------------------------------------
+
+The picture above is of this layout. ``make ci-flow`` builds it from the
+checkout at four threads, with the partition of flow commit ``c0316d1``
+(see ``runs/bp_partition_route.rst``) and its views written from the
+extraction with the technology LEF's via resistance. Four changes since
+the layout below, each judged at the ECO and each a row of
+``runs/runs.csv``:
+
+* Via resistance. The ECO and the routed reports now extract with the
+  LEF's 20 ohm a cut on Via1 to Via4, where the database held the
+  estimates' 2 ohm. The SRAM data input ``A_DIN[39]`` of
+  ``u_geometry_table.g_bank[1]``, which sign-off read at 0.396 ns at the
+  fast corner against its 0.38 ns limit, was driven by a ``buf_16`` over
+  1,057 um of wire with 80 single-cut vias (707 um of it on Metal5 and 241
+  um on Metal4): the flow read 620 ohm and a 0.15 ns transition there,
+  sign-off 2,079 ohm and 0.394 ns. With the vias counted the flow sees
+  such nets as sign-off does, and no SRAM input is over its limit.
+* Port buffers (``nokomis_fbp_portkeep``). The timing-driven global
+  placement had taken out ``s_axis_tvalid``'s port buffer. The ports are
+  now buffered by ``flow/nokomis_fbp/port_buffers.tcl`` ahead of the stock
+  step, and the buffers are kept as built through the global placement.
+  Kept to the end, they left the scan enable tree's faults below and, once
+  those were mended, an output buffer where the placer left it, 1.4 mm
+  from ``scan_out[9]``, at a 1.21 ns transition (``irq`` 1.17 ns): the
+  buffers are now released after the global placement
+  (``global_place_done.tcl``), and repair buffers those wires.
+* Scan enable tree (``nokomis_fbp_scantree_count``,
+  ``nokomis_fbp_scantree_span``). The tree was built after the first
+  global placement, which places the cells without the ports, and is kept
+  as built against repair. The placement with the ports then moved whole
+  groups: one leaf buffer drove four flops of the north pixel station and
+  one stream output flop 1.5 mm away, 2.8 mm of wire at a 2.38 ns
+  transition. Built again after that placement with the partition's split
+  into halves of equal count, a lone reset synchronizer shared a leaf with
+  flops a millimetre away (2.11 ns). The top's tree
+  (``scan_enable_again.tcl``) now splits each group at the middle of its
+  wider side, and again until a first-level group lies within 300 um (half
+  perimeter), twice that at the second level and so on: 833 leaves, the
+  widest 209 um, five levels, ``buf_16`` from the fourth. Sign-off does not
+  see these nets, since case analysis holds ``scan_en`` in both modes; the
+  ECO, which leaves it free, does.
+* ``test_mode`` (``nokomis_fbp_scantree_span``): its single buffer drove
+  the four partitions and three reset bypasses across the die at 1.12 ns,
+  and it now gets a tree built the same way.
+
+Figures of this layout (``nokomis_fbp_final``): before the ECO the flow's
+extraction read setup +0.346 ns and hold +0.111 ns; the ECO resized six
+cells and added 15 buffers, and the flow's extracted report reads setup
++0.450 ns (slow) and hold +0.092 ns (fast). The ECO leaves 128 pins at their
+limits, all SRAM read-data pins of the geometry table over the Liberty's
+capacitance limit, which sign-off does not hold against them. Hold cells
+are 207 (2,346 um2, 0.32% of the cell area). Sign-off's timing and
+electrical checks on this layout pass: setup +0.236 ns, hold +0.095 ns (see
+``runs/nokomis_fbp_signoff.rst``). The project's figures give an insertion
+delay of 3.070 ns at the slow corner, a skew of 0.555 ns across the core
+clock domain (0.420 ns fast) and 0.385 ns inside each partition, with the
+SRAMs at pin arrival plus internal delay (``runs/figures.rst``).
+
+Layout of flow commit 25b73b9 and b100f9a
+-----------------------------------------
 
 Commit ``b100f9a`` then widened the gap between the geometry SRAMs from two
 sites to six, after sign-off's DRC found well-spacing markers all along it

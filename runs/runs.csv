@@ -52,3 +52,9 @@ nokomis_fbp_eco,nokomis_fbp,eco,aaf1da0,0.376,0.000,0.101,,0,732593,,flow 25b73b
 nokomis_fbp_eco_limit1_sdc,nokomis_fbp,eco,aaf1da0,0.376,0.000,0.101,,0,732593,,the same layout with set_max_transition 1.0 in the signed-off constraints: sign-off electrical fails 47 pins at the slow corner (worst 1.476 ns on a pixel-station wire that the flow's extraction reads at 0.46 ns; signoff's wire resistance on that net is 4465 ohm against the flow's 1070); the target moved into the flow's own constraints
 nokomis_fbp_eco_nolimit,nokomis_fbp,eco,aaf1da0,-0.046,-0.046,0.101,,0,713433,,flow with the ECO and no transition target: the drain multiplexer's a22oi_1 and nand3_1 drive 570 um and 240 um at 1.85 and 1.31 ns transitions; the ECO's setup repair moved -0.053 to -0.046 ns only
 nokomis_fbp_sramgap,nokomis_fbp,eco,aaf1da0,0.370,0.000,0.104,,0,736360,,commit b100f9a at 4 threads (make ci): six sites between the geometry SRAMs; flow's extracted report after the ECO; sign-off setup +0.093 ns and hold +0.105 ns; electrical fails on one SRAM input transition at the fast corner (0.396 ns against 0.38) and the port buffer of s_axis_tvalid; skew across the domain 0.547 ns slow; 234 hold cells (0.31%)
+bp_partition_eco_viares_holdpad,bp_partition,eco,aaf1da0,0.361,0.000,0.058,,0,604166,,flow 044ac7c before c0316d1 at 4 threads: ECO on extractions with the technology LEF's 20 ohm a cut; before the repair setup +0.261 and hold -0.051 ns; the default hold repair pads ends that meet the margin too and adds 218 + 117 hold buffers; 1185 hold cells (2.15%); flow's extracted report
+bp_partition_eco_viares,bp_partition,eco,aaf1da0,0.423,0.000,0.052,,0,601855,,flow c0316d1 at 4 threads: the same with -hold_missed_only: 12 + 5 hold buffers; 867 hold cells (1.77%); flow's extracted report; sign-off setup and hold in runs/bp_partition_signoff.rst
+nokomis_fbp_portkeep,nokomis_fbp,eco,aaf1da0,0.371,0.000,0.111,,0,736792,,flow c0316d1 with port buffers kept to the end and the first scan enable tree: the ECO leaves 277 pins at or over limits with scan_en free (a scan enable leaf net of 2.8 mm at 2.38 ns; 128 SRAM read-data pins over their capacitance limit); 471 hold cells (0.86%)
+nokomis_fbp_scantree_count,nokomis_fbp,eco,aaf1da0,0.425,0.000,0.111,,0,741950,,scan enable tree built again after the placement with the ports, split by count: a reset synchronizer's scan enable leaf at 2.11 ns; 465 hold cells (0.62%)
+nokomis_fbp_scantree_span,nokomis_fbp,eco,aaf1da0,0.467,0.000,0.123,,0,736853,,split at the middle within 300 um: scan enable slews met; port buffers kept to the end leave scan_out[9] at 1.21 ns and irq at 1.17 ns, test_mode's single buffer 1.12 ns; 308 hold cells (0.54%)
+nokomis_fbp_final,nokomis_fbp,eco,aaf1da0,0.450,0.000,0.092,,0,735607,,flow e75e1d4 at 4 threads: port buffers kept through the global placement only, test_mode on its own tree; 128 pins at limits in the ECO (the SRAM read-data capacitance); 207 hold cells (0.32%); flow's extracted report; sign-off setup +0.236 ns and hold +0.095 ns, electrical passes

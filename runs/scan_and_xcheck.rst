@@ -47,6 +47,18 @@ The netlists come from the placed layouts (``3_place.odb``) unless you give
 never rebuild a layout and fail if one is missing. Results and logs go to
 ``build/checks``.
 
+Routed run on the current layouts (flow e75e1d4, partition c0316d1)
+-------------------------------------------------------------------
+
+``make checks-routed`` on both levels' current layouts, whose top has its
+scan enable and ``test_mode`` trees built again after the placement with
+the ports, passed: the four chains of the partition (1,444, 1,444, 1,444
+and 1,442 flops) and the 24 of the top shift every pattern, the capture
+cycle captures every flop alike whether the reset synchronizer flops were
+loaded with 0 or with 1, with no flop unknown, no control output is unknown after reset, every bad case fails as it must,
+and the via-resistance cases pass the kit's LEF and stop on the LEF without
+Via1's resistance.
+
 Routed run on the ECO layouts (flow 25b73b9, RTL aaf1da0)
 --------------------------------------------------------
 

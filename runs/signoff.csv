@@ -2,19 +2,19 @@ name,figure,value
 bp_partition,bench_cycles,15790
 bp_partition,bench_updates_per_cycle,8
 bp_partition,bench_workload_updates_per_cycle,4.15
-bp_partition,cell_area_um2,602716
+bp_partition,cell_area_um2,601855
 bp_partition,core_area_um2,1.30021e+06
 bp_partition,die_area_um2,1.34036e+06
 bp_partition,excepted_endpoints,228
 bp_partition,exceptions,4
-bp_partition,hold_slack_ns,0.076209
+bp_partition,hold_slack_ns,0.035866
 bp_partition,max_delays_ns,14
 bp_partition,period_ns,6.451
-bp_partition,power_mw,31.844
-bp_partition,setup_slack_ns,0.319106
+bp_partition,power_mw,31.8035
+bp_partition,setup_slack_ns,0.319118
 bp_partition,synth_cells,22362
 bp_partition,timed_endpoints,24289
-bp_partition,wire_length_um,1.79087e+06
+bp_partition,wire_length_um,1.78759e+06
 nokomis_fbp,bench_cycles,15790
 nokomis_fbp,bench_updates_per_cycle,8
 nokomis_fbp,bench_workload_updates_per_cycle,4.15
