@@ -63,6 +63,8 @@ the layout below, each judged at the ECO and each a row of
   the four partitions and three reset bypasses across the die at 1.12 ns,
   and it now gets a tree built the same way.
 
+The die is 3,386.88 x 2,033.64 um (6.888 mm2): the outline follows the
+synthesized area, and the top was synthesized again on the new views.
 Figures of this layout (``nokomis_fbp_final``): before the ECO the flow's
 extraction read setup +0.346 ns and hold +0.111 ns; the ECO resized six
 cells and added 15 buffers, and the flow's extracted report reads setup

@@ -1,6 +1,80 @@
 nokomis_fbp: whole sign-off
 ===========================
 
+Current layout (flow commit e75e1d4, RTL aaf1da0)
+-------------------------------------------------
+
+The routed top of flow commit ``e75e1d4``, with the partition's views and
+GDS from the partition's layout of ``c0316d1`` (SIGNOFF PASS, see
+``runs/bp_partition_signoff.rst``), was given a whole sign-off run in both
+modes with ``make top-signoff``'s command, here ``signoff run
+signoff/nokomis_fbp.toml -j 4 --record`` into its own folder. The run was
+stopped after 2 hours 57 minutes, before its end, to leave the machine to
+the clean-checkout CI run: the kit's DRC deck, split by sign-off into six
+parts and a tiled part, had finished two parts with no marker and was still
+in the other four (the largest at 17 GB of memory) after 2 hours 40 minutes.
+LVS, gate-level simulation and mutants were queued behind them and had not
+started, and the run wrote no verdict and no report. These were its
+results::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 17 s
+    PASS  structure    7 of 7 items passed, 54 s
+    PASS  equiv        6 of 6 items passed, 268 s
+    PASS  placement    3 of 3 items passed, 281 s
+    PASS  crossings    7 of 7 items passed, 334 s
+    PASS  antenna      1 of 1 items passed, 465 s
+    PASS  parasitics   3 of 3 items passed, 529 s
+    PASS  electrical   19 of 19 items passed, 531 s
+    PASS  slack        45 of 45 items passed, 532 s
+    PASS  corners      12 of 12 items passed, 533 s
+    PASS  grid         7 of 7 items passed, 580 s
+    PASS  bench        17 of 17 items passed, 821 s
+    PASS  coverage     3 of 3 items passed, 939 s
+    PASS  clocks       22 of 22 items passed, 950 s
+    PASS  constrained  19 of 19 items passed, 950 s
+    PASS  exceptions   3 of 3 items passed, 950 s
+    PASS  sdc          22 of 22 items passed, 951 s
+    PASS  routing      6 of 6 items passed, 1081 s
+    PASS  power        5 of 5 items passed, 1433 s
+    PASS  ir           2 of 2 items passed, 1573 s
+    PASS  rtl          7 of 7 items passed, 1594 s
+    PASS  macros       11 of 11 items passed, 8845 s
+
+Its figures, from the check logs: setup +0.236 ns and hold +0.095 ns (the
+earlier ``--only electrical,slack`` run on the same layout), static drop
+0.06% (0.78 mV) on VDD and 0.05% on VSS. The electrical check, which failed
+on the layout of ``b100f9a`` at one SRAM data input and at
+``s_axis_tvalid``'s missing port buffer, passes.
+
+The checks that the stopped run had not reached, and those whose figures
+``runs/signoff.csv`` records, then ran on the same layout in a run of their
+own (``signoff run signoff/nokomis_fbp.toml --only
+placement,routing,slack,power,ir,lvs,gatesim --record -j 3``, 22 minutes,
+beside the CI run), which wrote the top's rows of ``runs/signoff.csv``::
+
+    PASS  placement    3 of 3 items passed, 34 s
+    PASS  slack        45 of 45 items passed, 710 s
+    PASS  routing      6 of 6 items passed, 1020 s
+    PASS  lvs          11 of 11 items passed, 1120 s
+    PASS  power        5 of 5 items passed, 1195 s
+    PASS  gatesim      24 of 24 items passed, 1198 s
+    PASS  ir           2 of 2 items passed, 1344 s
+    figures: die_area_um2=6.8877e+06 core_area_um2=6.8426e+06 cell_area_um2=7.3561e+05 wire_length_um=3.8194e+06 power_mw=174.77 period_ns=6.451 setup_slack_ns=0.23551 hold_slack_ns=0.094897
+
+The die is 3,386.88 x 2,033.64 um (6.888 mm2), 0.96 um wider than the
+layout of ``b100f9a``, since the outline follows the top's synthesized area.
+The mutant check is not repeated here: it runs on the RTL, which is the
+same, and passes in CI (``make ci-function``).
+
+Whether the six-site gap between the geometry SRAMs clears the NW.b1
+markers of the run below is not known, since the part of the deck that
+holds the NWell rules had not finished; the DRC item stays open in
+``signoff/pending``.
+
+Layout of flow commit 25b73b9
+-----------------------------
 The routed top of flow commit 25b73b9 (RTL ``aaf1da0``), after its timing
 ECO and with the partition's views and GDS from the partition's signed-off
 layout, was run through every check in both modes. You repeat the run

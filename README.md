@@ -15,13 +15,15 @@ The specification is `doc/specification.rst`, the ports and registers are in
 the run that covers each finding. Run records are in `runs/`.
 
 **The design is not signed off.** The partition `bp_partition` passes a
-whole sign-off run in both modes (SIGNOFF PASS). The top's whole run passed
-26 checks, left the throughput goal open and failed three (DRC, gate-level
-simulation and the register comparison with the RTL). All three were fixed.
-On the fixed layout, gate-level simulation, the register comparison and
-timing pass, two electrical items now fail, and DRC has not finished. Both
-levels are built from the checkout by one command, through routing, a timing
-ECO on the routed layout and GDS. The RTL is frozen (see below).
+whole sign-off run in both modes (SIGNOFF PASS). On the top's current
+layout, a whole run passed every check that finished before it was stopped
+to free the machine: timing, electrical, clocks, routing, antenna, grid,
+placement, macros, equivalence, register comparison, power, drop, bench and
+coverage. DRC had not finished after 2 hours 40 minutes, and the
+throughput goal stands open (see Open). LVS and gate-level simulation passed in a run of their own
+on the same layout, and mutants pass in CI on the same RTL. Both
+levels are built from the checkout by one command, through routing, a
+timing ECO on the routed layout and GDS. The RTL is frozen (see below).
 
 ## RTL freeze
 
@@ -35,29 +37,28 @@ commit that makes it names that reason.
 
 Each figure names the run record in `runs/` (or the row of `runs/runs.csv`)
 and the commit it comes from. The layouts are those that `make ci-flow`
-builds at four threads on the RTL of `aaf1da0`: the partition's is the same
-from flow commit `25b73b9` on, and the top's is that of commit `b100f9a`,
-which widened the gap between the geometry SRAMs. `runs/signoff.csv` is
-written by `signoff run --record` and holds the figures that sign-off
-recorded from these layouts.
+builds at four threads on the RTL of `aaf1da0`: the partition's from flow
+commit `c0316d1` on, and the top's from flow commit `e75e1d4` on.
+`runs/signoff.csv` is written by `signoff run --record` and holds the
+figures that sign-off recorded from these layouts.
 
 | target | measured | run, commit |
 |---|---|---|
-| core clock 6.451 ns, slow corner, 5% OCV | partition: setup +0.319 ns, hold +0.076 ns (fast corner), both modes; top: setup +0.093 ns, hold +0.105 ns | `runs/bp_partition_signoff.rst` (25b73b9), `runs/nokomis_fbp_signoff.rst` (b100f9a) |
-| insertion delay at most 5.1 ns | 2.918 ns at the top (slow corner), 1.679 ns inside the partition | `runs/figures.rst`, b100f9a |
-| skew 0.5 ns in a partition, 0.8 ns across the domain | 0.378 ns inside each partition and 0.547 ns across the core clock domain (slow corner; 0.201 and 0.312 ns fast), SRAMs at pin arrival plus internal delay | `runs/figures.rst`, b100f9a |
-| hold buffers under 2% of cell area | partition 1.93% (1,002 cells), top 0.31% (234 cells) | `runs/figures.rst`, b100f9a |
+| core clock 6.451 ns, slow corner, 5% OCV | partition: setup +0.319 ns, hold +0.036 ns (fast corner), both modes; top: setup +0.236 ns, hold +0.095 ns | `runs/bp_partition_signoff.rst` (c0316d1), `runs/nokomis_fbp_signoff.rst` (e75e1d4) |
+| insertion delay at most 5.1 ns | 3.070 ns at the top (slow corner), 1.776 ns inside the partition | `runs/figures.rst`, e75e1d4 |
+| skew 0.5 ns in a partition, 0.8 ns across the domain | 0.385 ns inside each partition and 0.555 ns across the core clock domain (slow corner; 0.260 and 0.420 ns fast), SRAMs at pin arrival plus internal delay | `runs/figures.rst`, e75e1d4 |
+| hold buffers under 2% of cell area | partition 1.77% (867 cells), top 0.32% (207 cells) | `runs/figures.rst`, e75e1d4 |
 | starting utilization 62% in partitions | 62% at the floorplan | `bp_partition_synth`, 4736dde |
 | channels at most 40 um | 30.2, 34.0 and 34.0 um | `nokomis_fbp_place`, c697ed0 |
-| outline within 7 mm2 | 3,385.92 x 2,033.64 um = 6.886 mm2 | `runs/nokomis_fbp_route.rst`, b100f9a |
-| DRC and LVS clean | partition: no DRC violation, LVS passes; top: LVS passes; DRC failed on 260 NW.b1 markers between the geometry SRAMs, whose gap was widened since, and was not finished on the fixed layout | `runs/bp_partition_signoff.rst`, `runs/nokomis_fbp_signoff.rst` |
-| static IR drop 1.5% per level | partition 0.084% at 31.8 mW; top 0.074% at 175.3 mW | sign-off, 25b73b9 |
+| outline within 7 mm2 | 3,386.88 x 2,033.64 um = 6.888 mm2 | `runs/nokomis_fbp_route.rst`, e75e1d4 |
+| DRC and LVS clean | partition: no DRC violation, LVS passes; top: DRC not finished on the current layout (two of seven deck parts clean), LVS passes | `runs/bp_partition_signoff.rst`, `runs/nokomis_fbp_signoff.rst` |
+| static IR drop 1.5% per level | partition 0.084% at 31.8 mW; top 0.06% (0.78 mV) | sign-off, c0316d1 and e75e1d4 |
 | 16 voxel updates per cycle | 8.000 at `LANES` = 2; 16.000 at `LANES` = 4 | bench `workload`, 8dcc02f; sign-off bench, aaf1da0 |
-| footprint in the banks within 5 cycles | 3 cycles | `runs/figures.rst`, b100f9a |
-| exactly two pixel-bus stations | two stations of 144 bits, two register stages | `runs/figures.rst`, b100f9a |
-| flat timing within 150 ps of the partition model | fast corner met; slow corner not met on 36 pins: the four `rst_n` pins, bounded differently in the two sessions, and every partition's `scan_in` (view 0.18 ns optimistic) and `scan_out` (view up to 0.25 ns pessimistic) | `runs/flat_timing.rst`, b100f9a |
-| bench, coverage, mutants | pass at both levels: 100% of lines and branches; one partition mutant survives (see Open) | sign-off, 25b73b9 and b100f9a |
-| equivalence | both routed netlists proved equal to the RTL | `make partition-eqcheck`, `make top-eqcheck`, b100f9a |
+| footprint in the banks within 5 cycles | 3 cycles | `runs/figures.rst`, e75e1d4 |
+| exactly two pixel-bus stations | two stations of 144 bits, two register stages | `runs/figures.rst`, e75e1d4 |
+| flat timing within 150 ps of the partition model | fast corner met; slow corner not met on 40 pins: the four `rst_n` pins, bounded differently in the two sessions, every partition's `scan_in` and `scan_out` (port paths whose budgets count from a mean clock arrival 0.163 ns later in the flat session), and four `fp_data` pins of the north-east partition (view up to 0.19 ns pessimistic) | `runs/flat_timing.rst`, e75e1d4 |
+| bench, coverage, mutants | pass at both levels: 100% of lines and branches; one partition mutant survives (see Open) | sign-off, c0316d1 and e75e1d4 |
+| equivalence | both routed netlists proved equal to the RTL | sign-off's equiv check, c0316d1 and e75e1d4; `make partition-eqcheck`, `make top-eqcheck` in CI |
 
 ## Closed and open
 
@@ -73,27 +74,31 @@ Closed:
   a timing ECO on the routed layout and written to GDS at full size.
 * The partition's whole sign-off: SIGNOFF PASS in both modes, with DRC, LVS,
   drop, power, timing, electrical, equivalence and gate-level simulation.
-* Hold repair in two margins (0.2 ns for functional paths, 0.05 ns for scan
-  links), which took the partition's hold cells from 6.34% to 1.93%.
-* The top's drain paths: the flow repairs transitions to 1.0 ns, so the drain
-  multiplexer's wires across the spine are buffered and the 0.441 ns setup
-  miss is gone.
-* The project's own floorplan, scan shift, scan capture, reset X, flat timing
-  and figure scripts, each seen to fail on bad inputs, and every figure of
-  the project's own scripts met but flat timing.
+* Extraction of every routed layout in the flow with the technology LEF's
+  via resistance (20 ohm a cut), where the database held the estimates'
+  2 ohm: one top net with 80 vias now reads 2,060 ohm in the flow and 2,079
+  ohm in sign-off, against 620 ohm before, and the SRAM data input that
+  sign-off found over its transition limit is seen and repaired.
+* Hold repair in two margins after the tree (0.2 ns for functional paths,
+  0.05 ns for scan links), and in the ECO only where an end misses the
+  margin: hold cells 1.77% of the partition's cell area, 0.32% of the top's.
+* The top's port buffers, kept through the timing-driven placement, and its
+  scan enable and `test_mode` trees, built from the placed cells in groups
+  within 300 um: sign-off's electrical check passes on the top.
+* The project's own floorplan, scan shift, scan capture, reset X, flat
+  timing, figure and via-resistance scripts, each seen to fail on bad
+  inputs, and every figure of the project's own scripts met but flat timing.
 
 Open (each miss of a sign-off check stands in `signoff/pending`):
 
-* The top's electrical check on its final layout: one SRAM data input at a
-  0.396 ns transition at the fast corner against its 0.38 ns limit, and
-  `s_axis_tvalid` without a port buffer after repair rebuilt its load.
-  Both appeared with the wider SRAM gap, and the layout before it passed
-  every electrical item.
-* The top's DRC on its final layout, which widens the gap between the
-  geometry SRAMs against the 260 NW.b1 markers of the whole run, has not
-  finished.
-* Flat timing at the slow corner: 36 pins over 150 ps (see
-  `runs/flat_timing.rst`).
+* The top's DRC on its current layout: the whole run was stopped after
+  2 hours 40 minutes of DRC, with two of the deck's seven parts finished and
+  clean; whether the wider gap between the geometry SRAMs clears the 260
+  NW.b1 markers of the earlier layout is not known.
+* Flat timing at the slow corner: 40 pins over 150 ps (see
+  `runs/flat_timing.rst`). 32 of them are port paths whose budgets count
+  from a mean clock arrival 0.163 ns later in the flat session; the
+  comparison does not take that off.
 * The throughput goal of 16.0 updates per cycle: `LANES` is 2, the accepted
   value nearest the planned 26,000 cells per partition, and the requirements
   state that throughput halves at 2. `LANES` = 4 gives 16.0 but does not fit
@@ -103,12 +108,15 @@ Open (each miss of a sign-off check stands in `signoff/pending`):
 * One mutant of the partition survives: a window record's valid bit stuck at
   1 where `step_ready` reads it. No test kills it, and the RTL suggests that
   it cannot change the ports, which is not proved.
-* The flow's extraction reads the resistance of long wires up to four times
-  lower than sign-off's parasitics, so the ECO's margins are set from
-  sign-off's figures on the present layouts, and a new layout must be
-  judged by sign-off again.
+* The ECO's setup margin of 0.35 ns was set from sign-off's figures while
+  the flow still read vias at 2 ohm; with the vias counted the flow's
+  extracted setup reads 0.10 to 0.21 ns above sign-off's, and the margin
+  was not tuned again.
 * The top's global route runs over capacity at the middle of the spine and
   goes on with that overflow; the detailed route clears it.
+* Sign-off does not judge the scan enable and `test_mode` nets, which case
+  analysis holds in both modes; only the flow's ECO, which leaves them free,
+  reads their transitions.
 
 ## Building and testing
 
