@@ -137,7 +137,9 @@ levels' routed netlists equal to the RTL, holds both
 routed layouts to sign-off's placement, macro, grid, routing, antenna and
 slack checks, runs sign-off's early checks on both placed layouts, and runs
 the project's own floorplan, scan shift and reset X checks with their failing
-cases. A miss that `signoff/pending` does not list fails it.
+cases. A miss that `signoff/pending` does not list fails it. On this
+machine it took 38 minutes through `.ci/run` on a clean clone of commit
+`c601dd2` with an empty `HOME`.
 
 Other targets:
 
