@@ -22,7 +22,7 @@ PARTITION_SDC = constraints/bp_partition.sdc
 PARTITION_FLOORPLAN_HOOKS = $(addprefix flow/bp_partition/,config.mk outline.tcl column.tcl scan_swap.tcl \
   tracks.tcl macros.tcl pdn.tcl fastroute.tcl)
 PARTITION_PLACE_HOOKS = $(addprefix flow/bp_partition/,config.mk place_scan.tcl scan_stitch.tcl \
-  scan_enable.tcl pins.tcl)
+  scan_enable.tcl pins.tcl port_buffers.tcl)
 PARTITION_CTS_HOOKS = $(addprefix flow/bp_partition/,config.mk route.mk clock_split.tcl clock_tap.tcl \
   cts_repair.tcl) $(PARTITION_SDC) tools/tools.mk
 PARTITION_ROUTE_HOOKS = $(addprefix flow/bp_partition/,route.mk antenna_edge.tcl)
@@ -170,7 +170,7 @@ partition-abstract: $(PARTITION_VIEWS)
 
 # The views come from the routed partition once it exists or is being built,
 # and from the placement before.
-ifneq ($(wildcard $(PARTITION_FINAL)/6_final.odb)$(filter all partition,$(or $(MAKECMDGOALS),all)),)
+ifneq ($(wildcard $(PARTITION_FINAL)/6_final.odb)$(filter all partition partition-final partition-routed,$(or $(MAKECMDGOALS),all)),)
 PARTITION_VIEW_SOURCE = $(PARTITION_FINAL)/6_final.odb
 PARTITION_VIEW_ROUTED = 1
 else
@@ -178,7 +178,15 @@ PARTITION_VIEW_SOURCE = $(PARTITION_RESULTS)/3_place.odb
 PARTITION_VIEW_ROUTED = 0
 endif
 
-$(PARTITION_VIEWS) &: $(PARTITION_VIEW_SOURCE) flow/bp_partition/abstract.tcl flow/cut_resistance.tcl $(PARTITION_SDC)
+# Record which layout the views come from, so that views written from the
+# placement are written again once the routed partition exists, even where
+# they are newer than it
+$(PARTITION_ABSTRACT)/source: FORCE
+	mkdir -p $(@D)
+	echo '$(PARTITION_VIEW_SOURCE)' | cmp -s - $@ || echo '$(PARTITION_VIEW_SOURCE)' >$@
+
+$(PARTITION_VIEWS) &: $(PARTITION_VIEW_SOURCE) $(PARTITION_ABSTRACT)/source flow/bp_partition/abstract.tcl \
+  flow/cut_resistance.tcl $(PARTITION_SDC)
 	mkdir -p $(PARTITION_ABSTRACT)
 	for corner in slow typ fast; do \
 	  ODB=$< OUT=$(PARTITION_ABSTRACT) CORNER=$$corner TIMING_VIEW=1 ROUTED=$(PARTITION_VIEW_ROUTED) \

@@ -37,6 +37,7 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PARTITION_FLOW)/place_scan.tcl
 export PRE_IO_PLACEMENT_TCL = $(PARTITION_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(PARTITION_FLOW)/port_buffers.tcl
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
