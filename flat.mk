@@ -54,14 +54,33 @@ flat_compare = python3 scripts/flat_compare.py --corner $(1) --flat $(2)/flat_$(
 # stands as a prerequisite, because the root Makefile would then rebuild it
 # from its own rules. A missing input fails the session instead.
 
+# The constraints as the model session resolves them: $(1) corner, $(2) the
+# session's folder. The model session writes them, the flat session reads
+# them, so that both count the port budgets from the same reference
+# registers, and a second model session from them must give the first
+# one's table line for line.
+flat_sdc = $(2)/model_$(1).sdc
+flat_same = echo "flat timing: the model view at the $(1) corner from the constraints as written"; \
+  $(call flat_session,model,$(1),$(2)/rewritten,FLAT_SDC=$(3)) && \
+  if cmp -s <(grep -v '^\#' $(2)/model_$(1).tsv) <(grep -v '^\#' $(2)/rewritten/model_$(1).tsv); then \
+    echo "flat timing: the constraints as written give the model view's $(1) table line for line"; \
+  else \
+    diff <(grep -v '^\#' $(2)/model_$(1).tsv) <(grep -v '^\#' $(2)/rewritten/model_$(1).tsv) | head -6; \
+    echo "flat timing: the constraints as written time the model view otherwise than the constraints"; exit 1; \
+  fi
+
+# A corner: the model session, the check of its written constraints, then
+# the flat session from them
+flat_corner = $(call flat_session,model,$(1),$(FLAT),FLAT_WRITE_SDC=$(call flat_sdc,$(1),$(FLAT))) && \
+  $(call flat_same,$(1),$(FLAT),$(call flat_sdc,$(1),$(FLAT))) && \
+  $(call flat_session,flat,$(1),$(FLAT),FLAT_SDC=$(call flat_sdc,$(1),$(FLAT)))
+
 # Both corners, slow first, then the comparison of each
 flat-timing: flat-netlist $(if $(filter estimated,$(FLAT_PARTITION_WIRES)),flat-estimates)
-	rm -f $(foreach corner,slow fast,$(FLAT)/flat_$(corner).tsv $(FLAT)/model_$(corner).tsv $(FLAT)/$(corner).rpt) \
-	  $(FLAT)/summary.txt
-	$(call flat_session,flat,slow,$(FLAT))
-	$(call flat_session,model,slow,$(FLAT))
-	$(call flat_session,flat,fast,$(FLAT))
-	$(call flat_session,model,fast,$(FLAT))
+	rm -f $(foreach corner,slow fast,$(FLAT)/flat_$(corner).tsv $(FLAT)/model_$(corner).tsv $(FLAT)/$(corner).rpt \
+	  $(call flat_sdc,$(corner),$(FLAT)) $(FLAT)/rewritten/model_$(corner).tsv) $(FLAT)/summary.txt
+	$(call flat_corner,slow)
+	$(call flat_corner,fast)
 	status=0; for corner in slow fast; do \
 	  $(call flat_compare,$$corner,$(FLAT),$(FLAT),$(FLAT_PARTITION_VIEWS)/bp_partition_$$corner.lib,$(FLAT)/$$corner.rpt) \
 	    || status=1; \
@@ -131,4 +150,11 @@ flat-timing-cases: flat-netlist flat-estimates
 	  $(call flat_session,flat,slow,$(FLAT_CASES)/half_nets,FLAT_PARTITION_SPEF=$(FLAT_CASES)/half_nets_slow.spef))
 	@$(call flat_case,unconstrained,has no constrained path,\
 	  $(call flat_session,model,slow,$(FLAT_CASES)/unconstrained,FLAT_SDC=$(FLAT_CASE_INPUTS)/unconstrained.sdc))
-	@echo "flat-timing-cases: all five bad inputs failed with their own message"
+	$(call flat_session,model,slow,$(FLAT_CASES)/written,FLAT_WRITE_SDC=$(FLAT_CASES)/written/model_slow.sdc)
+	sed 's/^create_clock -name clk -period 6.4510 /create_clock -name clk -period 6.2000 /' \
+	  $(FLAT_CASES)/written/model_slow.sdc >$(FLAT_CASES)/altered_slow.sdc
+	@if cmp -s $(FLAT_CASES)/written/model_slow.sdc $(FLAT_CASES)/altered_slow.sdc; then \
+	  echo "flat-timing-cases: the core clock's period was not found in the written constraints"; exit 1; fi
+	@$(call flat_case,altered_constraints,constraints as written time the model view otherwise,\
+	  $(call flat_same,slow,$(FLAT_CASES)/written,$(FLAT_CASES)/altered_slow.sdc))
+	@echo "flat-timing-cases: all six bad inputs failed with their own message"

@@ -12,7 +12,7 @@ class CompareError(Exception):
 
 
 def read_table(path):
-    figures, pins, clocks, sinks = {}, {}, {}, {}
+    figures, pins, clocks, sinks, dead = {}, {}, {}, {}, []
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -34,6 +34,8 @@ def read_table(path):
             clocks[fields[1]] = [float(value) for value in fields[2:6]]
         elif kind == "sinks" and len(fields) == 6:
             sinks[fields[1]] = [float(fields[2]), float(fields[3]), int(fields[4]), int(fields[5])]
+        elif kind == "deadend" and len(fields) == 5 and fields[2] in ("max", "min"):
+            dead.append((fields[1], fields[2], fields[3], float(fields[4])))
         else:
             raise CompareError(f"{path}:{number}: unexpected line: {line}")
     for name in ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "instances"):
@@ -41,7 +43,7 @@ def read_table(path):
             raise CompareError(f"{path}: no figure {name}")
     if not pins or not clocks:
         raise CompareError(f"{path}: no boundary pin or no clock pin")
-    return figures, pins, clocks, sinks
+    return figures, pins, clocks, sinks, dead
 
 
 def group_body(text, start):
@@ -119,8 +121,8 @@ def short(name, width=60):
 
 
 def compare(arguments):
-    flat_figures, flat_pins, flat_clocks, flat_sinks = read_table(arguments.flat)
-    model_figures, model_pins, model_clocks, _ = read_table(arguments.model)
+    flat_figures, flat_pins, flat_clocks, flat_sinks, flat_dead = read_table(arguments.flat)
+    model_figures, model_pins, model_clocks, _, model_dead = read_table(arguments.model)
     clock_name, tables = clock_tree_tables(arguments.view)
     side = "max" if arguments.corner == "slow" else "min"
     check = "setup" if side == "max" else "hold"
@@ -151,9 +153,11 @@ def compare(arguments):
                 moved.append(f"{name[5:]} by {flat_figures[name] - model_figures[name]:+.3f} ns")
     lines.append("")
     if moved:
-        lines.append("The mean register clock arrival, from which the port budgets count, differs between the views")
+        lines.append("The mean register clock arrival differs between the views")
         lines.append(f"({', '.join(moved)}), because the flat view counts the partitions' registers too.")
-        lines.append("Paths that start or end at a top port (marked 'port') move by that much.")
+        lines.append("Both sessions read the constraints as the model session resolved them, so the port")
+        lines.append("budgets of paths that start or end at a top port (marked 'port') count from the same")
+        lines.append("reference registers in both.")
         lines.append("")
 
     # Clock pins
@@ -207,6 +211,14 @@ def compare(arguments):
         lines.append(f"{pin:<32}{flat_slack:>8.3f}{model_slack:>8.3f}{difference:>8.3f}{port:>6}  "
                      f"{short(flat_start)} -> {short(flat_end)}")
         lines.append(f"{'':<62}  {short(model_start)} -> {short(model_end)}")
+    lines.append("")
+    lines.append(f"Path delay ends that lead nowhere (no check and no port), left out of the {check} comparison")
+    dead_here = [("flat", *row) for row in flat_dead if row[1] == side] + \
+        [("model", *row) for row in model_dead if row[1] == side]
+    if not dead_here:
+        lines.append("  none")
+    for view, pin, _, end, slack in dead_here:
+        lines.append(f"  {view:<6}{pin:<32} ends at {end}, slack {slack:.3f} ns")
     lines.append("")
     lines.append(f"Pins with no {check} path in either view (tied, held by case analysis, unused or false for this check): {len(no_path)}")
     for pin in no_path:

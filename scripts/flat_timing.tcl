@@ -130,10 +130,23 @@ if {![llength [all_clocks]]} {
 }
 set_propagated_clock [all_clocks]
 
-# Record the mean register clock arrival, from which the port budgets count,
-# where the constraints use the sign-off helper
+# The model session writes its constraints as resolved, port budgets with
+# their reference registers included, and the flat session reads them: the
+# helper that the constraints use counts the partitions' registers into the
+# mean clock arrival when they are in the netlist, and would give the flat
+# session other port budgets than the sign-off's, which sees the views.
+if {[info exists ::env(FLAT_WRITE_SDC)] && $::env(FLAT_WRITE_SDC) ne ""} {
+  write_sdc $::env(FLAT_WRITE_SDC)
+  puts "flat timing: wrote the resolved constraints to $::env(FLAT_WRITE_SDC)"
+}
+
+# Record the mean register clock arrival, from which the port budgets count
+# in the constraints as written, with the sign-off helper that they use
+if {![llength [info commands mean_clock_arrival]]} {
+  source /opt/signoff/sdc.tcl
+}
 set means {}
-foreach clock [expr {[llength [info commands mean_clock_arrival]] ? [all_clocks] : {}}] {
+foreach clock [all_clocks] {
   dict set means mean_[get_name $clock] [mean_clock_arrival [get_name $clock]]
   puts [format "flat timing: mean register clock arrival of %s %.3f ns" [get_name $clock] \
     [dict get $means mean_[get_name $clock]]]
@@ -180,8 +193,37 @@ proc finite {value} {
   return [format %.4f $value]
 }
 
-# Give the pin's slack with the start and end of the worst path through it,
-# which must have the same slack
+# A path delay (set_max_delay, set_min_delay) also ends at a pin where the
+# path can go no further: the input of an antenna diode, or a multiplexer
+# input that case analysis deselects, such as the reset synchronizer's
+# bypass input while test_mode is 0. No check stands at such a pin, and the
+# partition's view, which has no inner pins, can't show it, so it is left
+# out of the comparison and listed in the table instead.
+proc dead_end {end} {
+  if {![$end is_path_delay]} {
+    return 0
+  }
+  set pin [$end pin]
+  if {[$pin is_top_level_port]} {
+    return 0
+  }
+  set port [$pin liberty_port]
+  if {$port eq "NULL" || $port eq ""} {
+    error "flat timing: path end [get_full_name $pin] has no Liberty port"
+  }
+  foreach arcs [[[$pin instance] liberty_cell] timing_arc_sets] {
+    if {[[$arcs to] name] eq [$port name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Give the pin's slack with the start and end of the worst path through it
+# that ends at a check or a port. The worst path of all must have the pin's
+# slack; where that one is a dead end, the next ends are searched.
+set ::dead_ends {}
+set ::through_count 200
 proc worst_through {pin side} {
   set slack [finite [get_property $pin slack_$side]]
   if {$slack eq "none"} {
@@ -191,18 +233,46 @@ proc worst_through {pin side} {
   if {![llength $ends]} {
     error "flat timing: [get_full_name $pin] has $side slack $slack ns, but no path through it"
   }
-  set end [lindex $ends 0]
+  set worst [lindex $ends 0]
   foreach other $ends {
+    if {[$other slack] < [$worst slack]} {
+      set worst $other
+    }
+  }
+  set through [expr {[$worst slack] * 1e9}]
+  if {abs($through - $slack) > 0.001} {
+    error "flat timing: [get_full_name $pin] has $side slack $slack ns, but its worst path [format %.4f $through] ns"
+  }
+  if {![dead_end $worst]} {
+    set path [$worst path]
+    return [list $slack [get_full_name [[$path start_path] pin]] [get_full_name [$path pin]]]
+  }
+  set ends [find_timing_paths -through $pin -path_delay $side -group_path_count $::through_count \
+    -endpoint_path_count 1]
+  set kept {}
+  foreach end $ends {
+    if {[dead_end $end]} {
+      lappend ::dead_ends [list [get_full_name $pin] $side [get_full_name [$end pin]] \
+        [format %.4f [expr {[$end slack] * 1e9}]]]
+    } else {
+      lappend kept $end
+    }
+  }
+  if {[llength $ends] >= $::through_count} {
+    error "flat timing: [get_full_name $pin] has $::through_count or more $side path ends, some of which lead nowhere, so its worst check is not known"
+  }
+  if {![llength $kept]} {
+    return {none - -}
+  }
+  set end [lindex $kept 0]
+  foreach other $kept {
     if {[$other slack] < [$end slack]} {
       set end $other
     }
   }
-  set through [expr {[$end slack] * 1e9}]
-  if {abs($through - $slack) > 0.001} {
-    error "flat timing: [get_full_name $pin] has $side slack $slack ns, but its worst path [format %.4f $through] ns"
-  }
   set path [$end path]
-  return [list $slack [get_full_name [[$path start_path] pin]] [get_full_name [$path pin]]]
+  return [list [format %.4f [expr {[$end slack] * 1e9}]] [get_full_name [[$path start_path] pin]] \
+    [get_full_name [$path pin]]]
 }
 
 set sinks {}
@@ -277,6 +347,10 @@ foreach inst $instances {
       [dict get $kinds register] [expr {[dict exists $kinds memory] ? [dict get $kinds memory] : 0}]] \t]
   }
 }
+foreach dead $::dead_ends {
+  puts $table [join [list deadend {*}$dead] \t]
+}
 close $table
 file rename -force $table_file.part $table_file
+puts "flat timing: [llength $::dead_ends] path delay ends that lead nowhere left out"
 puts "flat timing: $pin_count data pins and their slack in $table_file"
