@@ -375,7 +375,10 @@ passes the partitions' sixteen through its own ports. ``scan_en`` and
 ``test_mode`` reach their loads through buffer trees of fanout 8 at most,
 built from the placed cells; at the top each first-level group lies within
 300 um (half perimeter), since the die is too wide for groups of equal
-count. Every signal port of either level meets a buffer.
+count. Every signal port of either level meets a buffer. In a partition,
+each input's buffer stands at the core edge beside its pin, so that the
+partition's view gives each input pin the load of one buffer and a short
+stub.
 
 Interfaces
 ----------
