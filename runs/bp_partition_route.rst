@@ -23,7 +23,50 @@ and kept free of other logic, and the partition routes with no violation and
 meets setup and hold with extracted wires. That routed database is the
 current one.
 
-Current layout: via resistance and hold padding in the ECO (flow commit c0316d1)
+Current layout: input buffers at their pins (flow commit 4c4a711)
+-----------------------------------------------------------------
+
+The stock step buffers every signal port ahead of the global placement, and
+the timing-driven placer then pulled each input's buffer to its loads: the
+buffer of ``fp_data[17]`` stood 1.19 mm west of its pin and that of
+``fp_data[5]`` 1.66 mm away, so each ``fp_data`` pin carried 0.20 to
+0.35 pF of inner wire. The partition's view lumps that load at the pin, and
+flat timing read four ``fp_data`` pins of the north-east copy 0.16 to
+0.19 ns apart from the view (``runs/flat_timing.rst``). After the global
+placement, ``flow/bp_partition/port_buffers.tcl`` now moves each of the 177
+input buffers to the core edge beside its pin; the detailed placement
+legalizes them and the repairs buffer the wire from there to the loads. The
+largest input capacitance of the view is now 0.025 pF (``scan_en``, whose
+pin feeds its own tree), and the ``fp_data`` pins carry 0.012 to 0.016 pF.
+
+A first run moved the output buffers to their pins as well. That left the
+drain registers driving the wire to the pin, and after the tree
+``drain_data[22]`` missed setup by 0.29 ns, with the global route's overflow
+four times that of the earlier layout; the output buffers stay near their
+drivers. Both runs were judged after the tree and stopped there.
+
+=====================================  ===============  ===============
+figure (flow's reports, 4 threads)     flow c0316d1     flow 4c4a711
+=====================================  ===============  ===============
+setup after the tree                   +0.440 ns        +0.569 ns
+hold cells after the tree              850              826
+setup, ECO's extraction before repair  +0.261 ns        +0.574 ns
+hold buffers added by the ECO          17               2
+router violations, antenna             0, 0             0, 0
+setup, extracted (slow)                +0.423 ns        +0.575 ns
+hold, extracted (fast)                 +0.052 ns        +0.026 ns
+hold cells                             867 (1.77%)      830 (1.69%)
+=====================================  ===============  ===============
+
+The flow's worst hold end is now ``scan_in[1]`` to a scan data pin, at
++0.026 ns; sign-off reads that end at +0.059 ns. A whole sign-off run of
+this layout passed every check in both modes, setup +0.550 ns and hold
++0.059 ns (``runs/bp_partition_signoff.rst``). The project's figures on it
+(``runs/figures.rst``) give an insertion delay of 1.761 ns (slow) and skew
+of 0.334 ns slow and 0.165 ns fast, with the SRAMs at pin arrival plus
+internal delay. The picture at the end of this record is of this layout.
+
+Earlier layout: via resistance and hold padding in the ECO (flow commit c0316d1)
 --------------------------------------------------------------------------------
 
 The flow's extraction of a routed layout read each via on Via1 to Via4 at
@@ -55,8 +98,7 @@ A whole sign-off run of this layout passed every check in both modes,
 setup +0.319 ns and hold +0.036 ns (``runs/bp_partition_signoff.rst``).
 The project's figures on it (``runs/figures.rst``) give an insertion delay
 of 1.776 ns (slow) and skew of 0.385 ns slow and 0.260 ns fast, with the
-SRAMs at pin arrival plus internal delay. The picture at the end of this
-record is of this layout.
+SRAMs at pin arrival plus internal delay.
 
 Earlier runs with the timing ECO (flow commit 25b73b9, RTL aaf1da0)
 -----------------------------------------------------------------

@@ -1,6 +1,69 @@
 bp_partition: whole sign-off
 ============================
 
+The routed partition of flow commit ``4c4a711`` (RTL ``aaf1da0``, the RTL
+freeze) was run through every check in both modes (func at 6.451 ns and
+shift at 40 ns) and passed. Its layout differs from the earlier run's below
+in the input buffers, which now stand at the core edge beside their pins
+(``runs/bp_partition_route.rst``). You repeat the run with::
+
+    make partition-signoff
+
+which runs ``signoff run signoff/bp_partition.toml`` with its report in
+``build/bp_partition/signoff``. This run was made with ``-j 4 --record``
+into its own folder and took 32 minutes; it wrote the partition's rows of
+``runs/signoff.csv``.
+
+Verdict
+-------
+
+The run ends::
+
+    PASS  slack        39 of 39 items passed, 624 s
+    PASS  lvs          11 of 11 items passed, 502 s
+    PASS  drc          3 of 3 items passed, 1862 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    PASS  mutants      2 of 2 items passed, 1895 s
+            note: survivor 4 (all): rtl/partition/projection_window.sv:156: u_projection_window.g_bank[0].u_window.record_valid[1] stuck at 1 in 'record_valid[current]', in the logic of u_partition_control.step_ready
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bp_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Every other check (lock, design, size, structure, placement, grid,
+crossings, antenna, equiv, parasitics, electrical, corners, exceptions,
+constrained, clocks, sdc, rtl, routing, power, macros, bench, coverage, ir,
+gatesim) passed. DRC ran the kit's main and extra rules.
+
+=========================  ================================================
+figure                     value
+=========================  ================================================
+setup slack                +0.550 ns (func, slow corner), ``fp_valid`` to
+                           ``u_footprint_writer.bank_address[12]``
+hold slack                 +0.059 ns (func and shift, fast corner),
+                           ``scan_in[1]`` to a scan data pin
+clock latency, skew        1.642 ns mean, 0.290 ns (sign-off's figures)
+port register skew         0.185 ns at the slow corner (at most 0.5)
+power                      32.0 mW on the workload (typical corner)
+static drop                0.056% (0.68 mV)
+DRC                        no violation; SRAM insides not checked (the
+                           kit's black boxes); density not checked
+cells                      22,362 synthesized; 606,639 um2 of cells
+die                        1390.56 x 963.90 um
+wire                       1.77 m of signal wire
+bench                      8 updates per cycle; 4.15 on the workload
+coverage, mutants          100% of lines and branches; 96.7% of mutants,
+                           100% of control mutants
+=========================  ================================================
+
+Setup slack rose from +0.319 ns to +0.550 ns and hold slack from +0.036 ns
+to +0.059 ns. The worst setup path now starts at the ``fp_valid`` input,
+whose buffer stands at the pin and drives the wire to the footprint writer.
+The worst hold end is ``scan_in[1]`` to a scan data pin, whose wire from the
+pin to its first buffer is now short. The flow's extracted report read that
+end at +0.026 ns; why sign-off reads it 33 ps better was not looked into.
+
+Earlier run, flow c0316d1
+-------------------------
 The routed partition of flow commit ``c0316d1`` (RTL ``aaf1da0``, the RTL
 freeze) was run through every check in both modes (func at 6.451 ns and
 shift at 40 ns) and passed. Its layout differs from the earlier run's below
@@ -15,8 +78,8 @@ which runs ``signoff run signoff/bp_partition.toml`` with its report in
 into its own folder, beside the top's flow, and took 46 minutes; it wrote
 the partition's rows of ``runs/signoff.csv``.
 
-Verdict
--------
+Verdict, flow c0316d1
+---------------------
 
 The run ends::
 

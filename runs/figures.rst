@@ -51,8 +51,40 @@ with the kit's Liberty:
   after its last register, so N stages give N + 1 cycles, as the
   specification's Interfaces section counts them.
 
-Results on the current layouts (flow e75e1d4, partition c0316d1)
-----------------------------------------------------------------
+Results on the current layouts (flow 4c4a711)
+---------------------------------------------
+
+``make figures`` on the layouts with the partition's input buffers at their
+pins (``runs/bp_partition_route.rst``), the top routed again on the views of
+that partition, met all 22 figures::
+
+    figures: 22 figures met, 0 missed or not measured
+
+==================================  ================  ===================  ===================  ==========
+figure                              target            slow                 fast                 result
+==================================  ================  ===================  ===================  ==========
+partition insertion delay           5.1 ns at most    1.761 ns             0.848 ns             PASS
+partition skew                      0.5 ns at most    0.334 ns             0.165 ns             PASS
+top insertion delay, flat           5.1 ns at most    3.026 ns             1.466 ns             PASS
+domain skew, flat                   0.8 ns at most    0.527 ns             0.391 ns             PASS
+skew in each partition, flat        0.5 ns at most    0.333 ns             0.165 ns             PASS
+hold cells, partition               under 2%          1.69% (830 cells)    --                   PASS
+hold cells, top                     under 2%          0.38% (268 cells)    --                   PASS
+pixel register stages               exactly 2         2                    --                   PASS
+pixel stations                      2 of 144 bits     2 of 144 bits        --                   PASS
+pixel station clock                 ``pix_clk``       ``pix_clk`` (288)    --                   PASS
+footprint latency                   5 cycles at most  3 (2 stages)         --                   PASS
+==================================  ================  ===================  ===================  ==========
+
+Some of the report's lines::
+
+    PASS nokomis_fbp slow: skew across nokomis_fbp 0.527 ns (2.565 to 3.092 ns), limit 0.8 ns
+    PASS nokomis_fbp slow: skew inside u_partition_ne 0.333 ns (2.758 to 3.092 ns, 5784 sinks), limit 0.5 ns
+    PASS hold cells bp_partition: 830 cells, 10260 um2 of 607271 um2 standard-cell area (1.69%), limit under 2%
+    PASS hold cells nokomis_fbp: 268 cells, 2849 um2 of 741765 um2 standard-cell area (0.38%), limit under 2%
+
+Earlier results on the layouts of flow e75e1d4 and partition c0316d1
+--------------------------------------------------------------------
 
 ``make figures`` on the layouts whose ECO and reports extract with the
 technology LEF's via resistance, with the top's port buffers and scan

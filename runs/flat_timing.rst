@@ -30,8 +30,55 @@ by name. A session fails on a missing input, a SPEF that annotates no driver,
 a loaded driver left without parasitics, a design with no constrained path,
 or a pin whose slack differs from that of the worst path through it.
 
-Run on the current layouts (flow e75e1d4, partition c0316d1)
-------------------------------------------------------------
+Run on the current layouts (flow 4c4a711, scripts 790253d)
+----------------------------------------------------------
+
+Two changes since the run below. The partition's input buffers now stand at
+their pins (flow ``4c4a711``), so the view's input pins carry one buffer and
+a short stub, 0.025 pF at most, where the ``fp_data`` pins had carried 0.20
+to 0.35 pF of inner wire that the view lumps at the pin. And the sessions
+(scripts ``790253d``) now time against one set of constraints: the model
+session writes its constraints with ``write_sdc`` after reading them, the
+flat session reads that file, and a second model session from it must give
+the first one's table line for line, which it did at both corners. The
+helper that the top's constraints use picks each port budget's reference
+register near the mean clock arrival of the registers in the netlist, which
+in the flat session includes the partitions' 23,000 registers (the mean of
+``clk`` is 2.824 ns flat against 2.728 ns with the views); sign-off sees the
+views, so the model session's reference registers are the sign-off's.
+
+Path-delay ends that lead nowhere are now listed and left out. The top
+bounds ``rst_n`` by a ``set_max_delay`` from its port, and OpenSTA also ends
+that path at the reset synchronizer's bypass input, which ``test_mode``
+deselects in functional use, and at the partition's antenna diode on the
+pin; neither has a check, and the view, which has no inner pins, can't show
+them. The recovery checks behind them are compared as before. Each report
+lists the ends left out with their slack (eight at the slow corner: the
+bypass input and the diode of each ``rst_n``).
+
+Both corners pass. The worst data difference is 18 ps at the slow corner
+and 14 ps at the fast one, and the view's clock tree paths hold to 46 and
+83 ps of the flat sinks at the slow corner and to 24 and 40 ps at the fast
+one::
+
+    flat timing slow: PASS, 1000 data pins and 4 clock pins compared, 8 without a path, 0 over 150 ps, worst data difference +0.018 ns at u_partition_sw/drain_data[38], worst clock difference 0.083 ns, flat setup WNS 0.418 ns, hold WNS 0.232 ns
+    flat timing fast: PASS, 996 data pins and 4 clock pins compared, 12 without a path, 0 over 150 ps, worst data difference -0.014 ns at u_partition_sw/drain_data[38], worst clock difference 0.040 ns, flat setup WNS 2.016 ns, hold WNS 0.052 ns
+
+The same scripts on the layouts of ``e75e1d4`` and ``c0316d1`` (the run
+below) left 4 pins over 150 ps at the slow corner: ``fp_data[1]``,
+``[14]``, ``[17]`` and ``[21]`` of ``u_partition_ne`` (-0.163 to
+-0.190 ns). With the written constraints alone every ``scan_in`` and
+``scan_out`` pin came within the limit, and the four ``rst_n`` pins stayed
+over it until the dead ends were left out. The ``fp_data`` pins came within
+it only with the input buffers at the pins.
+
+``make flat-timing-cases`` adds a sixth bad input, the written constraints
+with the core clock's period changed to 6.2 ns, which fails the line-for-line
+check. No bad input was made for the dead-end rule itself; each report
+lists every end that it left out.
+
+Earlier run on the layouts of flow e75e1d4 and partition c0316d1
+-----------------------------------------------------------------
 
 Both levels' SPEFs now carry the technology LEF's 20 ohm a via, and the
 partition's views were written from that extraction. The fast corner passes

@@ -16,10 +16,37 @@ both corners, and the picture.
 
 .. image:: nokomis_fbp_route.png
 
-Current layout (flow commit e75e1d4, RTL aaf1da0)
+Current layout (flow commit 4c4a711, RTL aaf1da0)
 -------------------------------------------------
 
-The picture above is of this layout. ``make ci-flow`` builds it from the
+The picture above is of this layout. The top's own flow is that of
+``e75e1d4`` below; the partition under it now has its input buffers at
+its pins (``runs/bp_partition_route.rst``), so each partition input pin
+loads the top's wire with 0.025 pF at most, where the ``fp_data`` pins had
+loaded it with up to 0.35 pF. The top was synthesized, placed and routed
+again on the new views, at four threads (``nokomis_fbp_inpins`` in
+``runs/runs.csv``). The die is the same, 3,386.88 x 2,033.64 um (6.888
+mm2).
+
+Before its ECO the flow's extraction read setup +0.149 ns and hold
++0.102 ns, with 22 ends within the ECO's 0.35 ns setup margin, the worst
+in the FIR's adder tree; the ECO's setup repair resized 17 cells and added
+821 buffers (0.1% of the cell area), and its extracted report reads setup +0.433 ns in the ECO and +0.444 ns in
+the routed report (slow), hold +0.102 ns (fast), with no router marker or
+antenna violation. The 128 SRAM read-data pins of the geometry table stay
+over the Liberty's capacitance limit in the ECO's view, as before. Hold
+cells are 268 (2,849 um2, 0.38% of the cell area). Sign-off passes every
+check but the throughput goal: setup +0.278 ns, hold +0.094 ns
+(``runs/nokomis_fbp_signoff.rst``). The project's figures give an insertion
+delay of 3.026 ns at the slow corner, a skew of 0.527 ns across the core
+clock domain (0.391 ns fast) and 0.333 ns inside each partition
+(``runs/figures.rst``), and flat timing passes at both corners
+(``runs/flat_timing.rst``).
+
+Layout of flow commit e75e1d4 (RTL aaf1da0)
+-------------------------------------------
+
+``make ci-flow`` builds it from the
 checkout at four threads, with the partition of flow commit ``c0316d1``
 (see ``runs/bp_partition_route.rst``) and its views written from the
 extraction with the technology LEF's via resistance. Four changes since

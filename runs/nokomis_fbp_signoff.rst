@@ -1,8 +1,87 @@
 nokomis_fbp: whole sign-off
 ===========================
 
-Current layout (flow commit e75e1d4, RTL aaf1da0)
+Current layout (flow commit 4c4a711, RTL aaf1da0)
 -------------------------------------------------
+
+The routed top of flow commit ``4c4a711``, on the views and GDS of the
+partition's layout of the same commit (SIGNOFF PASS, see
+``runs/bp_partition_signoff.rst``), was run through every check in both
+modes (func at 6.451 ns and shift at 40 ns). You repeat the run with::
+
+    make top-signoff
+
+This run was ``signoff run signoff/nokomis_fbp.toml -j 8 --record`` into
+its own folder, with nothing else heavy on the machine; it took 25 minutes
+and wrote the top's rows of ``runs/signoff.csv``. It ends::
+
+    PASS  gatesim      24 of 24 items passed, 527 s
+    PASS  power        5 of 5 items passed, 642 s
+    PASS  mutants      2 of 2 items passed, 1187 s
+    PASS  lvs          11 of 11 items passed, 1352 s
+    PASS  drc          3 of 3 items passed, 1470 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        0 of 1 items passed, 0 s
+            fail bench_updates_per_cycle: 8 (at least 16) [open: 8.0 against 16.0: ...]
+    SIGNOFF OPEN nokomis_fbp (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+Every other check (lock, design, size, structure, placement, grid, antenna,
+parasitics, electrical, slack, corners, crossings, equiv, macros, coverage,
+clocks, constrained, exceptions, sdc, bench, routing, ir, rtl) passed. The
+only open item is the throughput goal, which the locked limit states for
+``LANES`` = 4 (see the README).
+
+=========================  ================================================
+figure                     value
+=========================  ================================================
+setup slack                +0.278 ns (func, slow corner), ``port_select``
+                           to ``m_axis_tdata[17]``; +0.357 ns register to
+                           register
+hold slack                 +0.094 ns (func, fast corner), ``scan_in[1]``
+                           to ``u_partition_nw/scan_in[1]``
+clock latency, port skew   2.728 ns mean on ``clk`` (slow); port register
+                           skew 0.088 ns (at most 0.5)
+power                      174.4 mW on the workload (typical corner), each
+                           partition at the 32.05 mW of its own run
+static drop                0.057% (0.69 mV)
+DRC                        no marker from the kit's main rules; extra rules
+                           not run (below); density not checked
+LVS                        passes; the partitions and geometry SRAMs are
+                           black boxes, the partition's own run passed
+routing                    no marker, open or short; 3.82 m of signal wire
+die                        3,386.88 x 2,033.64 um (6.888 mm2)
+bench                      17 items; 8 updates per cycle, 4.15 on the
+                           workload
+coverage, mutants          100% of lines and branches; 93.3% of mutants,
+                           95% of control mutants (survivors 18, 20, 97)
+=========================  ================================================
+
+The kit's extra rules are left out at the top (``[decks] extra_rules =
+false`` in ``signoff/nokomis_fbp.toml``), as the release bars leave them
+out for a design of over 10,000 cells. They run flat, on one core a part:
+the stopped run on the layout of ``e75e1d4`` below had finished two of
+their six parts (``LU.a``, ``LU.c`` and ``LU.c1``, no marker) after 2 hours
+40 minutes and was still in the other four, the largest at 17 GB. The
+partition's own sign-off runs them on its GDS and passes. At the top,
+the extra rules' other parts (the remaining latch-up rules ``LU.d`` and
+``LU.d1``, front-end rules beyond the main deck, and the metal slot and fill
+rules) are not checked.
+
+The same whole run on the layout of ``e75e1d4`` (``-j 8 --record`` into
+its own folder, 26 minutes, before the partition's input buffers moved)
+passed the kit's main rules with no marker, so the six-site
+gap between the geometry SRAMs clears the 260 NW.b1 markers of the layout
+of ``25b73b9``. It failed only on the pending DRC row, which nothing failed
+under any more, and its record was not kept::
+
+    FAIL  drc          3 of 4 items passed, 1578 s
+            fail pending/*: nothing fails under the pending row nokomis_fbp:drc:*: remove the row
+    SIGNOFF FAIL nokomis_fbp (not signed off): 28 passed; failed: drc; open: goals; not applicable: frozen, rebuilt, faults, record
+
+Layout of flow commit e75e1d4 (RTL aaf1da0)
+-------------------------------------------
 
 The routed top of flow commit ``e75e1d4``, with the partition's views and
 GDS from the partition's layout of ``c0316d1`` (SIGNOFF PASS, see

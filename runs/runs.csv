@@ -58,3 +58,6 @@ nokomis_fbp_portkeep,nokomis_fbp,eco,aaf1da0,0.371,0.000,0.111,,0,736792,,flow c
 nokomis_fbp_scantree_count,nokomis_fbp,eco,aaf1da0,0.425,0.000,0.111,,0,741950,,scan enable tree built again after the placement with the ports, split by count: a reset synchronizer's scan enable leaf at 2.11 ns; 465 hold cells (0.62%)
 nokomis_fbp_scantree_span,nokomis_fbp,eco,aaf1da0,0.467,0.000,0.123,,0,736853,,split at the middle within 300 um: scan enable slews met; port buffers kept to the end leave scan_out[9] at 1.21 ns and irq at 1.17 ns, test_mode's single buffer 1.12 ns; 308 hold cells (0.54%)
 nokomis_fbp_final,nokomis_fbp,eco,aaf1da0,0.450,0.000,0.092,,0,735607,,flow e75e1d4 at 4 threads: port buffers kept through the global placement only, test_mode on its own tree; 128 pins at limits in the ECO (the SRAM read-data capacitance); 207 hold cells (0.32%); flow's extracted report; sign-off setup +0.236 ns and hold +0.095 ns, electrical passes
+bp_partition_inpins_all,bp_partition,cts,aaf1da0,-0.287,,0.051,,,,,trial of the hook of 4c4a711 (not committed) that moved the output buffers to their pins too: drain_data[22] misses setup after the tree; global route's first overflow 45896 tracks against 11149; stopped in global route
+bp_partition_inpins,bp_partition,eco,aaf1da0,0.575,0.000,0.026,,0,606639,,flow 4c4a711 at 4 threads: input buffers at their pins; after the tree +0.569 ns and 826 hold cells; ECO adds 2 hold buffers; 830 hold cells (1.69%); flow's extracted report; sign-off setup +0.550 and hold +0.059 ns in runs/bp_partition_signoff.rst
+nokomis_fbp_inpins,nokomis_fbp,eco,aaf1da0,0.444,0.000,0.102,,0,738577,,flow 4c4a711 at 4 threads on the views of the partition with its input buffers at its pins: before the ECO +0.149/+0.102 ns; ECO resizes 17 cells and adds 821 buffers; 128 pins at limits in the ECO (SRAM read-data capacitance); 268 hold cells (0.38%); flow's extracted report; sign-off setup +0.278 ns and hold +0.094 ns

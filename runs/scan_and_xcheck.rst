@@ -47,8 +47,21 @@ The netlists come from the placed layouts (``3_place.odb``) unless you give
 never rebuild a layout and fail if one is missing. Results and logs go to
 ``build/checks``.
 
-Routed run on the current layouts (flow e75e1d4, partition c0316d1)
--------------------------------------------------------------------
+Routed run on the current layouts (flow 4c4a711)
+------------------------------------------------
+
+``make checks-routed`` on both levels' layouts with the partition's input
+buffers at their pins passed: the four chains of the partition (1,444,
+1,444, 1,444 and 1,442 flops) and the 24 of the top shift every pattern
+(``SCAN PASS: 4 chains``, ``SCAN PASS: 24 chains``), the capture cycle
+passes with the synchronizer flops at 0 (``CAPTURE PASS: 4 chains, 2
+synchronizer flops at 0`` and ``24 chains, 14 synchronizer flops at 0``),
+no control output is unknown after reset (5 at the partition, 7 at the top,
+on the RTL and on both routed netlists), and every bad case fails as it
+must.
+
+Earlier routed run on the layouts of flow e75e1d4 and partition c0316d1
+-----------------------------------------------------------------------
 
 ``make checks-routed`` on both levels' current layouts, whose top has its
 scan enable and ``test_mode`` trees built again after the placement with

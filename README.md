@@ -15,15 +15,16 @@ The specification is `doc/specification.rst`, the ports and registers are in
 the run that covers each finding. Run records are in `runs/`.
 
 **The design is not signed off.** The partition `bp_partition` passes a
-whole sign-off run in both modes (SIGNOFF PASS). On the top's current
-layout, a whole run passed every check that finished before it was stopped
-to free the machine: timing, electrical, clocks, routing, antenna, grid,
-placement, macros, equivalence, register comparison, power, drop, bench and
-coverage. DRC had not finished after 2 hours 40 minutes, and the
-throughput goal stands open (see Open). LVS and gate-level simulation passed in a run of their own
-on the same layout, and mutants pass in CI on the same RTL. Both
-levels are built from the checkout by one command, through routing, a
-timing ECO on the routed layout and GDS. The RTL is frozen (see below).
+whole sign-off run in both modes (SIGNOFF PASS). The top `nokomis_fbp`
+passes every check of a whole run in both modes, DRC and LVS included, but
+one: the throughput goal, which the locked limit states for `LANES` = 4
+(SIGNOFF OPEN, see Open). At the top, DRC runs the kit's main rules only,
+as the release bars do for a design of over 10,000 cells; the partition's
+run includes the extra rules. Flat timing across both levels and every
+figure of the project's own scripts pass, except the placed partition's
+utilization (see Open). Both levels are built from the checkout by one
+command, through routing, a timing ECO on the routed layout and GDS. The
+RTL is frozen (see below).
 
 ## RTL freeze
 
@@ -37,28 +38,28 @@ commit that makes it names that reason.
 
 Each figure names the run record in `runs/` (or the row of `runs/runs.csv`)
 and the commit it comes from. The layouts are those that `make ci-flow`
-builds at four threads on the RTL of `aaf1da0`: the partition's from flow
-commit `c0316d1` on, and the top's from flow commit `e75e1d4` on.
+builds at four threads on the RTL of `aaf1da0` with the flow of commit
+`4c4a711`, whose partition has its input buffers at its pins.
 `runs/signoff.csv` is written by `signoff run --record` and holds the
 figures that sign-off recorded from these layouts.
 
 | target | measured | run, commit |
 |---|---|---|
-| core clock 6.451 ns, slow corner, 5% OCV | partition: setup +0.319 ns, hold +0.036 ns (fast corner), both modes; top: setup +0.236 ns, hold +0.095 ns | `runs/bp_partition_signoff.rst` (c0316d1), `runs/nokomis_fbp_signoff.rst` (e75e1d4) |
-| insertion delay at most 5.1 ns | 3.070 ns at the top (slow corner), 1.776 ns inside the partition | `runs/figures.rst`, e75e1d4 |
-| skew 0.5 ns in a partition, 0.8 ns across the domain | 0.385 ns inside each partition and 0.555 ns across the core clock domain (slow corner; 0.260 and 0.420 ns fast), SRAMs at pin arrival plus internal delay | `runs/figures.rst`, e75e1d4 |
-| hold buffers under 2% of cell area | partition 1.77% (867 cells), top 0.32% (207 cells) | `runs/figures.rst`, e75e1d4 |
+| core clock 6.451 ns, slow corner, 5% OCV | partition: setup +0.550 ns, hold +0.059 ns (fast corner), both modes; top: setup +0.278 ns, hold +0.094 ns, both modes | `runs/bp_partition_signoff.rst`, `runs/nokomis_fbp_signoff.rst`, 4c4a711 |
+| insertion delay at most 5.1 ns | 3.026 ns at the top (slow corner), 1.761 ns inside the partition | `runs/figures.rst`, 4c4a711 |
+| skew 0.5 ns in a partition, 0.8 ns across the domain | 0.333 ns inside each partition and 0.527 ns across the core clock domain (slow corner; 0.165 and 0.391 ns fast), SRAMs at pin arrival plus internal delay | `runs/figures.rst`, 4c4a711 |
+| hold buffers under 2% of cell area | partition 1.69% (830 cells), top 0.38% (268 cells) | `runs/figures.rst`, 4c4a711 |
 | starting utilization 62% in partitions | 62% at the floorplan | `bp_partition_synth`, 4736dde |
 | channels at most 40 um | 30.2, 34.0 and 34.0 um | `nokomis_fbp_place`, c697ed0 |
-| outline within 7 mm2 | 3,386.88 x 2,033.64 um = 6.888 mm2 | `runs/nokomis_fbp_route.rst`, e75e1d4 |
-| DRC and LVS clean | partition: no DRC violation, LVS passes; top: DRC not finished on the current layout (two of seven deck parts clean), LVS passes | `runs/bp_partition_signoff.rst`, `runs/nokomis_fbp_signoff.rst` |
-| static IR drop 1.5% per level | partition 0.084% at 31.8 mW; top 0.06% (0.78 mV) | sign-off, c0316d1 and e75e1d4 |
+| outline within 7 mm2 | 3,386.88 x 2,033.64 um = 6.888 mm2 | `runs/nokomis_fbp_route.rst`, 4c4a711 |
+| DRC and LVS clean | partition: no DRC marker (main and extra rules), LVS passes; top: no DRC marker (main rules; extra rules not run), LVS passes | `runs/bp_partition_signoff.rst`, `runs/nokomis_fbp_signoff.rst`, 4c4a711 |
+| static IR drop 1.5% per level | partition 0.056% at 32.0 mW; top 0.057% (0.69 mV) at 174.4 mW | sign-off, 4c4a711 |
 | 16 voxel updates per cycle | 8.000 at `LANES` = 2; 16.000 at `LANES` = 4 | bench `workload`, 8dcc02f; sign-off bench, aaf1da0 |
-| footprint in the banks within 5 cycles | 3 cycles | `runs/figures.rst`, e75e1d4 |
-| exactly two pixel-bus stations | two stations of 144 bits, two register stages | `runs/figures.rst`, e75e1d4 |
-| flat timing within 150 ps of the partition model | fast corner met; slow corner not met on 40 pins: the four `rst_n` pins, bounded differently in the two sessions, every partition's `scan_in` and `scan_out` (port paths whose budgets count from a mean clock arrival 0.163 ns later in the flat session), and four `fp_data` pins of the north-east partition (view up to 0.19 ns pessimistic) | `runs/flat_timing.rst`, e75e1d4 |
-| bench, coverage, mutants | pass at both levels: 100% of lines and branches; one partition mutant survives (see Open) | sign-off, c0316d1 and e75e1d4 |
-| equivalence | both routed netlists proved equal to the RTL | sign-off's equiv check, c0316d1 and e75e1d4; `make partition-eqcheck`, `make top-eqcheck` in CI |
+| footprint in the banks within 5 cycles | 3 cycles | `runs/figures.rst`, 4c4a711 |
+| exactly two pixel-bus stations | two stations of 144 bits, two register stages | `runs/figures.rst`, 4c4a711 |
+| flat timing within 150 ps of the partition model | met at both corners: worst data pin 18 ps (slow) and 14 ps (fast), clock tree paths within 83 ps | `runs/flat_timing.rst`, 4c4a711 and scripts 790253d |
+| bench, coverage, mutants | pass at both levels: 100% of lines and branches; one partition mutant survives (see Open) | sign-off, 4c4a711 |
+| equivalence | both routed netlists proved equal to the RTL | sign-off's equiv check, 4c4a711; `make partition-eqcheck`, `make top-eqcheck` in CI |
 
 ## Closed and open
 
@@ -74,6 +75,18 @@ Closed:
   a timing ECO on the routed layout and written to GDS at full size.
 * The partition's whole sign-off: SIGNOFF PASS in both modes, with DRC, LVS,
   drop, power, timing, electrical, equivalence and gate-level simulation.
+* The top's whole sign-off in both modes: every check passes, DRC (main
+  rules) and LVS included, but the throughput goal (below). The six-site
+  gap between the geometry SRAMs cleared the NW.b1 markers of the earlier
+  layout.
+* The partition's input buffers, which the placer had pulled up to 1.66 mm
+  from their pins, now stand at the pins: the view's input pins carry
+  0.025 pF at most instead of up to 0.35 pF, and the partition's setup
+  slack in sign-off rose from +0.319 to +0.550 ns.
+* Flat timing within 150 ps of the partition's view at every clock and data
+  pin, at both corners. Both sessions read the constraints as sign-off
+  resolves them with the views, and path-delay ends that lead nowhere
+  (an antenna diode, the deselected reset bypass) are listed, not compared.
 * Extraction of every routed layout in the flow with the technology LEF's
   via resistance (20 ohm a cut), where the database held the estimates'
   2 ohm: one top net with 80 vias now reads 2,060 ohm in the flow and 2,079
@@ -87,18 +100,18 @@ Closed:
   within 300 um: sign-off's electrical check passes on the top.
 * The project's own floorplan, scan shift, scan capture, reset X, flat
   timing, figure and via-resistance scripts, each seen to fail on bad
-  inputs, and every figure of the project's own scripts met but flat timing.
+  inputs, and every figure of the project's own scripts met but the placed
+  partition's utilization.
 
 Open (each miss of a sign-off check stands in `signoff/pending`):
 
-* The top's DRC on its current layout: the whole run was stopped after
-  2 hours 40 minutes of DRC, with two of the deck's seven parts finished and
-  clean; whether the wider gap between the geometry SRAMs clears the 260
-  NW.b1 markers of the earlier layout is not known.
-* Flat timing at the slow corner: 40 pins over 150 ps (see
-  `runs/flat_timing.rst`). 32 of them are port paths whose budgets count
-  from a mean clock arrival 0.163 ns later in the flat session; the
-  comparison does not take that off.
+* The kit's extra DRC rules are not run at the top (`[decks] extra_rules =
+  false`): they run flat on one core a part, and on this 6.9 mm2 die four of
+  their six parts had not finished after 2 hours 40 minutes. The two that
+  finished (`LU.a`, `LU.c`, `LU.c1`) found no marker on the layout of
+  `e75e1d4`; the rest (`LU.d`, `LU.d1`, front-end rules beyond the main
+  deck, metal slot and fill rules) are unchecked at the top. The partition's
+  run includes them. Density is not checked at either level.
 * The throughput goal of 16.0 updates per cycle: `LANES` is 2, the accepted
   value nearest the planned 26,000 cells per partition, and the requirements
   state that throughput halves at 2. `LANES` = 4 gives 16.0 but does not fit
@@ -107,11 +120,16 @@ Open (each miss of a sign-off check stands in `signoff/pending`):
   project's floorplan check holds a placed partition to.
 * One mutant of the partition survives: a window record's valid bit stuck at
   1 where `step_ready` reads it. No test kills it, and the RTL suggests that
-  it cannot change the ports, which is not proved.
+  it cannot change the ports, which is not proved. At the top, survivors 18,
+  20 and 97 stay as the bench's history gives them.
+* No bad input was made for flat timing's dead-end rule; each report lists
+  every end that it left out.
 * The ECO's setup margin of 0.35 ns was set from sign-off's figures while
-  the flow still read vias at 2 ohm; with the vias counted the flow's
-  extracted setup reads 0.10 to 0.21 ns above sign-off's, and the margin
-  was not tuned again.
+  the flow still read vias at 2 ohm, and was not tuned again. On the current
+  layouts the flow's extracted setup reads 0.025 ns (partition) and
+  0.166 ns (top, whose sign-off worst path is an output port's) above
+  sign-off's, and at the top the ECO added 821 buffers to bring 22 ends
+  up to that margin.
 * The top's global route runs over capacity at the middle of the spine and
   goes on with that overflow; the detailed route clears it.
 * Sign-off does not judge the scan enable and `test_mode` nets, which case
