@@ -120,7 +120,9 @@ Open (each miss of a sign-off check stands in `signoff/pending`):
   project's floorplan check holds a placed partition to.
 * One mutant of the partition survives: a window record's valid bit stuck at
   1 where `step_ready` reads it. No test kills it, and the RTL suggests that
-  it cannot change the ports, which is not proved. At the top, survivors 18,
+  it cannot change the ports, which is not proved: an equivalence run of
+  the mutated partition against the RTL had not decided after 30 minutes and
+  was stopped. At the top, survivors 18,
   20 and 97 stay as the bench's history gives them.
 * No bad input was made for flat timing's dead-end rule; each report lists
   every end that it left out.
