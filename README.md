@@ -158,8 +158,9 @@ routed layouts to sign-off's placement, macro, grid, routing, antenna and
 slack checks, runs sign-off's early checks on both placed layouts, and runs
 the project's own floorplan, scan shift and reset X checks with their failing
 cases. A miss that `signoff/pending` does not list fails it. On this
-machine it took 38 minutes through `.ci/run` on a clean clone of commit
-`c601dd2` with an empty `HOME`.
+machine it took 36 minutes through `.ci/run` on a clean clone of commit
+`1b7e489` with an empty `HOME`, and built layouts identical to those of the
+run records (the same DEF at both levels).
 
 Other targets:
 
