@@ -94,7 +94,7 @@ Closed:
   sign-off found over its transition limit is seen and repaired.
 * Hold repair in two margins after the tree (0.2 ns for functional paths,
   0.05 ns for scan links), and in the ECO only where an end misses the
-  margin: hold cells 1.77% of the partition's cell area, 0.32% of the top's.
+  margin: hold cells 1.69% of the partition's cell area, 0.38% of the top's.
 * The top's port buffers, kept through the timing-driven placement, and its
   scan enable and `test_mode` trees, built from the placed cells in groups
   within 300 um: sign-off's electrical check passes on the top.
