@@ -157,4 +157,17 @@ flat-timing-cases: flat-netlist flat-estimates
 	  echo "flat-timing-cases: the core clock's period was not found in the written constraints"; exit 1; fi
 	@$(call flat_case,altered_constraints,constraints as written time the model view otherwise,\
 	  $(call flat_same,slow,$(FLAT_CASES)/written,$(FLAT_CASES)/altered_slow.sdc))
-	@echo "flat-timing-cases: all six bad inputs failed with their own message"
+	$(call flat_session,flat,slow,$(FLAT_CASES)/extracted,FLAT_SDC=$(FLAT_CASES)/written/model_slow.sdc)
+	python3 $(FLAT_CASE_INPUTS)/shift_arc.py --pin rst_n --timing-type setup_rising --shift 0.3 \
+	  $(FLAT_PARTITION_VIEWS)/bp_partition_slow.lib $(FLAT_CASES)/shifted_reset_slow.lib
+	rm -f $(FLAT_CASES)/unshifted_reset.rpt
+	$(call flat_compare,slow,$(FLAT_CASES)/extracted,$(FLAT_CASES)/written,$(FLAT_PARTITION_VIEWS)/bp_partition_slow.lib,$(FLAT_CASES)/unshifted_reset.rpt) || true
+	@test -s $(FLAT_CASES)/unshifted_reset.rpt || { echo "flat-timing-cases: no comparison of the unshifted view"; exit 1; }
+	@if grep -q '^over: u_partition_ne/rst_n ' $(FLAT_CASES)/unshifted_reset.rpt; then \
+	  echo "flat-timing-cases: rst_n is over the limit with the view as written, so the reset case shows nothing"; exit 1; fi
+	@echo "flat-timing-cases: the view as written holds u_partition_ne/rst_n within the limit against the extracted wires"
+	@$(call flat_case,shifted_reset_check,^over: u_partition_ne/rst_n setup$(comma) flat,\
+	  $(call flat_session,model,slow,$(FLAT_CASES)/shifted_reset,FLAT_PARTITION_LIB=$(FLAT_CASES)/shifted_reset_slow.lib \
+	    FLAT_SDC=$(FLAT_CASES)/written/model_slow.sdc) && \
+	  $(call flat_compare,slow,$(FLAT_CASES)/extracted,$(FLAT_CASES)/shifted_reset,$(FLAT_CASES)/shifted_reset_slow.lib,$(FLAT_CASES)/shifted_reset.rpt))
+	@echo "flat-timing-cases: all seven bad inputs failed with their own message"

@@ -72,10 +72,14 @@ below) left 4 pins over 150 ps at the slow corner: ``fp_data[1]``,
 over it until the dead ends were left out. The ``fp_data`` pins came within
 it only with the input buffers at the pins.
 
-``make flat-timing-cases`` adds a sixth bad input, the written constraints
-with the core clock's period changed to 6.2 ns, which fails the line-for-line
-check. No bad input was made for the dead-end rule itself; each report
-lists every end that it left out.
+``make flat-timing-cases`` adds two bad inputs. The written constraints
+with the core clock's period changed to 6.2 ns fail the line-for-line check.
+And against a flat session on the extracted wires, the view as written must
+hold ``u_partition_ne/rst_n`` within the limit, which needs the dead-end
+rule (without it the flat ``rst_n`` ends at the bypass input, about 2.2 ns
+apart), while the view with the ``rst_n`` check 0.3 ns later must fail on
+that pin (-0.298 ns on all four copies), which shows that the rule leaves
+the recovery check in the comparison.
 
 Earlier run on the layouts of flow e75e1d4 and partition c0316d1
 -----------------------------------------------------------------

@@ -124,8 +124,6 @@ Open (each miss of a sign-off check stands in `signoff/pending`):
   the mutated partition against the RTL had not decided after 30 minutes and
   was stopped. At the top, survivors 18,
   20 and 97 stay as the bench's history gives them.
-* No bad input was made for flat timing's dead-end rule; each report lists
-  every end that it left out.
 * The ECO's setup margin of 0.35 ns was set from sign-off's figures while
   the flow still read vias at 2 ohm, and was not tuned again. On the current
   layouts the flow's extracted setup reads 0.025 ns (partition) and
