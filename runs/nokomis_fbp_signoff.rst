@@ -12,15 +12,16 @@ modes (func at 6.451 ns and shift at 40 ns). You repeat the run with::
     make top-signoff
 
 This run was ``signoff run signoff/nokomis_fbp.toml -j 8 --record`` into
-its own folder, with nothing else heavy on the machine; it took 25 minutes
-and wrote the top's rows of ``runs/signoff.csv``. It ends::
+its own folder, with nothing else heavy on the machine; it took 53 minutes,
+most of it the kit's DRC deck with its main and extra rules, and wrote the
+top's rows of ``runs/signoff.csv``. It ends::
 
-    PASS  gatesim      24 of 24 items passed, 527 s
-    PASS  power        5 of 5 items passed, 642 s
-    PASS  mutants      2 of 2 items passed, 1187 s
-    PASS  lvs          11 of 11 items passed, 1352 s
-    PASS  drc          3 of 3 items passed, 1470 s
-            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  gatesim      24 of 24 items passed, 638 s
+    PASS  power        5 of 5 items passed, 640 s
+    PASS  mutants      2 of 2 items passed, 1271 s
+    PASS  lvs          11 of 11 items passed, 1412 s
+    PASS  drc          3 of 3 items passed, 3167 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
             note: density was not checked
     PASS  levels       1 of 1 items passed, 0 s
     OPEN  goals        0 of 1 items passed, 0 s
@@ -46,8 +47,8 @@ clock latency, port skew   2.728 ns mean on ``clk`` (slow); port register
 power                      174.4 mW on the workload (typical corner), each
                            partition at the 32.05 mW of its own run
 static drop                0.057% (0.69 mV)
-DRC                        no marker from the kit's main rules; extra rules
-                           not run (below); density not checked
+DRC                        no marker from the kit's main and extra rules;
+                           density not checked
 LVS                        passes; the partitions and geometry SRAMs are
                            black boxes, the partition's own run passed
 routing                    no marker, open or short; 3.82 m of signal wire
@@ -58,20 +59,21 @@ coverage, mutants          100% of lines and branches; 93.3% of mutants,
                            95% of control mutants (survivors 18, 20, 97)
 =========================  ================================================
 
-The kit's extra rules are left out at the top (``[decks] extra_rules =
-false`` in ``signoff/nokomis_fbp.toml``), as the release bars leave them
-out for a design of over 10,000 cells. They run flat, on one core a part:
-the stopped run on the layout of ``e75e1d4`` below had finished two of
-their six parts (``LU.a``, ``LU.c`` and ``LU.c1``, no marker) after 2 hours
-40 minutes and was still in the other four, the largest at 17 GB. The
-partition's own sign-off runs them on its GDS and passes. At the top,
-the extra rules' other parts (the remaining latch-up rules ``LU.d`` and
-``LU.d1``, front-end rules beyond the main deck, and the metal slot and fill
-rules) are not checked.
+Two earlier runs on this layout went into their own folders. A whole run
+with the kit's main rules only (``[decks] extra_rules = false``, as the
+release bars do for a design of over 10,000 cells) took 25 minutes and gave
+the same verdict and figures. A DRC run alone with the extra rules
+(``--only drc -j 8``, from a copy of the configuration without that
+setting) then passed in 48 minutes. The extra rules' parts had looked far
+slower before: in the stopped run on the layout of ``e75e1d4`` below, which
+ran beside the clean-checkout CI run, two of their six parts took 1 hour
+48 minutes and 2 hours 8 minutes, where the same parts took 11 and 12
+minutes here with nothing else heavy on the machine. The setting was taken
+out again, and this run is the whole run with every rule.
 
-The same whole run on the layout of ``e75e1d4`` (``-j 8 --record`` into
-its own folder, 26 minutes, before the partition's input buffers moved)
-passed the kit's main rules with no marker, so the six-site
+A whole run with the main rules alone on the layout of ``e75e1d4``
+(``-j 8 --record`` into its own folder, 26 minutes, before the partition's
+input buffers moved) passed them with no marker, so the six-site
 gap between the geometry SRAMs clears the 260 NW.b1 markers of the layout
 of ``25b73b9``. It failed only on the pending DRC row, which nothing failed
 under any more, and its record was not kept::

@@ -75,10 +75,3 @@ reason = "registers are 32-bit words at word-aligned addresses, so the two low b
 [[retimed]]
 registers = ["u_fir_filter.group_carry", "u_fir_filter.tree_carry", "u_fir_filter.tree_sum"]
 reason = "the FIR's carry-save adder tree holds each partial sum as a sum and a carry word, which the RTL only ever adds together; synthesis rebuilds the adders, so the words of a pair differ bit for bit from the RTL's, and make top-eqcheck proves the routed top equal to the RTL at its outputs with registers matched freely"
-
-# The kit's extra rules run flat on one core a part. On this 6.9 mm2 die the
-# deck's seven parts took over five hours at four parts a time, so the top's
-# runs keep to the main rules, as the release bars do for a design of over
-# 10,000 cells. The partition's own sign-off runs the extra rules on its GDS.
-[decks]
-extra_rules = false

@@ -16,11 +16,9 @@ the run that covers each finding. Run records are in `runs/`.
 
 **The design is not signed off.** The partition `bp_partition` passes a
 whole sign-off run in both modes (SIGNOFF PASS). The top `nokomis_fbp`
-passes every check of a whole run in both modes, DRC and LVS included, but
-one: the throughput goal, which the locked limit states for `LANES` = 4
-(SIGNOFF OPEN, see Open). At the top, DRC runs the kit's main rules only,
-as the release bars do for a design of over 10,000 cells; the partition's
-run includes the extra rules. Flat timing across both levels and every
+passes every check of a whole run in both modes, DRC (the kit's main and
+extra rules) and LVS included, but one: the throughput goal, which the
+locked limit states for `LANES` = 4 (SIGNOFF OPEN, see Open). Flat timing across both levels and every
 figure of the project's own scripts pass, except the placed partition's
 utilization (see Open). Both levels are built from the checkout by one
 command, through routing, a timing ECO on the routed layout and GDS. The
@@ -52,7 +50,7 @@ figures that sign-off recorded from these layouts.
 | starting utilization 62% in partitions | 62% at the floorplan | `bp_partition_synth`, 4736dde |
 | channels at most 40 um | 30.2, 34.0 and 34.0 um | `nokomis_fbp_place`, c697ed0 |
 | outline within 7 mm2 | 3,386.88 x 2,033.64 um = 6.888 mm2 | `runs/nokomis_fbp_route.rst`, 4c4a711 |
-| DRC and LVS clean | partition: no DRC marker (main and extra rules), LVS passes; top: no DRC marker (main rules; extra rules not run), LVS passes | `runs/bp_partition_signoff.rst`, `runs/nokomis_fbp_signoff.rst`, 4c4a711 |
+| DRC and LVS clean | no DRC marker from the kit's main and extra rules at either level (density not checked), LVS passes at both | `runs/bp_partition_signoff.rst`, `runs/nokomis_fbp_signoff.rst`, 4c4a711 |
 | static IR drop 1.5% per level | partition 0.056% at 32.0 mW; top 0.057% (0.69 mV) at 174.4 mW | sign-off, 4c4a711 |
 | 16 voxel updates per cycle | 8.000 at `LANES` = 2; 16.000 at `LANES` = 4 | bench `workload`, 8dcc02f; sign-off bench, aaf1da0 |
 | footprint in the banks within 5 cycles | 3 cycles | `runs/figures.rst`, 4c4a711 |
@@ -75,8 +73,9 @@ Closed:
   a timing ECO on the routed layout and written to GDS at full size.
 * The partition's whole sign-off: SIGNOFF PASS in both modes, with DRC, LVS,
   drop, power, timing, electrical, equivalence and gate-level simulation.
-* The top's whole sign-off in both modes: every check passes, DRC (main
-  rules) and LVS included, but the throughput goal (below). The six-site
+* The top's whole sign-off in both modes: every check passes, DRC (the
+  kit's main and extra rules) and LVS included, but the throughput goal
+  (below). The six-site
   gap between the geometry SRAMs cleared the NW.b1 markers of the earlier
   layout.
 * The partition's input buffers, which the placer had pulled up to 1.66 mm
@@ -105,13 +104,7 @@ Closed:
 
 Open (each miss of a sign-off check stands in `signoff/pending`):
 
-* The kit's extra DRC rules are not run at the top (`[decks] extra_rules =
-  false`): they run flat on one core a part, and on this 6.9 mm2 die four of
-  their six parts had not finished after 2 hours 40 minutes. The two that
-  finished (`LU.a`, `LU.c`, `LU.c1`) found no marker on the layout of
-  `e75e1d4`; the rest (`LU.d`, `LU.d1`, front-end rules beyond the main
-  deck, metal slot and fill rules) are unchecked at the top. The partition's
-  run includes them. Density is not checked at either level.
+* Density is not checked at either level: the flow adds no metal fill.
 * The throughput goal of 16.0 updates per cycle: `LANES` is 2, the accepted
   value nearest the planned 26,000 cells per partition, and the requirements
   state that throughput halves at 2. `LANES` = 4 gives 16.0 but does not fit
