@@ -92,7 +92,15 @@ ir_drop_pct = 1.5
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal2"
 
-# Sustained backprojection throughput, from the workload run's FIGURE updates_per_cycle line
+# Sustained backprojection throughput, from the workload run's FIGURE updates_per_cycle line.
+# LANES = 2, the accepted value nearest the planned cells per partition; the
+# requirements halve the 16 updates per cycle of LANES = 4 at 2.
 [[goal]]
 figure = "bench_updates_per_cycle"
-min = 16.0
+min = 8.0
+
+# Outline at RTL freeze: 3,386.88 x 2,033.64 um (6.888 mm2) from 62% starting
+# utilization in the partitions, rounded up to 6.9 mm2, within the 7 mm2 limit
+[[goal]]
+figure = "die_area_um2"
+max = 6900000
