@@ -13,7 +13,7 @@ ci-function:
 	mkdir -p $(CI_OUT)
 	signoff run signoff/nokomis_fbp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(CI_OUT)/nokomis_fbp_function
-	signoff run signoff/bp_partition.toml --only lock,design,bench -j $(THREADS) \
+	signoff run signoff/bp_partition.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(CI_OUT)/bp_partition_function
 
 # Build both levels at full size through routing and GDS, with equivalence
