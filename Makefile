@@ -45,7 +45,7 @@ PARTITION_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all partition partition-synth partition-floorplan partition-place partition-cts \
         partition-grt partition-route partition-eco partition-final partition-routed partition-abstract \
-        partition-eqcheck partition-early partition-signoff clean-partition \
+        partition-equivalence partition-early partition-signoff clean-partition \
         top-signoff signoff checks-routed
 
 all: partition
@@ -54,7 +54,7 @@ all: top-place
 endif
 
 # Rebuild every partition result from the committed sources
-partition: partition-place partition-routed partition-abstract partition-eqcheck partition-early
+partition: partition-place partition-routed partition-abstract partition-equivalence partition-early
 
 # Synthesis
 partition-synth: $(PARTITION_SYNTH)/bp_partition.v
@@ -197,17 +197,16 @@ $(PARTITION_VIEWS) &: $(PARTITION_VIEW_SOURCE) $(PARTITION_ABSTRACT)/source flow
 	done
 
 # Equivalence of the routed netlist to the RTL, in functional mode
-PARTITION_EQUIV = $(realpath build)/bp_partition/eqcheck
+PARTITION_EQUIV = $(realpath build)/bp_partition/equivalence
 
-partition-eqcheck: $(PARTITION_ROUTED)/bp_partition.def
+partition-equivalence: $(PARTITION_ROUTED)/bp_partition.def
 	rm -rf $(PARTITION_EQUIV) && mkdir -p $(PARTITION_EQUIV)/in
 	cp $(PARTITION_ROUTED)/bp_partition_functional.v $(PARTITION_EQUIV)/in/netlist.v
 	cp -r $(PARTITION_SYNTH)/stages $(PARTITION_EQUIV)/in/stages
-	$(SYNTH_REF) --top bp_partition $(addprefix -G ,$(PARTITION_PARAMS)) --remove-port scan_out \
-	  $(foreach lib,$(SLOW_CELLS) $(SLOW_SRAMS),--lib $(lib)) \
-	  -o $(PARTITION_EQUIV)/in/reference.v $(PARTITION_RTL) 2>&1 | tee $(PARTITION_EQUIV)/reference.log
-	$(call eqcheck_job,$(PARTITION_EQUIV)/job.yaml,in/reference.v,in/netlist.v,bp_partition,clk,{scan_en: 0},in/stages,$(SLOW_CELLS) $(SLOW_SRAMS),{rst_n: 0})
-	cd $(PARTITION_EQUIV) && $(EQCHECK_EXE) --config job.yaml
+	$(call equiv_reference,bp_partition,$(PARTITION_PARAMS),,$(SLOW_CELLS) $(SLOW_SRAMS),\
+	  $(PARTITION_EQUIV)/in/reference.v,$(PARTITION_RTL)) 2>&1 | tee $(PARTITION_EQUIV)/reference.log
+	$(call equiv_job,$(PARTITION_EQUIV)/job.yaml,in/reference.v,in/netlist.v,bp_partition,clk,{scan_en: 0},in/stages,$(SLOW_CELLS) $(SLOW_SRAMS),{rst_n: 0})
+	cd $(PARTITION_EQUIV) && $(EQUIV_CMD)
 
 # Constraints and taps on the placed layout
 partition-early: $(PARTITION_PLACED)/bp_partition.def
@@ -228,7 +227,7 @@ SIGNOFF_STEPS := partition-signoff top-signoff checks-routed flat-timing figures
   partition-floorplan-check top-floorplan-check
 
 signoff:
-	$(MAKE) --no-print-directory partition top-final top-routed top-eqcheck
+	$(MAKE) --no-print-directory partition top-final top-routed top-equivalence
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; failed=$$((failed + 1)); }; \

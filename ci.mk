@@ -19,8 +19,8 @@ ci-function:
 # Build both levels at full size through routing and GDS, with equivalence
 ci-flow:
 	$(MAKE) --no-print-directory partition-final
-	$(MAKE) --no-print-directory partition-routed partition-abstract partition-eqcheck
-	$(MAKE) --no-print-directory top-final top-eqcheck
+	$(MAKE) --no-print-directory partition-routed partition-abstract partition-equivalence
+	$(MAKE) --no-print-directory top-final top-equivalence
 
 # Hold both routed levels to placement, macro, grid, routing, antenna and slack
 # checks; a miss that signoff/pending does not list fails

@@ -128,7 +128,7 @@ floorplan-check-cases:
 # mode. The partitions and the geometry SRAMs are compared at their pins, and the scan outputs are
 # taken off both sides. Glitches on clocks and resets and the APB crossing are not checked here,
 # because the job has three clocks.
-TOP_EQUIV      := $(realpath build)/nokomis_fbp/eqcheck
+TOP_EQUIV      := $(realpath build)/nokomis_fbp/equivalence
 TOP_EQUIV_LIBS  = $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(TOP_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(realpath $(dir $(TOP_PARTITION_LIB_SLOW)))/$(notdir $(TOP_PARTITION_LIB_SLOW))
@@ -143,13 +143,13 @@ TOP_EQUIV_STAGE = placed
 TOP_EQUIV_ODB = $(TOP_RESULTS)/3_place.odb
 endif
 
-.PHONY: top-eqcheck top-eqcheck-fault
+.PHONY: top-equivalence top-equivalence-fault
 
 # Fill and antenna cells are left out of the netlist, since they have no function
-top-eqcheck: $(if $(filter routed,$(TOP_EQUIV_STAGE)),$(TOP_EQUIV_ODB),$(TOP_PLACED))
+top-equivalence: $(if $(filter routed,$(TOP_EQUIV_STAGE)),$(TOP_EQUIV_ODB),$(TOP_PLACED))
 	rm -rf $(TOP_EQUIV) && mkdir -p $(TOP_EQUIV)/in
 	cp -r $(TOP_DIR)/synth/stages $(TOP_EQUIV)/in/stages
-	@echo "top-eqcheck: writing the $(TOP_EQUIV_STAGE) netlist without its scan outputs and physical cells"
+	@echo "top-equivalence: writing the $(TOP_EQUIV_STAGE) netlist without its scan outputs and physical cells"
 	printf '%s\n' "read_db $(TOP_EQUIV_ODB)" \
 	  'set block [ord::get_db_block]' \
 	  'foreach bterm [$$block getBTerms] {' \
@@ -162,7 +162,7 @@ top-eqcheck: $(if $(filter routed,$(TOP_EQUIV_STAGE)),$(TOP_EQUIV_ODB),$(TOP_PLA
 	  '    dict incr physical [$$master getName]' \
 	  '  }' \
 	  '}' \
-	  'puts "top-eqcheck: left out $$physical"' \
+	  'puts "top-equivalence: left out $$physical"' \
 	  'set netlist $(TOP_EQUIV)/in/netlist.v' \
 	  'if {[dict size $$physical]} {' \
 	  '  write_verilog -remove_cells [dict keys $$physical] $$netlist' \
@@ -170,24 +170,23 @@ top-eqcheck: $(if $(filter routed,$(TOP_EQUIV_STAGE)),$(TOP_EQUIV_ODB),$(TOP_PLA
 	  '  write_verilog $$netlist' \
 	  '}' >$(TOP_EQUIV)/netlist.tcl
 	$(PNR_CMD) $(TOP_EQUIV)/netlist.tcl 2>&1 | tee $(TOP_EQUIV)/netlist.log
-	@echo "top-eqcheck: writing the reference from $(words $(TOP_RTL)) RTL files"
-	$(SYNTH_REF) --top nokomis_fbp --blackbox bp_partition --remove-port scan_out \
-	  $(foreach lib,$(TOP_EQUIV_LIBS),--lib $(lib)) -o $(TOP_EQUIV)/in/reference.v $(TOP_RTL) \
+	@echo "top-equivalence: writing the reference from $(words $(TOP_RTL)) RTL files"
+	$(call equiv_reference,nokomis_fbp,,bp_partition,$(TOP_EQUIV_LIBS),$(TOP_EQUIV)/in/reference.v,$(TOP_RTL)) \
 	  2>&1 | tee $(TOP_EQUIV)/reference.log
-	$(call eqcheck_job,$(TOP_EQUIV)/job.yaml,in/reference.v,in/netlist.v,nokomis_fbp,clk apb_clk pix_clk,{scan_en: 0},in/stages,$(TOP_EQUIV_LIBS),$(TOP_EQUIV_RESETS))
-	@echo "top-eqcheck: proving, log in $(TOP_EQUIV)/eqcheck.log"
-	cd $(TOP_EQUIV) && $(EQCHECK_EXE) --config job.yaml
+	$(call equiv_job,$(TOP_EQUIV)/job.yaml,in/reference.v,in/netlist.v,nokomis_fbp,clk apb_clk pix_clk,{scan_en: 0},in/stages,$(TOP_EQUIV_LIBS),$(TOP_EQUIV_RESETS))
+	@echo "top-equivalence: proving, log in $(TOP_EQUIV)/$(EQUIV_LOG)"
+	cd $(TOP_EQUIV) && $(EQUIV_CMD)
 
-# The same job on a copy of the netlist whose first nand2 is a nor2 must end in a difference (exit 1),
+# The same job on a copy of the netlist whose first nand2 is a nor2 must end in a difference,
 # not in a refusal or an undecided proof
-top-eqcheck-fault: top-eqcheck
+top-equivalence-fault: top-equivalence
 	rm -rf $(TOP_EQUIV)_fault && mkdir -p $(TOP_EQUIV)_fault
 	cp -r $(TOP_EQUIV)/in $(TOP_EQUIV)/job.yaml $(TOP_EQUIV)_fault/
 	sed -i '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(TOP_EQUIV)_fault/in/netlist.v
 	! cmp -s $(TOP_EQUIV)/in/netlist.v $(TOP_EQUIV)_fault/in/netlist.v
-	cd $(TOP_EQUIV)_fault; status=0; $(EQCHECK_EXE) --config job.yaml || status=$$?; \
-	  echo "top-eqcheck-fault: exit $$status"; test $$status -eq 1
-	@echo "top-eqcheck-fault: the netlist with one gate changed failed, as it must"
+	cd $(TOP_EQUIV)_fault; status=0; $(EQUIV_CMD) || status=$$?; \
+	  echo "top-equivalence-fault: exit $$status"; test $$status -eq $(EQUIV_DIFFERENCE_EXIT)
+	@echo "top-equivalence-fault: the netlist with one gate changed failed, as it must"
 
 # Clock tree, routing and finishing, each stage again whenever one of its hooks changes
 TOP_PARTITION_GDS ?= $(PARTITION_FINAL)/6_final.gds

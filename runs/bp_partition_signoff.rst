@@ -94,10 +94,11 @@ end at +0.026 ns; why sign-off reads it 33 ps better was not looked into.
 
 Mutant survivor 4 survives as before (see the earlier run below for the
 reasoning). An equivalence run of the partition synthesized with that
-mutation against the RTL (eqcheck, registers free, from reset, ``scan_en``
-at 0, the settings of ``make partition-eqcheck``) had not decided after 30
-minutes and was stopped, so it neither proves nor refutes that the mutant
-cannot change the ports; that probe is not part of the repository.
+mutation against the RTL (the equivalence checker, registers free, from
+reset, ``scan_en`` at 0, the settings of ``make partition-equivalence``) had
+not decided after 30 minutes and was stopped, so it neither proves nor
+refutes that the mutant cannot change the ports; that probe is not part of
+the repository.
 
 Earlier run, flow c0316d1
 -------------------------

@@ -210,10 +210,10 @@ RTL of 20a458e. The issue window still makes 8.000 updates per cycle, and the
 workload takes 15,790 cycles against 15,789 before, the extra cycle being the
 new beat register. With the partition RTL before 20a458e the edges test failed
 on ``ISSUE_CYCLES`` (16,447 against 16,384 for 32 projections) with the old
-and the new top RTL alike. ``make top-eqcheck`` proves the placed netlist
-equal to the RTL in about 20 seconds. ``make top-eqcheck-fault`` turns one
-nand2 of the netlist into a nor2 and must see the proof end in a difference,
-which it does.
+and the new top RTL alike. ``make top-equivalence`` proves the placed
+netlist equal to the RTL in about 20 seconds. ``make top-equivalence-fault``
+turns one nand2 of the netlist into a nor2 and must see the proof end in a
+difference, which it does.
 
 The clock tree, routing and hold repair were not run on this RTL, so the
 margins above are still those of ideal clocks and estimated wires. The

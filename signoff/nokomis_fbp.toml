@@ -84,4 +84,4 @@ reason = "registers are 32-bit words at word-aligned addresses, so the two low b
 
 [[retimed]]
 registers = ["u_fir_filter.group_carry", "u_fir_filter.tree_carry", "u_fir_filter.tree_sum"]
-reason = "the FIR's carry-save adder tree holds each partial sum as a sum and a carry word, which the RTL only ever adds together; synthesis rebuilds the adders, so the words of a pair differ bit for bit from the RTL's, and make top-eqcheck proves the routed top equal to the RTL at its outputs with registers matched freely"
+reason = "the FIR's carry-save adder tree holds each partial sum as a sum and a carry word, which the RTL only ever adds together; synthesis rebuilds the adders, so the words of a pair differ bit for bit from the RTL's, and make top-equivalence proves the routed top equal to the RTL at its outputs with registers matched freely"

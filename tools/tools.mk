@@ -4,7 +4,6 @@
 SYNTH_EXE   := /usr/local/bin/gatesyn
 SYNTH_TCL   := $(CURDIR)/tools/synth.tcl
 SYNTH_CMD    = $(SYNTH_EXE) --run-record $(1)/run.json $(SYNTH_TCL)
-SYNTH_REF    = $(SYNTH_EXE) ref
 
 # Place and route: the stock flow runs on this binary
 export OPENROAD_EXE := /usr/local/bin/laypnr
@@ -18,7 +17,18 @@ export ECO_TOOL_SCRIPT := $(CURDIR)/tools/eco.tcl
 export CTS_BOUNDS := -max_skew 0.2 -max_sink_slew 0.2
 
 # Equivalence
-EQCHECK_EXE := /usr/local/bin/eqcheck
+EQUIV_EXE := /usr/local/bin/eqcheck
+EQUIV_LOG := equivalence.log
+# Run the job file in the current folder. Only exit 0 is a proof, 1 is a
+# difference and 2 means that no answer was found.
+EQUIV_CMD = $(EQUIV_EXE) --config job.yaml
+EQUIV_DIFFERENCE_EXIT := 1
+
+# Write the reference of the RTL without its scan outputs: $(1) top,
+# $(2) parameters as NAME=VALUE, $(3) modules kept as boxes, $(4) Liberty
+# files, $(5) the reference, $(6) sources
+equiv_reference = $(SYNTH_EXE) ref --top $(1) $(addprefix -G ,$(2)) $(addprefix --blackbox ,$(3)) \
+  --remove-port scan_out $(foreach lib,$(4),--lib $(lib)) -o $(5) $(6)
 
 # Pin every tool run to a share of the machine
 THREADS ?= 4
@@ -28,7 +38,7 @@ comma := ,
 space := $(subst ,, )
 yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(1))))]
 
-# Write an eqcheck job: $(1) job file, $(2) reference, $(3) netlist, $(4) top,
+# Write an equivalence job: $(1) job file, $(2) reference, $(3) netlist, $(4) top,
 # $(5) clocks, $(6) constants as a map, $(7) stages folder, $(8) liberty files,
 # $(9) reset as a map.
 # Registers are free, because synthesis drops register bits that nothing reads
@@ -37,7 +47,7 @@ yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(1))))]
 # inverted register has no partner of its own in the golden; with one clock no
 # crossing goes unchecked, only glitches on clocks and resets.
 # Paths are relative to the job's folder, and the inputs lie one folder below it.
-define eqcheck_job
+define equiv_job
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['$(2)', '$(2).boxes']" \
@@ -57,5 +67,5 @@ define eqcheck_job
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: 3600" \
 	  "report_json: report.json" \
-	  "log_file: eqcheck.log" >$(1)
+	  "log_file: $(EQUIV_LOG)" >$(1)
 endef

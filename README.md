@@ -60,7 +60,7 @@ figures that sign-off recorded from these layouts.
 | exactly two pixel-bus stations | two stations of 144 bits, two register stages | `runs/figures.rst`, 1b8aa1b |
 | flat timing within 150 ps of the partition model | met at both corners: worst data pin 15 ps (slow) and 9 ps (fast), clock tree paths within 86 ps | `runs/flat_timing.rst`, 1b8aa1b and scripts 790253d |
 | bench, coverage, mutants | pass at both levels: 100% of lines and branches; one partition mutant survives (see Open) | sign-off, 1b8aa1b |
-| equivalence | both routed netlists proved equal to the RTL | sign-off's equiv check, 1b8aa1b; `make partition-eqcheck`, `make top-eqcheck` in CI |
+| equivalence | both routed netlists proved equal to the RTL | sign-off's equiv check, 1b8aa1b; `make partition-equivalence`, `make top-equivalence` in CI |
 
 ## Closed and open
 
