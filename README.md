@@ -153,25 +153,55 @@ Open (each miss of a sign-off check stands in `signoff/pending`):
 You need the machine's `signoff` command, which is the project's sign-off,
 and the installed synthesis, place-and-route, simulation and equivalence
 tools; `tools/README.rst` names them, their versions and which step each
-runs. OpenROAD-flow-scripts is expected in `$FLOW_HOME` and the IHP SG13G2
-kit in `$PDK_ROOT`. Make `build/` a link to a folder outside the checkout
-before you start.
+runs. `.ci/run` stops before the build if a program that `tools/programs`
+lists is missing. OpenROAD-flow-scripts is expected in `$FLOW_HOME` and the
+IHP SG13G2 kit in `$PDK_ROOT`. Make `build/` a link to a folder outside the
+checkout before you start.
 
 The test command, which continuous integration runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks, builds
-both levels at full size through routing, the timing ECO, metal fill and GDS, proves both
-levels' routed netlists equal to the RTL, holds both
-routed layouts to sign-off's placement, macro, grid, routing, antenna and
-slack checks, runs sign-off's early checks on both placed layouts, and runs
-the project's own floorplan, scan shift and reset X checks with their failing
-cases. A miss that `signoff/pending` does not list fails it. On this
-machine it took 36 minutes through `.ci/run` on a clean clone of commit
-`aee0532` with an empty `HOME`, while a sign-off run shared the machine,
-and built layouts identical to those of the run records (the same DEF,
-fill included, at both levels).
+It runs sign-off's lock, design, bench, coverage and mutant checks at both
+levels, builds both levels at full size through routing, the timing ECO,
+metal fill and GDS, proves both levels' routed netlists equal to the RTL with
+the equivalence checker, holds both routed layouts to sign-off's placement,
+macro, grid, routing, antenna and slack checks, runs sign-off's early checks
+on both placed layouts, and runs the project's own floorplan, scan shift and
+reset X checks with their failing cases. A miss that `signoff/pending` does
+not list fails it.
+
+The work is split into the steps below, which run three at a time on four
+threads each, so that CI never takes more than 12 of the machine's cores. A
+step starts once the steps that it needs have ended. Each step writes its
+output to its own log in `build/ci/logs`, which is printed when the step
+ends. A failed step stops the steps that need it, the others run to the
+end, and CI fails. The times are those of each step run alone at four
+threads while other jobs shared the machine, on layouts that the flow of
+commit `1b8aa1b` rebuilt DEF for DEF.
+
+| step | what it runs | needs | time |
+|---|---|---|---|
+| `ci-partition-flow` | the partition to GDS, and its views | | 84 s |
+| `ci-top-flow` | the top to GDS on the partition's views | `ci-partition-flow` | 131 s |
+| `ci-top-layout` | sign-off's layout checks of the top | `ci-top-flow` | 176 s |
+| `ci-partition-layout` | sign-off's layout checks of the partition | `ci-partition-flow` | 143 s |
+| `ci-function-top` | sign-off's function checks of the top | | 299 s |
+| `ci-function-partition` | sign-off's function checks of the partition | | 118 s |
+| `ci-partition-equivalence` | the partition's routed reports, and the equivalence checker on its routed netlist | `ci-partition-flow` | 20 s |
+| `ci-top-equivalence` | the equivalence checker on the routed top | `ci-top-flow` | 11 s |
+| `ci-partition-early` | the placed partition's DEF and sign-off's early checks | `ci-partition-flow` | 25 s |
+| `ci-top-early` | the placed top's DEF and sign-off's early checks | `ci-top-flow` | 33 s |
+| `ci-checks` | the project's own checks | both early steps | 18 s |
+
+Added up, these times come to about 18 minutes. Side by side, the longest
+chain (the partition's flow, the top's flow and the top's layout checks)
+comes to about 6.5 minutes, and the other steps fit beside it. The
+last CI run through `.ci/run`, with the steps one after another, took 36
+minutes on a clean clone of commit `aee0532` with an empty `HOME`, while a
+sign-off run shared the machine, and built layouts identical to those of
+the run records (the same DEF, fill included, at both levels). CI with the
+steps side by side has not been run through `.ci/run` yet.
 
 Other targets:
 
@@ -179,6 +209,9 @@ Other targets:
 |---|---|
 | `make partition` | the partition from RTL through routing, its views, equivalence and early checks |
 | `make top-routed` | the top through routing, GDS and its extracted reports |
+| `make partition-equivalence`, `make top-equivalence` | the equivalence checker's proof that a level's routed netlist equals the RTL |
+| `make top-equivalence-fault` | the top's proof on a netlist with one gate changed, which must end in a difference |
+| `make ci-function`, `make ci-flow`, `make ci-layout`, `make ci-early` | a part of CI, its steps one after another |
 | `make partition-signoff` | a whole sign-off run of the partition |
 | `make top-signoff` | a whole sign-off run of the top |
 | `make signoff` | both levels from the checkout, both whole sign-off runs and every project script |
