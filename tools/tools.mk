@@ -9,6 +9,7 @@ SYNTH_REF    = $(SYNTH_EXE) ref
 # Place and route: the stock flow runs on this binary
 export OPENROAD_EXE := /usr/local/bin/laypnr
 PNR_CMD = $(OPENROAD_EXE) -no_splash -threads $(THREADS) -exit
+PNR_VERSION = $(OPENROAD_EXE) -version
 # The router's own repair and wiring commands of the timing ECO
 export ECO_TOOL_SCRIPT := $(CURDIR)/tools/eco.tcl
 
