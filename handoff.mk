@@ -174,3 +174,58 @@ handoff-top: handoff-partition
 	@echo "handoff: nokomis_fbp, readback"
 	@$(call handoff_readback,nokomis_fbp,$(HANDOFF)/nokomis_fbp,$(HANDOFF_LOGS)/nokomis_fbp)
 	@$(call handoff_manifest,nokomis_fbp)
+
+# Bad copies of the partition's hand-off views, each of which must fail the
+# readback with its own message. A copy links to the real views and replaces
+# only the one that it spoils.
+HANDOFF_CASES := $(HANDOFF)/cases
+HANDOFF_CASE_INPUTS := tests/cases/handoff
+HANDOFF_CASE_SOURCE = $(HANDOFF)/bp_partition
+
+handoff_case_copy = rm -rf $(HANDOFF_CASES)/$(1) && cp -rs $(abspath $(HANDOFF_CASE_SOURCE)) $(HANDOFF_CASES)/$(1) && \
+  rm -f $(HANDOFF_CASES)/$(1)/$(2)
+
+# A case: $(1) name, $(2) the message it must fail with, $(3) the command
+handoff_case = echo "handoff-cases: $(1)"; \
+  if ( $(3) ) >$(HANDOFF_CASES)/$(1).out 2>&1; then \
+    tail -5 $(HANDOFF_CASES)/$(1).out; echo "handoff-cases: $(1) passed, but must fail"; exit 1; fi; \
+  grep -E "^handoff" $(HANDOFF_CASES)/$(1).out | tail -2; \
+  grep -q -- '$(2)' $(HANDOFF_CASES)/$(1).out || { echo "handoff-cases: $(1) failed without '$(2)'"; exit 1; }; \
+  echo "handoff-cases: $(1) failed with '$(2)', as it must"
+handoff_case_readback = $(call handoff_readback,bp_partition,$(HANDOFF_CASES)/$(1),$(HANDOFF_CASES)/$(1)/logs)
+
+handoff-cases:
+	@$(call handoff_input,$(HANDOFF_CASE_SOURCE)/manifest.json)
+	mkdir -p $(HANDOFF_CASES)
+	@$(call handoff_case_copy,missing_liberty,bp_partition_fast.lib)
+	@$(call handoff_case,missing_liberty,missing or empty file,$(call handoff_case_readback,missing_liberty))
+	@$(call handoff_case_copy,truncated_lef,bp_partition.lef)
+	head -c 60000 $(HANDOFF_CASE_SOURCE)/bp_partition.lef >$(HANDOFF_CASES)/truncated_lef/bp_partition.lef
+	@$(call handoff_case,truncated_lef,is discarded due to errors,$(call handoff_case_readback,truncated_lef))
+	@$(call handoff_case_copy,renamed_pin,bp_partition_typ.lib)
+	sed 's/pin("scan_en")/pin("scan_enable")/' $(HANDOFF_CASE_SOURCE)/bp_partition_typ.lib \
+	  >$(HANDOFF_CASES)/renamed_pin/bp_partition_typ.lib
+	@$(call handoff_case,renamed_pin,differs from,$(call handoff_case_readback,renamed_pin))
+	@$(call handoff_case_copy,physical_cells,bp_partition.v)
+	cp $(HANDOFF_CASE_SOURCE)/bp_partition_physical.v $(HANDOFF_CASES)/physical_cells/bp_partition.v
+	@$(call handoff_case,physical_cells,physical cells,$(call handoff_case_readback,physical_cells))
+	@$(call handoff_case_copy,renamed_nets,bp_partition_slow.spef)
+	sed -E 's/^(\*[0-9]+ )/\1renamed_/' $(HANDOFF_CASE_SOURCE)/bp_partition_slow.spef \
+	  >$(HANDOFF_CASES)/renamed_nets/bp_partition_slow.spef
+	@$(call handoff_case,renamed_nets,annotates no driver,$(call handoff_case_readback,renamed_nets))
+	@$(call handoff_case_copy,half_the_nets,bp_partition_fast.spef)
+	awk '/^\*D_NET/ { nets++ } nets % 2 == 0' $(HANDOFF_CASE_SOURCE)/bp_partition_fast.spef \
+	  >$(HANDOFF_CASES)/half_the_nets/bp_partition_fast.spef
+	@$(call handoff_case,half_the_nets,drivers with a load have no parasitics,$(call handoff_case_readback,half_the_nets))
+	@$(call handoff_case_copy,unknown_objects,bp_partition_func.sdc)
+	cat $(HANDOFF_CASE_SOURCE)/bp_partition_func.sdc $(HANDOFF_CASE_INPUTS)/unknown_objects.sdc \
+	  >$(HANDOFF_CASES)/unknown_objects/bp_partition_func.sdc
+	@$(call handoff_case,unknown_objects,warnings of objects not found,$(call handoff_case_readback,unknown_objects))
+	@$(call handoff_case_copy,truncated_gds,bp_partition.gds)
+	head -c 20000000 $(HANDOFF_CASE_SOURCE)/bp_partition.gds >$(HANDOFF_CASES)/truncated_gds/bp_partition.gds
+	@$(call handoff_case,truncated_gds,is unreadable,$(call handoff_case_readback,truncated_gds))
+	rm -rf $(HANDOFF_CASES)/views_without_fast && cp -rs $(abspath $(HANDOFF_PARTITION_VIEWS)) $(HANDOFF_CASES)/views_without_fast
+	rm $(HANDOFF_CASES)/views_without_fast/bp_partition_fast.lib
+	@$(call handoff_case,target_without_fast_view,handoff: missing file,$(MAKE) --no-print-directory handoff-partition \
+	  HANDOFF=$(HANDOFF_CASES)/target HANDOFF_PARTITION_VIEWS=$(HANDOFF_CASES)/views_without_fast)
+	@echo "handoff-cases: all nine bad inputs failed with their own message"

@@ -58,7 +58,8 @@ proc unannotated {} {
     } else {
       error "handoff readback: unannotated driver $name not found"
     }
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    if {[llength $net] && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
       lappend loaded $name
     } elseif {[llength $pin]} {
       set port [regsub {\[\d+\]$} [get_property $pin lib_pin_name] {}]
