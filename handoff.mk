@@ -123,7 +123,7 @@ handoff_manifest = python3 scripts/handoff_manifest.py --level $(1) --dir $(HAND
   $(HANDOFF_VIEWS_$(1)) \
   $(foreach step,views netlist slow_func fast_shift gds,--readback $(HANDOFF_LOGS)/$(1)/readback_$(step).log)
 
-.PHONY: handoff handoff-partition handoff-top handoff-cases
+.PHONY: handoff handoff-partition handoff-top handoff-cases integration-tables
 
 handoff: handoff-partition handoff-top
 	@echo "handoff: views, readback and manifests of both levels in $(HANDOFF)"
@@ -229,3 +229,18 @@ handoff-cases:
 	@$(call handoff_case,target_without_fast_view,handoff: missing file,$(MAKE) --no-print-directory handoff-partition \
 	  HANDOFF=$(HANDOFF_CASES)/target HANDOFF_PARTITION_VIEWS=$(HANDOFF_CASES)/views_without_fast)
 	@echo "handoff-cases: all nine bad inputs failed with their own message"
+
+# Pin, macro and supply tables of the integration notes, from both routed layouts
+INTEGRATION_TABLES := doc/tables
+
+integration-tables:
+	@$(call handoff_input,$(HANDOFF_ODB_bp_partition))
+	@$(call handoff_input,$(HANDOFF_ODB_nokomis_fbp))
+	mkdir -p $(INTEGRATION_TABLES) $(HANDOFF_LOGS)
+	for level in bp_partition nokomis_fbp; do \
+	  odb=$(HANDOFF_ODB_bp_partition); test $$level = bp_partition || odb=$(HANDOFF_ODB_nokomis_fbp); \
+	  TABLE_LEVEL=$$level TABLE_ODB=$$odb TABLE_OUT=$(INTEGRATION_TABLES) \
+	    $(PNR_CMD) scripts/integration_tables.tcl >$(HANDOFF_LOGS)/tables_$$level.log 2>&1 \
+	    || { tail -5 $(HANDOFF_LOGS)/tables_$$level.log; exit 1; }; \
+	  grep "^integration tables" $(HANDOFF_LOGS)/tables_$$level.log; \
+	done
