@@ -1,0 +1,350 @@
+nokomis-fbp integration notes
+=============================
+
+``nokomis_fbp`` is delivered to you as one hardened block in IHP SG13G2. Its
+outline is 3,386.88 x 2,033.64 um (6.888 mm2, run record "nokomis_fbp: clock
+tree, routing and GDS"), and it places four copies of the hardened partition ``bp_partition`` around a
+north-south spine that holds the top's own logic and its two geometry SRAMs.
+You place the block as a macro from its LEF abstract and time it from its
+Liberty views, and you receive the partition's views as well, for flat timing
+or for a review of the block's inside. The design is not signed off, and the
+open items at the end of these notes stand as the README lists them.
+
+Every table of pins, placements and supply straps below is generated from
+the routed layouts by ``make integration-tables``, which reads each level's
+routed database with the project's own script. Every other figure names the
+run record in ``runs/`` that it comes from. The layouts are those that the
+flow of commit ``1b8aa1b`` builds from the RTL of ``aaf1da0``, with metal fill
+at both levels.
+
+Outline and pins
+----------------
+
+The block's signal pins lie on three edges. The stream, APB, clock, reset and
+scan ports are on the west edge, split over the three channels between the
+partitions (the APB channel at the north, the core clock, reset and ingest
+channel in the middle, the output stream at the south). The pixel bus enters
+on the north edge and leaves on the south edge, both on Metal2, beside the
+forwarded ``pix_clk_out``. No signal pin lies on the east edge.
+
+Pin positions are given along their edge, in um from the die's south-west
+corner (y on the west edge, x on the north and south edges).
+
+.. include:: tables/nokomis_fbp_pins.rst
+
+The LEF abstract blocks every routing layer from Metal1 to TopMetal2 over the
+whole outline, so you must route nothing across the block. Reach each pin
+from outside its edge on the pin's own layer.
+
+Placements
+----------
+
+The four partitions are one layout, drawn with its pins on the east edge and
+placed so that every pin edge faces the spine. The geometry SRAMs are turned
+by 90 degrees and lie side by side in the middle of the spine.
+
+.. include:: tables/nokomis_fbp_macros.rst
+
+The partition itself is 1,390.56 x 963.90 um. Its six SRAMs form a column on
+its west side, and its pins lie on the east edge on Metal3, as drawn (R0):
+
+.. include:: tables/bp_partition_pins.rst
+
+.. include:: tables/bp_partition_macros.rst
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, and each SRAM's array supply
+is on ``VDD``. Its supply pins are horizontal TopMetal2 straps for power only
+that run the whole width of the die and end on its west and east edges.
+Each strap is a pin over its whole length, and the abstract obstructs
+TopMetal2 elsewhere over the outline, so you join the straps at the two
+edges or on the pin shapes themselves.
+
+.. include:: tables/nokomis_fbp_supply.rst
+
+Inside, the straps are joined down to each partition's vertical TopMetal1
+straps, which are the partition's own supply pins:
+
+.. include:: tables/bp_partition_supply.rst
+
+The static drop limit of 3% is split equally between the levels, 1.5% inside
+a partition and 1.5% at the top. Sign-off measures the drop with every
+TopMetal2 strap fed as a source, which is its default, so a feed of yours at
+the edges alone will read more. Your grid must deliver the supply to the
+straps with its own drop on top of the block's share.
+
+=============  =========  ==================  ==================  ====================================
+level          limit      static drop         power (workload)    run record
+=============  =========  ==================  ==================  ====================================
+bp_partition   1.5%       0.056%              32.0 mW             bp_partition: whole sign-off
+nokomis_fbp    1.5%       0.083% (1.00 mV)    174.5 mW            nokomis_fbp: whole sign-off
+=============  =========  ==================  ==================  ====================================
+
+Clocks
+------
+
+``clk`` (155 MHz, 6.451 ns) enters on the west edge at the west end of the
+middle channel, on Metal3. It runs to a root in the middle of the spine, from
+which four mirrored branches reach the partitions' ``clk`` pins, and the top
+balances its own registers and its SRAMs to the partitions' registers.
+``apb_clk`` (50 MHz) enters on the west edge in the APB channel, and
+``pix_clk`` (100 MHz) on the north edge beside the pixel bus. The three clocks
+are asynchronous to each other.
+
+The block's clock latency is counted from its ``clk`` pin to every register
+and SRAM clock pin inside it, the SRAMs at their pin arrival plus their
+internal delay (run record "Project figures of the routed layouts", section
+"Results on the current layouts: metal fill"):
+
+===================================  ==========  ==========
+figure                               slow        fast
+===================================  ==========  ==========
+insertion delay, whole block         3.092 ns    1.509 ns
+skew across the core clock domain    0.527 ns    0.347 ns
+insertion delay inside a partition   1.825 ns    0.881 ns
+skew inside a partition              0.328 ns    0.168 ns
+===================================  ==========  ==========
+
+The block's Liberty views carry the latency of ``clk``, ``apb_clk`` and
+``pix_clk`` in their clock tree path tables, so you balance your own
+registers that talk to the block against those tables rather than against
+the figures above. The ``pix_clk`` tree
+balances both pixel stations and ``pix_clk_out``, so your consumer of
+``pix_data_out`` sees the forwarded clock at the tree's mean latency.
+
+Port budgets
+------------
+
+The block's port budgets count from the mean clock arrival at its registers
+(``against = "mean"`` in the sign-off limits). Each value is the share of
+the period that the block leaves outside it. Every input is driven by a
+``sg13g2_buf_4`` and every output loaded with 20 fF in the block's own
+timing.
+
+=========================  ======  =====================  ======================
+ports                      mode    clock                  outside the block (ns)
+=========================  ======  =====================  ======================
+``s_axis_*``               func    ``clk``                2.9
+``m_axis_*``               func    ``clk``                2.6
+``irq`` and the others     func    ``clk``                2.9
+``apb_*``                  func    ``apb_clk``            10.0
+``pix_*``                  func    ``pix_clk``            4.5
+every port                 shift   each clock at 40 ns    10.0
+=========================  ======  =====================  ======================
+
+Inside the block, the partition's ports are budgeted between the top's spine
+and the partition. The table below gives the budget as it stands in the
+partition's sign-off configuration, 4.0 ns of the period on the top's side
+of every port in functional mode and the rest in the partition.
+
+.. note::
+
+   The figures of this table are placeholders, to be replaced: they repeat
+   the uniform 4.0 ns budget of the partition's sign-off configuration, and
+   the margin of each group is not yet derived. The derived budget of each
+   pin group will replace them.
+
+==============  ======  ===============  =====================  ============
+group           mode    top share (ns)   partition share (ns)   margin
+==============  ======  ===============  =====================  ============
+``fp_*``        func    4.0              2.451                  not derived
+``geo_*``       func    4.0              2.451                  not derived
+``ctl_*``       func    4.0              2.451                  not derived
+``drain_*``     func    4.0              2.451                  not derived
+``scan_*``      func    4.0              2.451                  not derived
+``scan_*``      shift   10.0             30.0                   not derived
+``rst_n``       func    4.0              2.451                  not derived
+``test_mode``   both    none             none                   constant
+==============  ======  ===============  =====================  ============
+
+The partition bounds ``rst_n`` by a path delay of 4.0 ns from its pin
+rather than by an input delay, because its release is synchronized inside
+the partition. ``test_mode`` is
+held constant by case analysis in both modes and has no budget.
+
+Resets and test mode
+--------------------
+
+Each clock domain has its own active-low reset, ``rst_n``, ``apb_rst_n`` and
+``pix_rst_n``. You may assert each one asynchronously. The block releases it
+through a two-flop synchronizer in its own domain, and each partition
+releases ``rst_n`` through its own. The block's constraints bound each
+reset's path from its pin to one period of its own clock and leave its hold
+check out, so you time only the wire that brings each reset to the pin. The sequencer issues no
+command for 8 cycles after the top's release. The specification gives what
+each reset does alone.
+
+``test_mode`` must be held at 0 in functional use and at 1 through scan shift
+and capture, where it bypasses every reset synchronizer with its reset pin.
+``scan_en`` is 1 in shift and 0 otherwise. Both reach their loads through
+buffer trees inside the block, so you drive each pin with one buffer.
+
+Scan chains
+-----------
+
+The block has 24 scan chains that never mix clocks. In shift mode every
+clock runs at 40 ns (25 MHz). Lengths are those of the routed netlists (run
+record "Scan and reset X simulations", section Chain lengths).
+
+======================  ===========  ==============================  ===============
+chains                  clock        passes through                  flops
+======================  ===========  ==============================  ===============
+0 to 3                  ``clk``      ``u_partition_nw``              1,440 to 1,442
+4 to 7                  ``clk``      ``u_partition_ne``              1,440 to 1,442
+8 to 11                 ``clk``      ``u_partition_sw``              1,440 to 1,442
+12 to 15                ``clk``      ``u_partition_se``              1,440 to 1,442
+16 to 21                ``clk``      the top                         703 to 705
+22                      ``apb_clk``  the top                         86
+23                      ``pix_clk``  the top                         290
+======================  ===========  ==============================  ===============
+
+Keep-outs
+---------
+
+You place and route nothing inside the block's outline, on any layer, and
+nothing of yours may overlap its fill. The block's metal fill keeps 1 um from
+its outline on Metal1 to Metal5 and 3 um on TopMetal1 and TopMetal2, at the
+kit's filler spaces, so your own fill and wires along its edges keep the
+kit's spaces to the block's edge shapes only. Inside, each partition's fill
+keeps the same distances from the partition's outline, and the top keeps
+its cells 10 um off both ends of the geometry SRAM pair.
+
+Density after fill
+------------------
+
+The block carries its own fill on Metal1 to TopMetal2, drawn at the kit's
+filler sizes and spaces. No Activ or GatPoly fill is drawn. The densities
+over the die are those of the project's layer density script on the block's
+GDS, whose Metal2 figure the kit's density deck reports alike (run record
+"Metal fill and the density rules", section Densities):
+
+============  ==========  ===========
+layer         density     kit minimum
+============  ==========  ===========
+Activ         37.01%      35%
+GatPoly       18.03%      15%
+Metal1        40.64%      35%
+Metal2        33.37%      35%
+Metal3        35.07%      35%
+Metal4        40.75%      35%
+Metal5        48.49%      35%
+TopMetal1     39.59%      25%
+TopMetal2     39.72%      25%
+============  ==========  ===========
+
+Metal2 misses the kit's global minimum (rule M2.j) over the block alone, and
+Metal3 passes by 0.07 points. The rule is global, so the die that integrates
+the block judges it over its whole area, and your own fill around the block
+counts towards it. Every 800 x 800 um window rule passes on the block.
+
+The partition's timing views
+----------------------------
+
+The top is timed with each partition as one Liberty cell, written from the
+partition's routed and filled layout by ``make partition-abstract``. These
+views are the partition's clock-latency model. Each view holds:
+
+* on ``clk``, the minimum and maximum clock tree path, which is the insertion
+  delay from the ``clk`` pin to the partition's registers and SRAM clock pins
+  at that corner, as a table of the input slew,
+* on every input, its setup and hold check against ``clk``, through the
+  partition's tree to the first register,
+* on every output, its clock-to-output arc from ``clk``, through the tree and
+  the port register,
+* the minimum period and pulse width of ``clk``.
+
+The SRAMs' clock pins are tapped about one internal delay ahead of the
+registers, so that an SRAM samples at its pin arrival plus its internal
+delay. The project's skew figures count an SRAM that way, and the view's
+clock tree path does not add the internal delay. A data pin's checks in the
+view already contain whatever the SRAMs' timing adds on its path.
+
+Each view is written in a session of its own with its corner's cells and
+SRAMs alone loaded, the routed layout extracted with the platform's rules and
+the technology LEF's via resistance, and the functional constraints read
+without their port drivers. With several corners loaded, the fast view would
+take the slow corner's clock-to-output, and a port driver would be counted
+into every arc. The views pass flat timing within 150 ps of the extracted
+partition at every clock and data pin at both corners (run record "Flat
+timing across both levels").
+
+Hand-off views
+--------------
+
+``make handoff`` writes one folder a level, ``build/handoff/bp_partition/``
+and ``build/handoff/nokomis_fbp/``, from each level's routed and filled
+layout of the ECO variant. You rebuild the layouts first with ``make ci-flow``
+(or ``make signoff``), because the target reads the layouts where the flow
+left them and never rebuilds one.
+
+==========================  =========================================================
+file                        content
+==========================  =========================================================
+``LEVEL.gds``               the flow's GDS with the SRAMs merged (and at the top the
+                            partition's GDS) and the metal fill
+``LEVEL.lef``               LEF abstract
+``LEVEL_slow.lib``          Liberty at the slow corner (1.08 V, 125 C); ``_typ`` at
+                            1.20 V, 25 C; ``_fast`` at 1.32 V, -40 C
+``LEVEL.v``                 routed netlist without fill, tap, antenna and decap cells
+``LEVEL_physical.v``        routed netlist with every cell
+``LEVEL_slow.spef``         extracted parasitics at the slow corner; ``_fast`` at the
+                            fast corner
+``LEVEL_func.sdc``          constraints of the functional mode; ``_shift`` of scan
+                            shift
+``manifest.json``           source commit and whether the tree was dirty, each view's
+                            size and checksum, the layout files it came from with
+                            theirs, the tool versions, the readback lines and the date
+==========================  =========================================================
+
+The partition's LEF and Liberty are copies of those of
+``make partition-abstract``, and the target stops if they are older than the
+routed layout or were written from the placement. The top's are written by
+the target in the same way, one corner a session. The constraints are the
+project's own, resolved behind the built tree with both sign-off corners
+loaded, so that each port budget names its reference register, and written
+as plain SDC that needs no helper.
+
+The target then reads every view back once. LEF and Liberty go into the
+placer's database and must agree pin for pin (for the top, with the
+partition's beside it). The netlist without physical cells must link with
+none left. Each SPEF goes onto the netlist with every cell, and every driver
+with a load must be annotated in full. Each SDC goes into the timer, and any
+object that the timer does not find fails the target. The GDS is read with
+KLayout, and its top cell, outline and fill on every metal are checked.
+``make handoff-cases`` shows the readback failing on nine bad inputs, such as
+a missing Liberty view, a truncated LEF, a renamed Liberty pin, a SPEF with
+half its nets and constraints on objects that the partition does not have.
+
+Both SPEF files of a level carry the same resistances and capacitances,
+because the platform's extraction rules hold one process corner. Sign-off
+extracts the slow corner with maximum and the fast corner with minimum RC,
+so you should extract the block again with your own corner rules where your
+sign-off needs them.
+
+Open items
+----------
+
+These stand as the README lists them, and each miss of a sign-off check is
+in the project's pending list.
+
+* The die's global Metal2 density is 33.37%, under the kit's minimum of 35%
+  (rule M2.j). Your die judges the rule over its whole area.
+* Sign-off's extraction leaves the metal fill out. The flow's extraction
+  counts it, and reads the partition's setup 0.032 ns lower and its clock
+  insertion 0.064 ns longer at the slow corner.
+* The throughput goal of 16.0 updates per cycle is not met: ``LANES`` is 2,
+  which gives 8.0, and ``LANES`` = 4 does not fit the 7 mm2 outline.
+* The placed partition stands at 81.0% utilization, above the 70% that the
+  project's floorplan check holds a placed partition to.
+* One mutant of the partition survives, and its equivalence with the RTL is
+  not proved.
+* The timing ECO's setup margin was not tuned again after the via resistance
+  was corrected.
+* The top's global route runs over capacity at the middle of the spine, and
+  the detailed route clears it.
+* Sign-off does not judge the ``scan_en`` and ``test_mode`` nets, which case
+  analysis holds in both modes.
+* The partition pin groups' port budgets above are placeholders, to be
+  replaced by derived ones.

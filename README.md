@@ -11,8 +11,9 @@ are 26 SRAMs: six in each partition and two at the top.
 ![Routed top level](runs/nokomis_fbp_route.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
-`doc/interface.rst`, and `doc/design_review.rst` keeps the design review with
-the run that covers each finding. Run records are in `runs/`.
+`doc/interface.rst`, `doc/integration.rst` guides the block's integration into
+a die, and `doc/design_review.rst` keeps the design review with the run that
+covers each finding. Run records are in `runs/`.
 
 **The design is not signed off.** The partition `bp_partition` passes a
 whole sign-off run in both modes (SIGNOFF PASS). The top `nokomis_fbp`
@@ -186,3 +187,6 @@ Other targets:
 | `make checks` | scan shift and reset X simulations on both levels, with their bad cases |
 | `make floorplan-check` | utilization and channel widths of both levels, with its bad cases |
 | `tests/run_lanes.sh 4` | the testbench on the partition built with `LANES` = 4 |
+| `make handoff` | each level's hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) from its routed layout, read back once, with a manifest, in `build/handoff/` |
+| `make handoff-cases` | the hand-off readback on nine bad inputs, each of which must fail |
+| `make integration-tables` | the pin, placement and supply tables of the integration notes, from both routed layouts |
