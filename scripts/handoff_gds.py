@@ -1,12 +1,4 @@
-"""Hand-off GDS readback.
-
-Reads a level's GDS with the klayout module and fails unless its top cell is
-the level, its outline is the LEF abstract's size, the named cells are in
-its hierarchy and every named layer carries fill shapes. Runs as
-
-    $PYTHON_EXE scripts/handoff_gds.py LEVEL.gds --top LEVEL --lef LEVEL.lef \
-        --cell CHILD --fill Metal1 ...
-"""
+"""Hand-off GDS readback."""
 import argparse
 import re
 import sys

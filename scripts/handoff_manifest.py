@@ -1,13 +1,4 @@
-"""Hand-off manifest.
-
-Writes LEVEL/manifest.json beside a level's hand-off views: the commit and
-whether the tree was dirty, each view with its size and checksum, the layout
-files it came from with theirs, the tool versions, the readback lines and
-the date. Fails on a missing or empty view or source.
-
-    python3 scripts/handoff_manifest.py --level L --dir DIR \
-        --view KIND FILE HOW SOURCE... --tool NAME VERSION --readback LOG
-"""
+"""Hand-off manifest."""
 import argparse
 import datetime
 import hashlib
