@@ -19,8 +19,11 @@ sdc = ["constraints/bp_partition.sdc"]
 # Port budgets. Every port is registered at the partition edge, and the top
 # registers the same signals in the spine about 0.3 mm away, so each side
 # keeps 4.0 ns of the 6.451 ns period and the partition gets the rest.
+# For each key the first entry that matches binds, so every entry names its
+# mode and the scan ports' entry stands ahead of the other ports' in shift.
 [[timing.port]]
 name = ["*"]
+modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 against = "mean"
@@ -34,6 +37,16 @@ name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+against = "mean"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# The other ports keep their functional budgets in shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 against = "mean"
 driver = "sg13g2_buf_4"
 load_ff = 20
