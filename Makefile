@@ -6,6 +6,7 @@ include ci.mk
 include checks.mk
 -include figures.mk
 -include flat.mk
+-include budget.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
