@@ -54,18 +54,25 @@ set functional_inputs [get_ports {fp_* geo_* ctl_start ctl_first ctl_pitch* ctl_
 set_input_delay {*}$outside -max 4.0 $functional_inputs
 set_input_delay {*}$outside -min 0.0 $functional_inputs
 
-# Status and drain outputs
-set functional_outputs [get_ports {ctl_taken ctl_released ctl_busy drain_valid drain_last drain_data*}]
-set_output_delay {*}$outside -max 4.0 $functional_outputs
-set_output_delay {*}$outside -min 0.0 $functional_outputs
+# Drain data outputs
+set drain_outputs [get_ports {drain_last drain_data*}]
+set_output_delay {*}$outside -max 4.0 $drain_outputs
+set_output_delay {*}$outside -min 0.0 $drain_outputs
+
+# Status and drain handshake outputs
+# ctl_busy and drain_valid feed the top's sequencer and drain logic beyond
+# its spine registers, which takes up to 4.6 ns of the period.
+set handshake_outputs [get_ports {ctl_taken ctl_released ctl_busy drain_valid}]
+set_output_delay {*}$outside -max 4.8 $handshake_outputs
+set_output_delay {*}$outside -min 0.0 $handshake_outputs
 
 # Scan chains
-# In shift the top's chain wiring crosses the die from its west edge, so a
-# quarter of the shift period is left outside the partition.
+# The top's chain wiring from its west-edge scan ports takes up to 4.5 ns in
+# functional use, and 1.6 ns beyond the top's own 10.0 ns scan budget in shift.
 if {$mode eq "func"} {
-  set scan_budget 4.0
+  set scan_budget 4.7
 } else {
-  set scan_budget 10.0
+  set scan_budget 12.0
 }
 set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]

@@ -16,38 +16,48 @@ sdc = ["constraints/bp_partition.sdc"]
 name = "shift"
 sdc = ["constraints/bp_partition.sdc"]
 
-# Port budgets. Every port is registered at the partition edge, and the top
-# registers the same signals in the spine about 0.3 mm away, so each side
-# keeps 4.0 ns of the 6.451 ns period and the partition gets the rest.
-# For each key the first entry that matches binds, so every entry names its
-# mode and the scan ports' entry stands ahead of the other ports' in shift.
+# Port budgets, derived from both levels' routed paths in the specification's
+# section on port budgets. For each key the first entry that matches binds, so
+# every budget entry names its mode and named ports stand ahead of "*".
+[[timing.port]]
+name = ["ctl_taken", "ctl_released", "ctl_busy", "drain_valid"]
+modes = ["func"]
+output_ns = [0.0, 4.8]
+against = "mean"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.7]
+output_ns = [0.0, 4.7]
+against = "mean"
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 against = "mean"
-driver = "sg13g2_buf_4"
-load_ff = 20
 
-# In shift the top's chain wiring crosses the die from its west edge, so the
-# scan ports leave a quarter of the 40 ns shift period outside the partition.
+# In shift the top's chain wiring crosses the die from its west edge, on top
+# of the top's own 10.0 ns scan port budget
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
 against = "mean"
-driver = "sg13g2_buf_4"
-load_ff = 20
 
-# The other ports keep their functional budgets in shift
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 against = "mean"
+
+# Driver and load of every port
+[[timing.port]]
+name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
