@@ -78,6 +78,9 @@ def measure(folder, mode):
         row = {"instance": instance, "port": port, "direction": direction, "kind": slow["kind"],
                "group": group_of(port, direction), "bus": bus_of(port), "budget_max": slow["budget_max"],
                "budget_min": fast["budget_min"], "flat_max": flat_slack_max, "flat_min": flat_slack_min}
+        row["budget"] = row["group"]
+        if slow["kind"] == "delay":
+            row["budget"] += f" at {slow['budget_max']:.1f}"
 
         # Setup at the slow corner
         if slow["kind"] == "delay" and arrival_max is not None:
@@ -189,6 +192,7 @@ def main():
         for name, (early, late) in references.items():
             report.append(f"port budget {mode}: partition reference {name}, clock {early:.3f} to {late:.3f} ns (slow)")
         report.extend(summarize(mode, period, pins, "group"))
+        report.extend(summarize(mode, period, pins, "budget"))
         report.extend(summarize(mode, period, pins, "bus"))
         pin_file = args.folder / f"pins_{mode}.tsv"
         keys = ("instance", "port", "direction", "group", "kind", "budget_max", "budget_min", "top_max",
