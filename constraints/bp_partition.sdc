@@ -55,28 +55,36 @@ set_input_delay {*}$outside -max 4.0 $functional_inputs
 set_input_delay {*}$outside -min 0.0 $functional_inputs
 
 # Drain data outputs
+# The top's FIFO write path behind drain_data takes up to 4.0 ns of the period.
 set drain_outputs [get_ports {drain_last drain_data*}]
-set_output_delay {*}$outside -max 4.0 $drain_outputs
+set_output_delay {*}$outside -max 4.3 $drain_outputs
 set_output_delay {*}$outside -min 0.0 $drain_outputs
 
-# Status and drain handshake outputs
-# ctl_busy and drain_valid feed the top's sequencer and drain logic beyond
-# its spine registers, which takes up to 4.6 ns of the period.
-set handshake_outputs [get_ports {ctl_taken ctl_released ctl_busy drain_valid}]
-set_output_delay {*}$outside -max 4.8 $handshake_outputs
-set_output_delay {*}$outside -min 0.0 $handshake_outputs
+# Status outputs
+# ctl_busy feeds the top's sequencer and issue counter, up to 4.5 ns of the period.
+set status_outputs [get_ports {ctl_taken ctl_released ctl_busy}]
+set_output_delay {*}$outside -max 4.8 $status_outputs
+set_output_delay {*}$outside -min 0.0 $status_outputs
+
+# Drain handshake output
+# drain_valid feeds the top's FIFO and credit logic, up to 5.1 ns of the period.
+set_output_delay {*}$outside -max 5.2 [get_ports drain_valid]
+set_output_delay {*}$outside -min 0.0 [get_ports drain_valid]
 
 # Scan chains
-# The top's chain wiring from its west-edge scan ports takes up to 4.5 ns in
-# functional use, and 1.6 ns beyond the top's own 10.0 ns scan budget in shift.
+# The top's chain wiring from its west-edge scan ports takes up to 4.8 ns
+# (scan_in) and 4.5 ns (scan_out) in functional use, and 1.9 ns beyond the
+# top's own 10.0 ns scan budget in shift.
 if {$mode eq "func"} {
-  set scan_budget 4.7
+  set scan_in_budget 5.0
+  set scan_out_budget 4.7
 } else {
-  set scan_budget 12.0
+  set scan_in_budget 13.0
+  set scan_out_budget 13.0
 }
-set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$outside -max $scan_in_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # Reset

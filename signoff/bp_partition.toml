@@ -20,15 +20,32 @@ sdc = ["constraints/bp_partition.sdc"]
 # section on port budgets. For each key the first entry that matches binds, so
 # every budget entry names its mode and named ports stand ahead of "*".
 [[timing.port]]
-name = ["ctl_taken", "ctl_released", "ctl_busy", "drain_valid"]
+name = ["ctl_taken", "ctl_released", "ctl_busy"]
 modes = ["func"]
 output_ns = [0.0, 4.8]
 against = "mean"
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["drain_valid"]
 modes = ["func"]
-input_ns = [0.0, 4.7]
+output_ns = [0.0, 5.2]
+against = "mean"
+
+[[timing.port]]
+name = ["drain_last", "drain_data*"]
+modes = ["func"]
+output_ns = [0.0, 4.3]
+against = "mean"
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+against = "mean"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
 output_ns = [0.0, 4.7]
 against = "mean"
 
@@ -44,8 +61,8 @@ against = "mean"
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.0, 12.0]
-output_ns = [0.0, 12.0]
+input_ns = [0.0, 13.0]
+output_ns = [0.0, 13.0]
 against = "mean"
 
 [[timing.port]]
