@@ -61,13 +61,13 @@ set_output_delay {*}$outside -max 4.3 $drain_outputs
 set_output_delay {*}$outside -min 0.0 $drain_outputs
 
 # Status outputs
-# ctl_busy feeds the top's sequencer and issue counter, up to 4.5 ns of the period.
+# ctl_busy feeds the top's issue cycle counter, up to 4.5 ns of the period.
 set status_outputs [get_ports {ctl_taken ctl_released ctl_busy}]
 set_output_delay {*}$outside -max 4.8 $status_outputs
 set_output_delay {*}$outside -min 0.0 $status_outputs
 
 # Drain handshake output
-# drain_valid feeds the top's FIFO and credit logic, up to 5.1 ns of the period.
+# drain_valid feeds the top's FIFO write and credit logic, up to 5.1 ns of the period.
 set_output_delay {*}$outside -max 5.2 [get_ports drain_valid]
 set_output_delay {*}$outside -min 0.0 [get_ports drain_valid]
 
