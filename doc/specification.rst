@@ -409,6 +409,90 @@ the north half of the spine and station 2 in the south half, so a word on
 ``pix_clk`` tree balances both stations and the forwarded ``pix_clk_out``,
 which leaves the south edge beside the bus.
 
+Port budgets
+~~~~~~~~~~~~
+
+Each partition port has a budget, the share of the clock period that lies
+outside the partition. It is counted from the mean clock arrival at the
+partition's registers, so that the partition's own tree is inside it. For an
+input, the budget is the latest time after the reference edge at which data
+may reach the pin. For an output, it is the time that the top needs from the
+pin to its own register, setup and uncertainty included. The partition is
+closed against its budgets in its own constraints, and the top against the
+partition's timing views. A budget therefore holds only while the top's own
+share of each path stays within it, and the top's flow does not see it.
+
+You measure both shares with ``make port-budget``. It times the partition
+alone on its own constraints and the top flat with both levels' extracted
+wires, in each mode at both corners. The top's share is measured at the
+partition pin against that instance's reference register, with maximum
+delays at the slow corner and minimum delays at the fast one. The partition's
+share is the rest of the period that its own timing uses, setup and
+uncertainty included, so that top share, budget and partition share give
+the margin on each side.
+
+Each side needs at least 0.15 ns of setup margin. This covers the difference
+between the flow's extraction and sign-off's (0.145 ns of setup slack at the
+top) and the 150 ps within which the views must match the flat timing. The
+top's share also moves whenever the partition is built again, because the
+top's tree and repair then settle on new views. Over three builds of both
+levels the top's share of a group moved by 0.2 to 1.0 ns. A group keeps
+4.0 ns where every build left at least 0.15 ns on each side. Otherwise its
+budget lies in the range that both earlier builds leave for every pin of the
+group, near its middle, and the third build checks it. In shift that range
+is wide, and the scan budget is set about 1 ns above the largest top share.
+
+Every minimum budget is 0.0 ns. At the fast corner the earliest data reach
+the functional inputs only 0.062 to 0.137 ns after the reference, and the
+partition meets hold at that budget with 0.036 ns or more, so the hold
+budget has no room to move. Hold across the boundary is met in context with
+at least 0.212 ns of flat slack.
+
+The figures are those of the third build (layouts of commit ``1267ed7``, run
+record *Port budgets of the partition*). Times are in ns, and each margin is
+given for setup and then hold.
+
+=================  =====  ==============  ==========  =========  =============  ================
+group              mode   top share       budget      partition  top margin     partition margin
+                          slow / fast     max / min   share      setup / hold   setup / hold
+=================  =====  ==============  ==========  =========  =============  ================
+``fp_*``           func   2.510 / 0.077   4.0 / 0.0   1.947      1.490 / 0.077  0.504 / 0.036
+``geo_*``          func   3.507 / 0.062   4.0 / 0.0   1.645      0.493 / 0.062  0.806 / 0.085
+``ctl_*`` inputs   func   2.303 / 0.137   4.0 / 0.0   1.690      1.697 / 0.137  0.761 / 0.155
+``drain_credit``   func   1.720 / 0.113   4.0 / 0.0   1.835      2.280 / 0.113  0.617 / 0.354
+``ctl_*`` outputs  func   3.795 / 0.372   4.8 / 0.0   1.046      1.005 / 0.372  0.605 / 0.150
+``drain_valid``    func   4.817 / 0.425   5.2 / 0.0   0.842      0.383 / 0.425  0.409 / 0.123
+``drain_data``     func   4.001 / 0.355   4.3 / 0.0   1.745      0.299 / 0.355  0.406 / 0.203
+``scan_in``        func   4.851 / 0.351   5.0 / 0.0   0.986      0.149 / 0.351  0.465 / 0.055
+``scan_out``       func   4.318 / 0.334   4.7 / 0.0   1.278      0.382 / 0.334  0.472 / 0.234
+``scan_in``        shift  11.951 / 0.351  13.0 / 0.0  0.986      1.049 / 0.351  26.014 / 0.055
+``scan_out``       shift  11.418 / 0.334  13.0 / 0.0  1.279      1.582 / 0.334  25.721 / 0.234
+``rst_n``          func   2.599 / --      4.0 inside  0.813      3.150 / --     3.187 / --
+=================  =====  ==============  ==========  =========  =============  ================
+
+The inputs keep 4.0 ns. The status outputs ``ctl_taken``, ``ctl_released``
+and ``ctl_busy`` get 4.8 ns, since ``ctl_busy`` feeds the adder of the top's
+``ISSUE_CYCLES`` counter (4.42 and 4.54 ns of the top in the first two
+builds). ``drain_valid`` gets 5.2 ns, since it feeds the output FIFO's write
+and credit logic (4.57 and 5.15 ns). ``drain_data`` and ``drain_last`` get
+4.3 ns (3.65 and 4.02 ns). The scan chains cross the die from the top's
+west-edge scan ports, so ``scan_in`` gets 5.0 ns and ``scan_out`` 4.7 ns in
+functional use. In shift both get 13.0 ns, since the top's own scan port
+budget of 10.0 ns comes first.
+
+Note that ``drain_valid`` leaves the whole path from the partition's register
+to the top's only 0.33 to 0.81 ns of slack, less than its drift between
+builds, so no budget keeps 0.15 ns on both sides of every build. The
+``scan_in`` budget in functional use keeps 0.149 ns at the top.
+
+``rst_n`` has no input delay. The partition bounds its own delay from the
+pin to the synchronizer at 4.0 ns in functional use (10.0 ns in shift,
+where ``test_mode`` passes it to every register), and the top bounds its
+path from its own port by one period with the capture clock's latency
+counted. The top's margin is the slack of that bound through the pin.
+``scan_en`` and ``test_mode`` are held by case analysis in both modes at
+both levels, so they have no timed path and no budget.
+
 Floorplan
 ---------
 

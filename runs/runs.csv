@@ -63,3 +63,7 @@ bp_partition_inpins,bp_partition,eco,aaf1da0,0.575,0.000,0.026,,0,606639,,flow 4
 nokomis_fbp_inpins,nokomis_fbp,eco,aaf1da0,0.444,0.000,0.102,,0,738577,,flow 4c4a711 at 4 threads on the views of the partition with its input buffers at its pins: before the ECO +0.149/+0.102 ns; ECO resizes 17 cells and adds 821 buffers; 128 pins at limits in the ECO (SRAM read-data capacitance); 268 hold cells (0.38%); flow's extracted report; sign-off setup +0.278 ns and hold +0.094 ns
 bp_partition_fill,bp_partition,eco,aaf1da0,0.543,0.000,0.027,,0,606639,,"flow 1b8aa1b at 4 threads: the layout of bp_partition_inpins with metal fill on Metal1 to TopMetal1 (DEF equal but for its FILLS); the flow's extraction counts the fill (+0.575/+0.026 ns without it); sign-off's figures unchanged (setup +0.550, hold +0.059 ns) in runs/bp_partition_signoff.rst"
 nokomis_fbp_fill,nokomis_fbp,eco,aaf1da0,0.390,0.000,0.110,,0,723526,,"flow 1b8aa1b at 4 threads on the views of the filled partition, with the top's own metal fill: before the ECO +0.257/+0.109 ns; ECO buffers 8 nets for slew and resizes 5 cells; 128 pins at limits in the ECO (SRAM read-data capacitance); 225 hold cells (0.39%); flow's extracted report; sign-off setup +0.245 ns and hold +0.099 ns, density M2.j open at 33.37% in runs/nokomis_fbp_signoff.rst"
+bp_partition_budget,bp_partition,eco,aaf1da0,0.381,0.000,0.042,,0,603382,,"constraints of c9247b4 at 4 threads (build 2 of runs/port_budget.rst): 888 hold cells (1.62%); flow's extracted report; sign-off timing setup +0.288 and hold +0.045 ns"
+nokomis_fbp_budget,nokomis_fbp,eco,aaf1da0,0.291,0.000,0.089,,0,731650,,"at 4 threads on the views of bp_partition_budget (build 2 of runs/port_budget.rst): 272 hold cells (0.48%); flow's extracted report; no sign-off run"
+bp_partition_budget2,bp_partition,eco,aaf1da0,0.398,0.000,0.042,,0,598313,,"constraints of 1267ed7 at 4 threads (build 3 of runs/port_budget.rst): 819 hold cells (1.45%); flow's extracted report; sign-off timing setup +0.432 and hold +0.043 ns"
+nokomis_fbp_budget2,nokomis_fbp,eco,aaf1da0,0.381,0.000,0.105,,0,735883,,"at 4 threads on the views of bp_partition_budget2 (build 3 of runs/port_budget.rst): 223 hold cells (0.28%); flow's extracted report; flat timing passes at both corners; no sign-off run"

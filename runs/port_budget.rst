@@ -1,0 +1,136 @@
+Port budgets of the partition
+=============================
+
+Until commit ``852ea88`` every partition port left a uniform 4.0 ns of the
+6.451 ns period outside the partition, and the scan ports 10.0 ns of the
+40 ns shift period. The figures were never taken from the routed paths.
+Sign-off's configuration also let its first port entry, ``name = ["*"]``
+without modes, bind every key in both modes, so the scan ports' shift entry
+never bound. Commit ``852ea88`` gives each entry its mode and puts the
+scan entry ahead of the other ports' in shift. The sdc check passes 20 of
+20 items before and after, and its items name no entry, so the run cannot
+show which one bound. The top's configuration has no port entries, and its
+limits already give each budget entry its mode.
+
+How it was measured
+-------------------
+
+``make port-budget`` (scripts of commit ``a8beb6e``) runs two sessions in
+each mode at each corner, 22 s in all at four threads. The partition
+session reads the routed partition with its own constraints and finds the
+reference register that the budgets count from. It gives each port's
+budget as the session applies it and its worst slack. The flat session
+reads the top and four partitions with both levels' extracted wires and the
+top's constraints, and gives each partition pin's arrival and slack and the
+clock arrival at each instance's reference register. The combining script
+then writes the top's share, the partition's share and both margins for
+every pin, and groups them by family, by budget and by bus. It judges
+nothing. With a missing top SPEF it stopped with ``port budget: missing
+file``.
+
+Three builds
+------------
+
+The layouts of the integrator's rebuild at ``e1df4b6`` (build 1) gave the
+first budgets of ``c9247b4``. Both levels were then rebuilt on them
+(build 2), and the top's shares had grown by up to 0.57 ns, since the
+partition's register tree now came 0.2 ns earlier and the top's tree and
+repair settled on the new views. ``drain_valid`` then took 5.15 ns of the
+top against its new 4.8 ns, ``drain_data`` 4.02 against 4.0 and ``scan_in``
+4.78 against 4.7. Commit ``1267ed7`` set each budget in the range that both
+builds leave for every pin of the group, and both levels were rebuilt once
+more (build 3), where every group fits.
+
+Worst top share and partition share of each group, in ns (functional mode,
+top share at the slow corner):
+
+===================  ======  ===============  ===============  ===============
+group                budget  build 1          build 2          build 3
+                     now     top / partition  top / partition  top / partition
+===================  ======  ===============  ===============  ===============
+``fp_*``             4.0     2.880 / 1.888    2.962 / 2.069    2.510 / 1.947
+``geo_*``            4.0     3.179 / 1.642    3.340 / 1.627    3.507 / 1.645
+``ctl_*`` inputs     4.0     2.931 / 1.715    2.388 / 1.712    2.303 / 1.690
+``drain_credit``     4.0     0.792 / 1.321    1.258 / 1.355    1.720 / 1.835
+``ctl_*`` outputs    4.8     4.423 / 1.282    4.538 / 1.056    3.795 / 1.046
+``drain_valid``      5.2     4.573 / 1.237    5.145 / 1.027    4.817 / 0.842
+``drain_data``       4.3     3.649 / 1.735    4.018 / 1.758    4.001 / 1.745
+``scan_in``          5.0     4.513 / 1.208    4.779 / 1.013    4.851 / 0.986
+``scan_out``         4.7     4.453 / 1.510    4.521 / 1.313    4.318 / 1.278
+``scan_in``, shift   13.0    11.613 / 1.208   11.879 / 1.013   11.951 / 0.986
+``scan_out``, shift  13.0    11.553 / 1.510   11.621 / 1.313   11.418 / 1.278
+===================  ======  ===============  ===============  ===============
+
+The table of margins on build 3 is in the specification, section Port
+budgets. ``drain_data`` includes ``drain_last``.
+
+Runs
+----
+
+======================================================  ====  ==================================================
+run                                                     time  result
+======================================================  ====  ==================================================
+partition sign-off, ``--only sdc``, before ``852ea88``  2:03  PASS, 20 of 20 items
+partition sign-off, ``--only sdc``, at ``852ea88``      1:45  PASS, 20 of 20 items
+partition sign-off, ``--only timing``, build 1          1:55  PASS, setup +0.550, hold +0.059
+partition rebuild, build 2                              1:14  flow setup +0.381, hold +0.042
+top rebuild, build 2                                    2:56  flow setup +0.291, hold +0.089
+partition sign-off, ``--only timing``, build 2          1:50  PASS, setup +0.288, hold +0.045
+both levels rebuilt, build 3                            4:47  partition +0.398 and +0.042, top +0.381 and +0.105
+partition sign-off, ``--only timing``, build 3          2:21  PASS, setup +0.432, hold +0.043
+``make port-budget``, each build                        0:22  figures as above
+``make flat-timing``, build 3                           0:16  PASS at both corners
+======================================================  ====  ==================================================
+
+Times are minutes and seconds at four threads, and slack is in ns. A
+partition rebuild is ``make THREADS=4 partition-final partition-routed
+partition-abstract`` and a top rebuild ``make THREADS=4 top-final
+top-routed``. Every sign-off run covers both modes at three corners, and
+each timing run passed all eight of its checks (parasitics, corners,
+electrical, slack, clocks, exceptions, constrained, sdc). The result lines
+of the three timing runs::
+
+    figures: period_ns=6.451 setup_slack_ns=0.55002 hold_slack_ns=0.058873 timed_endpoints=24289 exceptions=4 excepted_endpoints=228 max_delays_ns=14
+    figures: period_ns=6.451 setup_slack_ns=0.28773 hold_slack_ns=0.044825 timed_endpoints=24289 exceptions=4 excepted_endpoints=228 max_delays_ns=14
+    figures: period_ns=6.451 setup_slack_ns=0.43212 hold_slack_ns=0.043119 timed_endpoints=24289 exceptions=4 excepted_endpoints=228 max_delays_ns=14
+
+The partition's worst setup path in builds 2 and 3 lies inside the
+partition (``plane[0]`` to a lane's ``delta0[10]``, then a lane's
+``update[2]`` to an accumulator port), not at a port. Synthesis and the
+tree read the constraints, so each build places and repairs the whole
+partition afresh. The worst output path in sign-off moved from
+``drain_data[57]`` (+0.759 ns) to ``scan_out[2]`` (+0.530 ns) in build 2
+and ``drain_data[8]`` (+0.465 ns) in build 3.
+
+Flat timing on build 3::
+
+    flat timing slow: PASS, 1000 data pins and 4 clock pins compared, 8 without a path, 0 over 150 ps, worst data difference +0.073 ns at u_partition_sw/drain_data[35], worst clock difference 0.083 ns, flat setup WNS 0.371 ns, hold WNS 0.198 ns
+    flat timing fast: PASS, 996 data pins and 4 clock pins compared, 12 without a path, 0 over 150 ps, worst data difference -0.054 ns at u_partition_sw/drain_valid, worst clock difference 0.041 ns, flat setup WNS 2.007 ns, hold WNS 0.042 ns
+
+What failed or went unchecked
+-----------------------------
+
+* ``drain_valid`` leaves the whole path from the partition's register to the
+  top's only 0.33 to 0.81 ns over the three builds, less than its top share
+  moved between builds. On build 3 it keeps 0.383 ns at the top and 0.409 ns
+  in the partition, but no budget keeps 0.15 ns on both sides of every
+  build.
+* ``scan_in`` in functional use keeps 0.149 ns at the top on build 3, just
+  under the 0.15 ns that the specification asks of each side.
+* The hold margins on each side are small: 0.062 ns at the top for
+  ``geo_*`` and 0.036 ns in the partition for ``fp_*`` at the fast corner.
+  The minimum budgets stay at 0.0 ns.
+* No whole sign-off run was made on builds 2 or 3, and the top's sign-off
+  was not run at all. The README's figures, the route and sign-off records
+  and the figures record are of build 1.
+* The measurement reads the flow's extraction, which counts the metal fill,
+  where sign-off's leaves it out.
+* An output's top share counts from the reference register's early clock,
+  as the partition's own check does, but leaves out the reconvergence
+  credit between the partition's launch clock and that register (0.07 ns
+  on ``ctl_taken`` in the partition).
+* The partition session times each input with the constraints' driving
+  cell, and the top share ends at the pin, so a driver's delay (about
+  0.01 ns) counts on both sides.
+* ``scan_en`` and ``test_mode`` are held by case analysis and have no timed
+  path, so no share was measured for them.

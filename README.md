@@ -85,6 +85,12 @@ Closed:
   from their pins, now stand at the pins: the view's input pins carry
   0.025 pF at most instead of up to 0.35 pF, and the partition's setup
   slack in sign-off rose from +0.319 to +0.550 ns.
+* The partition's port budgets, taken from both levels' routed paths over
+  three builds (`runs/port_budget.rst`). Where every port had 4.0 ns (10.0
+  ns for scan in shift), the status outputs now leave the top 4.8 ns,
+  `drain_valid` 5.2 ns, the drain data 4.3 ns and the scan ports 5.0 and
+  4.7 ns in functional use and 13.0 ns in shift. Sign-off's port entries
+  bind by mode.
 * Flat timing within 150 ps of the partition's view at every clock and data
   pin, at both corners. Both sessions read the constraints as sign-off
   resolves them with the views, and path-delay ends that lead nowhere
@@ -142,6 +148,13 @@ Open (each miss of a sign-off check stands in `signoff/pending`):
   sign-off's +0.245 ns at the top, and the partition's flow reads 0.007 ns
   below its sign-off, whose extraction leaves the fill out; the top's
   ECO resized 5 cells to bring 7 ends up to the margin.
+* The layouts with the new port budgets passed the partition's sign-off
+  timing checks (setup +0.432 ns, hold +0.043 ns) and flat timing, but no
+  whole sign-off run of either level. The figures above and the route,
+  sign-off and figure records are of the layouts before them.
+  `drain_valid` leaves 0.33 to 0.81 ns over its whole path, less than the
+  top's share of it moved between builds, and `scan_in` keeps 0.149 ns
+  at the top in functional use.
 * The top's global route runs over capacity at the middle of the spine and
   goes on with that overflow; the detailed route clears it.
 * Sign-off does not judge the scan enable and `test_mode` nets, which case
@@ -182,6 +195,7 @@ Other targets:
 | `make partition-signoff` | a whole sign-off run of the partition |
 | `make top-signoff` | a whole sign-off run of the top |
 | `make signoff` | both levels from the checkout, both whole sign-off runs and every project script |
+| `make port-budget` | the top's and the partition's shares of every partition pin, and the margins at the current budgets |
 | `make figures`, `make flat-timing` | the project's clock, hold, pixel-bus and footprint figures, and flat timing |
 | `make checks` | scan shift and reset X simulations on both levels, with their bad cases |
 | `make floorplan-check` | utilization and channel widths of both levels, with its bad cases |
