@@ -80,6 +80,7 @@ both levels rebuilt, build 3                            4:47  partition +0.398 a
 partition sign-off, ``--only timing``, build 3          2:21  PASS, setup +0.432, hold +0.043
 ``make port-budget``, each build                        0:22  figures as above
 ``make flat-timing``, build 3                           0:16  PASS at both corners
+top sign-off, ``--only slack,electrical``, build 3      2:01  PASS, setup +0.214, hold +0.081
 ======================================================  ====  ==================================================
 
 Times are minutes and seconds at four threads, and slack is in ns. A
@@ -93,6 +94,10 @@ of the three timing runs::
     figures: period_ns=6.451 setup_slack_ns=0.55002 hold_slack_ns=0.058873 timed_endpoints=24289 exceptions=4 excepted_endpoints=228 max_delays_ns=14
     figures: period_ns=6.451 setup_slack_ns=0.28773 hold_slack_ns=0.044825 timed_endpoints=24289 exceptions=4 excepted_endpoints=228 max_delays_ns=14
     figures: period_ns=6.451 setup_slack_ns=0.43212 hold_slack_ns=0.043119 timed_endpoints=24289 exceptions=4 excepted_endpoints=228 max_delays_ns=14
+
+Both levels built again from commit ``496f9c7``, whose constraints differ
+from those of ``1267ed7`` in two comments only, gave the same DEF at both
+levels in 5:18. A build therefore moves only where its inputs change.
 
 The partition's worst setup path in builds 2 and 3 lies inside the
 partition (``plane[0]`` to a lane's ``delta0[10]``, then a lane's
@@ -120,9 +125,11 @@ What failed or went unchecked
 * The hold margins on each side are small: 0.062 ns at the top for
   ``geo_*`` and 0.036 ns in the partition for ``fp_*`` at the fast corner.
   The minimum budgets stay at 0.0 ns.
-* No whole sign-off run was made on builds 2 or 3, and the top's sign-off
-  was not run at all. The README's figures, the route and sign-off records
-  and the figures record are of build 1.
+* No whole sign-off run was made on builds 2 or 3. The top's sign-off ran
+  only its slack and electrical checks on build 3 (setup +0.214 ns and hold
+  +0.081 ns on the views, against +0.245 and +0.099 ns on build 1's whole
+  run). The README's figures, the route and sign-off records and the
+  figures record are of build 1.
 * The measurement reads the flow's extraction, which counts the metal fill,
   where sign-off's leaves it out.
 * An output's top share counts from the reference register's early clock,

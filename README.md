@@ -149,8 +149,9 @@ Open (each miss of a sign-off check stands in `signoff/pending`):
   below its sign-off, whose extraction leaves the fill out; the top's
   ECO resized 5 cells to bring 7 ends up to the margin.
 * The layouts with the new port budgets passed the partition's sign-off
-  timing checks (setup +0.432 ns, hold +0.043 ns) and flat timing, but no
-  whole sign-off run of either level. The figures above and the route,
+  timing checks (setup +0.432 ns, hold +0.043 ns), the top's slack and
+  electrical checks (setup +0.214 ns, hold +0.081 ns) and flat timing, but
+  no whole sign-off run of either level. The figures above and the route,
   sign-off and figure records are of the layouts before them.
   `drain_valid` leaves 0.33 to 0.81 ns over its whole path, less than the
   top's share of it moved between builds, and `scan_in` keeps 0.149 ns
