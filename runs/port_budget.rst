@@ -64,6 +64,30 @@ group                budget  build 1          build 2          build 3
 The table of margins on build 3 is in the specification, section Port
 budgets. ``drain_data`` includes ``drain_last``.
 
+The top's share in each placement on build 3, slow and fast, in ns
+(functional mode):
+
+=================  =============  =============  =============  =============
+group              north-west     north-east     south-west     south-east
+=================  =============  =============  =============  =============
+``fp_*``           1.594 / 0.077  2.276 / 0.158  2.510 / 0.161  2.483 / 0.286
+``geo_*``          1.345 / 0.163  1.145 / 0.062  3.507 / 0.572  3.490 / 0.538
+``ctl_*`` inputs   1.482 / 0.201  1.044 / 0.137  2.303 / 0.598  2.274 / 0.561
+``drain_credit``   0.799 / 0.250  0.403 / 0.113  1.529 / 0.558  1.720 / 0.642
+``ctl_*`` outputs  3.484 / 0.374  3.576 / 0.372  3.575 / 0.626  3.795 / 0.701
+``drain_valid``    3.022 / 0.425  3.474 / 0.557  4.526 / 1.054  4.817 / 0.766
+``drain_data``     2.318 / 0.355  2.849 / 0.459  3.391 / 0.673  4.001 / 0.720
+``scan_in``        4.223 / 0.385  4.851 / 0.471  4.546 / 0.351  4.720 / 0.598
+``scan_out``       4.212 / 0.445  4.318 / 0.494  4.199 / 0.334  3.930 / 0.440
+``rst_n``          2.025 / --     2.599 / --     1.932 / --     1.962 / --
+=================  =============  =============  =============  =============
+
+The south placements set the worst top share of the geometry, control and
+drain groups, by up to 2.4 ns over the north ones, and the north-east one
+those of ``scan_in``, ``scan_out`` and ``rst_n``. Why the south paths are
+longer was not looked into.
+
+
 Runs
 ----
 
