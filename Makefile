@@ -7,6 +7,7 @@ include checks.mk
 -include figures.mk
 -include flat.mk
 include handoff.mk
+include budget.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c

@@ -54,22 +54,37 @@ set functional_inputs [get_ports {fp_* geo_* ctl_start ctl_first ctl_pitch* ctl_
 set_input_delay {*}$outside -max 4.0 $functional_inputs
 set_input_delay {*}$outside -min 0.0 $functional_inputs
 
-# Status and drain outputs
-set functional_outputs [get_ports {ctl_taken ctl_released ctl_busy drain_valid drain_last drain_data*}]
-set_output_delay {*}$outside -max 4.0 $functional_outputs
-set_output_delay {*}$outside -min 0.0 $functional_outputs
+# Drain data outputs
+# The top's FIFO write path behind drain_data takes up to 4.0 ns of the period.
+set drain_outputs [get_ports {drain_last drain_data*}]
+set_output_delay {*}$outside -max 4.3 $drain_outputs
+set_output_delay {*}$outside -min 0.0 $drain_outputs
+
+# Status outputs
+# ctl_busy feeds the top's issue cycle counter, up to 4.5 ns of the period.
+set status_outputs [get_ports {ctl_taken ctl_released ctl_busy}]
+set_output_delay {*}$outside -max 4.8 $status_outputs
+set_output_delay {*}$outside -min 0.0 $status_outputs
+
+# Drain handshake output
+# drain_valid feeds the top's FIFO write and credit logic, up to 5.1 ns of the period.
+set_output_delay {*}$outside -max 5.2 [get_ports drain_valid]
+set_output_delay {*}$outside -min 0.0 [get_ports drain_valid]
 
 # Scan chains
-# In shift the top's chain wiring crosses the die from its west edge, so a
-# quarter of the shift period is left outside the partition.
+# The top's chain wiring from its west-edge scan ports takes up to 4.8 ns
+# (scan_in) and 4.5 ns (scan_out) in functional use, and 1.9 ns beyond the
+# top's own 10.0 ns scan budget in shift.
 if {$mode eq "func"} {
-  set scan_budget 4.0
+  set scan_in_budget 5.0
+  set scan_out_budget 4.7
 } else {
-  set scan_budget 10.0
+  set scan_in_budget 13.0
+  set scan_out_budget 13.0
 }
-set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$outside -max $scan_in_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # Reset
