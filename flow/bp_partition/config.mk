@@ -25,6 +25,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(PARTITION_FLOW)/outline.tcl
+# Core width frozen with the RTL at aaf1da0 (62% starting utilization then)
+export PARTITION_CORE_WIDTH_UM = 1370.40
 export POST_FLOORPLAN_TCL = $(PARTITION_FLOW)/scan_swap.tcl
 export MAKE_TRACKS = $(PARTITION_FLOW)/tracks.tcl
 export MACRO_PLACEMENT_TCL = $(PARTITION_FLOW)/macros.tcl

@@ -67,6 +67,17 @@ set core_area [expr {$cell_area / $utilization + $macro_area + $halo_area}]
 set core_width_um [expr {$core_area / $core_height_um}]
 set core_width [expr {$site_width * int(ceil($core_width_um * $dbu / $site_width))}]
 
+# Hold the core at the width frozen with the RTL, which the outline goal and the
+# top's floorplan take as given, so that a change of constraints or synthesis
+# moves the utilization and never the outline
+set frozen_width [expr {round($::env(PARTITION_CORE_WIDTH_UM) * $dbu)}]
+if {$frozen_width % $site_width} {
+  error "outline: frozen core width $::env(PARTITION_CORE_WIDTH_UM) um is no multiple of the site"
+}
+puts "outline: core width [microns $core_width] um at $utilization utilization, held at the frozen [microns $frozen_width] um"
+set utilization [format %.4f [expr {$cell_area / ($frozen_width / double($dbu) * $core_height_um - $macro_area - $halo_area)}]]
+set core_width $frozen_width
+
 set core_llx $margin_x
 set core_lly $margin_y
 set core_urx [expr {$core_llx + $core_width}]

@@ -26,6 +26,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # Floorplan: outline from the synthesized area
 export PRE_FLOORPLAN_TCL     = $(TOP_FLOW_DIR)/outline.tcl
 export TOP_SPINE_UTILIZATION = 0.65
+# Spine width frozen with the RTL at aaf1da0 (65% then)
+export TOP_SPINE_WIDTH_UM   = 596.16
 export TOP_CHANNEL_LAYERS    = Metal3 Metal5
 export TOP_CHANNEL_TRACK_USE = 0.6
 export TOP_CHANNEL_MAX_UM    = 40

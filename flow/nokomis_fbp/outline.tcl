@@ -93,6 +93,13 @@ set cell_room [expr {($cell_area + $scan_growth) / $::env(TOP_SPINE_UTILIZATION)
 set spine_least [expr {2 * ($sram_short + $::env(TOP_SPINE_LEAST_STRIP_UM))}]
 set spine_width [expr {max(($cell_room + $sram_block) / $core_height, $spine_least)}]
 set spine_width [snap_up $spine_width [expr {2 * $site_width}]]
+
+# Hold the spine at the width frozen with the RTL, which the outline goal takes
+# as given, so that a change of synthesis moves the spine's utilization and
+# never the die
+puts [format "outline: spine %.2f um wide from the cells, held at the frozen %.2f um" \
+  $spine_width $::env(TOP_SPINE_WIDTH_UM)]
+set spine_width $::env(TOP_SPINE_WIDTH_UM)
 set ::top_spine_width $spine_width
 
 set die_width [expr {2 * $margin_x + 2 * $partition_width + $spine_width}]
