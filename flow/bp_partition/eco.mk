@@ -1,13 +1,11 @@
 # bp_partition timing ECO settings (make partition-eco)
 
-# Sign-off extracts the slow corner with the maximum and the fast corner with
-# the minimum wire values, about 11% either side of the flow's nominal rules.
-# On the repaired layout the flow's extracted slack read 0.115 ns better in
-# setup and 0.011 ns better in hold than sign-off's (+0.430 and +0.107 ns
-# against +0.315 and +0.096 ns), so the ECO repairs on the flow's extraction
-# to these margins.
-PARTITION_ECO_SETUP_MARGIN = 0.35
-PARTITION_ECO_HOLD_MARGIN = 0.05
+# The margins cover how much better the flow's extraction reads the
+# endpoints that sign-off finds worst (scripts/extraction_gap.py, 100
+# endpoints, on the layouts of flow 1b8aa1b): up to 0.125 ns in setup at the
+# slow corner and 0.074 ns in hold at the fast one.
+PARTITION_ECO_SETUP_MARGIN = 0.13
+PARTITION_ECO_HOLD_MARGIN = 0.08
 # The scan links keep the margin that they got after the tree.
 PARTITION_ECO_SCAN_HOLD_MARGIN = 0.05
 

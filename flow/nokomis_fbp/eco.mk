@@ -1,10 +1,11 @@
 # nokomis_fbp timing ECO settings (make top-eco)
 
-# The same margins as the partition's ECO: sign-off extracts the slow corner
-# with the maximum and the fast corner with the minimum wire values, about
-# 11% either side of the flow's nominal rules.
-TOP_ECO_SETUP_MARGIN = 0.35
-TOP_ECO_HOLD_MARGIN = 0.1
+# The margins cover how much better the flow's extraction reads the
+# endpoints that sign-off finds worst (scripts/extraction_gap.py, 100
+# endpoints, on the layouts of flow 1b8aa1b): up to 0.291 ns in setup at the
+# slow corner and 0.085 ns in hold at the fast one.
+TOP_ECO_SETUP_MARGIN = 0.30
+TOP_ECO_HOLD_MARGIN = 0.09
 TOP_ECO_SCAN_HOLD_MARGIN = 0.05
 
 # The clock trunk, its branches and the balance delays stay as built.
