@@ -517,8 +517,10 @@ flops of every SRAM output sit in short strips beside its pins, and a soft
 placement blockage keeps other logic out of the projection band between the
 strips, so that the band's wires have room.
 
-The sizes follow from the first synthesis (``LANES`` = 2) and are rederived
-at every synthesis:
+The sizes follow from the first synthesis (``LANES`` = 2). Since the RTL
+freeze the partition's core width is held at 1,370.40 um and the spine's
+width at 596.16 um, so a change of constraints or synthesis moves the
+utilization and never the outline that the outline goals take as given:
 
 ==========================  ==================================================
 item                        size
@@ -542,6 +544,14 @@ horizontal Metal3 and Metal5 tracks. The east partitions keep the same rows,
 so the four partitions are symmetric about the middle channel and the spine.
 The die has 1.6% of margin to its limit, so any growth of the top's logic must
 come from the spine's utilization, never from the partitions' 62%.
+
+The project's floorplan check holds the placed partition to 70% utilization:
+the starting 62% plus 8 points for the scan flops, the tie cells of the
+registers without reset, the clock tree and timing repair, which add 7 to 10
+points on blocks of this kind. The placed partition stands at about 81%,
+because scan alone takes each flop from 49 to 64 um2 and a sixth of the
+partition's cells are flops. The bar is not moved to meet the layout, so the
+miss stays listed.
 
 Power
 ~~~~~
@@ -604,3 +614,30 @@ long wires with many vias up to three times too fast.
 
 The ``pix_clk`` tree balances both stations and ``pix_clk_out``, so the
 downstream consumer's clock arrives at the tree's mean latency.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+The timing ECO of each level repairs on the flow's extraction, which reads
+the wires with the platform's single set of nominal rules and counts the
+metal fill. Sign-off extracts the slow corner with the maximum and the fast
+corner with the minimum wire values and leaves the fill out. Each ECO margin
+is therefore the largest amount by which the flow reads an endpoint better
+than sign-off does, taken over the 100 endpoints that sign-off finds worst,
+and rounded up to 10 ps. ``scripts/extraction_gap.py`` gives these figures
+from the endpoint slacks that ``scripts/extraction_slack.tcl`` writes under
+each extraction of one layout. On the layouts of flow commit ``1b8aa1b``:
+
+=============  ======  ====================  ====================  ======
+level          check   flow better, mean     flow better, largest  margin
+=============  ======  ====================  ====================  ======
+partition      setup   0.034 ns              0.125 ns              0.13 ns
+partition      hold    0.004 ns              0.074 ns              0.08 ns
+top            setup   0.106 ns              0.291 ns              0.30 ns
+top            hold    0.007 ns              0.085 ns              0.09 ns
+=============  ======  ====================  ====================  ======
+
+Setup is compared at the slow corner and hold at the fast one, in the
+functional mode. The scan links keep a hold margin of 0.05 ns of their own,
+which this comparison does not cover, since their ends are timed only in
+shift.
