@@ -30,7 +30,7 @@ yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(1))))]
 
 # Write an eqcheck job: $(1) job file, $(2) reference, $(3) netlist, $(4) top,
 # $(5) clocks, $(6) constants as a map, $(7) stages folder, $(8) liberty files,
-# $(9) reset as a map.
+# $(9) reset as a map, $(10) the wall-clock budget in seconds (3600 if empty).
 # Registers are free, because synthesis drops register bits that nothing reads
 # and one-hot registers that reset to 1 are stored inverted (the library's only
 # flop with a set pin is a scan flop). The control rule is off because that
@@ -55,7 +55,7 @@ define eqcheck_job
 	  "constants: $(6)" \
 	  "hints: ['$(7)']" \
 	  "threads: $(THREADS)" \
-	  "budget_wall_s: 3600" \
+	  "budget_wall_s: $(or $(10),3600)" \
 	  "report_json: report.json" \
 	  "log_file: eqcheck.log" >$(1)
 endef
