@@ -5,6 +5,8 @@ SYNTH_EXE   := /usr/local/bin/gatesyn
 SYNTH_TCL   := $(CURDIR)/tools/synth.tcl
 SYNTH_CMD    = $(SYNTH_EXE) --run-record $(1)/run.json $(SYNTH_TCL)
 SYNTH_REF    = $(SYNTH_EXE) ref
+# A reference of the RTL: $(1) top, $(2) liberty files, $(3) output, $(4) sources
+SYNTH_REF_CMD = $(SYNTH_REF) --top $(1) $(foreach lib,$(2),--lib $(lib)) -o $(3) $(4)
 
 # Place and route: the stock flow runs on this binary
 export OPENROAD_EXE := /usr/local/bin/laypnr
@@ -19,6 +21,8 @@ export CTS_BOUNDS := -max_skew 0.2 -max_sink_slew 0.2
 
 # Equivalence
 EQCHECK_EXE := /usr/local/bin/eqcheck
+# Run the job in the current folder
+EQCHECK_CMD  = $(EQCHECK_EXE) --config job.yaml
 
 # Pin every tool run to a share of the machine
 THREADS ?= 4
