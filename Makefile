@@ -4,6 +4,7 @@ include tools/tools.mk
 -include flow/top.mk
 include ci.mk
 include checks.mk
+include mutants.mk
 -include figures.mk
 -include flat.mk
 
