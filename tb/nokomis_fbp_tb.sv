@@ -843,6 +843,54 @@ module nokomis_fbp_tb;
     end
   endtask
 
+  // Release the APB reset while the core is held in reset, and start an
+  // access at once. The APB half's own two-flop synchronizer holds it in reset
+  // through the first two apb_clk edges, and its core-down synchronizer, which
+  // that reset clears, reports the core reset two edges later, so the access
+  // is answered with pslverr at the fifth edge and seen at the sixth.
+  localparam int APB_RELEASE_EDGES = 6;
+
+  task automatic apb_release_core_down();
+    int edges;
+    #(period_ns * 0.61);
+    rst_n = 1'b0;
+    core_reset_state();
+    repeat (8) @(posedge clk);
+    for (int step = 0; step < 5; step++) begin
+      @(posedge apb_clk);
+      #(2.9);
+      apb_rst_n = 1'b0;
+      repeat (2) @(posedge apb_clk);
+      #(1.3 + 4.1 * step);
+      apb_rst_n = 1'b1;
+
+      // Start the setup phase at the release itself
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite <= 1'b0;
+      apb_paddr <= REG_ID;
+      @(posedge apb_clk);
+      apb_penable <= 1'b1;
+      edges = 1;
+      do begin
+        @(posedge apb_clk);
+        edges++;
+      end while (!apb_pready && edges < 40);
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+      $display("APB release %0d in the core reset: pready at edge %0d, pslverr %0d", step, edges, apb_pslverr);
+      if (edges != APB_RELEASE_EDGES || apb_pslverr !== 1'b1 || apb_prdata !== '0)
+        fail($sformatf("access at the APB release in the core reset: pready at edge %0d (expected %0d), pslverr %b, prdata %h",
+                       edges, APB_RELEASE_EDGES, apb_pslverr, apb_prdata));
+      repeat (3) @(posedge apb_clk);
+    end
+
+    // Release the core and wait out its quiet cycles and the APB half's synchronizer
+    #(period_ns * 0.37);
+    rst_n = 1'b1;
+    repeat (40) @(posedge clk);
+  endtask
+
   // Reset the pixel stations in mid-traffic
   task automatic pixel_resets();
     for (int step = 0; step < 6; step++) begin
@@ -900,6 +948,8 @@ module nokomis_fbp_tb;
           core_reset_phases(16, 10.0, 1'b1);
         else if (test == "bridge")
           core_reset_phases(32, 25.0, 1'b0);
+        else if (test == "apb_reset" && segment_word(segment, 11) == 1)
+          apb_release_core_down();
         else if (test == "apb_reset" && segment_word(segment, 4) != 0)
           apb_reset_busy();
         else if (test == "apb_reset")

@@ -779,6 +779,14 @@ def apb_reset():
     run.segment(bp=True)
     header, rows = covering_header(planes, 11, 956, 24)
     run.footprint(header, random_words(rng, rows * header.pitch, 3000))
+
+    # Accesses at the APB release while the bench holds the core in reset
+    run.segment(bp=True, bench=True)
+    run.param(1)
+    run.core_reset()
+    run.segment(bp=False)
+    for address in (model.REG_MODE, model.REG_PROJ_COUNT, model.REG_IRQ_ENABLE, model.REG_TILES):
+        run.read(address)
     return run
 
 
