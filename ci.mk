@@ -8,13 +8,15 @@ CI_OUT := build/ci
 ci: ci-function ci-flow ci-layout ci-early ci-checks
 	@echo "ci: every check passed or stands in signoff/pending"
 
-# Check the lock, the design description, the bench, coverage and mutants
+# Check the lock, the design description, the bench, coverage and mutants,
+# and prove that the partition's surviving mutant changes no output
 ci-function:
 	mkdir -p $(CI_OUT)
 	signoff run signoff/nokomis_fbp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(CI_OUT)/nokomis_fbp_function
 	signoff run signoff/bp_partition.toml --only lock,design,bench -j $(THREADS) \
 	  --out $(CI_OUT)/bp_partition_function
+	$(MAKE) --no-print-directory mutant-proofs
 
 # Build both levels at full size through routing and GDS, with equivalence
 ci-flow:

@@ -63,3 +63,5 @@ bp_partition_inpins,bp_partition,eco,aaf1da0,0.575,0.000,0.026,,0,606639,,flow 4
 nokomis_fbp_inpins,nokomis_fbp,eco,aaf1da0,0.444,0.000,0.102,,0,738577,,flow 4c4a711 at 4 threads on the views of the partition with its input buffers at its pins: before the ECO +0.149/+0.102 ns; ECO resizes 17 cells and adds 821 buffers; 128 pins at limits in the ECO (SRAM read-data capacitance); 268 hold cells (0.38%); flow's extracted report; sign-off setup +0.278 ns and hold +0.094 ns
 bp_partition_fill,bp_partition,eco,aaf1da0,0.543,0.000,0.027,,0,606639,,"flow 1b8aa1b at 4 threads: the layout of bp_partition_inpins with metal fill on Metal1 to TopMetal1 (DEF equal but for its FILLS); the flow's extraction counts the fill (+0.575/+0.026 ns without it); sign-off's figures unchanged (setup +0.550, hold +0.059 ns) in runs/bp_partition_signoff.rst"
 nokomis_fbp_fill,nokomis_fbp,eco,aaf1da0,0.390,0.000,0.110,,0,723526,,"flow 1b8aa1b at 4 threads on the views of the filled partition, with the top's own metal fill: before the ECO +0.257/+0.109 ns; ECO buffers 8 nets for slew and resizes 5 cells; 128 pins at limits in the ECO (SRAM read-data capacitance); 225 hold cells (0.39%); flow's extracted report; sign-off setup +0.245 ns and hold +0.099 ns, density M2.j open at 33.37% in runs/nokomis_fbp_signoff.rst"
+bp_partition_signoff_mutants,bp_partition,signoff,aaf1da0,,,,,,,,"bench coverage mutants on the bench with the apb_reset run's segment at the APB release (-j 4, 2 minutes): mutants 29 of 30 and 20 of 20; survivor 4 proved to change no output of the control and window by make mutant-proofs (54 s)"
+nokomis_fbp_signoff_mutants,nokomis_fbp,signoff,aaf1da0,,,,,,,,"bench coverage mutants on the same bench (-j 4, 6 minutes): mutants 29 of 30 (28 before) and 19 of 20; survivor 18 caught by apb_reset; survivors 20 and 97 open, their proofs with the lanes undecided within 600 s"

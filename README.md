@@ -59,7 +59,7 @@ figures that sign-off recorded from these layouts.
 | footprint in the banks within 5 cycles | 3 cycles | `runs/figures.rst`, 1b8aa1b |
 | exactly two pixel-bus stations | two stations of 144 bits, two register stages | `runs/figures.rst`, 1b8aa1b |
 | flat timing within 150 ps of the partition model | met at both corners: worst data pin 15 ps (slow) and 9 ps (fast), clock tree paths within 86 ps | `runs/flat_timing.rst`, 1b8aa1b and scripts 790253d |
-| bench, coverage, mutants | pass at both levels: 100% of lines and branches; one partition mutant survives (see Open) | sign-off, 1b8aa1b |
+| bench, coverage, mutants | pass at both levels: 100% of lines and branches; mutants 29 of 30 at both levels, 20 of 20 and 19 of 20 in control logic; the partition's survivor is proved harmless, the top's two are open (see Open) | sign-off, run record Mutant survivors |
 | equivalence | both routed netlists proved equal to the RTL | sign-off's equiv check, 1b8aa1b; `make partition-eqcheck`, `make top-eqcheck` in CI |
 
 ## Closed and open
@@ -130,12 +130,16 @@ Open (each miss of a sign-off check stands in `signoff/pending`):
   the 7 mm2 outline.
 * The placed partition stands at 81.0% utilization, above the 70% that the
   project's floorplan check holds a placed partition to.
-* One mutant of the partition survives: a window record's valid bit stuck at
-  1 where `step_ready` reads it. No test kills it, and the RTL suggests that
-  it cannot change the ports, which is not proved: an equivalence run of
-  the mutated partition against the RTL had not decided after 30 minutes and
-  was stopped. At the top, survivors 18,
-  20 and 97 stay as the bench's history gives them.
+* Two mutants of the top survive sign-off's mutant check: one window word's
+  clock gate with its clock inverted (20), and extra reads of the odd
+  projection bank at words outside the footprint (97). Neither reaches a
+  lane as far as the RTL shows, and the bench cannot see a bank's pins, but
+  their proofs on the control, window and lanes ended undecided within 600 s,
+  so both are open. The partition's survivor (a window record's valid bit
+  stuck at 1 where `step_ready` reads it) is proved to change no output of
+  the control and window (`make mutant-proofs`), and the top's survivor 18
+  (the APB reset synchronizer bypassed) is now caught by the `apb_reset`
+  run. See the run record Mutant survivors.
 * The ECO's setup margin of 0.35 ns was set from sign-off's figures while
   the flow still read vias at 2 ohm, and was not tuned again. On the
   current layouts the flow's extracted setup reads +0.390 ns against
@@ -184,5 +188,6 @@ Other targets:
 | `make signoff` | both levels from the checkout, both whole sign-off runs and every project script |
 | `make figures`, `make flat-timing` | the project's clock, hold, pixel-bus and footprint figures, and flat timing |
 | `make checks` | scan shift and reset X simulations on both levels, with their bad cases |
+| `make mutant-proofs` | the proof of the partition's surviving mutant on its control and window, with a mutant that must fail it |
 | `make floorplan-check` | utilization and channel widths of both levels, with its bad cases |
 | `tests/run_lanes.sh 4` | the testbench on the partition built with `LANES` = 4 |
