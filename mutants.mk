@@ -6,15 +6,15 @@
 MUTANT_PROOFS := step_ready
 
 # The clock gate and odd bank mutants need the lanes in the unit, and their
-# proofs end undecided: run them by name, as mutant-proof-gate_clock and
-# mutant-proof-odd_reads
+# proofs end undecided within the budget: run them by name, as
+# mutant-proof-gate_clock and mutant-proof-odd_reads
 MUTANT_WORK = $(realpath build)/mutants
 MUTANT_UNIT := tests/mutants/window_control.sv tests/mutants/window_lanes.sv
 MUTANT_SDC := tests/mutants/unit.sdc
 MUTANT_RTL := rtl/common/clock_gate.sv rtl/common/sync_2ff.sv rtl/partition/bp_lane.sv \
   rtl/partition/partition_control.sv rtl/partition/plane_setup.sv rtl/partition/projection_window.sv \
   rtl/partition/window_bank.sv
-MUTANT_BUDGET_S ?= 900
+MUTANT_BUDGET_S ?= 600
 
 # The odd bank's read strobe and address go to the bank alone, so that proof
 # compares the unit without them

@@ -79,8 +79,9 @@ which the APB reset clears, and one to answer. The bench sees ``apb_pready``
 at the sixth edge and fails on any other. On the RTL every release gave the
 sixth edge. With mutant 18 built in (sign-off's mutated top,
 ``+signoff_mutant=18``) every release gave the fourth, and the run failed.
-The segment adds 2 us of simulated time to the run (97 to 99 us), well
-under a second of the bench's 11.4 s over its twelve runs.
+The segment adds 2 us of simulated time to the run (97 to 99 us), about
+2%. The run took 0.6 to 1.0 s of wall time in these sign-off runs before and
+after, as the machine's load varied, out of 11 to 13 s for all twelve runs.
 
 The bench already has twelve runs, sign-off's maximum, so the case is a
 segment of the existing ``apb_reset`` run rather than a run of its own. Its
