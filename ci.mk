@@ -30,7 +30,7 @@ define ci_step
 endef
 
 CI_STEPS := ci-partition-flow ci-function-top ci-function-partition ci-top-flow ci-top-layout \
-  ci-partition-layout ci-partition-equivalence ci-top-equivalence ci-partition-early ci-top-early ci-checks
+  ci-mutant-proofs ci-partition-layout ci-partition-equivalence ci-top-equivalence ci-partition-early ci-top-early ci-checks
 
 .PHONY: ci ci-steps ci-function ci-flow ci-layout ci-early $(CI_STEPS)
 
@@ -45,7 +45,7 @@ ci:
 ci-steps: $(CI_STEPS)
 
 # Groups of steps, as they can be run by hand
-ci-function: ci-function-top ci-function-partition
+ci-function: ci-function-top ci-function-partition ci-mutant-proofs
 ci-flow: ci-partition-flow ci-partition-equivalence ci-top-flow ci-top-equivalence
 ci-layout: ci-partition-layout ci-top-layout
 ci-early: ci-partition-early ci-top-early
@@ -58,6 +58,10 @@ ci-function-top:
 ci-function-partition:
 	$(call ci_step,function_partition,signoff run signoff/bp_partition.toml --only $(CI_FUNCTION_CHECKS) \
 	  -j $(CI_THREADS) --out $(CI_OUT)/bp_partition_function)
+
+# Prove that the partition's surviving mutant changes no output of its unit
+ci-mutant-proofs:
+	+$(call ci_step,mutant_proofs,$(CI_MAKE) mutant-proofs)
 
 # Build the partition through routing, the timing ECO, metal fill and GDS,
 # then its views, which are all that the top's flow reads of it but the GDS

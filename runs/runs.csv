@@ -67,3 +67,5 @@ bp_partition_budget,bp_partition,eco,aaf1da0,0.381,0.000,0.042,,0,603382,,"const
 nokomis_fbp_budget,nokomis_fbp,eco,aaf1da0,0.291,0.000,0.089,,0,731650,,"at 4 threads on the views of bp_partition_budget (build 2 of runs/port_budget.rst): 272 hold cells (0.48%); flow's extracted report; no sign-off run"
 bp_partition_budget2,bp_partition,eco,aaf1da0,0.398,0.000,0.042,,0,598313,,"constraints of 1267ed7 at 4 threads (build 3 of runs/port_budget.rst): 819 hold cells (1.45%); flow's extracted report; sign-off timing setup +0.432 and hold +0.043 ns"
 nokomis_fbp_budget2,nokomis_fbp,eco,aaf1da0,0.381,0.000,0.105,,0,735883,,"at 4 threads on the views of bp_partition_budget2 (build 3 of runs/port_budget.rst): 223 hold cells (0.28%); flow's extracted report; flat timing passes at both corners; no sign-off run"
+bp_partition_signoff_mutants,bp_partition,signoff,aaf1da0,,,,,,,,"bench coverage mutants on the bench with the apb_reset run's segment at the APB release (-j 4, 2 minutes): mutants 29 of 30 and 20 of 20; survivor 4 proved to change no output of the control and window by make mutant-proofs (54 s)"
+nokomis_fbp_signoff_mutants,nokomis_fbp,signoff,aaf1da0,,,,,,,,"bench coverage mutants on the same bench (-j 4, 6 minutes): mutants 29 of 30 (28 before) and 19 of 20; survivor 18 caught by apb_reset; survivors 20 and 97 open, their proofs with the lanes undecided within 600 s"

@@ -4,6 +4,9 @@
 SYNTH_EXE   := /usr/local/bin/gatesyn
 SYNTH_TCL   := $(CURDIR)/tools/synth.tcl
 SYNTH_CMD    = $(SYNTH_EXE) --run-record $(1)/run.json $(SYNTH_TCL)
+SYNTH_REF    = $(SYNTH_EXE) ref
+# A reference of the RTL: $(1) top, $(2) liberty files, $(3) output, $(4) sources
+SYNTH_REF_CMD = $(SYNTH_REF) --top $(1) $(foreach lib,$(2),--lib $(lib)) -o $(3) $(4)
 
 # Place and route: the stock flow runs on this binary
 export OPENROAD_EXE := /usr/local/bin/laypnr
@@ -41,7 +44,7 @@ yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(1))))]
 
 # Write an equivalence job: $(1) job file, $(2) reference, $(3) netlist, $(4) top,
 # $(5) clocks, $(6) constants as a map, $(7) stages folder, $(8) liberty files,
-# $(9) reset as a map.
+# $(9) reset as a map, $(10) the wall-clock budget in seconds (3600 if empty).
 # Registers are free, because synthesis drops register bits that nothing reads
 # and one-hot registers that reset to 1 are stored inverted (the library's only
 # flop with a set pin is a scan flop). The control rule is off because that
@@ -66,7 +69,7 @@ define equiv_job
 	  "constants: $(6)" \
 	  "hints: ['$(7)']" \
 	  "threads: $(THREADS)" \
-	  "budget_wall_s: 3600" \
+	  "budget_wall_s: $(or $(10),3600)" \
 	  "report_json: report.json" \
 	  "log_file: $(EQUIV_LOG)" >$(1)
 endef
