@@ -264,3 +264,18 @@ $(TOP_ROUTED): $(TOP_FINAL)/6_final.odb $(TOP_FLOW)/route_report.tcl $(CURDIR)/f
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl
 	convert $(TOP_DIR)/routed/nokomis_fbp_route.png -colors 32 PNG8:$(TOP_DIR)/routed/nokomis_fbp_route_small.png
 	@echo "top-routed: wrote $(TOP_DIR)/routed/nokomis_fbp_route_small.png for the run record"
+
+# Metal density by floorplan region of the finished die, a diagnostic that judges nothing
+DENSITY_DIR := $(TOP_DIR)/density
+DENSITY_LAYERS ?= Metal2
+PYTHON_EXE ?= python3
+DENSITY_LEFS = $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) $(TOP_PARTITION_LEF)
+
+.PHONY: density-regions
+density-regions:
+	mkdir -p $(DENSITY_DIR)
+	for layer in $(DENSITY_LAYERS); do \
+	  $(PYTHON_EXE) scripts/density_regions.py $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.def \
+	    $(PARTITION_FINAL)/6_final.def $(DENSITY_LEFS) --layer $$layer | tee $(DENSITY_DIR)/$$layer.txt; \
+	done
