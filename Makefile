@@ -142,11 +142,15 @@ $(PARTITION_FINAL)/5_route.odb: $(PARTITION_RESULTS)/5_route.odb flow/eco.tcl fl
 
 # Final report, extraction and GDS of the repaired layout. The finishing step
 # draws the metal fill of flow/bp_partition/fill.json into the database, so
-# that the DEF and the GDS both carry it.
-PARTITION_METAL_FILL = USE_FILL=1 FILL_CONFIG=$(CURDIR)/flow/bp_partition/fill.json
+# that the DEF and the GDS both carry it, from the outline less each layer's
+# space to it (flow/fill_outline.tcl).
+FILL_HOOKS = flow/fill_outline.tcl flow/fill_groups.py
+PARTITION_METAL_FILL = USE_FILL=1 FILL_CONFIG=$(CURDIR)/flow/bp_partition/fill.json \
+  PRE_DENSITY_FILL_TCL=$(CURDIR)/flow/fill_outline.tcl
 partition-final: $(PARTITION_FINAL)/6_final.gds
 
-$(PARTITION_FINAL)/6_final.gds $(PARTITION_FINAL)/6_final.odb &: $(PARTITION_FINAL)/5_route.odb flow/bp_partition/fill.json
+$(PARTITION_FINAL)/6_final.gds $(PARTITION_FINAL)/6_final.odb &: $(PARTITION_FINAL)/5_route.odb flow/bp_partition/fill.json \
+  $(FILL_HOOKS)
 	$(PARTITION_FLOW_MAKE) FLOW_VARIANT=eco $(PARTITION_METAL_FILL) do-finish || { \
 	  echo "partition-final: extraction refused the routed layout, so the final report uses global-route estimates"; \
 	  $(PARTITION_FLOW_MAKE) FLOW_VARIANT=eco $(PARTITION_METAL_FILL) RCX_RULES= do-6_report; }

@@ -237,12 +237,15 @@ $(TOP_FINAL)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(CURDIR)/flow/eco.tcl $(CU
 
 # The partition's GDS, with its SRAMs, is merged into the top's. The
 # finishing step draws the metal fill of flow/nokomis_fbp/fill.json into the
-# database, so that the DEF and the GDS both carry it.
+# database, so that the DEF and the GDS both carry it, from the outline less
+# each layer's space to it (flow/fill_outline.tcl).
 top-final: $(TOP_FINAL)/6_final.gds
 
-TOP_METAL_FILL = USE_FILL=1 FILL_CONFIG=$(CURDIR)/flow/nokomis_fbp/fill.json
+TOP_FILL_HOOKS := $(CURDIR)/flow/fill_outline.tcl $(CURDIR)/flow/fill_groups.py
+TOP_METAL_FILL = USE_FILL=1 FILL_CONFIG=$(CURDIR)/flow/nokomis_fbp/fill.json \
+  PRE_DENSITY_FILL_TCL=$(CURDIR)/flow/fill_outline.tcl
 
-$(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.odb &: $(TOP_FINAL)/5_route.odb flow/nokomis_fbp/fill.json
+$(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.odb &: $(TOP_FINAL)/5_route.odb flow/nokomis_fbp/fill.json $(TOP_FILL_HOOKS)
 	$(TOP_ORFS) FLOW_VARIANT=eco TOP_PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS)) $(TOP_METAL_FILL) do-finish
 	$(TOP_ORFS) FLOW_VARIANT=eco TOP_PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS)) $(TOP_METAL_FILL) do-gds
 
