@@ -476,13 +476,13 @@ Metal fill
 Each level carries its own metal fill on Metal1 to TopMetal1, and the top
 also on TopMetal2, at the kit's filler sizes and spaces. The fill is drawn
 in the database after the timing ECO, so that the DEF, the flow's
-extraction and the GDS agree; a partition's fill keeps 1 um (3 um on
-TopMetal1) from its edge for the top's wires along it. No Activ or GatPoly
-fill is drawn: both levels meet those density rules with their cells. The
-die's density rules are judged on the whole top. Its global Metal2 density
-is 33.4%, under the kit's minimum of 35%; the miss stands open in the
-README, and the die that integrates the block judges the rule over its
-whole area.
+extraction and the GDS agree. Fill reaches to 1 um (3 um on TopMetal1 and
+TopMetal2) from each level's outline, so that a partition's fill keeps its
+distance from the top's wires along its edge. Metal2 takes shapes from 1 to
+5 um across, to fit the gaps that its vertical wiring leaves. No Activ or
+GatPoly fill is drawn: both levels meet those density rules with their
+cells. The die's density rules are judged on the whole top, where global
+Metal2 reads 37.1% against the kit's minimum of 35%.
 
 Clocking
 ~~~~~~~~

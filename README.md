@@ -19,7 +19,10 @@ whole sign-off run in both modes (SIGNOFF PASS). The top `nokomis_fbp`
 passes every check of a whole run in both modes, LVS and DRC with the
 kit's main, extra and density rules included, but two items: the throughput
 goal, which the locked limit states for `LANES` = 4, and the die's global
-Metal2 density, 33.37% against the kit's 35% (SIGNOFF OPEN, see Open). Flat timing across both levels and every
+Metal2 density, 33.37% against the kit's 35% (SIGNOFF OPEN, see Open).
+The fill of flow commit `defd57c` raises that density to 37.05%, and the
+kit's density deck, run alone on that die, passes every rule; neither
+level's whole sign-off has been run on it yet. Flat timing across both levels and every
 figure of the project's own scripts pass, except the placed partition's
 utilization (see Open). Both levels are built from the checkout by one
 command, through routing, a timing ECO on the routed layout, metal fill and
@@ -113,12 +116,14 @@ Closed:
 
 Open (each miss of a sign-off check stands in `signoff/pending`):
 
-* The die's global Metal2 density is 33.37%, under the kit's minimum of
-  35% (rule M2.j), with fill at the kit's smallest filler width and spaces:
-  in the standard-cell areas Metal2 carries the vertical wiring and pin
-  access, and few of its gaps take a 1 um fill shape with 0.42 um on each
-  side. Metal3 passes by 0.07 points. The partition's own run leaves the
-  density rules out, since they are rules of a die.
+* The die's global Metal2 density was 33.37% in the last whole sign-off
+  run, under the kit's minimum of 35% (rule M2.j). The fill of flow
+  commits `8dfc17d` and `defd57c` reaches the outline of each level and
+  gives Metal2 shapes that fit the gaps of its wiring: the die reads
+  37.05% Metal2 and 36.48% Metal3, and the density deck alone passes
+  (`runs/metal_fill.rst`). The row for M2.j is off `signoff/pending`. The
+  partition's whole sign-off, which the top's names for the partition's
+  GDS, and then the top's must be run again on this layout.
 * Sign-off's extraction leaves the metal fill out: its slack and clock
   figures are those of the layout without fill. The flow's extraction
   counts it, and reads the partition's setup 0.032 ns lower and its clock
