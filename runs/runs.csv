@@ -69,3 +69,9 @@ bp_partition_budget2,bp_partition,eco,aaf1da0,0.398,0.000,0.042,,0,598313,,"cons
 nokomis_fbp_budget2,nokomis_fbp,eco,aaf1da0,0.381,0.000,0.105,,0,735883,,"at 4 threads on the views of bp_partition_budget2 (build 3 of runs/port_budget.rst): 223 hold cells (0.28%); flow's extracted report; flat timing passes at both corners; no sign-off run"
 bp_partition_signoff_mutants,bp_partition,signoff,aaf1da0,,,,,,,,"bench coverage mutants on the bench with the apb_reset run's segment at the APB release (-j 4, 2 minutes): mutants 29 of 30 and 20 of 20; survivor 4 proved to change no output of the control and window by make mutant-proofs (54 s)"
 nokomis_fbp_signoff_mutants,nokomis_fbp,signoff,aaf1da0,,,,,,,,"bench coverage mutants on the same bench (-j 4, 6 minutes): mutants 29 of 30 (28 before) and 19 of 20; survivor 18 caught by apb_reset; survivors 20 and 97 open, their proofs with the lanes undecided within 600 s"
+nokomis_fbp_grt_straps,nokomis_fbp,grt,1b8aa1b,,,,11850,,,,"routability attempt 1 (runs/nokomis_fbp_routability.rst): TopMetal1 straps of the spine at 75.6 um a net; overflow 11737 before; not kept"
+nokomis_fbp_grt_pixel,nokomis_fbp,grt,1b8aa1b,,,,5405,,,,"routability attempt 2: as attempt 1 with the pixel bus held to TopMetal1 from the floorplan; detailed route clean after 48 iterations but the ECO's rounds left hundreds of TopMetal1 spacing markers; not kept"
+nokomis_fbp_grt_reserve,nokomis_fbp,grt,1b8aa1b,,,,4621,,,,"routability attempt 3: global route alone with Metal2 kept at 30% for pin access beside the geometry SRAMs and 50% elsewhere; an estimate, no wire changes; not kept"
+nokomis_fbp_grt_turned,nokomis_fbp,grt,1b8aa1b,,,,17593,,,,"partitions turned (north MX and R180, south R0 and MY) on top of attempt 1's straps; worse; not kept"
+bp_partition_margins,bp_partition,eco,f1b6e1b,0.346,0.000,0.070,,0,599345,,"ECO margins 0.13 ns setup and 0.08 ns hold from scripts/extraction_gap.py, outline frozen, 4 threads: 811 hold cells (1.52%); sign-off slack setup +0.255 and hold +0.054 ns"
+nokomis_fbp_margins,nokomis_fbp,eco,f1b6e1b,0.519,0.000,0.098,20303,0,731044,,"ECO margins 0.30 ns setup and 0.09 ns hold, spine frozen at 596.16 um, 8 threads on the views of bp_partition_margins: 197 hold cells (0.36%); detailed route clean; sign-off slack setup +0.367 and hold +0.099 ns"
