@@ -13,9 +13,9 @@ open items at the end of these notes stand as the README lists them.
 Every table of pins, placements and supply straps below is generated from
 the routed layouts by ``make integration-tables``, which reads each level's
 routed database with the project's own script. Every other figure names the
-run record in ``runs/`` that it comes from. The layouts are those that the
-flow of commit ``1b8aa1b`` builds from the RTL of ``aaf1da0``, with metal fill
-at both levels.
+run record in ``runs/`` that it comes from. The layouts are those of release
+1.0, which ``make THREADS=8 signoff`` built at commit ``d0b4195`` from the RTL
+of ``aaf1da0``, with metal fill at both levels (run record "Release 1.0").
 
 Outline and pins
 ----------------
@@ -135,29 +135,37 @@ every port                 shift   each clock at 40 ns    10.0
 =========================  ======  =====================  ======================
 
 Inside the block, the partition's ports are budgeted between the top's spine
-and the partition. The table below gives the budget as it stands in the
-partition's sign-off configuration, 4.0 ns of the period on the top's side
-of every port in functional mode and the rest in the partition.
+and the partition. Each budget below is the share of the period that the
+partition leaves outside it, taken from the top's routed paths in three
+builds of both levels (specification, section Port budgets). The shares and
+margins are those of the release layouts (``make port-budget``), the top's
+share from its launch register to the partition pin and the partition's from
+the pin to its first or last register, against the partition's mean clock
+arrival.
 
-.. note::
+==================  ======  ============  =================  =============  ============  ==============
+group               mode    budget (ns)   top share, slow /  partition      top margin    partition
+                                          fast (ns)          share (ns)     (ns)          margin (ns)
+==================  ======  ============  =================  =============  ============  ==============
+``fp_*``            func    4.0           2.477 / 0.128      2.092          1.523         0.359
+``geo_*``           func    4.0           4.173 / 0.072      1.667          -0.173        0.784
+``ctl_*`` inputs    func    4.0           2.963 / 0.144      1.559          1.037         0.891
+``ctl_*`` outputs   func    4.8           4.537 / 0.365      1.124          0.263         0.526
+``drain_credit``    func    4.0           1.587 / 0.236      1.341          2.413         1.110
+``drain_*`` out     func    4.3, 5.2      4.571 / 0.377      1.773          0.629         0.349
+                            (valid)
+``scan_in``         func    5.0           4.709 / 0.342      1.055          0.291         0.396
+``scan_out``        func    4.7           4.516 / 0.344      1.271          0.184         0.480
+``scan_in``         shift   13.0          11.809 / 0.342     1.055          1.191         large
+``scan_out``        shift   13.0          11.616 / 0.344     1.271          1.384         large
+``rst_n``           func    4.0 inside    1.886 / --         0.758          --            3.242
+==================  ======  ============  =================  =============  ============  ==============
 
-   The figures of this table are placeholders, to be replaced: they repeat
-   the uniform 4.0 ns budget of the partition's sign-off configuration, and
-   the margin of each group is not yet derived. The derived budget of each
-   pin group will replace them.
-
-==============  ======  ===============  =====================  ============
-group           mode    top share (ns)   partition share (ns)   margin
-==============  ======  ===============  =====================  ============
-``fp_*``        func    4.0              2.451                  not derived
-``geo_*``       func    4.0              2.451                  not derived
-``ctl_*``       func    4.0              2.451                  not derived
-``drain_*``     func    4.0              2.451                  not derived
-``scan_*``      func    4.0              2.451                  not derived
-``scan_*``      shift   10.0             30.0                   not derived
-``rst_n``       func    4.0              2.451                  not derived
-``test_mode``   both    none             none                   constant
-==============  ======  ===============  =====================  ============
+Note that on the release layouts the top takes 4.173 ns of the geometry
+bus's 4.0 ns budget at a south partition. Flat timing across both levels
+passes there, because the partition uses only 1.667 ns of its share, but the
+budget as a contract between the two levels is broken by 0.173 ns at the top.
+Every hold budget is 0.0 ns.
 
 The partition bounds ``rst_n`` by a path delay of 4.0 ns from its pin
 rather than by an input delay, because its release is synchronized inside
@@ -215,29 +223,17 @@ Density after fill
 ------------------
 
 The block carries its own fill on Metal1 to TopMetal2, drawn at the kit's
-filler sizes and spaces. No Activ or GatPoly fill is drawn. The densities
-over the die are those of the project's layer density script on the block's
-GDS, whose Metal2 figure the kit's density deck reports alike (run record
-"Metal fill and the density rules", section Densities):
+filler sizes and spaces, up to 1 um from each level's outline on Metal1 to
+Metal5 and 3 um on the top metals. No Activ or GatPoly fill is drawn. The
+densities over the die are those of the project's layer density script on
+the block's GDS of the release (run record "Release 1.0"):
 
-============  ==========  ===========
-layer         density     kit minimum
-============  ==========  ===========
-Activ         37.01%      35%
-GatPoly       18.03%      15%
-Metal1        40.64%      35%
-Metal2        33.37%      35%
-Metal3        35.07%      35%
-Metal4        40.75%      35%
-Metal5        48.49%      35%
-TopMetal1     39.59%      25%
-TopMetal2     39.72%      25%
-============  ==========  ===========
+DENSITY_TABLE
 
-Metal2 misses the kit's global minimum (rule M2.j) over the block alone, and
-Metal3 passes by 0.07 points. The rule is global, so the die that integrates
-the block judges it over its whole area, and your own fill around the block
-counts towards it. Every 800 x 800 um window rule passes on the block.
+Every density rule of the kit passes on the block alone, the global minima
+and the 800 x 800 um windows. The rules are global, so the die that
+integrates the block judges them over its whole area, and your own fill
+around the block counts towards them.
 
 The partition's timing views
 ----------------------------
@@ -329,22 +325,18 @@ Open items
 These stand as the README lists them, and each miss of a sign-off check is
 in the project's pending list.
 
-* The die's global Metal2 density is 33.37%, under the kit's minimum of 35%
-  (rule M2.j). Your die judges the rule over its whole area.
-* Sign-off's extraction leaves the metal fill out. The flow's extraction
-  counts it, and reads the partition's setup 0.032 ns lower and its clock
-  insertion 0.064 ns longer at the slow corner.
-* The throughput goal of 16.0 updates per cycle is not met: ``LANES`` is 2,
-  which gives 8.0, and ``LANES`` = 4 does not fit the 7 mm2 outline.
-* The placed partition stands at 81.0% utilization, above the 70% that the
+* The top's share of the ``geo_*`` budget is 4.173 ns against 4.0 ns on the
+  release layouts. The top's share of a group moves by 0.2 to 1.0 ns from
+  one build of the partition to the next, so a budget taken from earlier
+  builds did not hold.
+* The placed partition stands at 80.8% utilization, above the 70% that the
   project's floorplan check holds a placed partition to.
-* One mutant of the partition survives, and its equivalence with the RTL is
-  not proved.
-* The timing ECO's setup margin was not tuned again after the via resistance
-  was corrected.
-* The top's global route runs over capacity at the middle of the spine, and
+* Sign-off's extraction leaves the metal fill out, while the flow's counts it.
+* Two mutants of the top survive, a window word's clock gate with its clock
+  inverted and extra reads of an odd bank outside the footprint. Their
+  equivalence proofs ended undecided.
+* The top's global route runs over capacity beside the geometry SRAMs, and
   the detailed route clears it.
+* Both SPEF files of a level carry the same wire values (see above).
 * Sign-off does not judge the ``scan_en`` and ``test_mode`` nets, which case
   analysis holds in both modes.
-* The partition pin groups' port budgets above are placeholders, to be
-  replaced by derived ones.

@@ -165,3 +165,35 @@ What failed or went unchecked
   0.01 ns) counts on both sides.
 * ``scan_en`` and ``test_mode`` are held by case analysis and have no timed
   path, so no share was measured for them.
+
+Release layouts (commit d0b4195)
+--------------------------------
+
+``make port-budget`` on the release layouts (run record "Release 1.0"),
+whose partition was built again with metal fill to its outline, the derived
+ECO margins and the frozen outline:
+
+==================  ======  ============  =============  ==========  ===========
+group               mode    budget (ns)   top share,     top margin  partition
+                                          slow (ns)      (ns)        margin (ns)
+==================  ======  ============  =============  ==========  ===========
+``fp_*`` in         func    4.0           2.477          1.523       0.359
+``geo_*`` in        func    4.0           4.173          -0.173      0.784
+``ctl_*`` in        func    4.0           2.963          1.037       0.891
+``ctl_*`` out       func    4.8           4.537          0.263       0.526
+``drain_*`` in      func    4.0           1.587          2.413       1.110
+``drain_*`` out     func    4.3, 5.2      4.571          0.629       0.349
+``scan_in``         func    5.0           4.709          0.291       0.396
+``scan_out``        func    4.7           4.516          0.184       0.480
+``scan_in``         shift   13.0          11.809         1.191       large
+``scan_out``        shift   13.0          11.616         1.384       large
+==================  ======  ============  =============  ==========  ===========
+
+The geometry bus broke its budget at the top: 4.173 ns at ``geo_shift_v``
+of a south partition against 4.0 ns, where build 3 had taken 3.507 ns. The
+whole path still meets timing, because the partition uses 1.667 ns of its
+2.451 ns, and flat timing passes at both corners. It is the largest move of
+a top share seen so far (0.67 ns), and it confirms that a budget taken from
+earlier builds does not bind the top, whose flow reads the partition's views
+and not the budgets. Every other group keeps at least 0.15 ns on each side.
+The budget was not moved on this layout; it stays open in the README.
