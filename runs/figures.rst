@@ -51,8 +51,42 @@ with the kit's Liberty:
   after its last register, so N stages give N + 1 cycles, as the
   specification's Interfaces section counts them.
 
-Results on the current layouts: metal fill (flow 1b8aa1b)
----------------------------------------------------------
+Results on the release layouts (commit d0b4195)
+-----------------------------------------------
+
+``make figures`` within ``make signoff`` on the layouts of release 1.0 (run
+record "Release 1.0") met all 22 figures::
+
+    figures: 22 figures met, 0 missed or not measured
+
+==================================  ================  ===================  ===================  ==========
+figure                              target            slow                 fast                 result
+==================================  ================  ===================  ===================  ==========
+partition insertion delay           5.1 ns at most    1.536 ns             0.722 ns             PASS
+partition skew                      0.5 ns at most    0.245 ns             0.186 ns             PASS
+top insertion delay, flat           5.1 ns at most    2.859 ns             1.377 ns             PASS
+domain skew, flat                   0.8 ns at most    0.624 ns             0.418 ns             PASS
+skew in each partition, flat        0.5 ns at most    0.245 ns             0.187 ns             PASS
+hold cells, partition               under 2%          1.52% (811 cells)    --                   PASS
+hold cells, top                     under 2%          0.32% (167 cells)    --                   PASS
+pixel register stages               exactly 2         2                    --                   PASS
+pixel stations                      2 of 144 bits     2 of 144 bits        --                   PASS
+pixel station clock                 ``pix_clk``       ``pix_clk`` (288)    --                   PASS
+footprint latency                   5 cycles at most  3 (2 stages)         --                   PASS
+==================================  ================  ===================  ===================  ==========
+
+Some of the report's lines::
+
+    PASS nokomis_fbp slow: skew across nokomis_fbp 0.624 ns (2.344 to 2.969 ns), limit 0.8 ns
+    PASS nokomis_fbp slow: skew inside u_partition_ne 0.245 ns (2.723 to 2.968 ns, 5784 sinks), limit 0.5 ns
+    PASS hold cells bp_partition: 811 cells, 9105 um2 of 599586 um2 standard-cell area (1.52%), limit under 2%
+    PASS hold cells nokomis_fbp: 167 cells, 2380 um2 of 735147 um2 standard-cell area (0.32%), limit under 2%
+
+The domain skew rose from 0.527 to 0.624 ns at the slow corner, still under
+its limit of 0.8 ns, while the partition's own tree is shorter.
+
+Results on the layouts with metal fill (flow 1b8aa1b)
+-----------------------------------------------------
 
 ``make figures`` on the layouts with metal fill at both levels
 (``runs/metal_fill.rst``), the top placed and routed again on the views of

@@ -30,8 +30,24 @@ by name. A session fails on a missing input, a SPEF that annotates no driver,
 a loaded driver left without parasitics, a design with no constrained path,
 or a pin whose slack differs from that of the worst path through it.
 
-Run on the current layouts: metal fill (flow 1b8aa1b)
------------------------------------------------------
+Run on the release layouts (commit d0b4195)
+-------------------------------------------
+
+On the layouts of release 1.0 (run record "Release 1.0"), whose partition
+was built again with the derived port budgets, ECO margins, frozen outline
+and fill to the outline, both corners pass within ``make signoff``::
+
+    flat timing slow: PASS, 1000 data pins and 4 clock pins compared, 8 without a path, 0 over 150 ps, worst data difference +0.048 ns at u_partition_nw/scan_out[0], worst clock difference 0.074 ns, flat setup WNS 0.340 ns, hold WNS 0.348 ns
+    flat timing fast: PASS, 996 data pins and 4 clock pins compared, 12 without a path, 0 over 150 ps, worst data difference -0.036 ns at u_partition_nw/scan_out[0], worst clock difference 0.034 ns, flat setup WNS 2.083 ns, hold WNS 0.087 ns
+
+The partition's timing views are its clock-latency model: each was written
+in a session of its own with one corner loaded, from the routed and filled
+layout of this release, and flat extracted timing across both levels
+matches them within 150 ps at every partition clock and data pin at both
+corners.
+
+Run on the layouts with metal fill (flow 1b8aa1b)
+-------------------------------------------------
 
 On the layouts with metal fill at both levels (``runs/metal_fill.rst``),
 whose SPEFs count the fill, both corners pass::
