@@ -228,7 +228,19 @@ Metal5 and 3 um on the top metals. No Activ or GatPoly fill is drawn. The
 densities over the die are those of the project's layer density script on
 the block's GDS of the release (run record "Release 1.0"):
 
-DENSITY_TABLE
+============  ==========  ===========
+layer         density     kit minimum
+============  ==========  ===========
+Activ         36.93%      35%
+GatPoly       18.07%      15%
+Metal1        42.29%      35%
+Metal2        37.05%      35%
+Metal3        36.16%      35%
+Metal4        42.52%      35%
+Metal5        48.83%      35%
+TopMetal1     40.19%      25%
+TopMetal2     39.72%      25%
+============  ==========  ===========
 
 Every density rule of the kit passes on the block alone, the global minima
 and the 800 x 800 um windows. The rules are global, so the die that
