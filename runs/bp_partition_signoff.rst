@@ -1,8 +1,49 @@
 bp_partition: whole sign-off
 ============================
 
-Current layout: metal fill (flow commit 1b8aa1b)
--------------------------------------------------
+Release 1.0 (commit d0b4195)
+----------------------------
+
+The partition of release 1.0 (run record "Release 1.0") was built by
+``make THREADS=8 signoff`` on a clean checkout, with the derived port
+budgets, the derived ECO margins (0.13 ns setup, 0.08 ns hold), the core
+width frozen at 1,370.40 um and fill up to the outline. Its whole run inside
+``make signoff`` passed every check but the record::
+
+    FAIL  record       17 of 18 items passed, 0 s
+            fail setup_slack_ns: 0.25479, recorded as 0.55002 (within 0.129)
+    SIGNOFF FAIL bp_partition (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+``runs/signoff.csv`` still held the figures of the layouts before the new
+port budgets, which took 0.3 ns of setup slack from the partition's inner
+paths (the drain and status outputs now leave the top 4.3 to 5.2 ns). A run
+with ``--record`` on the same layout wrote the new figures and passed
+(1,047 s at four threads)::
+
+    PASS  drc          3 of 3 items passed, 1029 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bp_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+A third run into the folder that the top's configuration names, since the
+top's ``levels`` check reads the partition's verdict there, ended::
+
+    SIGNOFF PASS bp_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+=========================  ==============================================
+figure                     value
+=========================  ==============================================
+setup, hold                +0.255 ns (slow), +0.054 ns (fast), both modes
+clock latency, skew        1.457 ns, 0.146 ns
+power, static IR drop      31.7 mW, 0.049% (0.58 mV)
+cell area, die             599,345 um2, 1,390.56 x 963.90 um
+coverage, mutants          100% of lines and branches; 96.7% of mutants,
+                           100% of control mutants (survivor 4, proved by
+                           ``make mutant-proofs``)
+DRC, LVS                   main and extra rules clean; LVS passes
+=========================  ==============================================
+
+Layout of flow 1b8aa1b: metal fill (flow commit 1b8aa1b)
+-----------------------------------------------------
 
 The partition of flow commit ``1b8aa1b`` is the layout below, cell for cell
 and wire for wire, with metal fill on Metal1 to TopMetal1 drawn by the

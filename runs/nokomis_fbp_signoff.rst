@@ -1,8 +1,43 @@
 nokomis_fbp: whole sign-off
 ===========================
 
-Current layout: metal fill and the density rules (flow commit 1b8aa1b)
-----------------------------------------------------------------------
+Release 1.0 (commit d0b4195)
+----------------------------
+
+The top of release 1.0 (run record "Release 1.0"), with the spine frozen at
+596.16 um, the derived ECO margins (0.30 ns setup, 0.09 ns hold) and fill up
+to the outline, built on the views of the release partition. Its step in
+``make signoff`` was stopped a minute in, and the whole run was made again
+with ``--record`` (2,213 s at eight threads). Every check passed but
+``levels``, which read the partition's verdict from the run inside
+``make signoff``, the one that failed on its stale record::
+
+    PASS  drc          3 of 3 items passed, 2205 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail bp_partition: build/bp_partition/signoff/report.json says FAIL
+    SIGNOFF FAIL nokomis_fbp (not signed off): 29 passed; failed: levels; not applicable: frozen, rebuilt, faults, record
+
+Once the partition's run in that folder had passed, the top's whole run was
+made once more on the same layout (2,221 s)::
+
+    SIGNOFF PASS nokomis_fbp: 31 passed; not applicable: frozen, rebuilt, faults
+
+The kit's density rules pass on the die, Metal2 among them (37.05%).
+
+=========================  ==============================================
+figure                     value
+=========================  ==============================================
+setup, hold                +0.365 ns (slow), +0.122 ns (fast), both modes
+clock latency, skew        2.576 ns, 0.101 ns (the top's own registers)
+power, static IR drop      172.9 mW, 0.074% (0.89 mV)
+cell area, die             731,363 um2, 3,386.88 x 2,033.64 um
+coverage, mutants          100% of lines and branches; 96.7% of mutants,
+                           95% of control mutants (survivors 20 and 97)
+DRC, LVS                   main, extra and density rules clean; LVS passes
+=========================  ==============================================
+
+Layout of flow commit 1b8aa1b: metal fill and the density rules
+---------------------------------------------------------------
 
 The top of flow commit ``1b8aa1b``, routed again on the views of the filled
 partition and with its own metal fill (``runs/metal_fill.rst``), was run

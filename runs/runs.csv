@@ -75,3 +75,5 @@ nokomis_fbp_grt_reserve,nokomis_fbp,grt,1b8aa1b,,,,4621,,,,"routability attempt 
 nokomis_fbp_grt_turned,nokomis_fbp,grt,1b8aa1b,,,,17593,,,,"partitions turned (north MX and R180, south R0 and MY) on top of attempt 1's straps; worse; not kept"
 bp_partition_margins,bp_partition,eco,f1b6e1b,0.346,0.000,0.070,,0,599345,,"ECO margins 0.13 ns setup and 0.08 ns hold from scripts/extraction_gap.py, outline frozen, 4 threads: 811 hold cells (1.52%); sign-off slack setup +0.255 and hold +0.054 ns"
 nokomis_fbp_margins,nokomis_fbp,eco,f1b6e1b,0.519,0.000,0.098,20303,0,731044,,"ECO margins 0.30 ns setup and 0.09 ns hold, spine frozen at 596.16 um, 8 threads on the views of bp_partition_margins: 197 hold cells (0.36%); detailed route clean; sign-off slack setup +0.367 and hold +0.099 ns"
+bp_partition_release,bp_partition,signoff,d0b4195,0.255,0.000,0.054,,0,599345,,"release 1.0, make THREADS=8 signoff on a clean checkout; SIGNOFF PASS, 30 passed, both modes (runs/release.rst)"
+nokomis_fbp_release,nokomis_fbp,signoff,d0b4195,0.365,0.000,0.122,,0,731363,,"release 1.0 on the views of bp_partition_release; SIGNOFF PASS, 31 passed, both modes, density rules pass (Metal2 37.05%) (runs/release.rst)"
