@@ -99,7 +99,7 @@ TOP_CHECK := python3 scripts/floorplan_check.py --lef $(TOP_PLATFORM)/lef/sg13g2
 TOP_CHECK_CASES := tests/cases/floorplan_check
 TOP_SRAM_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
-.PHONY: floorplan-check floorplan-check-cases top-floorplan-check partition-floorplan-check
+.PHONY: floorplan-check floorplan-check-cases top-floorplan-check partition-floorplan-check grt-overflow-cases
 
 floorplan-check: floorplan-check-cases top-floorplan-check partition-floorplan-check
 
@@ -123,6 +123,16 @@ floorplan-check-cases:
 	! python3 scripts/floorplan_check.py --lef $(TOP_CHECK_CASES)/cells.lef \
 	  --def $(TOP_CHECK_CASES)/good.def --max-utilization 0.70 --max-die 0.1
 	@echo "floorplan-check-cases: the check passed the good case and failed the three bad ones"
+
+# The overflow check must pass a clean global route and fail one with overflow
+# in its table, one with overflow after repair and one without a table
+GRT_CASES := tests/cases/grt_overflow
+grt-overflow-cases:
+	python3 scripts/grt_overflow.py $(GRT_CASES)/clean.log
+	! python3 scripts/grt_overflow.py $(GRT_CASES)/overflow.log
+	! python3 scripts/grt_overflow.py $(GRT_CASES)/repair.log
+	! python3 scripts/grt_overflow.py $(GRT_CASES)/no_table.log
+	@echo "grt-overflow-cases: the check passed the clean route and failed the three bad ones"
 
 # Equivalence of the routed netlist, or of the placed one before routing, to the RTL in functional
 # mode. The partitions and the geometry SRAMs are compared at their pins, and the scan outputs are
@@ -203,8 +213,12 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS)
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_GRT_HOOKS)
+# The detailed route starts only from a global route without overflow
+TOP_GRT_LOG := $(TOP_DIR)/orfs/logs/ihp-sg13g2/nokomis_fbp/base/5_1_grt.log
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_GRT_HOOKS) $(CURDIR)/scripts/grt_overflow.py
 	$(TOP_ORFS) do-grt
+	python3 scripts/grt_overflow.py $(TOP_GRT_LOG) || { mv $@ $@.overflow; exit 1; }
 
 top-route: $(TOP_RESULTS)/5_route.odb
 

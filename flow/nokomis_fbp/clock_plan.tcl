@@ -76,15 +76,13 @@ set spine_x [expr {($spine_west + $spine_east) / 2.0}]
 set edges [lsort -real -unique $partition_edges]
 set channel_y [expr {([lindex $edges 1] + [lindex $edges 2]) / 2.0}]
 
-# Find the SRAM pair, which stands across the middle of the spine
+# Find the SRAMs
 set sram_west 1e9
-set sram_south 1e9
-set sram_north 0.0
+set sram_boxes {}
 foreach iterm $sram_pins {
-  lassign [box_um [[$iterm getInst] getBBox]] llx lly urx ury
-  set sram_west [expr {min($sram_west, $llx)}]
-  set sram_south [expr {min($sram_south, $lly)}]
-  set sram_north [expr {max($sram_north, $ury)}]
+  set box [box_um [[$iterm getInst] getBBox]]
+  set sram_west [expr {min($sram_west, [lindex $box 0])}]
+  lappend sram_boxes $box
 }
 puts [format "clock plan: spine %.2f to %.2f um, middle channel at y %.2f um, SRAMs from x %.2f um" \
   $spine_west $spine_east $channel_y $sram_west]
@@ -103,9 +101,19 @@ for {set stage 0} {$stage < $stages} {incr stage} {
 set root [clock_buffer clock_root sg13g2_buf_16 $driver $root_x $channel_y]
 puts "clock plan: trunk of $stages buffers, root at ([format %.2f $root_x], [format %.2f $channel_y])"
 
-# Split north and south at the ends of the SRAM pair, on the spine's centre line
-set north [clock_buffer clock_half_north sg13g2_buf_16 $root $spine_x [expr {$sram_north + $offset}]]
-set south [clock_buffer clock_half_south sg13g2_buf_16 $root $spine_x [expr {$sram_south - $offset}]]
+# Split north and south in the gap between the SRAMs, on the spine's centre line
+set gap_south 0.0
+set gap_north 1e9
+foreach box $sram_boxes {
+  lassign $box llx lly urx ury
+  if {$ury < $channel_y} {
+    set gap_south [expr {max($gap_south, $ury)}]
+  } else {
+    set gap_north [expr {min($gap_north, $lly)}]
+  }
+}
+set north [clock_buffer clock_half_north sg13g2_buf_16 $root $spine_x [expr {$gap_north - $offset}]]
+set south [clock_buffer clock_half_south sg13g2_buf_16 $root $spine_x [expr {$gap_south + $offset}]]
 
 # Drive each partition's clk pin from a branch buffer beside it
 foreach iterm $partition_pins {

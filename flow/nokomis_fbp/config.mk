@@ -34,6 +34,7 @@ export TOP_CHANNEL_MAX_UM    = 40
 export TOP_CORE_MARGIN_SITES = 10
 export TOP_CORE_MARGIN_ROWS  = 1
 export TOP_SRAM_HALO_UM      = 10
+export TOP_SRAM_GAP_UM       = 60
 export TOP_SPINE_LEAST_STRIP_UM = 40
 
 # Floorplan: macros, pixel stations and scan flops
@@ -52,8 +53,10 @@ export MAX_ROUTING_LAYER     = TopMetal1
 # Power grid
 export PDN_TCL               = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL          = $(TOP_FLOW_DIR)/post_pdn.tcl
+# Each TopMetal1 strap takes tracks from Metal2 to Metal5 in every row for its
+# vias to the rails, so the straps stand as far apart as the drop allows
 export TOP_TM1_WIDTH_UM      = 3.0
-export TOP_TM1_PITCH_UM      = 37.8
+export TOP_TM1_PITCH_UM      = 75.6
 export TOP_TM1_OFFSET_UM     = 10.0
 export TOP_TM2_WIDTH_UM      = 6.0
 export TOP_TM2_PITCH_UM      = 30.24

@@ -59,28 +59,33 @@ foreach {low high} $channel_rows {
   create_blockage -region [list $east_x $low $core_urx $high]
 }
 
-# Stand the geometry SRAMs back to back along the spine, pins facing the partitions
+# Stand the geometry SRAMs end to end on the spine's centre line, one in each half. Every
+# north-south net of the spine passes them, so a single column keeps more of the spine's width
+# for vertical wiring than a pair side by side. They face opposite strips so that their pins,
+# capture flops and table logic load both, and the gap between them at the middle channel
+# carries the clock root and the crossings between the strips.
 set sram_master [[$block findInst [lindex $srams 0]] getMaster]
 set sram_long [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_short [expr {[$sram_master getHeight] / double($dbu)}]
-# Six sites between the pair: their N-wells reach the macro edges, and a gap
-# of two sites broke the 1.8 um well spacing (NW.b1) all along it.
-set sram_gap [expr {6 * $site_width}]
 set spine_llx [expr {$core_llx + $partition_width}]
-set pair_width [expr {2 * $sram_short + $sram_gap}]
-set sram_x [expr {$spine_llx + $site_width * round(($::top_spine_width - $pair_width) / 2 / $site_width)}]
+set sram_x [expr {$spine_llx + $site_width * round(($::top_spine_width - $sram_short) / 2 / $site_width)}]
 set middle_y [expr {$south_y + $partition_height + $::top_channel(middle) / 2}]
-set sram_y [expr {$core_lly + $row_height * round(($middle_y - $sram_long / 2 - $core_lly) / $row_height)}]
-place_macro -macro_name [lindex $srams 0] -location [list $sram_x $sram_y] -orientation R270 -exact
-place_macro -macro_name [lindex $srams 1] -location [list [expr {$sram_x + $sram_short + $sram_gap}] $sram_y] \
-  -orientation R90 -exact
-puts [format "floorplan: SRAMs %s (R270) and %s (R90) from (%.2f, %.2f)" {*}$srams $sram_x $sram_y]
+set gap $::env(TOP_SRAM_GAP_UM)
+set north_sram_y [expr {$core_lly + $row_height * round(($middle_y + $gap / 2 - $core_lly) / $row_height)}]
+set south_sram_y [expr {$core_lly + $row_height * round(($middle_y - $gap / 2 - $sram_long - $core_lly) / $row_height)}]
+set placements [list [lindex $srams 0] $north_sram_y R270 [lindex $srams 1] $south_sram_y R90]
+foreach {name y orient} $placements {
+  place_macro -macro_name $name -location [list $sram_x $y] -orientation $orient -exact
+  puts [format "floorplan: SRAM %s (%s) at (%.2f, %.2f)" $name $orient $sram_x $y]
+}
 
 # Keep cells off the SRAM ends, where no pin needs them
 set halo $::env(TOP_SRAM_HALO_UM)
-set pair_urx [expr {$sram_x + $pair_width}]
-create_blockage -region [list $sram_x [expr {$sram_y - $halo}] $pair_urx $sram_y]
-create_blockage -region [list $sram_x [expr {$sram_y + $sram_long}] $pair_urx [expr {$sram_y + $sram_long + $halo}]]
+set sram_urx [expr {$sram_x + $sram_short}]
+foreach y [list $north_sram_y $south_sram_y] {
+  create_blockage -region [list $sram_x [expr {$y - $halo}] $sram_urx $y]
+  create_blockage -region [list $sram_x [expr {$y + $sram_long}] $sram_urx [expr {$y + $sram_long + $halo}]]
+}
 
 # Keep each SRAM's capture flops in a strip along its pin edge, at least two flops wide and cut into
 # segments of eight bits beside their own pins, since the read leaves little of the period after the

@@ -83,14 +83,14 @@ foreach {channel patterns} $channel_groups {
     $channel $bits $tracks_per_um [expr {100 * $::env(TOP_CHANNEL_TRACK_USE)}] $height]
 }
 
-# Size the spine for its cells and the two SRAMs standing back to back
+# Size the spine for its cells and the two SRAMs standing end to end, with a strip on each side
 set margin_x [expr {$site_width * $::env(TOP_CORE_MARGIN_SITES)}]
 set margin_y [expr {$row_height * $::env(TOP_CORE_MARGIN_ROWS)}]
 set core_height [expr {2 * $partition_height + $::top_channel(apb) + $::top_channel(middle) + $::top_channel(output)}]
 set sram_halo $::env(TOP_SRAM_HALO_UM)
-set sram_block [expr {(2 * ($sram_short + $sram_halo)) * ($sram_long + 2 * $sram_halo)}]
+set sram_block [expr {2 * $sram_short * ($sram_long + 2 * $sram_halo)}]
 set cell_room [expr {($cell_area + $scan_growth) / $::env(TOP_SPINE_UTILIZATION)}]
-set spine_least [expr {2 * ($sram_short + $::env(TOP_SPINE_LEAST_STRIP_UM))}]
+set spine_least [expr {$sram_short + 2 * $::env(TOP_SPINE_LEAST_STRIP_UM)}]
 set spine_width [expr {max(($cell_room + $sram_block) / $core_height, $spine_least)}]
 set spine_width [snap_up $spine_width [expr {2 * $site_width}]]
 

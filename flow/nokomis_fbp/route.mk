@@ -28,12 +28,8 @@ export TOP_CTS_SETUP_MARGIN_NS = 0.3
 # Global route
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antenna_edge.tcl
-# The spine's middle, where every north-south net crosses between the
-# partitions, ran up to 157% of the global router's capacity on one layout of
-# the current partition (5.6% of the die over 100%), and the global route
-# stopped there. The route goes on with that overflow, so that the detailed
-# router and sign-off's routing check judge the layout rather than the flow
-# stopping short of it.
+# The global route goes on with any overflow, so that its report and map show
+# where. scripts/grt_overflow.py then stops the flow before the detailed route.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
   -allow_congestion
 
