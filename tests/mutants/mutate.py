@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Mutated copies of the partition's window for the survivor proofs"""
+"""Mutated copies of the partition's window for the survivor proofs and benches"""
 
 import argparse
 import os
@@ -47,16 +47,58 @@ MUTANTS = {
     ],
 }
 
+# Partition of the top that holds each mutant of sign-off's draw
+PARTITIONS = {
+    "gate_clock": "u_partition_nw",
+    "odd_reads": "u_partition_se",
+}
+
+ALL_PARTITIONS = ["u_partition_nw", "u_partition_ne", "u_partition_sw", "u_partition_se"]
+
+
+def top_edits(partition):
+    """Edits that keep the mutant out of every partition but one. The other
+    partitions pass a bank number that matches no bank."""
+    edits = [
+        ("rtl/partition/projection_window.sv",
+         "module projection_window (",
+         "module projection_window #(\n  parameter bit MUTATED = 1\n) ("),
+        ("rtl/partition/projection_window.sv",
+         "      .BANK (bank)\n",
+         "      .BANK (MUTATED ? bank : -1)\n"),
+        ("rtl/partition/bp_partition.sv",
+         "  parameter int LANES = 2\n) (",
+         "  parameter int LANES = 2,\n  parameter bit MUTATED = 1\n) ("),
+        ("rtl/partition/bp_partition.sv",
+         "  projection_window u_projection_window (",
+         "  projection_window #(\n    .MUTATED (MUTATED)\n  ) u_projection_window ("),
+    ]
+    for other in ALL_PARTITIONS:
+        if other != partition:
+            edits.append(("rtl/top/nokomis_fbp.sv",
+                          f"  bp_partition {other} (",
+                          f"  bp_partition #(\n    .MUTATED (0)\n  ) {other} ("))
+    return edits
+
 
 def main():
     parser = argparse.ArgumentParser(description="Write a mutated copy of the window sources")
     parser.add_argument("mutant", choices=sorted(MUTANTS))
     parser.add_argument("--out", required=True, help="folder for the mutated sources")
+    parser.add_argument("--top", action="store_true",
+                        help="also write the top, with the mutant in its own partition alone")
     args = parser.parse_args()
+
+    edits = list(MUTANTS[args.mutant])
+    if args.top:
+        if args.mutant not in PARTITIONS:
+            sys.exit(f"mutate: {args.mutant} has no partition of the top")
+        edits += top_edits(PARTITIONS[args.mutant])
+        print(f"mutate: {args.mutant}: in {PARTITIONS[args.mutant]} alone")
 
     # Apply the edits in order, file by file
     sources = {}
-    for path, old, new in MUTANTS[args.mutant]:
+    for path, old, new in edits:
         text = sources.get(path)
         if text is None:
             with open(os.path.join(ROOT, path)) as handle:
