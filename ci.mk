@@ -30,7 +30,8 @@ define ci_step
 endef
 
 CI_STEPS := ci-partition-flow ci-function-top ci-function-partition ci-top-flow ci-top-layout \
-  ci-mutant-proofs ci-partition-layout ci-partition-equivalence ci-top-equivalence ci-partition-early ci-top-early ci-checks
+  ci-mutant-proofs ci-window-rules ci-partition-layout ci-partition-equivalence ci-top-equivalence \
+  ci-partition-early ci-top-early ci-checks
 
 .PHONY: ci ci-steps ci-function ci-flow ci-layout ci-early $(CI_STEPS)
 
@@ -45,7 +46,7 @@ ci:
 ci-steps: $(CI_STEPS)
 
 # Groups of steps, as they can be run by hand
-ci-function: ci-function-top ci-function-partition ci-mutant-proofs
+ci-function: ci-function-top ci-function-partition ci-mutant-proofs ci-window-rules
 ci-flow: ci-partition-flow ci-partition-equivalence ci-top-flow ci-top-equivalence
 ci-layout: ci-partition-layout ci-top-layout
 ci-early: ci-partition-early ci-top-early
@@ -62,6 +63,11 @@ ci-function-partition:
 # Prove that the partition's surviving mutant changes no output of its unit
 ci-mutant-proofs:
 	+$(call ci_step,mutant_proofs,$(CI_MAKE) mutant-proofs)
+
+# Hold the bench to the register window rules, and see the top's survivors
+# 20 and 97 break them
+ci-window-rules:
+	+$(call ci_step,window_rules,$(CI_MAKE) window-rules window-rules-cases)
 
 # Build the partition through routing, the timing ECO, metal fill and GDS,
 # then its views, which are all that the top's flow reads of it but the GDS

@@ -67,3 +67,20 @@ mutant-proof-%:
 	  else \
 	    echo "mutant-proof-$*: FAILED, exit $$status where $(call MUTANT_EXIT,$*) was needed"; tail -5 run.log; exit 1; \
 	  fi
+
+# The register window rules bound into the bench: every run passes on the
+# RTL, and each of the top's survivors 20 and 97, built into its own
+# partition, fails a run on the rule that it breaks
+WINDOW_RULES_WORK = build/window_rules
+
+.PHONY: window-rules window-rules-cases
+
+window-rules:
+	THREADS=$(THREADS) tests/mutants/window_rules.sh rtl
+
+window-rules-cases:
+	mkdir -p $(WINDOW_RULES_WORK)
+	$(call expect_failure,window-rules-gate_clock,THREADS=$(THREADS) tests/mutants/window_rules.sh gate_clock workload,\
+	  $(WINDOW_RULES_WORK)/gate_clock.log,u_partition_nw\.u_projection_window\.g_bank\[0\]\.u_window\.u_window_load_rules: window rule)
+	$(call expect_failure,window-rules-odd_reads,THREADS=$(THREADS) tests/mutants/window_rules.sh odd_reads edges,\
+	  $(WINDOW_RULES_WORK)/odd_reads.log,u_partition_se\.u_projection_window\.u_window_read_rules.*: window rule: read bank 1)
