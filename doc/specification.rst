@@ -229,7 +229,8 @@ the lane's first issue until its last write has left the pipeline. Registers
 that load once a projection or less also load through a clock gate instead of
 a hold multiplexer: in a partition these are each word of the register window,
 each plane of the pending geometry set, the pending command fields and the
-active set.
+active set. A gated register loads at the rising edge of ``clk``, like every
+other register of its domain, and holds its value while ``clk`` is low.
 
 Memories
 --------
