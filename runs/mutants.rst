@@ -7,7 +7,9 @@ partition the draw is made in ``bp_partition``, which the top's testbench
 holds at ``u_partition_nw``. At the top it is made in the whole of
 ``nokomis_fbp`` with its four partitions. On the RTL of the freeze
 (``aaf1da0``) four mutants survived: one at the partition and three at the
-top. This record gives the cause of each and what now answers it.
+top. This record gives the cause of each and what now answers it. Sign-off's
+own check still lists top survivors 20 and 97, which only a check inside the
+design can see (section The window rules).
 
 =====  ======  ====================================  ==========================  ================
 level  number  change                                cause                       answer
@@ -18,12 +20,14 @@ part.  4       ``record_valid[1]`` stuck at 1 in     redundant with the ready   
 top    18      ``test_mode`` stuck at 1 at the       no run accessed the APB     killed by the
                select of ``u_apb_reset_sync``'s      half within two edges of    ``apb_reset``
                bypass                                its release                 run
-top    20      ``clk`` inverted at one window        the word loads half a       open, proof
-               word's clock gate in                  cycle early, before any     undecided
-               ``u_partition_nw``                    read of it
-top    97      the leader test stuck at 1 in the     extra reads of the odd      open, proof
-               odd bank's ``reads`` in               bank whose data nothing     undecided
-               ``u_partition_se``                    uses
+top    20      ``clk`` inverted at one window        the word loads half a       killed by the
+               word's clock gate in                  cycle early, before any     window load
+               ``u_partition_nw``                    read of it                  rule in the
+                                                                                 project's bench
+top    97      the leader test stuck at 1 in the     extra reads of the odd      killed by the
+               odd bank's ``reads`` in               bank whose data nothing     window read
+               ``u_partition_se``                    uses                        rule in the
+                                                                                 project's bench
 =====  ======  ====================================  ==========================  ================
 
 Partition survivor 4
@@ -125,7 +129,73 @@ partner for the word's 64 registers, whose clock is the other edge, and for
 mutant 97 none for the fill slot registers that the extra reads set.
 Mutant 97's proof, had it passed, would still have left one step reasoned
 rather than proved: that the data of the extra reads lands only where the
-RTL loads nothing. Both mutants stay open. The top's bars are met with them.
+RTL loads nothing. No further proof was tried for either mutant.
+
+The window rules
+----------------
+
+Each mutant breaks a rule of the specification that no port shows, so each
+is answered by a checker of that rule, bound inside the design in a run of
+the top's bench. The checkers are in ``tests/mutants/window_rules.sv``:
+
+================  =======================  ================================================
+rule              bound to                 fails when
+================  =======================  ================================================
+window read rule  ``projection_window``    a bank is read at an address that is not word
+                                           ``w`` of a row ``r`` of that bank, where ``r``
+                                           is a row that some lane of one of the
+                                           projection's four planes needs, ``r`` lies in
+                                           ``0..ROWS-1``, and ``w`` lies in
+                                           ``0..PITCH-1`` and between the plane's first
+                                           and last word (Register window)
+window load rule  ``window_bank``          any window word changes while ``clk`` is low
+                                           (Units: a gated register loads at the rising
+                                           edge of ``clk``)
+================  =======================  ================================================
+
+The read rule works the rows and words out from the running projection's
+geometry, pitch and row count at the window's inputs, with the formulas of
+the specification (Backprojection, Register window), and takes the bank
+address ``(r >> 1) * PITCH + w`` from the footprint's layout. It does not
+look at the window's own read decision. The load rule needed one sentence
+in the specification, which gave the cycle in which a word is usable but not
+the edge at which a gated register loads. That sentence states what the
+RTL does at every register.
+
+The checkers cannot stand in sign-off's bench. That bench may not reach
+inside ``dut`` (``signoff help function``), and sign-off's mutant runs take
+a flat copy of the design, read with its assertions left out. In the release
+run that copy holds the whole design as one module, ``nokomis_fbp``, so a
+checker bound to ``window_bank`` would find no instance there, and an
+assertion in the RTL would be dropped. The rules therefore run in a project test of their own,
+and sign-off's figures stay as they were.
+
+``tests/mutants/window_rules.sh`` builds the top's bench with the kit's
+SRAM and clock gate models and the rules, and runs the bench's runs as
+``designs/nokomis_fbp.json`` lists them. A run passes when it ends in BENCH
+PASS and no rule fired. The script also fails unless all 12 checkers (four
+windows and eight banks) report, and each of them saw reads or word changes
+over the runs, so a rule that is not bound or never acts is not a pass. For
+a mutant, ``tests/mutants/mutate.py NAME --top`` writes the top with the
+mutant in the partition of sign-off's draw alone (``u_partition_nw`` for 20,
+``u_partition_se`` for 97). The other three partitions pass a bank number
+that matches no bank. Mutant 20 inverts the clock at the input of the word's
+clock gate, where sign-off inverts it at the cell's pin inside the wrapper,
+which passes ``clk`` straight through. You run the test with::
+
+    make window-rules window-rules-cases
+
+``window-rules`` runs all twelve runs on the RTL and must pass.
+``window-rules-cases`` runs mutant 20 with the ``workload`` run and mutant
+97 with the ``edges`` run, and each must fail with its rule's message from
+its own partition.
+
+The read rule checks addresses only. It takes any of the projection's four
+planes for a read, not the plane that the read serves, and it does not count
+reads against "once for each distinct row". The load rule sees a load only
+when it changes the word, so a load off the rising edge that writes the value
+already held goes unseen. Both rules run in the simulator on the RTL alone,
+not on the netlists of sign-off's gate-level runs.
 
 Results
 -------
@@ -176,3 +246,64 @@ partition-final partition-abstract top-final`` at four threads (107 s and
 Not checked here: the rest of a whole sign-off run, which this work does not
 touch, and CI through ``.ci/run``. ``make ci`` now also runs ``make
 mutant-proofs``, which took 64 s.
+
+Results of the window rules
+---------------------------
+
+Each variant was built and run with ``tests/mutants/window_rules.sh`` at
+four threads, with all twelve runs for each, on the RTL of the freeze:
+
+==================  ======  =============  =============
+run                 RTL     mutant 20      mutant 97
+==================  ======  =============  =============
+``workload``        pass    fails (load)   pass
+``filter``          pass    pass           pass
+``stalls``, seed 1  pass    fails (load)   pass
+``stalls``, seed 2  pass    fails (load)   pass
+``edges``           pass    fails (load)   fails (read)
+``errors``          pass    fails (load)   pass
+``registers``       pass    fails (load)   pass
+``busy``            pass    fails (load)   pass
+``core_reset``      pass    fails (load)   pass
+``apb_reset``       pass    fails (load)   pass
+``pix_reset``       pass    pass           pass
+``bridge``          pass    pass           pass
+==================  ======  =============  =============
+
+On the RTL the script ended with::
+
+    window rules: bound at 12 places, 102171 bank reads and 102064 word changes checked
+
+The first failures of the two mutants::
+
+    [24190000] %Error: window_rules.sv:81: Assertion failed in nokomis_fbp_tb.dut.u_partition_nw.u_projection_window.g_bank[0].u_window.u_window_load_rules: window rule: a window word changed at 24189.918 ns while clk was low, away from its rising edge
+    [38504000] %Error: window_rules.sv:46: Assertion failed in nokomis_fbp_tb.dut.u_partition_se.u_projection_window.u_window_read_rules.unnamedblk7: window rule: read bank 1 at address 255, which holds no word of the projection's rows inside the footprint (pitch 1, rows 1)
+
+Mutant 97 is seen only in the ``edges`` run, whose footprint of one row and
+a pitch of one leaves the odd bank without a row, so that every plane of
+``u_partition_se`` has its odd rows outside. Built without the rules, both
+mutants pass all twelve runs, as in sign-off's check, so the kill is the
+rules' own.
+
+The script failed on two bad inputs, as it must: with an empty file in place
+of the rules (``WINDOW_RULES``) it ended ``FAIL: the rules reported from 0
+of 12 places``, and with the ``filter`` run alone, which reads no bank, it
+ended ``FAIL: the rules reported from 12 of 12 places, and saw nothing at 12
+of them``. With ``LANES`` = 4 in a copy of the partition, the RTL with the
+rules passed the ``workload``, both ``stalls``, ``edges`` and ``busy`` runs.
+
+``make window-rules window-rules-cases``, as CI's step ``ci-window-rules``
+runs it, took 89 s alone at four threads: three builds of 20 to 24 s, the
+twelve RTL runs and one run of each mutant.
+
+Sign-off's own check, run again after these changes with ``signoff run
+signoff/nokomis_fbp.toml --only mutants -j 4`` into its own folder, still
+lists both survivors with the same figures (29 of 30, 96.7%, and 19 of 20,
+95%)::
+
+    PASS  mutants      2 of 2 items passed, 360 s
+            note: survivor 20 (all): rtl/common/clock_gate.sv:10: u_partition_ne.u_projection_window.g_bank[0].u_window.g_set[0].g_position[0].g_row[0].u_clock_gate.clk inverted at pin CLK of u_partition_nw.u_projection_window.g_bank[0].u_window.g_set[0].g_position[0].g_row[2].u_clock_gate.u_cell
+            note: survivor 97 (control): rtl/partition/window_bank.sv:81: 'leader[set] != 4'd0' stuck at 1 in 'cursor_inside[set] && leader[set] != 4'd0', in the logic of u_partition_se.u_projection_window.g_bank[1].u_window.reads
+
+Not checked here: CI through ``.ci/run`` with the new step, and a whole
+sign-off run, since neither the RTL nor sign-off's bench changed.

@@ -59,7 +59,7 @@ another run.
 | footprint in the banks within 5 cycles | 3 cycles | `make figures` |
 | exactly two pixel-bus stations | two stations of 144 bits, two register stages | `make figures` |
 | flat timing within 150 ps of the partition model | met at both corners: worst data pin 48 ps (slow) and 36 ps (fast), clock pins within 74 ps | `make flat-timing` |
-| bench, coverage, mutants | 100% of lines and branches at both levels; mutants 96.7% at the partition (survivor 4, proved harmless by `make mutant-proofs`) and 96.7% (95% of control mutants; survivors 20 and 97) at the top | sign-off, `runs/mutants.rst` |
+| bench, coverage, mutants | 100% of lines and branches at both levels; mutants 96.7% at the partition (survivor 4, proved harmless by `make mutant-proofs`) and 96.7% (95% of control mutants; survivors 20 and 97, which sign-off still lists, killed by the window rules) at the top | sign-off, `make window-rules-cases`, `runs/mutants.rst` |
 | equivalence | both routed netlists proved equal to the RTL | sign-off's equiv check; `make partition-equivalence`, `make top-equivalence` |
 | port budgets of the partition's pin groups | every group fits its budget with the top's share on the release layout; the least top margin 0.146 ns (`scan_out`, functional mode) | `make port-budget`, `runs/port_budget.rst` |
 
@@ -99,6 +99,12 @@ Closed:
   partition's control and window by the equivalence checker
   (`make mutant-proofs`, in CI), and the top's survivor 18 is killed by a new
   segment of the `apb_reset` run (`runs/mutants.rst`).
+* The top's survivors 20 and 97 are killed by two rules of the register
+  window, bound inside the design in a run of the top's bench: no bank read
+  at a word outside the footprint, and no window word change while `clk` is
+  low. All twelve runs pass with the rules on the RTL (`make window-rules`),
+  and each mutant, built into its own partition, fails them
+  (`make window-rules-cases`, both in CI).
 * Flat timing within 150 ps of the partition's timing views at every clock
   and data pin at both corners, and all 22 of the project's figures, on the
   release layouts.
@@ -126,10 +132,12 @@ Open (each miss of a sign-off check stands in `signoff/pending`):
   partitions and the FIR. The detailed route clears it with no violation on
   every layout. Three attempts and a turn of the partitions did not remove
   it (`runs/nokomis_fbp_routability.rst`).
-* Top mutants 20 (a window word's clock gate with its clock inverted) and 97
-  (extra odd-bank reads outside the footprint) survive. No bench test can see
-  them at the ports, and their equivalence proofs, which need the lanes in
-  the unit, ended undecided within 600 s (`runs/mutants.rst`).
+* Sign-off's mutant check still lists top mutants 20 (a window word's clock
+  gate with its clock inverted) and 97 (extra odd-bank reads outside the
+  footprint) as survivors. No port shows them, sign-off's bench may not
+  reach inside the design, and their equivalence proofs ended undecided
+  within 600 s. The project's window rules kill both, but check the bank
+  read addresses and the edge of word changes only (`runs/mutants.rst`).
 * Sign-off's extraction leaves the metal fill out, so its slack and clock
   figures are those of the wiring without fill. The flow's extraction counts
   it.
@@ -161,8 +169,9 @@ metal fill and GDS, proves both levels' routed netlists equal to the RTL with
 the equivalence checker, holds both routed layouts to sign-off's placement,
 macro, grid, routing, antenna and slack checks, runs sign-off's early checks
 on both placed layouts, and runs the project's own floorplan, scan shift and
-reset X checks with their failing cases, and proves the partition's
-surviving mutant harmless. A miss that `signoff/pending` does not list fails
+reset X checks with their failing cases, proves the partition's surviving
+mutant harmless, and runs the top's bench with the register window rules on
+the RTL and on the top's survivors 20 and 97. A miss that `signoff/pending` does not list fails
 it.
 
 The work is split into the steps below, which run three at a time on four
@@ -188,16 +197,21 @@ commit `1b8aa1b` rebuilt DEF for DEF.
 | `ci-top-early` | the placed top's DEF and sign-off's early checks | `ci-top-flow` | 33 s |
 | `ci-checks` | the project's own checks | both early steps | 18 s |
 | `ci-mutant-proofs` | the equivalence proof of the partition's surviving mutant, and its bad case | | 60 s, in CI |
+| `ci-window-rules` | the top's bench with the window rules on the RTL, and on the top's survivors 20 and 97, which must fail | | 89 s |
 
-Added up, these times come to about 18 minutes. Side by side, the longest
+Added up, these times come to about 19.5 minutes. Side by side, the longest
 chain (the partition's flow, the top's flow and the top's layout checks)
-comes to about 6.5 minutes, and the other steps fit beside it. The
+comes to about 6.5 minutes. The
 last CI run through `.ci/run`, with the steps one after another, took 36
 minutes on a clean clone of commit `aee0532` with an empty `HOME`, while a
 sign-off run shared the machine, and built layouts identical to those of
 the run records (the same DEF, fill included, at both levels). With the
 steps side by side, CI through `.ci/run` passed in 602 s on a
-clean clone of commit `d0b4195` with an empty `HOME`.
+clean clone of commit `d0b4195` with an empty `HOME`. That was before
+`ci-window-rules` was added. The other steps now add up to about 13.5
+minutes, which on the two jobs that run beside the chain is a little more
+than the chain itself, so the new step may lengthen CI by up to about half a
+minute. CI has not been run through `.ci/run` with it.
 
 Other targets:
 
@@ -215,6 +229,7 @@ Other targets:
 | `make figures`, `make flat-timing` | the project's clock, hold, pixel-bus and footprint figures, and flat timing |
 | `make checks` | scan shift and reset X simulations on both levels, with their bad cases |
 | `make mutant-proofs` | the proof of the partition's surviving mutant on its control and window, with a mutant that must fail it |
+| `make window-rules`, `make window-rules-cases` | the top's bench with the register window rules bound inside the design, on the RTL and on the top's survivors 20 and 97, which must fail |
 | `make floorplan-check` | utilization and channel widths of both levels, with its bad cases |
 | `tests/run_lanes.sh 4` | the testbench on the partition built with `LANES` = 4 |
 | `make handoff` | each level's hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) from its routed layout, read back once, with a manifest, in `build/handoff/` |
