@@ -344,9 +344,11 @@ in the project's pending list.
 * The placed partition stands at 80.8% utilization, above the 70% that the
   project's floorplan check holds a placed partition to.
 * Sign-off's extraction leaves the metal fill out, while the flow's counts it.
-* Two mutants of the top survive, a window word's clock gate with its clock
-  inverted and extra reads of an odd bank outside the footprint. Their
-  equivalence proofs ended undecided.
+* Sign-off's mutant check still lists two survivors at the top, a window
+  word's clock gate with its clock inverted and extra reads of an odd bank
+  outside the footprint. Their equivalence proofs ended undecided. The
+  project's bench kills both with two register window rules bound inside the
+  design (``make window-rules-cases``), which sign-off's bench may not hold.
 * The top's global route runs over capacity beside the geometry SRAMs, and
   the detailed route clears it.
 * Both SPEF files of a level carry the same wire values (see above).
