@@ -293,8 +293,10 @@ of them``. With ``LANES`` = 4 in a copy of the partition, the RTL with the
 rules passed the ``workload``, both ``stalls``, ``edges`` and ``busy`` runs.
 
 ``make window-rules window-rules-cases``, as CI's step ``ci-window-rules``
-runs it, took 89 s alone at four threads: three builds of 20 to 24 s, the
-twelve RTL runs and one run of each mutant.
+runs it, took 89 s and 107 s in two runs at four threads, the second while
+other jobs loaded the machine (a load average of about 4). Most of it is
+three builds of 20 to 29 s, and the rest the twelve RTL runs and one run of
+each mutant.
 
 Sign-off's own check, run again after these changes with ``signoff run
 signoff/nokomis_fbp.toml --only mutants -j 4`` into its own folder, still

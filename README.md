@@ -197,9 +197,9 @@ commit `1b8aa1b` rebuilt DEF for DEF.
 | `ci-top-early` | the placed top's DEF and sign-off's early checks | `ci-top-flow` | 33 s |
 | `ci-checks` | the project's own checks | both early steps | 18 s |
 | `ci-mutant-proofs` | the equivalence proof of the partition's surviving mutant, and its bad case | | 60 s, in CI |
-| `ci-window-rules` | the top's bench with the window rules on the RTL, and on the top's survivors 20 and 97, which must fail | | 89 s |
+| `ci-window-rules` | the top's bench with the window rules on the RTL, and on the top's survivors 20 and 97, which must fail | | 89 to 107 s |
 
-Added up, these times come to about 19.5 minutes. Side by side, the longest
+Added up, these times come to about 19.5 to 20 minutes. Side by side, the longest
 chain (the partition's flow, the top's flow and the top's layout checks)
 comes to about 6.5 minutes. The
 last CI run through `.ci/run`, with the steps one after another, took 36
