@@ -112,5 +112,5 @@ CI_PENDING_FLOORPLAN = { grep -q '^floorplan_check_partition ' signoff/pending &
   echo "ci-checks: the partition's floorplan check misses, as signoff/pending lists"; }
 
 ci-checks: ci-partition-early ci-top-early
-	+$(call ci_step,checks,$(CI_MAKE) floorplan-check-cases top-floorplan-check checks && \
+	+$(call ci_step,checks,$(CI_MAKE) floorplan-check-cases grt-overflow-cases top-floorplan-check checks && \
 	  { $(CI_MAKE) partition-floorplan-check || $(CI_PENDING_FLOORPLAN); })
