@@ -501,7 +501,8 @@ The partitions sit 2x2 around a north-south spine that holds the top's logic,
 the two geometry SRAMs and the pixel stations. A partition is drawn once, with
 its pins on the east edge, and is placed R0 (north-west), MY (north-east), MX
 (south-west) and R180 (south-east), so every pin edge faces the spine. The
-geometry SRAMs are turned by 90 degrees and lie along the middle of the spine.
+geometry SRAMs are turned by 90 degrees and stand end to end on the spine's
+centre line, one in each half.
 
 Inside a partition the six SRAMs form a column on the west side, in
 face-to-face pairs whose pin edges share a logic band: 46 um for each
@@ -537,6 +538,24 @@ channels                    30.2 um (APB), 34.0 um (clock, reset, ingest and
 die                         3,385.9 x 2,033.6 um = 6.886 mm2 routed at
                             commit aaf1da0, against the 7 mm2 limit
 ==========================  ==================================================
+
+Between 1,000 and 1,250 nets cross any east-west line of the spine, since the
+four partitions' pin rows, the pixel bus and the FIR run along its whole
+height. The geometry SRAMs therefore stand in a single column, 119 um of the
+spine's 596 um, rather than side by side, which took 240 um over the
+784 um beside the middle channel and left the global route 23,510 tracks over
+capacity there. The north SRAM faces the west strip and the south SRAM the
+east strip, so their capture flops and the table's logic load both strips.
+The 60 um gap between them lies at the middle channel and holds the clock's
+root and its north and south halves, and the wires that cross between the
+strips, among them the write data and address that reach both SRAMs.
+
+The global route keeps the platform's 5% of every layer and must end without
+overflow, or the flow stops before the detailed route. A larger share of
+Metal2 for pin access only shortens the detailed router's run, which takes
+seconds at the top. The top's TopMetal1 straps stand 75.6 um apart, because
+each one takes Metal2 to Metal5 tracks in every row for its vias to the
+rails.
 
 The west-edge interfaces need about 225 signals between the west edge and the
 spine, and no layer above Metal5 may carry them across a partition. They are
