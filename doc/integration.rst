@@ -41,7 +41,8 @@ Placements
 
 The four partitions are one layout, drawn with its pins on the east edge and
 placed so that every pin edge faces the spine. The geometry SRAMs are turned
-by 90 degrees and lie side by side in the middle of the spine.
+by 90 degrees and stand end to end on the spine's centre line, one in each
+half.
 
 .. include:: tables/nokomis_fbp_macros.rst
 
@@ -217,7 +218,7 @@ its outline on Metal1 to Metal5 and 3 um on TopMetal1 and TopMetal2, at the
 kit's filler spaces, so your own fill and wires along its edges keep the
 kit's spaces to the block's edge shapes only. Inside, each partition's fill
 keeps the same distances from the partition's outline, and the top keeps
-its cells 10 um off both ends of the geometry SRAM pair.
+its cells 10 um off both ends of each geometry SRAM.
 
 Density after fill
 ------------------
@@ -349,8 +350,6 @@ in the project's pending list.
   outside the footprint. Their equivalence proofs ended undecided. The
   project's bench kills both with two register window rules bound inside the
   design (``make window-rules-cases``), which sign-off's bench may not hold.
-* The top's global route runs over capacity beside the geometry SRAMs, and
-  the detailed route clears it.
 * Both SPEF files of a level carry the same wire values (see above).
 * Sign-off does not judge the ``scan_en`` and ``test_mode`` nets, which case
   analysis holds in both modes.

@@ -1,10 +1,11 @@
 nokomis_fbp: global-route overflow beside the geometry SRAMs
 =============================================================
 
-The top's global route ends with overflow that the detailed router then
-clears with no violation. This record reads where the overflow lies and what
-makes it, and keeps the attempts to remove it. It is still open: the
-detailed route starts with overflow.
+The top's global route used to end with overflow beside the geometry SRAMs,
+which the detailed router then cleared with no violation. This record reads
+where the overflow lay and what made it, keeps the attempts that failed, and
+ends with the floorplan that removed it: the SRAMs now stand end to end on
+the spine's centre line, and the global route ends without overflow.
 
 Where it lies
 -------------
@@ -96,14 +97,138 @@ overflow also moves with the netlist: the same floorplan on the partition
 views of the new port budgets and ECO margins (flow commit ``f1b6e1b``)
 gave 20,303 tracks, and the detailed route was again clean in one pass.
 
-What is left
-------------
+What was left after those attempts
+----------------------------------
 
-The overflow is a property of the floorplan: the spine's vertical capacity
+The overflow was a property of the floorplan: the spine's vertical capacity
 beside the SRAMs against the north-south traffic of the pixel bus, the
-broadcasts and the FIR. Removing it needs a different floorplan, for
-example the SRAM pair at one end of the spine, the pixel stations and
-their bus moved beside the SRAMs, or the FIR held to one half of the spine,
-each of which changes the clock plan and the outline's derivation. None of
-these was tried. The detailed route clears the overflow with no violation on
-every layout built, and sign-off's routing check passes.
+broadcasts and the FIR. The attempts above changed the wiring or the
+router's estimate, not the floorplan.
+
+Traffic through the spine
+-------------------------
+
+On the placed and clocked release layout (commit ``d0b4195``) 1,089 nets
+cross the line y = 1,017 um (the middle channel) inside the spine, and 1,000
+at y = 700 um. With the SRAMs in any other place of the trials below, 1,000
+to 1,258 nets crossed either line. Of the nets that cross with a vertical
+span of 200 um or more (855 on one trial), 144 are the pixel bus, about 150
+the broadcasts of the geometry and footprint buses to the partitions, 60 the
+north partitions' drain data, and most of the rest the FIR's delay line and
+adder tree. The FIR alone holds 378,000 um2 of the spine's 700,000 um2 of
+cells (cells counted to a module by the registers whose inputs they drive),
+so it fills about half of the spine's height whatever the SRAMs' place. The
+vertical traffic is therefore about the same at every height, and the
+SRAMs take the same share of it wherever they stand. What matters is how
+much of the spine's width they take.
+
+Floorplans at global route
+--------------------------
+
+Each trial ran the floorplan, placement, clock tree and global route of the
+release netlist on the release partition views, at four threads. A trial
+repeated at six threads gave the same overflow. "pair" is two SRAMs side by
+side (240 um of width over 784 um of height), "column" one SRAM above the
+other on the centre line (119 um of width over 1,629 um), with a 60 um gap at
+the middle channel unless stated. The clock's north and south halves stood
+in the gap for every column.
+
+==========================================  ========  =========  ===============
+floorplan                                   Metal2    others     overflow
+                                            reserve   reserve    (tracks)
+==========================================  ========  =========  ===============
+pair at the middle (the release's)          0.5       0.3/0.15   23,510
+pair in the south half, 60 um clear of the  0.5       0.3/0.15   12,800
+middle channel
+column, north SRAM facing west, south       0.5       0.3/0.15   10,059
+facing east
+column, both facing west                    0.5       0.3/0.15   6,672
+column, both facing east                    0.5       0.3/0.15   11,461
+column, both facing west, 140 um gap        0.5       0.3/0.15   14,799
+column, both facing west, pixel stations    0.5       0.3/0.15   7,505
+in the east strip
+column at the east edge, 20 um from the     0.5       0.3/0.15   8,794
+partitions, both facing west
+column at the west edge, both facing east   0.5       0.3/0.15   8,665
+pair at the middle                          0.2       0.3/0.15   8,226
+column, facing west and east                0.2       0.3/0.15   299
+column, both facing west                    0.2       0.3/0.15   483
+column, both facing east                    0.2       0.3/0.15   4,187
+column, north facing east, south west       0.2       0.3/0.15   1,673
+column, both facing west, 100 um gap        0.2       0.3/0.15   2,422 (2,274 of
+                                                                 it in the middle
+                                                                 west channel)
+pair at the middle                          0.05      0.3/0.15   4,635
+column, facing west and east                0.05      0.3/0.15   69
+pair at the middle                          0.05      0.05       1,683
+column, facing west and east                0.05      0.05       23
+column, both facing west                    0.05      0.05       22
+column, north facing east, south west       0.05      0.05       42
+column, facing west and east, TopMetal1     0.05      0.05       0
+straps at 75.6 um
+==========================================  ========  =========  ===============
+
+"others" is the reserve of Metal3 and of Metal4 to TopMetal1. The column
+took the overflow to about half of the pair's at every reserve, and the
+reserve took it down by one to two orders at either placement. Neither alone
+reached zero. The edge columns crowded the 20 um between them and the
+partitions' pin rows. The trials at 0.2 on Metal2 were meant to cut that
+share back in dense tiles, by region adjustments before the global route.
+Those adjustments did not act as intended: at the floorplan no cell was
+placed, and in the global route step they cut the layer's stored 0.5 further
+(19,304 and 19,961 tracks on two trials). So the rows at 0.2 are a flat 0.2,
+and the density-based share was dropped.
+
+The overflow that the column left at the platform's reserve (23 tracks on 20
+gcell edges) lay in the west strip at y = 994 to 1,001 um and 1,174 to
+1,202 um, on edges of 14 to 16 tracks where 20 to 22 is usual. Those edges
+lie under the spine's TopMetal1 straps, whose via stacks down to the rails
+take Metal2 to Metal5 tracks in every row. The nets there were inverter
+chains of the timing repair along the partitions' pin edge and the ingest
+registers south of the middle channel. At twice the strap pitch (75.6 um) the
+overflow was gone.
+
+What was changed
+----------------
+
+Flow commit ``9190a32`` keeps the column, the north SRAM facing the west
+strip and the south one the east strip, so that the pins, capture flops and
+table logic load both strips, and puts the clock's halves in the gap. The
+global route keeps the platform's own 5% of every layer. The earlier 50% of
+Metal2 had been taken from the notes on large IHP blocks, where it shortened
+the detailed route, and the detailed route of this top takes seconds. The
+spine's TopMetal1 straps stand 75.6 um apart. The flow now stops after the
+global route when its log shows any overflow (``scripts/grt_overflow.py``),
+which passes the clean case of ``tests/cases/grt_overflow`` and fails the
+other three (``make grt-overflow-cases``).
+
+Results on the release netlist and views, built at eight threads:
+
+==========================================  ==================  ==================
+figure                                      release layout      column
+                                            (``d0b4195``)       (``9190a32``)
+==========================================  ==================  ==================
+global route overflow (tracks)              23,620              0
+detailed route                              clean in 34 s       clean in 10 s, 2,002
+                                                                markers after the
+                                                                first pass
+flow setup / hold after the ECO (ns)        +0.502 / +0.114     +0.511 / +0.101
+clock insertion, slow (ns)                  2.859               2.800
+skew across the domain, slow / fast (ns)    0.624 / 0.418       0.520 / 0.385
+hold cells at the top                       0.32% of cells      0.41% of cells
+flat timing, worst data difference          48 ps / 36 ps       59 ps / 38 ps
+slow / fast
+==========================================  ==================  ==================
+
+The sign-off figures of this layout are in the sign-off record.
+
+What failed or went unchecked
+-----------------------------
+
+* No trial was repeated on another netlist, so the margin of the zero is not
+  known. The trials' overflow moved by up to a factor of two between
+  neighbouring floorplans, and CI and every build now stop at any overflow.
+* The column's write data and address reach two SRAMs 1,600 um apart. Their
+  timing is judged by sign-off, not by a trial of its own.
+* The doubled strap pitch raises the top's static drop; the sign-off record
+  gives the figure.

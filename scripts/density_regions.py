@@ -101,16 +101,15 @@ def top_regions(design, partition_master):
     core = db.Region(design["core"])
     partitions = region_of(box for _, master, _, box in design["blocks"] if master == partition_master)
     srams = region_of(box for _, master, _, box in design["blocks"] if master != partition_master)
-    sram_pair = db.Region(srams.bbox())
-    # SRAM end blockages are those that touch the pair
-    ends = region_of(box for box in design["hard"] if db.Region(box).interacting(sram_pair).count())
-    sram_extra = ((sram_pair + ends).merged() - srams) & core
+    # SRAM end blockages are those that touch an SRAM
+    ends = region_of(box for box in design["hard"] if db.Region(box).interacting(srams).count())
+    sram_extra = (ends - srams) & core
     channels = (region_of(design["hard"] + design["soft"]) - partitions - srams - sram_extra) & core
     spine = core - partitions - srams - sram_extra - channels
     edge = die - core
     return partitions, [
         ("geometry SRAMs", srams),
-        ("SRAM gap and ends", sram_extra),
+        ("SRAM ends", sram_extra),
         ("spine", spine),
         ("channels", channels),
         ("die edge (outline to rows)", edge),
