@@ -113,7 +113,8 @@ foreach pin $sram_pins {
 }
 set internal_delay [expr {$internal_sum / [llength $sram_pins]}]
 
-# Delay the SRAM taps until they lead the registers by about that much
+# Delay the SRAM taps until they lead the registers by about that much. Each
+# tap gets its own chain beside it, since the SRAMs stand 800 um apart.
 set sram_roots [get_pins {clock_sram_*/A}]
 for {set stage 0} {$stage < $::env(TOP_CLOCK_BALANCE_STAGES)} {incr stage} {
   set lead [expr {[mean_clock_arrival clk slow] - [mean_arrival $sram_pins slow clk]}]
@@ -121,7 +122,13 @@ for {set stage 0} {$stage < $::env(TOP_CLOCK_BALANCE_STAGES)} {incr stage} {
   if {$lead < $internal_delay + $step} {
     break
   }
-  set sram_roots [delay_ahead $sram_roots clock_sram_delay_$stage]
+  set delayed {}
+  set index 0
+  foreach root $sram_roots {
+    lappend delayed {*}[delay_ahead [list $root] clock_sram_delay_${stage}_$index]
+    incr index
+  }
+  set sram_roots $delayed
 }
 
 # Delay the forwarded pix_clk, or the stations' tree, until pix_clk_out leaves at the stations' mean
