@@ -209,3 +209,76 @@ Lesser findings
    * - The IR-drop split of 1.5% per level has no spare.
      - Kept, since the two levels' drops add to the 3% limit exactly.
      - sign-off drop check at both levels
+
+Review of the column floorplan
+------------------------------
+
+The top's floorplan changed after the release 1.0 layouts: the geometry SRAMs
+stand end to end on the spine's centre line in place of side by side, the
+global route keeps the platform's 5% reserve, and the top's TopMetal1 straps
+stand twice as far apart (run record *nokomis_fbp: global-route overflow
+beside the geometry SRAMs*). That change was reviewed in the same way, against
+the requirements and the changed plan, on the first layout of the column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The geometry table's registers settle in the north half, 1,650 um from
+       the south partitions' ``geo_*`` pins, through weak repeaters. The top
+       took 3.967 ns of the 4.0 ns budget at ``u_partition_se/geo_scale[9]``,
+       under the 0.15 ns margin asked of each side; flat slack was 0.941 ns.
+     - medium
+     - Not fixed. A band of the port registers across the middle of the
+       spine gave every group at least 0.206 ns of top margin (``geo_*``
+       1.015 ns), but its global route ended with 18 to 176 tracks of
+       overflow in four variants, and it was left out. On the released
+       layout the top takes 4.006 ns, 6 ps over the budget; listed open.
+     - ``make port-budget``
+   * - C2
+     - ``ctl_busy`` feeds the 32-bit ``ISSUE_CYCLES`` counter, which now sits
+       1,100 um from the south-west pin: 4.697 ns of the 4.8 ns budget.
+     - medium
+     - Not fixed, for the same reason as C1; 4.662 ns (0.138 ns margin) on the
+       released layout; listed open.
+     - ``make port-budget``
+   * - C3
+     - Both SRAM clock taps hung on one delay chain, placed at the south
+       tap, so the north SRAM's clock ran about 1,700 um from the root
+       (0.331 ns of slew at its tap).
+     - low
+     - Each tap gets its own delay chain beside it (``cts_repair.tcl``).
+     - clock balance lines of the tree step; ``make figures``
+   * - C4
+     - With TopMetal1 straps 75.6 um apart, Metal1 rails run up to 75 um from
+       the last strap to a partition edge or an SRAM side, fed from one end.
+       At a uniform input activity of 0.2 the worst drop read 7.35% (2.43%
+       on the release grid), and one rail carried 0.465 mA against 0.44 mA.
+       Sign-off's workload, which is mostly backprojection and leaves the FIR
+       nearly idle, reads 0.16%.
+     - low
+     - Not fixed. Straps at the spine's edges would stand in the partitions'
+       pin rows, and more straps cost the vertical tracks that the column
+       freed; listed open.
+     - sign-off ``ir``
+   * - C5
+     - The plan said the gap between the SRAMs carried the crossings between
+       the strips and was 60 um. On the layout 88 nets cross through it and
+       816 over the SRAMs on Metal5, and the gap is 58.5 um once the SRAMs
+       stand on rows.
+     - low
+     - Plan corrected (specification, Floorplan).
+     - this review
+   * - C6
+     - The global route's zero has no margin: the column at the old reserve
+       read 3,508 tracks, and the layout at the new reserve is 0.
+     - low
+     - The flow stops before the detailed route at any overflow, and CI
+       builds both levels.
+     - ``scripts/grt_overflow.py``; ``make grt-overflow-cases``

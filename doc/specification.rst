@@ -546,9 +546,12 @@ spine's 596 um, rather than side by side, which took 240 um over the
 784 um beside the middle channel and left the global route 23,510 tracks over
 capacity there. The north SRAM faces the west strip and the south SRAM the
 east strip, so their capture flops and the table's logic load both strips.
-The 60 um gap between them lies at the middle channel and holds the clock's
-root and its north and south halves, and the wires that cross between the
-strips, among them the write data and address that reach both SRAMs.
+The gap between them, 60 um asked and 58.5 um once both SRAMs stand on
+rows, lies level with the middle channel and holds the clock's north and
+south halves, with the root just west of the column. The SRAMs block only
+Metal1 to Metal4, so most wires between the strips cross over them on
+Metal5: 816 nets against 88 through the gap on the first layout of this
+floorplan, among them the write data and address that reach both SRAMs.
 
 The global route keeps the platform's 5% of every layer and must end without
 overflow, or the flow stops before the detailed route. A larger share of
