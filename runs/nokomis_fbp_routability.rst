@@ -222,12 +222,44 @@ slow / fast
 
 The sign-off figures of this layout are in the sign-off record.
 
+A band for the port registers
+-----------------------------
+
+On this floorplan the geometry table's registers settled in the north half,
+and the top took 3.967 ns of the ``geo_*`` budget of 4.0 ns at a south
+partition (design review, finding C1). The trials below kept the registers
+that drive the partitions' inputs (and the ``ISSUE_CYCLES`` counter, which
+``ctl_busy`` feeds) in a band across the middle of the spine, by an
+inclusive region, at the final reserve and strap pitch:
+
+============================================  ============  ==================
+band                                          overflow      least top margin
+============================================  ============  ==================
+210 registers, 120 um tall, whole width       18            0.206 ns
+                                                            (``geo_*`` 1.015)
+112 registers (``geo_*`` drivers and the      86            not measured
+counter)
+210 registers, 40 um clear of the west edge   176           not measured
+210 registers, 200 um tall                    154           not measured
+``geo_*`` drivers in the gap between the      placement     --
+SRAMs                                         failed (126%
+                                              of the gap)
+============================================  ============  ==================
+
+The band gave every group its margin, but every variant ended with
+overflow, at the middle channel's mouth and beside the north SRAM, so it was
+left out, and the two budget margins stay open.
+
 What failed or went unchecked
 -----------------------------
 
-* No trial was repeated on another netlist, so the margin of the zero is not
-  known. The trials' overflow moved by up to a factor of two between
-  neighbouring floorplans, and CI and every build now stop at any overflow.
+* The zero has no margin. The trials' overflow moved by up to a factor of
+  two between neighbouring floorplans, and the band above, a small change of
+  placement, brought back 18 to 176 tracks. CI and every build now stop at
+  any overflow.
+* The layout that was released differs from the first layout of the column
+  by the SRAM taps' delay chains (design review, finding C3), and its global
+  route also ends without overflow.
 * The column's write data and address reach two SRAMs 1,600 um apart. Their
   timing is judged by sign-off, not by a trial of its own.
 * The doubled strap pitch raises the top's static drop; the sign-off record
