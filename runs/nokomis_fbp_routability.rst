@@ -202,21 +202,20 @@ global route when its log shows any overflow (``scripts/grt_overflow.py``),
 which passes the clean case of ``tests/cases/grt_overflow`` and fails the
 other three (``make grt-overflow-cases``).
 
-Results on the release netlist and views, built at eight threads:
+Results on the release netlist and views, built at eight threads, with the
+SRAM taps' own delay chains of commit ``e5ecc11``:
 
 ==========================================  ==================  ==================
 figure                                      release layout      column
-                                            (``d0b4195``)       (``9190a32``)
+                                            (``d0b4195``)       (``e5ecc11``)
 ==========================================  ==================  ==================
 global route overflow (tracks)              23,620              0
-detailed route                              clean in 34 s       clean in 10 s, 2,002
-                                                                markers after the
-                                                                first pass
-flow setup / hold after the ECO (ns)        +0.502 / +0.114     +0.511 / +0.101
-clock insertion, slow (ns)                  2.859               2.800
-skew across the domain, slow / fast (ns)    0.624 / 0.418       0.520 / 0.385
-hold cells at the top                       0.32% of cells      0.41% of cells
-flat timing, worst data difference          48 ps / 36 ps       59 ps / 38 ps
+detailed route                              clean in 34 s       clean in 7 s
+flow setup / hold after the ECO (ns)        +0.502 / +0.114     +0.485 / +0.095
+clock insertion, slow (ns)                  2.859               2.834
+skew across the domain, slow / fast (ns)    0.624 / 0.418       0.511 / 0.366
+hold cells at the top                       0.32% of cells      0.34% of cells
+flat timing, worst data difference          48 ps / 36 ps       46 ps / 37 ps
 slow / fast
 ==========================================  ==================  ==================
 
