@@ -197,3 +197,36 @@ a top share seen so far (0.67 ns), and it confirms that a budget taken from
 earlier builds does not bind the top, whose flow reads the partition's views
 and not the budgets. Every other group keeps at least 0.15 ns on each side.
 The budget was not moved on this layout; it stays open in the README.
+
+Column floorplan (commit ``e5ecc11``)
+-------------------------------------
+
+``make port-budget`` on the layouts of the column floorplan (run record
+*nokomis_fbp: global-route overflow beside the geometry SRAMs*), on the
+release's partition:
+
+==================  ======  ============  =============  ==========  ===========
+group               mode    budget (ns)   top share,     top margin  partition
+                                          slow (ns)      (ns)        margin (ns)
+==================  ======  ============  =============  ==========  ===========
+``fp_*`` in         func    4.0           2.456          1.544       0.359
+``geo_*`` in        func    4.0           4.006          -0.006      0.784
+``ctl_*`` in        func    4.0           2.101          1.899       0.891
+``ctl_*`` out       func    4.8           4.662          0.138       0.526
+``drain_*`` in      func    4.0           1.254          2.746       1.110
+``drain_*`` out     func    4.3, 5.2      4.451          0.749       0.349
+``scan_in``         func    5.0           4.685          0.315       0.396
+``scan_out``        func    4.7           4.523          0.177       0.480
+``scan_in``         shift   13.0          11.785         1.215       large
+``scan_out``        shift   13.0          11.623         1.377       large
+==================  ======  ============  =============  ==========  ===========
+
+The geometry bus is still over its budget, by 6 ps where the release 1.0
+layouts were over by 0.173 ns, at ``geo_scale[9]`` of the south-east
+partition: the geometry table's registers stand in the north half of the
+spine. ``ctl_busy`` keeps 0.138 ns at the top, under the 0.15 ns that the
+specification asks of each side. Both are open (design review, findings C1
+and C2). A band of the port registers across the middle of the spine gave
+every group at least 0.206 ns, but brought back global-route overflow, and
+was left out. Flat timing passes at both corners on these layouts (worst
+data pin 46 ps slow, 37 ps fast).
