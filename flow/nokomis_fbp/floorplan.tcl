@@ -62,8 +62,8 @@ foreach {low high} $channel_rows {
 # Stand the geometry SRAMs end to end on the spine's centre line, one in each half. Every
 # north-south net of the spine passes them, so a single column keeps more of the spine's width
 # for vertical wiring than a pair side by side. They face opposite strips so that their pins,
-# capture flops and table logic load both, and the gap between them at the middle channel
-# carries the clock root and the crossings between the strips.
+# capture flops and table logic load both. The gap between them, level with the middle channel,
+# holds the clock's two halves.
 set sram_master [[$block findInst [lindex $srams 0]] getMaster]
 set sram_long [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_short [expr {[$sram_master getHeight] / double($dbu)}]
@@ -73,18 +73,23 @@ set middle_y [expr {$south_y + $partition_height + $::top_channel(middle) / 2}]
 set gap $::env(TOP_SRAM_GAP_UM)
 set north_sram_y [expr {$core_lly + $row_height * round(($middle_y + $gap / 2 - $core_lly) / $row_height)}]
 set south_sram_y [expr {$core_lly + $row_height * round(($middle_y - $gap / 2 - $sram_long - $core_lly) / $row_height)}]
-set placements [list [lindex $srams 0] $north_sram_y R270 [lindex $srams 1] $south_sram_y R90]
-foreach {name y orient} $placements {
-  place_macro -macro_name $name -location [list $sram_x $y] -orientation $orient -exact
-  puts [format "floorplan: SRAM %s (%s) at (%.2f, %.2f)" $name $orient $sram_x $y]
+# The SRAMs' N-wells reach their pin edges, where the rows must abut them: a row that starts a
+# fraction of a site off leaves a PWell under 1.8 um wide there (NW.b1). The north SRAM's west
+# edge stands on a site boundary, so the south one stands a fraction of a site west of it, with
+# its east edge on a boundary too.
+set south_sram_x [expr {$sram_x - fmod($sram_short, $site_width)}]
+set placements [list [lindex $srams 0] $sram_x $north_sram_y R270 [lindex $srams 1] $south_sram_x $south_sram_y R90]
+foreach {name x y orient} $placements {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  puts [format "floorplan: SRAM %s (%s) at (%.2f, %.2f)" $name $orient $x $y]
 }
 
 # Keep cells off the SRAM ends, where no pin needs them
 set halo $::env(TOP_SRAM_HALO_UM)
-set sram_urx [expr {$sram_x + $sram_short}]
-foreach y [list $north_sram_y $south_sram_y] {
-  create_blockage -region [list $sram_x [expr {$y - $halo}] $sram_urx $y]
-  create_blockage -region [list $sram_x [expr {$y + $sram_long}] $sram_urx [expr {$y + $sram_long + $halo}]]
+foreach {x y} [list $sram_x $north_sram_y $south_sram_x $south_sram_y] {
+  set urx [expr {$x + $sram_short}]
+  create_blockage -region [list $x [expr {$y - $halo}] $urx $y]
+  create_blockage -region [list $x [expr {$y + $sram_long}] $urx [expr {$y + $sram_long + $halo}]]
 }
 
 # Keep each SRAM's capture flops in a strip along its pin edge, at least two flops wide and cut into
