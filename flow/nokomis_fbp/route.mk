@@ -32,6 +32,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antenna_edge.tcl
 # where. scripts/grt_overflow.py then stops the flow before the detailed route.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
   -allow_congestion
+# Leave the repair to the ECO on the routed layout, which times extracted wires
+# with sign-off's margins. The global route step's own repair re-buffered the
+# SRAM read-data nets and added hold cells, and its incremental routes left up
+# to 3 tracks of overflow where the first route had none.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Fill
 # Decap cells break the kit's M1.b spacing rule, so the rows get plain fill cells.
