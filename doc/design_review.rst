@@ -235,18 +235,20 @@ the requirements and the changed plan, on the first layout of the column.
        took 3.967 ns of the 4.0 ns budget at ``u_partition_se/geo_scale[9]``,
        under the 0.15 ns margin asked of each side; flat slack was 0.941 ns.
      - medium
-     - Not fixed. A band of the port registers across the middle of the
-       spine gave every group at least 0.206 ns of top margin (``geo_*``
-       1.015 ns), but its global route ended with 18 to 176 tracks of
-       overflow in four variants, and it was left out. On the released
-       layout the top takes 4.006 ns, 6 ps over the budget; listed open.
+     - No change aimed at it. A band of the port registers across the
+       middle of the spine gave every group at least 0.206 ns of top margin
+       (``geo_*`` 1.015 ns), but its global route ended with 18 to 176
+       tracks of overflow in four variants, and it was left out. The next
+       layout took 4.006 ns, and the released one 3.306 ns (0.694 ns of
+       margin) after the changes for C3 and the NW.b1 markers. The top's
+       flow does not hold the budget, so this stays listed.
      - ``make port-budget``
    * - C2
      - ``ctl_busy`` feeds the 32-bit ``ISSUE_CYCLES`` counter, which now sits
        1,100 um from the south-west pin: 4.697 ns of the 4.8 ns budget.
      - medium
-     - Not fixed, for the same reason as C1; 4.662 ns (0.138 ns margin) on the
-       released layout; listed open.
+     - As C1: 4.662 ns on the next layout, 4.284 ns (0.516 ns of margin) on
+       the released one; listed.
      - ``make port-budget``
    * - C3
      - Both SRAM clock taps hung on one delay chain, placed at the south

@@ -202,20 +202,27 @@ global route when its log shows any overflow (``scripts/grt_overflow.py``),
 which passes the clean case of ``tests/cases/grt_overflow`` and fails the
 other three (``make grt-overflow-cases``).
 
-Results on the release netlist and views, built at eight threads, with the
-SRAM taps' own delay chains of commit ``e5ecc11``:
+Sign-off's DRC then found 105 NW.b1 markers along the south SRAM's pin edge,
+whose rows started 0.26 um off it (commit ``31db677`` puts that edge on a
+site boundary, as the north SRAM's is). On that placement the first global
+route was clean, but the timing repair of the global route step left 1 to 3
+tracks in its incremental routes, in three placements out of four tried.
+Commit ``bbb78b7`` leaves that repair to the ECO on the routed layout.
+
+Results on the release netlist and views, built at eight threads at commit
+``bbb78b7``:
 
 ==========================================  ==================  ==================
 figure                                      release layout      column
-                                            (``d0b4195``)       (``e5ecc11``)
+                                            (``d0b4195``)       (``bbb78b7``)
 ==========================================  ==================  ==================
 global route overflow (tracks)              23,620              0
-detailed route                              clean in 34 s       clean in 7 s
-flow setup / hold after the ECO (ns)        +0.502 / +0.114     +0.485 / +0.095
-clock insertion, slow (ns)                  2.859               2.834
-skew across the domain, slow / fast (ns)    0.624 / 0.418       0.511 / 0.366
-hold cells at the top                       0.32% of cells      0.34% of cells
-flat timing, worst data difference          48 ps / 36 ps       46 ps / 37 ps
+detailed route                              clean in 34 s       clean in 10 s
+flow setup / hold after the ECO (ns)        +0.502 / +0.114     +0.403 / +0.090
+clock insertion, slow (ns)                  2.859               2.845
+skew across the domain, slow / fast (ns)    0.624 / 0.418       0.536 / 0.378
+hold cells at the top                       0.32% of cells      0.41% of cells
+flat timing, worst data difference          48 ps / 36 ps       105 ps / 39 ps
 slow / fast
 ==========================================  ==================  ==================
 
@@ -256,9 +263,10 @@ What failed or went unchecked
   two between neighbouring floorplans, and the band above, a small change of
   placement, brought back 18 to 176 tracks. CI and every build now stop at
   any overflow.
-* The layout that was released differs from the first layout of the column
-  by the SRAM taps' delay chains (design review, finding C3), and its global
-  route also ends without overflow.
+* The released layout differs from the first layout of the column by the
+  SRAM taps' delay chains (design review, finding C3), the south SRAM's
+  offset and the repair left to the ECO; every figure above is of the
+  released one.
 * The column's write data and address reach two SRAMs 1,600 um apart. Their
   timing is judged by sign-off, not by a trial of its own.
 * The doubled strap pitch raises the top's static drop; the sign-off record

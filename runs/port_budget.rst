@@ -198,35 +198,37 @@ earlier builds does not bind the top, whose flow reads the partition's views
 and not the budgets. Every other group keeps at least 0.15 ns on each side.
 The budget was not moved on this layout; it stays open in the README.
 
-Column floorplan (commit ``e5ecc11``)
+Column floorplan (commit ``bbb78b7``)
 -------------------------------------
 
 ``make port-budget`` on the layouts of the column floorplan (run record
 *nokomis_fbp: global-route overflow beside the geometry SRAMs*), on the
-release's partition:
+release's partition. The first layout of the column (commit ``e5ecc11``)
+is given beside it:
 
-==================  ======  ============  =============  ==========  ===========
-group               mode    budget (ns)   top share,     top margin  partition
-                                          slow (ns)      (ns)        margin (ns)
-==================  ======  ============  =============  ==========  ===========
-``fp_*`` in         func    4.0           2.456          1.544       0.359
-``geo_*`` in        func    4.0           4.006          -0.006      0.784
-``ctl_*`` in        func    4.0           2.101          1.899       0.891
-``ctl_*`` out       func    4.8           4.662          0.138       0.526
-``drain_*`` in      func    4.0           1.254          2.746       1.110
-``drain_*`` out     func    4.3, 5.2      4.451          0.749       0.349
-``scan_in``         func    5.0           4.685          0.315       0.396
-``scan_out``        func    4.7           4.523          0.177       0.480
-``scan_in``         shift   13.0          11.785         1.215       large
-``scan_out``        shift   13.0          11.623         1.377       large
-==================  ======  ============  =============  ==========  ===========
+==================  ======  ============  =================  ==========  ===========
+group               mode    budget (ns)   top share, slow    top margin  partition
+                                          (ns), ``e5ecc11``  (ns)        margin (ns)
+                                          / ``bbb78b7``
+==================  ======  ============  =================  ==========  ===========
+``fp_*`` in         func    4.0           2.456 / 2.033      1.967       0.359
+``geo_*`` in        func    4.0           4.006 / 3.306      0.694       0.784
+``ctl_*`` in        func    4.0           2.101 / 1.850      2.150       0.891
+``ctl_*`` out       func    4.8           4.662 / 4.284      0.516       0.526
+``drain_*`` in      func    4.0           1.254 / 1.218      2.782       1.110
+``drain_*`` out     func    4.3, 5.2      4.451 / 4.565      0.635       0.349
+``scan_in``         func    5.0           4.685 / 4.733      0.267       0.396
+``scan_out``        func    4.7           4.523 / 4.362      0.338       0.480
+==================  ======  ============  =================  ==========  ===========
 
-The geometry bus is still over its budget, by 6 ps where the release 1.0
-layouts were over by 0.173 ns, at ``geo_scale[9]`` of the south-east
-partition: the geometry table's registers stand in the north half of the
-spine. ``ctl_busy`` keeps 0.138 ns at the top, under the 0.15 ns that the
-specification asks of each side. Both are open (design review, findings C1
-and C2). A band of the port registers across the middle of the spine gave
-every group at least 0.206 ns, but brought back global-route overflow, and
-was left out. Flat timing passes at both corners on these layouts (worst
-data pin 46 ps slow, 37 ps fast).
+On the first layout of the column the geometry bus was 6 ps over its
+budget, at ``geo_scale[9]`` of the south-east partition, and ``ctl_busy``
+kept 0.138 ns (design review, findings C1 and C2). A band of the port
+registers across the middle of the spine gave every group at least
+0.206 ns, but brought back global-route overflow, and was left out. On the
+released layout every group keeps at least 0.267 ns at the top and 0.349 ns
+in the partition. No change was aimed at these paths: the south SRAM's
+offset and the repair left to the routed ECO moved them. The top's flow
+still does not see the budgets, so a later build can lose these margins.
+Flat timing passes at both corners on the released layout (worst data pin
+105 ps slow at ``u_partition_se/drain_valid``, 39 ps fast).
