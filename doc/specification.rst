@@ -556,7 +556,9 @@ floorplan, among them the write data and address that reach both SRAMs.
 The global route keeps the platform's 5% of every layer and must end without
 overflow, or the flow stops before the detailed route. A larger share of
 Metal2 for pin access only shortens the detailed router's run, which takes
-seconds at the top. The top's TopMetal1 straps stand 75.6 um apart, because
+seconds at the top. The top's timing repair after the tree is followed by
+the ECO on the routed layout alone, since the repair of the global route
+step left a few tracks of overflow in its incremental routes. The top's TopMetal1 straps stand 75.6 um apart, because
 each one takes Metal2 to Metal5 tracks in every row for its vias to the
 rails.
 
