@@ -14,8 +14,8 @@ Every table of pins, placements and supply straps below is generated from
 the routed layouts by ``make integration-tables``, which reads each level's
 routed database with the project's own script. Every other figure names the
 run record in ``runs/`` that it comes from. The layouts are those of release
-1.0, which ``make THREADS=8 signoff`` built at commit ``d0b4195`` from the RTL
-of ``aaf1da0``, with metal fill at both levels (run record "Release 1.0").
+1.1, which ``make THREADS=8 signoff`` built at commit ``8df78d9`` from the RTL
+of ``aaf1da0``, with metal fill at both levels (run record "Release 1.1").
 
 Outline and pins
 ----------------
@@ -148,24 +148,24 @@ arrival.
 group               mode    budget (ns)   top share, slow /  partition      top margin    partition
                                           fast (ns)          share (ns)     (ns)          margin (ns)
 ==================  ======  ============  =================  =============  ============  ==============
-``fp_*``            func    4.0           2.477 / 0.128      2.092          1.523         0.359
-``geo_*``           func    4.0           4.173 / 0.072      1.667          -0.173        0.784
-``ctl_*`` inputs    func    4.0           2.963 / 0.144      1.559          1.037         0.891
-``ctl_*`` outputs   func    4.8           4.537 / 0.365      1.124          0.263         0.526
-``drain_credit``    func    4.0           1.587 / 0.236      1.341          2.413         1.110
-``drain_*`` out     func    4.3, 5.2      4.571 / 0.377      1.773          0.629         0.349
+``fp_*``            func    4.0           2.033 / 0.100      2.092          1.967         0.359
+``geo_*``           func    4.0           3.306 / 0.039      1.667          0.694         0.784
+``ctl_*`` inputs    func    4.0           1.850 / 0.064      1.559          2.150         0.891
+``ctl_*`` outputs   func    4.8           4.284 / 0.335      1.124          0.516         0.526
+``drain_credit``    func    4.0           1.218 / 0.097      1.341          2.782         1.110
+``drain_*`` out     func    4.3, 5.2      4.565 / 0.451      1.773          0.635         0.349
                             (valid)
-``scan_in``         func    5.0           4.709 / 0.342      1.055          0.291         0.396
-``scan_out``        func    4.7           4.516 / 0.344      1.271          0.184         0.480
-``scan_in``         shift   13.0          11.809 / 0.342     1.055          1.191         large
-``scan_out``        shift   13.0          11.616 / 0.344     1.271          1.384         large
-``rst_n``           func    4.0 inside    1.886 / --         0.758          --            3.242
+``scan_in``         func    5.0           4.733 / 0.328      1.055          0.267         0.396
+``scan_out``        func    4.7           4.362 / 0.381      1.271          0.338         0.480
+``scan_in``         shift   13.0          11.833 / 0.328     1.055          1.167         large
+``scan_out``        shift   13.0          11.462 / 0.381     1.271          1.538         large
+``rst_n``           func    4.0 inside    2.008 / --         0.758          --            3.242
 ==================  ======  ============  =================  =============  ============  ==============
 
-Note that on the release layouts the top takes 4.173 ns of the geometry
-bus's 4.0 ns budget at a south partition. Flat timing across both levels
-passes there, because the partition uses only 1.667 ns of its share, but the
-budget as a contract between the two levels is broken by 0.173 ns at the top.
+Every group keeps at least 0.15 ns of setup margin on each side on the
+release layouts. The top's flow does not see the budgets, so its share of a
+group moves from one build to the next (by 0.7 ns for the geometry bus
+between the first and the released layout of the current floorplan).
 Every hold budget is 0.0 ns.
 
 The partition bounds ``rst_n`` by a path delay of 4.0 ns from its pin
@@ -227,19 +227,19 @@ The block carries its own fill on Metal1 to TopMetal2, drawn at the kit's
 filler sizes and spaces, up to 1 um from each level's outline on Metal1 to
 Metal5 and 3 um on the top metals. No Activ or GatPoly fill is drawn. The
 densities over the die are those of the project's layer density script on
-the block's GDS of the release (run record "Release 1.0"):
+the block's GDS of the release (run record "Release 1.1"):
 
 ============  ==========  ===========
 layer         density     kit minimum
 ============  ==========  ===========
-Activ         36.93%      35%
-GatPoly       18.07%      15%
-Metal1        42.29%      35%
-Metal2        37.05%      35%
-Metal3        36.16%      35%
-Metal4        42.52%      35%
-Metal5        48.83%      35%
-TopMetal1     40.19%      25%
+Activ         36.88%      35%
+GatPoly       18.06%      15%
+Metal1        42.25%      35%
+Metal2        37.07%      35%
+Metal3        36.29%      35%
+Metal4        42.26%      35%
+Metal5        49.50%      35%
+TopMetal1     40.10%      25%
 TopMetal2     39.72%      25%
 ============  ==========  ===========
 
@@ -338,10 +338,9 @@ Open items
 These stand as the README lists them, and each miss of a sign-off check is
 in the project's pending list.
 
-* The top's share of the ``geo_*`` budget is 4.173 ns against 4.0 ns on the
-  release layouts. The top's share of a group moves by 0.2 to 1.0 ns from
-  one build of the partition to the next, so a budget taken from earlier
-  builds did not hold.
+* The top's flow does not see the port budgets, so its share of a group
+  moves between builds (0.2 to 1.0 ns over the builds measured). The release
+  layouts keep every margin.
 * The placed partition stands at 80.8% utilization, above the 70% that the
   project's floorplan check holds a placed partition to.
 * Sign-off's extraction leaves the metal fill out, while the flow's counts it.

@@ -16,11 +16,14 @@ a die, and `doc/design_review.rst` keeps the design review with the run that
 covers each finding. Run records are in `runs/`. The team's tools, their
 versions and the step that each runs are in `tools/README.rst`.
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0. Its figures come from one `make THREADS=8 signoff` on a
-clean checkout of commit `d0b4195`, with `build/` linked to an empty folder
-(`runs/release.rst`).
+This is release 1.1. Its figures come from one `make THREADS=8 signoff` on a
+clean checkout of commit `8df78d9`, with `build/` linked to an empty folder
+(`runs/release.rst`). Against release 1.0 only the top's floorplan and flow
+changed: the geometry SRAMs stand end to end on the spine's centre line, and
+the top's global route now ends without overflow
+(`runs/nokomis_fbp_routability.rst`). The partition is the same layout.
 
 **The design is not signed off.** Both levels pass their whole sign-off runs in both modes on the release layouts (SIGNOFF PASS), but one of the project's own scripts misses: the placed partition's utilization (80.8% against the floorplan check's 70%), so `make signoff` does not pass whole (see Open).
 
@@ -41,27 +44,28 @@ partition's core is held at 1,370.40 um and the spine at 596.16 um wide.
 ## Targets and results
 
 Every figure below is of the release layouts, built by `make THREADS=8
-signoff` at commit `d0b4195` (`runs/release.rst`), unless the row names
+signoff` at commit `8df78d9` (`runs/release.rst`), unless the row names
 another run.
 
 | target | measured | run |
 |---|---|---|
-| core clock 6.451 ns, slow corner, 5% OCV | partition: setup +0.255 ns, hold +0.054 ns (fast corner); top: setup +0.365 ns, hold +0.122 ns; both modes | sign-off |
-| insertion delay at most 5.1 ns | 2.859 ns at the top (slow corner), 1.536 ns inside the partition | `make figures` |
-| skew 0.5 ns in a partition, 0.8 ns across the domain | 0.245 ns inside each partition and 0.624 ns across the core clock domain (slow corner; 0.187 and 0.418 ns fast), SRAMs at pin arrival plus internal delay | `make figures` |
-| hold buffers under 2% of cell area | partition 1.52% (811 cells), top 0.32% (167 cells) | `make figures` |
+| core clock 6.451 ns, slow corner, 5% OCV | partition: setup +0.255 ns, hold +0.054 ns (fast corner); top: setup +0.121 ns, hold +0.040 ns; both modes | sign-off |
+| insertion delay at most 5.1 ns | 2.845 ns at the top (slow corner), 1.536 ns inside the partition | `make figures` |
+| skew 0.5 ns in a partition, 0.8 ns across the domain | 0.245 ns inside each partition and 0.536 ns across the core clock domain (slow corner; 0.186 and 0.378 ns fast), SRAMs at pin arrival plus internal delay | `make figures` |
+| hold buffers under 2% of cell area | partition 1.52% (811 cells), top 0.41% (282 cells) | `make figures` |
 | starting utilization 62% in partitions | 62.09% at the floorplan, core width frozen at the RTL freeze | partition floorplan |
 | channels at most 40 um | 30.2, 34.0 and 34.0 um | `make top-floorplan-check` |
 | outline within 7 mm2 (goals 6.9 mm2 top, 1.35 mm2 partition) | 3,386.88 x 2,033.64 um = 6,887,690 um2; partition 1,390.56 x 963.90 um = 1,340,361 um2 | sign-off goals |
-| DRC and LVS clean | no marker at either level from the kit's main and extra rules; the density rules pass on the die (Metal2 37.05%); LVS passes at both | sign-off, `runs/metal_fill.rst` |
-| static IR drop 1.5% per level | partition 0.049% at 31.7 mW; top 0.074% (0.89 mV) at 172.9 mW | sign-off |
+| DRC and LVS clean | no marker at either level from the kit's main and extra rules; the density rules pass on the die (Metal2 37.07%); LVS passes at both | sign-off, `runs/metal_fill.rst` |
+| static IR drop 1.5% per level | partition 0.049% at 31.7 mW; top 0.19% (2.22 mV) at 172.6 mW | sign-off |
 | 8 voxel updates per cycle at `LANES` = 2 (16 at 4) | 8.0 | sign-off bench |
 | footprint in the banks within 5 cycles | 3 cycles | `make figures` |
 | exactly two pixel-bus stations | two stations of 144 bits, two register stages | `make figures` |
-| flat timing within 150 ps of the partition model | met at both corners: worst data pin 48 ps (slow) and 36 ps (fast), clock pins within 74 ps | `make flat-timing` |
+| flat timing within 150 ps of the partition model | met at both corners: worst data pin 105 ps (slow) and 39 ps (fast), clock pins within 74 ps | `make flat-timing` |
 | bench, coverage, mutants | 100% of lines and branches at both levels; mutants 96.7% at the partition (survivor 4, proved harmless by `make mutant-proofs`) and 96.7% (95% of control mutants; survivors 20 and 97, which sign-off still lists, killed by the window rules) at the top | sign-off, `make window-rules-cases`, `runs/mutants.rst` |
 | equivalence | both routed netlists proved equal to the RTL | sign-off's equiv check; `make partition-equivalence`, `make top-equivalence` |
-| port budgets of the partition's pin groups | every group fits its budget with the top's share on the release layout; the least top margin 0.146 ns (`scan_out`, functional mode) | `make port-budget`, `runs/port_budget.rst` |
+| port budgets of the partition's pin groups | every group fits its budget on the release layouts with at least 0.267 ns at the top (`scan_in`) and 0.349 ns in the partition (`drain_*` outputs), functional mode | `make port-budget`, `runs/port_budget.rst` |
+| global route without overflow before the detailed route | 0 tracks at the top (23,620 in release 1.0), the detailed route clean in 10 s | `scripts/grt_overflow.py`, `runs/nokomis_fbp_routability.rst` |
 
 ## Closed and open
 
@@ -84,12 +88,25 @@ Closed:
   takes 24 shapes of 1 to 5 um either way, so global Metal2 rose from 33.37%
   to 37.05% and every density rule of the kit passes on the die
   (`runs/metal_fill.rst`, with Metal2 measured by floorplan region by
-  `make density-regions`).
+  `make density-regions`). It reads 37.07% on the release 1.1 layouts.
 * The timing ECO's margins derived from the gap between the flow's
   extraction and sign-off's at sign-off's 100 worst endpoints
   (`scripts/extraction_gap.py`; specification, section Timing margins):
   setup 0.13 ns and hold 0.08 ns in the partition, 0.30 and 0.09 ns at the
   top.
+* The top's global route ends without overflow (23,620 tracks in release
+  1.0). The geometry SRAMs stand end to end on the spine's centre line, one
+  in each half, in place of side by side in its middle; the global route
+  keeps the platform's 5% of every layer; the spine's TopMetal1 straps stand
+  75.6 um apart; and the repair after the global route is left to the
+  routed ECO. The flow stops before the detailed route at any overflow
+  (`scripts/grt_overflow.py`, with its cases in CI). The record keeps the
+  22 floorplans and reserves tried at global route
+  (`runs/nokomis_fbp_routability.rst`), and the change had a design review
+  of its own (`doc/design_review.rst`, findings C1 to C6).
+* On the release layouts every port budget group keeps at least 0.15 ns of
+  setup margin on each side: 0.267 ns at the top (`scan_in`) and 0.349 ns
+  in the partition (`runs/port_budget.rst`).
 * The partition's port budgets, derived from both levels' routed paths over
   three builds and given by mode in the constraints and in sign-off's port
   entries, whose modes now bind as meant (`runs/port_budget.rst`).
@@ -120,18 +137,6 @@ Open (each miss of a sign-off check stands in `signoff/pending`):
   project's floorplan check holds a placed partition to (the starting 62%
   plus 8 points for scan, ties, the tree and repair). The bar is not moved,
   and `make signoff` counts this step as failed.
-* On the release layouts the top takes 4.173 ns of the geometry bus's
-  4.0 ns port budget (`geo_shift_v` of a south partition). The whole path
-  meets timing and flat timing passes, but the budget as a contract between
-  the levels is broken by 0.173 ns. The top's share of a group moved by up
-  to 0.67 ns from one build to the next, so budgets taken from earlier
-  builds do not bind the top, whose flow reads the partition's views.
-* The top's global route ends with overflow beside the geometry SRAMs
-  (20,303 tracks on the layouts of `f1b6e1b`), made by wiring that passes
-  through the strips beside them: the pixel bus, the broadcasts to the
-  partitions and the FIR. The detailed route clears it with no violation on
-  every layout. Three attempts and a turn of the partitions did not remove
-  it (`runs/nokomis_fbp_routability.rst`).
 * Sign-off's mutant check still lists top mutants 20 (a window word's clock
   gate with its clock inverted) and 97 (extra odd-bank reads outside the
   footprint) as survivors. No port shows them, sign-off's bench may not
@@ -143,8 +148,26 @@ Open (each miss of a sign-off check stands in `signoff/pending`):
   it.
 * The hand-off SPEF files of a level carry one set of wire values at both
   corners, since the platform's extraction rules hold one process corner.
-* `drain_valid` leaves 0.33 to 0.81 ns over its whole path across builds,
-  and `scan_out` keeps 0.184 ns at the top in functional use.
+* The top's flow does not see the partition's port budgets, so its share
+  of a group moves from build to build: the geometry bus took 4.173 ns of
+  its 4.0 ns in release 1.0, 4.006 ns on the first layout of the column and
+  3.306 ns on the release layout, with no change aimed at it. A band of the
+  port registers across the middle of the spine held every margin but
+  brought back global-route overflow (design review, C1 and C2).
+* The top's sign-off slack is thinner than in release 1.0: setup +0.121 ns
+  (the APB read of the FIR coefficients) and hold +0.040 ns (the geometry
+  SRAMs' write data at the fast corner), against +0.365 and +0.122 ns. The
+  flow's own worst setup slack is +0.403 ns, so the extraction gap here
+  nearly fills the ECO's 0.30 ns margin.
+* With the top's TopMetal1 straps 75.6 um apart, Metal1 rails run up to
+  75 um from the last strap to a partition edge or an SRAM side, fed from
+  one end. Sign-off's drop is 0.19%, but its workload leaves the FIR nearly
+  idle; at a uniform input activity of 0.2 the drop read 7.35% and one rail
+  carried 0.465 mA against the 0.44 mA limit (design review, C4).
+* At the top each of the 128 SRAM read-data outputs drives a small buffer
+  ahead of its capture flop, put in by the flow's repair against the pins'
+  Liberty load limit, where the specification has no logic between. The
+  partition's SRAM outputs have none.
 * Sign-off does not judge the scan enable and `test_mode` nets, which case
   analysis holds in both modes; only the flow's ECO, which leaves them free,
   reads their transitions.
@@ -168,8 +191,8 @@ levels, builds both levels at full size through routing, the timing ECO,
 metal fill and GDS, proves both levels' routed netlists equal to the RTL with
 the equivalence checker, holds both routed layouts to sign-off's placement,
 macro, grid, routing, antenna and slack checks, runs sign-off's early checks
-on both placed layouts, and runs the project's own floorplan, scan shift and
-reset X checks with their failing cases, proves the partition's surviving
+on both placed layouts, and runs the project's own floorplan, global route
+overflow, scan shift and reset X checks with their failing cases, proves the partition's surviving
 mutant harmless, and runs the top's bench with the register window rules on
 the RTL and on the top's survivors 20 and 97. A miss that `signoff/pending` does not list fails
 it.
