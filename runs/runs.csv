@@ -77,3 +77,9 @@ bp_partition_margins,bp_partition,eco,f1b6e1b,0.346,0.000,0.070,,0,599345,,"ECO 
 nokomis_fbp_margins,nokomis_fbp,eco,f1b6e1b,0.519,0.000,0.098,20303,0,731044,,"ECO margins 0.30 ns setup and 0.09 ns hold, spine frozen at 596.16 um, 8 threads on the views of bp_partition_margins: 197 hold cells (0.36%); detailed route clean; sign-off slack setup +0.367 and hold +0.099 ns"
 bp_partition_release,bp_partition,signoff,d0b4195,0.255,0.000,0.054,,0,599345,,"release 1.0, make THREADS=8 signoff on a clean checkout; SIGNOFF PASS, 30 passed, both modes (runs/release.rst)"
 nokomis_fbp_release,nokomis_fbp,signoff,d0b4195,0.365,0.000,0.122,,0,731363,,"release 1.0 on the views of bp_partition_release; SIGNOFF PASS, 31 passed, both modes, density rules pass (Metal2 37.05%) (runs/release.rst)"
+nokomis_fbp_grt_pair_platform,nokomis_fbp,grt,a037569,,,,1683,,,,"trial on the flow of a037569, release netlist and views; pair of geometry SRAMs in the middle (release floorplan) with the platform's 5% global route reserve on every layer (runs/nokomis_fbp_routability.rst)"
+nokomis_fbp_grt_column_first,nokomis_fbp,grt,9190a32,,,,0,,,,"geometry SRAMs end to end on the spine's centre line, 5% reserve, TopMetal1 straps at 75.6 um; detailed route clean in 10 s"
+nokomis_fbp_column_nwb1,nokomis_fbp,signoff,e5ecc11,0.368,0.000,0.095,0,105,727839,,"SRAM taps with their own delay chains; SIGNOFF FAIL on drc alone: 105 NW.b1 markers along the south SRAM's pin edge, whose rows started 0.26 um off it; geo_* 6 ps over its budget"
+nokomis_fbp_grt_band,nokomis_fbp,grt,e5ecc11,,,,18,,,,"band of 210 port registers across the middle of the spine: every budget group at least 0.206 ns at the top, but 18 tracks of overflow (86 to 176 in three variants); not kept"
+nokomis_fbp_column_repair,nokomis_fbp,grt,31db677,,,,2,,,,"south SRAM on the site grid: first route clean, the global route step's repair left 2, 1 and 1 tracks in its incremental routes; the step failed at the overflow check"
+nokomis_fbp_column,nokomis_fbp,signoff,bbb78b7,0.121,0.000,0.040,0,0,721786,,"repair after the global route left to the routed ECO; SIGNOFF PASS, 30 passed, --record; every budget group at least 0.267 ns at the top"
