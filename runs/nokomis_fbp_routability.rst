@@ -226,7 +226,14 @@ flat timing, worst data difference          48 ps / 36 ps       105 ps / 39 ps
 slow / fast
 ==========================================  ==================  ==================
 
-The sign-off figures of this layout are in the sign-off record.
+The placed and the routed top of release 1.1 (run record "Release 1.1"),
+drawn by ``make top-place`` and ``make top-routed``:
+
+.. image:: nokomis_fbp_column_place.png
+
+.. image:: nokomis_fbp_column_route.png
+
+The sign-off figures of this layout are in the run record "Release 1.1".
 
 A band for the port registers
 -----------------------------

@@ -8,7 +8,7 @@ geometry table, the AXI4-Stream and APB interfaces, the sequencer and a
 backprojection partition, `bp_partition`, around a north-south spine. There
 are 26 SRAMs: six in each partition and two at the top.
 
-![Routed top level](runs/nokomis_fbp_route.png)
+![Routed top level](runs/nokomis_fbp_column_route.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, `doc/integration.rst` guides the block's integration into
@@ -128,8 +128,8 @@ Closed:
 * The hand-off views of both levels from the release layouts, each read back
   once (`make handoff`), and the integration notes (`doc/integration.rst`).
 * Everything that names the team's tools stands in `tools/`, and CI runs its
-  steps side by side: 602 s on a clean clone of `d0b4195` with an empty
-  `HOME`.
+  steps side by side: 694 s on a clean clone of `2c436c5` with an empty
+  `HOME`, while the release run's top sign-off shared the machine.
 
 Open (each miss of a sign-off check stands in `signoff/pending`):
 
@@ -222,19 +222,13 @@ commit `1b8aa1b` rebuilt DEF for DEF.
 | `ci-mutant-proofs` | the equivalence proof of the partition's surviving mutant, and its bad case | | 60 s, in CI |
 | `ci-window-rules` | the top's bench with the window rules on the RTL, and on the top's survivors 20 and 97, which must fail | | 89 to 107 s |
 
-Added up, these times come to about 19.5 to 20 minutes. Side by side, the longest
-chain (the partition's flow, the top's flow and the top's layout checks)
-comes to about 6.5 minutes. The
-last CI run through `.ci/run`, with the steps one after another, took 36
-minutes on a clean clone of commit `aee0532` with an empty `HOME`, while a
-sign-off run shared the machine, and built layouts identical to those of
-the run records (the same DEF, fill included, at both levels). With the
-steps side by side, CI through `.ci/run` passed in 602 s on a
-clean clone of commit `d0b4195` with an empty `HOME`. That was before
-`ci-window-rules` was added. The other steps now add up to about 13.5
-minutes, which on the two jobs that run beside the chain is a little more
-than the chain itself, so the new step may lengthen CI by up to about half a
-minute. CI has not been run through `.ci/run` with it.
+Added up, these times come to about 19.5 to 20 minutes. Side by side, the
+longest chain (the partition's flow, the top's flow and the top's layout
+checks) comes to about 6.5 minutes. CI through `.ci/run` passed in 694 s on
+a clean clone of commit `2c436c5` with an empty `HOME`, every step included,
+while the release run's top sign-off shared the machine. Its layouts equal
+the release's, DEF for DEF at both levels, though CI builds at four threads
+and the release at eight.
 
 Other targets:
 
