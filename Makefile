@@ -10,6 +10,8 @@ include mutants.mk
 include handoff.mk
 include budget.mk
 
+# Steps that the make files below add to make signoff and to CI
+
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 export PDK_ROOT ?= /opt/pdk
@@ -247,3 +249,7 @@ checks-routed:
 
 clean-partition:
 	rm -rf $(PARTITION_BUILD)
+
+# CI runs every step that ci.mk and the files above list
+.PHONY: $(CI_STEPS)
+ci-steps: $(CI_STEPS)
