@@ -57,7 +57,8 @@ export POST_PDN_TCL          = $(TOP_FLOW_DIR)/post_pdn.tcl
 # vias to the rails, so the straps stand as far apart as the drop allows
 export TOP_TM1_WIDTH_UM      = 3.0
 export TOP_TM1_PITCH_UM      = 75.6
-export TOP_TM1_OFFSET_UM     = 10.0
+export TOP_TM1_PAIR_SPACING_UM = 2.0
+export TOP_TM1_END_INSET_UM  = 7.0
 export TOP_TM2_WIDTH_UM      = 6.0
 export TOP_TM2_PITCH_UM      = 30.24
 export TOP_TM2_OFFSET_UM     = 4.0

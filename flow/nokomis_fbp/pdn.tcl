@@ -24,8 +24,49 @@ foreach inst [$block getInsts] {
 # Spine and channels: Metal1 rails under TopMetal1 straps, TopMetal2 over the whole die
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width $::env(TOP_TM1_WIDTH_UM) -pitch $::env(TOP_TM1_PITCH_UM) \
-  -offset $::env(TOP_TM1_OFFSET_UM)
+
+# Cut the core's width where rails end: at the partitions' pin edges and beside the geometry SRAMs
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set west_edge [expr {[$core xMin] / double($dbu)}]
+set east_edge [expr {[$core xMax] / double($dbu)}]
+set spine_west $west_edge
+set spine_east $east_edge
+set column_west $east_edge
+set column_east $west_edge
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set low [expr {[$box xMin] / double($dbu)}]
+  set high [expr {[$box xMax] / double($dbu)}]
+  set master [[$inst getMaster] getName]
+  if {$master eq "bp_partition"} {
+    if {$high < ($west_edge + $east_edge) / 2} {
+      set spine_west [expr {max($spine_west, $high)}]
+    } else {
+      set spine_east [expr {min($spine_east, $low)}]
+    }
+  } elseif {$master eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+    set column_west [expr {min($column_west, $low - $::env(TOP_MACRO_ROW_HALO_UM))}]
+    set column_east [expr {max($column_east, $high + $::env(TOP_MACRO_ROW_HALO_UM))}]
+  }
+}
+
+# Feed every rail from both ends: a VDD and VSS pair of TopMetal1 straps stands just inside
+# each end of each stretch, with pairs spread evenly between at no more than the pitch. The
+# straps are cut over the partitions, so the stretches west and east of the spine feed the
+# channels' rows.
+set strap $::env(TOP_TM1_WIDTH_UM)
+set pair [expr {2 * $strap + $::env(TOP_TM1_PAIR_SPACING_UM)}]
+set inset $::env(TOP_TM1_END_INSET_UM)
+foreach {low high} [list $west_edge $spine_west $spine_west $column_west $column_east $spine_east $spine_east $east_edge] {
+  set span [expr {$high - $low - 2 * $inset - $pair}]
+  set pairs [expr {int(ceil($span / $::env(TOP_TM1_PITCH_UM))) + 1}]
+  set pitch [expr {round(100 * $span / ($pairs - 1)) / 100.0}]
+  set offset [expr {round(100 * ($low + $inset - $west_edge)) / 100.0}]
+  add_pdn_stripe -grid top -layer TopMetal1 -width $strap -spacing $::env(TOP_TM1_PAIR_SPACING_UM) \
+    -pitch $pitch -offset $offset -number_of_straps $pairs
+  puts [format "pdn: %d TopMetal1 pairs from %.2f to %.2f um, %.2f um apart" $pairs $low $high $pitch]
+}
 add_pdn_stripe -grid top -layer TopMetal2 -width $::env(TOP_TM2_WIDTH_UM) -pitch $::env(TOP_TM2_PITCH_UM) \
   -offset $::env(TOP_TM2_OFFSET_UM) -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
