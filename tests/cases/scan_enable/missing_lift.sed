@@ -1,0 +1,1 @@
+/^scan enable: case analysis lifted on test_mode$/d

@@ -1,0 +1,1 @@
+0,/^scan enable: load /s/^\(scan enable: load [^ ]* cell [^ ]*\) pin [^ ]*/\1/
