@@ -230,7 +230,9 @@ handoff-cases:
 	  HANDOFF=$(HANDOFF_CASES)/target HANDOFF_PARTITION_VIEWS=$(HANDOFF_CASES)/views_without_fast)
 	@echo "handoff-cases: all nine bad inputs failed with their own message"
 
-# Pin, macro and supply tables of the integration notes, from both routed layouts
+# Pin, macro, supply and scan chain tables of the integration notes, from
+# both routed layouts. The chains are traced and counted as make
+# checks-routed does.
 INTEGRATION_TABLES := doc/tables
 
 integration-tables:
@@ -239,8 +241,13 @@ integration-tables:
 	mkdir -p $(INTEGRATION_TABLES) $(HANDOFF_LOGS)
 	for level in bp_partition nokomis_fbp; do \
 	  odb=$(HANDOFF_ODB_bp_partition); test $$level = bp_partition || odb=$(HANDOFF_ODB_nokomis_fbp); \
-	  TABLE_LEVEL=$$level TABLE_ODB=$$odb TABLE_OUT=$(INTEGRATION_TABLES) \
+	  TABLE_LEVEL=$$level TABLE_ODB=$$odb TABLE_OUT=$(INTEGRATION_TABLES) TABLE_NETLIST=$(HANDOFF_LOGS)/tables_$$level.v \
 	    $(PNR_CMD) scripts/integration_tables.tcl >$(HANDOFF_LOGS)/tables_$$level.log 2>&1 \
 	    || { tail -5 $(HANDOFF_LOGS)/tables_$$level.log; exit 1; }; \
-	  grep "^integration tables" $(HANDOFF_LOGS)/tables_$$level.log; \
+	  grep "^integration tables\|^scan trace: .* on chains" $(HANDOFF_LOGS)/tables_$$level.log; \
 	done
+	python3 scripts/scan_lengths.py --partition-trace $(HANDOFF_LOGS)/tables_bp_partition.log \
+	  --top-trace $(HANDOFF_LOGS)/tables_nokomis_fbp.log --table $(INTEGRATION_TABLES)/nokomis_fbp_scan_chains.rst \
+	  >$(HANDOFF_LOGS)/tables_scan_chains.args 2>$(HANDOFF_LOGS)/tables_scan_chains.log \
+	  || { tail -5 $(HANDOFF_LOGS)/tables_scan_chains.log; exit 1; }
+	grep "rows in" $(HANDOFF_LOGS)/tables_scan_chains.log

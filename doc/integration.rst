@@ -194,20 +194,11 @@ Scan chains
 -----------
 
 The block has 24 scan chains that never mix clocks. In shift mode every
-clock runs at 40 ns (25 MHz). Lengths are those of the routed netlists (run
-record "Scan and reset X simulations", section Chain lengths).
+clock runs at 40 ns (25 MHz). The table is traced on the routed layouts by
+the same script as ``make checks-routed``, whose shift simulation of the
+routed netlists passes at these lengths.
 
-======================  ===========  ==============================  ===============
-chains                  clock        passes through                  flops
-======================  ===========  ==============================  ===============
-0 to 3                  ``clk``      ``u_partition_nw``              1,440 to 1,442
-4 to 7                  ``clk``      ``u_partition_ne``              1,440 to 1,442
-8 to 11                 ``clk``      ``u_partition_sw``              1,440 to 1,442
-12 to 15                ``clk``      ``u_partition_se``              1,440 to 1,442
-16 to 21                ``clk``      the top                         703 to 705
-22                      ``apb_clk``  the top                         86
-23                      ``pix_clk``  the top                         290
-======================  ===========  ==============================  ===============
+.. include:: tables/nokomis_fbp_scan_chains.rst
 
 Keep-outs
 ---------

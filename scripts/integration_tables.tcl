@@ -2,7 +2,11 @@
 
 set level $::env(TABLE_LEVEL)
 set out $::env(TABLE_OUT)
-read_db $::env(TABLE_ODB)
+
+# Read the layout and trace its scan chains as the routed checks do
+set ::env(ODB) $::env(TABLE_ODB)
+set ::env(NETLIST) $::env(TABLE_NETLIST)
+source [file join [file dirname [info script]] scan_netlist.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -162,3 +166,72 @@ set handle [table_file supply]
 table $handle {net use layer direction straps "width (um)" "pitch (um)" "first at (um)"} $rows
 close $handle
 puts "integration tables: supply pins in $out/${level}_supply.rst"
+
+# Follow a clock net back to its port through buffers, inverters and clock
+# gates; return the port, or nothing where another cell drives the net
+proc clock_port {net} {
+  set start [$net getName]
+  if {[info exists ::clock_ports($start)]} {
+    return $::clock_ports($start)
+  }
+  set port ""
+  for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
+    set inputs [lmap bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "INPUT"} continue
+      $bterm getName
+    }]
+    if {[llength $inputs]} {
+      set port [lindex $inputs 0]
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set inputs [lmap iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set iterm
+    }]
+    if {[[$driver getMTerm] getName] eq "GCLK"} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      break
+    }
+  }
+  set ::clock_ports($start) $port
+  return $port
+}
+
+# Name the clock port of every chain from its flops
+set chain_clocks {}
+foreach {flop chain} $seen {
+  set pin [[$block findInst $flop] findITerm CLK]
+  dict lappend chain_clocks $chain [clock_port [$pin getNet]]
+}
+foreach chain [lsort -integer [dict keys $chain_clocks]] {
+  puts "scan clock: chain $chain on [join [lsort -unique [dict get $chain_clocks $chain]] { }]"
+}
+
+# Name the port behind every input pin of a partition or macro, for the
+# chains that only pass through them
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set port [clock_port [$iterm getNet]]
+      if {$port ne ""} {
+        puts "scan clock: pin [$inst getName]/[[$iterm getMTerm] getName] from $port"
+      }
+    }
+  }
+}
