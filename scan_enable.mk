@@ -56,8 +56,9 @@ scan-enable-report-bp_partition:
 scan-enable-report-nokomis_fbp:
 	$(call scan_enable_level,nokomis_fbp)
 
-# The make file stands above the Makefile's own list of sign-off steps, so
-# the step is added where make signoff reads the list
+# The Makefile sets its list of sign-off steps below the line that includes
+# this file, which would drop a plain +=, so the step is added to the list
+# that the signoff target reads
 signoff: SIGNOFF_STEPS += scan-enable-report
 
 # Bad inputs on the partition's slow corner: a shift period below the
@@ -69,6 +70,7 @@ SCAN_ENABLE_CASES := build/scan_enable_cases
 SCAN_ENABLE_CASE_INPUTS := tests/cases/scan_enable
 SCAN_ENABLE_CASE_LIB = $(SCAN_ENABLE_CASES)/$(notdir $(call scan_enable_cells,slow))
 
+scan_enable_changed = if cmp -s $(1) $(2); then echo "scan-enable-report-cases: the edit left $(2) unchanged"; exit 1; fi
 scan_enable_check = python3 scripts/scan_enable.py --level bp_partition --slow $(1) --out $(2)
 
 # A case: $(1) name, $(2) the message it must fail with, $(3) the command
@@ -88,20 +90,20 @@ scan-enable-report-cases:
 	$(call scan_enable_session,bp_partition,slow,$(SCAN_ENABLE_CASES)/good.log); \
 	$(call scan_enable_check,$(SCAN_ENABLE_CASES)/good.log,$(SCAN_ENABLE_CASES)/good) | tail -1; \
 	sed -f $(SCAN_ENABLE_CASE_INPUTS)/short_period.sed $(SCAN_ENABLE_SDC_bp_partition) >$(SCAN_ENABLE_CASES)/short_period.sdc; \
-	! cmp -s $(SCAN_ENABLE_SDC_bp_partition) $(SCAN_ENABLE_CASES)/short_period.sdc; \
+	$(call scan_enable_changed,$(SCAN_ENABLE_SDC_bp_partition),$(SCAN_ENABLE_CASES)/short_period.sdc); \
 	$(call scan_enable_case,short_period,exceeds the shift period,\
 	  $(call scan_enable_session,bp_partition,slow,$(SCAN_ENABLE_CASES)/short_period.log,\
 	    SCAN_ENABLE_SDC=$(SCAN_ENABLE_CASES)/short_period.sdc) && \
 	  $(call scan_enable_check,$(SCAN_ENABLE_CASES)/short_period.log,$(SCAN_ENABLE_CASES)/short_period)); \
 	sed -f $(SCAN_ENABLE_CASE_INPUTS)/low_limit.sed $(call scan_enable_cells,slow) >$(SCAN_ENABLE_CASE_LIB); \
-	! cmp -s $(call scan_enable_cells,slow) $(SCAN_ENABLE_CASE_LIB); \
+	$(call scan_enable_changed,$(call scan_enable_cells,slow),$(SCAN_ENABLE_CASE_LIB)); \
 	$(call scan_enable_case,low_limit,exceeds its pin max transition,\
 	  $(call scan_enable_session,bp_partition,slow,$(SCAN_ENABLE_CASES)/low_limit.log,\
 	    SCAN_ENABLE_LIBS="$(SCAN_ENABLE_CASE_LIB) $(wordlist 2,9,$(call scan_enable_libs_bp_partition,slow))") && \
 	  $(call scan_enable_check,$(SCAN_ENABLE_CASES)/low_limit.log,$(SCAN_ENABLE_CASES)/low_limit)); \
 	for edit in missing_lift unparsed_line no_load; do \
 	  sed -f $(SCAN_ENABLE_CASE_INPUTS)/$$edit.sed $(SCAN_ENABLE_CASES)/good.log >$(SCAN_ENABLE_CASES)/$$edit.log; \
-	  ! cmp -s $(SCAN_ENABLE_CASES)/good.log $(SCAN_ENABLE_CASES)/$$edit.log; \
+	  $(call scan_enable_changed,$(SCAN_ENABLE_CASES)/good.log,$(SCAN_ENABLE_CASES)/$$edit.log); \
 	done; \
 	$(call scan_enable_case,missing_lift,sections missing: case analysis lifted on test_mode,\
 	  $(call scan_enable_check,$(SCAN_ENABLE_CASES)/missing_lift.log,$(SCAN_ENABLE_CASES)/missing_lift)); \
