@@ -1,6 +1,5 @@
 # Scan enable and test_mode trees of both routed levels in shift
 
-SCAN_ENABLE_LEVELS := bp_partition nokomis_fbp
 SCAN_ENABLE_SRAMS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SCAN_ENABLE_CELL_CORNER_slow := slow_1p08V_125C
 SCAN_ENABLE_CELL_CORNER_fast := fast_1p32V_m40C

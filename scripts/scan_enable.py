@@ -14,7 +14,8 @@ READ = re.compile(r"^scan enable: read (\S+), (\S+) in shift and (\S+)$")
 LIFTED = re.compile(r"^scan enable: case analysis lifted on (\S+)$")
 CLOCK = re.compile(rf"^scan enable: clock (\S+) period {NUMBER}$")
 TREE = re.compile(rf"^scan enable: tree (\S+) from the port, arrival {NUMBER} {NUMBER}, slew {NUMBER} {NUMBER}$")
-BUFFER = re.compile(r"^scan enable: buffer (\S+) cell (\S+) level (\d+)$")
+BUFFER = re.compile(rf"^scan enable: buffer (\S+) cell (\S+) pin (\S+) net (\S+) level (\d+) arrival {NUMBER} {NUMBER} "
+                    rf"slew {NUMBER} {NUMBER}$")
 LOAD = re.compile(rf"^scan enable: load (\S+) cell (\S+) pin (\S+) net (\S+) arrival {NUMBER} {NUMBER} "
                   rf"slew {NUMBER} {NUMBER}$")
 NET = re.compile(rf"^scan enable: net (\S+) level (\d+) driver (\S+) fanout (\d+) diodes (\d+) "
@@ -87,6 +88,12 @@ class Limits:
         raise Fault(f"no Liberty file of the session holds cell {cell}")
 
 
+def pin_figures(names, values):
+    pin = dict(zip(("pin", "cell", "cell_pin", "net"), names))
+    pin.update(zip(("arrival_min", "arrival_max", "slew_min", "slew_max"), (float(value) for value in values)))
+    return pin
+
+
 def read_session(path, level, ports):
     """Parse one session's log into its sections, or raise Fault."""
     try:
@@ -122,15 +129,12 @@ def read_session(path, level, ports):
         elif match := BUFFER.match(line):
             if tree is None:
                 raise Fault(f"{path}:{number}: buffer outside a tree")
-            tree["buffers"].append({"pin": match.group(1), "cell": match.group(2), "level": int(match.group(3))})
+            tree["buffers"].append(pin_figures(match.group(1, 2, 3, 4), match.group(6, 7, 8, 9)))
+            tree["buffers"][-1]["level"] = int(match.group(5))
         elif match := LOAD.match(line):
             if tree is None:
                 raise Fault(f"{path}:{number}: load outside a tree")
-            pin, cell, cell_pin, net = match.group(1, 2, 3, 4)
-            arrival_min, arrival_max, slew_min, slew_max = (float(value) for value in match.group(5, 6, 7, 8))
-            tree["loads"].append({"pin": pin, "cell": cell, "cell_pin": cell_pin, "net": net,
-                                  "arrival_min": arrival_min, "arrival_max": arrival_max,
-                                  "slew_min": slew_min, "slew_max": slew_max})
+            tree["loads"].append(pin_figures(match.group(1, 2, 3, 4), match.group(5, 6, 7, 8)))
         elif match := NET.match(line):
             if tree is None:
                 raise Fault(f"{path}:{number}: net outside a tree")
@@ -186,7 +190,7 @@ def check_session(session, limits, period, faults):
         for net in tree["nets"]:
             if not net["annotated"]:
                 faults.append(f"{corner}: net {net['net']} of tree {port} has no parasitics in the SPEF")
-        for load in tree["loads"]:
+        for load in tree["buffers"] + tree["loads"]:
             if not all(math.isfinite(load[key]) for key in ("arrival_max", "slew_max")):
                 faults.append(f"{corner}: no arrival or slew at {load['pin']}")
                 continue
@@ -207,7 +211,10 @@ def check_session(session, limits, period, faults):
 def table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
-    line = lambda row: "  ".join(f"{str(cell):<{width}}" for cell, width in zip(row, widths)).rstrip()
+
+    def line(row):
+        return "  ".join(f"{str(cell):<{width}}" for cell, width in zip(row, widths)).rstrip()
+
     return [rule, line(header), rule] + [line(row) for row in rows] + [rule, ""]
 
 
@@ -224,7 +231,7 @@ def write_report(path, level, slow, fast, period, period_clock, faults):
     for port, tree in trees.items():
         latest = max(tree["loads"], key=lambda load: load["arrival_max"], default=None)
         slowest = max(tree["loads"], key=lambda load: load["slew_max"], default=None)
-        tightest = min((load for load in tree["loads"] if "limit" in load),
+        tightest = min((pin for pin in tree["buffers"] + tree["loads"] if "limit" in pin),
                        key=lambda load: load["limit"] - load["slew_max"], default=None)
         earliest = "--"
         if fast and fast["trees"][port]["loads"]:
@@ -237,13 +244,23 @@ def write_report(path, level, slow, fast, period, period_clock, faults):
                      f"{tightest['limit'] - tightest['slew_max']:.3f}" if tightest else "--"])
     lines += ["Trees (ns)", ""]
     lines += table(["port", "input delay", "nets", "buffers", "max fanout", "loads", "diodes", "latest arrival",
-                    "earliest arrival", "worst transition", "least transition margin"], rows)
+                    "earliest arrival", "worst transition", "least transition margin, any pin"], rows)
 
     for port, tree in trees.items():
-        lines += [f"Nets of {port} (ns)", ""]
-        lines += table(["net", "level", "driver", "fanout", "diodes", "latest arrival", "worst transition"],
-                       [[net["net"], net["level"], net["driver"], net["fanout"], net["diodes"],
-                         f"{net['arrival']:.3f}", f"{net['slew']:.3f}"] for net in tree["nets"]])
+        pins = {}
+        for pin in tree["buffers"] + tree["loads"]:
+            pins.setdefault(pin["net"], []).append(pin)
+        rows = []
+        for net in tree["nets"]:
+            here = pins.get(net["net"], [])
+            margins = [pin["limit"] - pin["slew_max"] for pin in here if "limit" in pin]
+            rows.append([net["net"], net["level"], net["driver"], net["fanout"], net["diodes"],
+                         f"{max((pin['arrival_max'] for pin in here), default=math.nan):.3f}",
+                         f"{max((pin['slew_max'] for pin in here), default=math.nan):.3f}",
+                         f"{min(margins):.3f}" if margins else "--"])
+        lines += [f"Nets of {port}, figures over the load pins of each net (ns)", ""]
+        lines += table(["net", "level", "driver", "fanout", "diodes", "latest arrival", "worst transition",
+                        "least transition margin"], rows)
         worst = sorted(tree["loads"], key=lambda load: -load["arrival_max"])[:10]
         lines += [f"Latest loads of {port} (ns)", ""]
         lines += table(["pin", "cell", "arrival", "transition", "max transition", "from"],
@@ -312,14 +329,15 @@ def main():
         loads = tree["loads"]
         latest = max((load["arrival_max"] for load in loads), default=math.nan)
         slowest = max((load["slew_max"] for load in loads), default=math.nan)
-        margin = min((load["limit"] - load["slew_max"] for load in loads if "limit" in load), default=math.nan)
+        margin = min((pin["limit"] - pin["slew_max"] for pin in tree["buffers"] + loads if "limit" in pin),
+                     default=math.nan)
         earliest = ""
         if fast:
             value = min((load["arrival_min"] for load in fast["trees"][port]["loads"]), default=math.nan)
             earliest = f", earliest {value:.3f} ns (fast)"
         print(f"{name}: {port}: {len(tree['nets'])} nets, {len(tree['buffers'])} buffers, {len(loads)} loads, "
               f"latest arrival {latest:.3f} ns{earliest}, worst transition {slowest:.3f} ns, "
-              f"least margin to max transition {margin:.3f} ns")
+              f"least margin to max transition of any pin {margin:.3f} ns")
 
     os.makedirs(args.out, exist_ok=True)
     write_report(os.path.join(args.out, "report.txt"), args.level, slow, fast, period, period_clock, faults)

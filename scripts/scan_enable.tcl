@@ -87,7 +87,8 @@ foreach name $port_names {
       set cell [get_property $inst ref_name]
       if {[get_property $inst is_buffer] || [get_property $inst is_inverter]} {
         set output [get_pins -of_objects $inst -filter "direction == output"]
-        puts "scan enable: buffer [get_full_name $pin] cell $cell level $depth"
+        puts "scan enable: buffer [get_full_name $pin] cell $cell pin [get_name [get_property $pin liberty_port]]\
+          net [get_full_name $net] level $depth arrival [lrange $values 0 1] slew [lrange $values 2 3]"
         lappend queue [list [get_nets -of_objects $output] [get_full_name $output] [expr {$depth + 1}]]
         incr buffers
       } else {
