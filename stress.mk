@@ -28,7 +28,16 @@ STRESS_PARTITION_MW ?=
 STRESS_RUN = PLATFORM_DIR=$(STRESS_PLATFORM) STRESS_TECH_LEF=$(STRESS_PLATFORM)/lef/sg13g2_tech.lef \
   STRESS_ACTIVITY=$(STRESS_ACTIVITY) STRESS_NETS="VDD VSS" STRESS_VOLTS=1.2
 
-.PHONY: ir-stress ir-stress-partition ir-stress-top
+# Region table
+REGION_POWER ?= $(STRESS_BUILD)/nokomis_fbp/signoff/power/instances.tsv
+REGION_DEF ?= $(STRESS_BUILD)/nokomis_fbp/routed/nokomis_fbp.def
+REGION_LEFS = $(STRESS_PLATFORM)/lef/sg13g2_stdcell.lef $(STRESS_PLATFORM)/lef/$(STRESS_TOP_SRAM).lef \
+  $(STRESS_BUILD)/bp_partition/abstract/bp_partition.lef
+REGION_TSV ?= $(STRESS_OUT)/region_currents.tsv
+# The spine between the partition columns
+REGION_SPINE_UM ?= 1395.36 1991.52
+
+.PHONY: ir-stress ir-stress-partition ir-stress-top region-currents
 
 # Run the partition, then the top with the partition's power
 ir-stress: ir-stress-partition
@@ -58,3 +67,9 @@ ir-stress-top:
 	  STRESS_ODB=$(STRESS_TOP_ODB) STRESS_SDC=$(basename $(STRESS_TOP_ODB)).sdc STRESS_SPEF="$(strip $(STRESS_TOP_SPEF))" \
 	  STRESS_LIBS="$(STRESS_CELLS_LIB) $(STRESS_PLATFORM)/lib/$(STRESS_TOP_SRAM)_typ_1p20V_25C.lib $(STRESS_PARTITION_VIEW)" \
 	  $(PNR_CMD) scripts/ir_stress.tcl 2>&1 | tee $(STRESS_OUT)/nokomis_fbp/ir_stress.log
+
+# Power, current and extent of the spine's logic by region
+region-currents:
+	mkdir -p $(dir $(REGION_TSV))
+	python3 scripts/region_currents.py --power $(REGION_POWER) --def $(REGION_DEF) --lef $(REGION_LEFS) \
+	  --spine $(REGION_SPINE_UM) --volts 1.2 --out $(REGION_TSV)
