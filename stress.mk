@@ -28,7 +28,7 @@ STRESS_PARTITION_MW ?=
 STRESS_RUN = PLATFORM_DIR=$(STRESS_PLATFORM) STRESS_TECH_LEF=$(STRESS_PLATFORM)/lef/sg13g2_tech.lef \
   STRESS_ACTIVITY=$(STRESS_ACTIVITY) STRESS_NETS="VDD VSS" STRESS_VOLTS=1.2
 
-# Region table
+# Region table and drop map
 REGION_POWER ?= $(STRESS_BUILD)/nokomis_fbp/signoff/power/instances.tsv
 REGION_DEF ?= $(STRESS_BUILD)/nokomis_fbp/routed/nokomis_fbp.def
 REGION_LEFS = $(STRESS_PLATFORM)/lef/sg13g2_stdcell.lef $(STRESS_PLATFORM)/lef/$(STRESS_TOP_SRAM).lef \
@@ -36,8 +36,13 @@ REGION_LEFS = $(STRESS_PLATFORM)/lef/sg13g2_stdcell.lef $(STRESS_PLATFORM)/lef/$
 REGION_TSV ?= $(STRESS_OUT)/region_currents.tsv
 # The spine between the partition columns
 REGION_SPINE_UM ?= 1395.36 1991.52
+DROP_MAP_LEFS = $(STRESS_PLATFORM)/lef/$(STRESS_TOP_SRAM).lef $(STRESS_BUILD)/bp_partition/abstract/bp_partition.lef
+# Sign-off's voltages, or the probe's in $(STRESS_OUT)/nokomis_fbp
+DROP_MAP_IR ?= $(STRESS_BUILD)/nokomis_fbp/signoff/ir
+DROP_MAP_PNG ?= $(STRESS_OUT)/drop_map.png
+DROP_MAP_TITLE ?= nokomis_fbp drop
 
-.PHONY: ir-stress ir-stress-partition ir-stress-top region-currents
+.PHONY: ir-stress ir-stress-partition ir-stress-top region-currents drop-map
 
 # Run the partition, then the top with the partition's power
 ir-stress: ir-stress-partition
@@ -73,3 +78,9 @@ region-currents:
 	mkdir -p $(dir $(REGION_TSV))
 	python3 scripts/region_currents.py --power $(REGION_POWER) --def $(REGION_DEF) --lef $(REGION_LEFS) \
 	  --spine $(REGION_SPINE_UM) --volts 1.2 --out $(REGION_TSV)
+
+# Worst of VDD drop and VSS rise over the die
+drop-map:
+	mkdir -p $(dir $(DROP_MAP_PNG))
+	python3 scripts/drop_map.py --vdd $(DROP_MAP_IR)/VDD.voltage.csv --vss $(DROP_MAP_IR)/VSS.voltage.csv \
+	  --def $(REGION_DEF) --lef $(DROP_MAP_LEFS) --volts 1.2 --title "$(DROP_MAP_TITLE)" --out $(DROP_MAP_PNG)
