@@ -216,6 +216,7 @@ def main():
                 bands[int(middle // BAND_UM)] += power[name]
             densest, band_watts = max(bands.items(), key=lambda item: item[1])
             row.update({"x0_um": x0, "y0_um": y0, "x1_um": x1, "y1_um": y1,
+                        "ua_per_um": spine_watts / args.volts / (y1 - y0) * 1e6,
                         "core_x0_um": core_x0, "core_y0_um": core_y0, "core_x1_um": core_x1,
                         "core_y1_um": core_y1, "core_height_um": height,
                         "core_ua_per_um": 0.9 * spine_watts / args.volts / height * 1e6 if height > 0 else 0.0,
@@ -224,7 +225,7 @@ def main():
         rows.append(row)
 
     columns = ["region", "cells", "power_mw", "current_ma", "cell_area_um2", "spine_power_mw",
-               "x0_um", "y0_um", "x1_um", "y1_um", "core_x0_um", "core_y0_um", "core_x1_um", "core_y1_um",
+               "x0_um", "y0_um", "x1_um", "y1_um", "ua_per_um", "core_x0_um", "core_y0_um", "core_x1_um", "core_y1_um",
                "core_height_um", "core_ua_per_um", "band_y_um", "band_ua_per_um", "title"]
     with open(args.out, "w") as handle:
         handle.write("\t".join(columns) + "\n")
@@ -237,14 +238,18 @@ def main():
 
     total = sum(row["power_mw"] for row in rows)
     print(f"region currents: {total:.3f} mW of logic outside the partitions, {total / args.volts:.3f} mA")
-    print(f"{'region':10} {'cells':>6} {'mW':>8} {'mA':>8} {'area um2':>10} {'90% box on the spine (um)':>30}"
-          f" {'uA/um':>7} {'band y':>7} {'uA/um':>7}")
+    print(f"{'region':10} {'cells':>6} {'mW':>8} {'mA':>8} {'area um2':>9} {'box on the spine (um)':>21}"
+          f" {'uA/um':>6} {'box of 90% of the power':>23} {'uA/um':>6} {'band y':>6} {'uA/um':>7}")
     for row in rows:
-        box = (f"{row['core_x0_um']:.0f},{row['core_y0_um']:.0f} {row['core_x1_um']:.0f},{row['core_y1_um']:.0f}"
-               if "x0_um" in row else "off the spine")
+        if "x0_um" not in row:
+            print(f"{row['region']:10} {row['cells']:6d} {row['power_mw']:8.3f} {row['current_ma']:8.3f}"
+                  f" {row['cell_area_um2']:9.0f}   off the spine")
+            continue
+        box = f"{row['x0_um']:.0f},{row['y0_um']:.0f} {row['x1_um']:.0f},{row['y1_um']:.0f}"
+        core = f"{row['core_x0_um']:.0f},{row['core_y0_um']:.0f} {row['core_x1_um']:.0f},{row['core_y1_um']:.0f}"
         print(f"{row['region']:10} {row['cells']:6d} {row['power_mw']:8.3f} {row['current_ma']:8.3f}"
-              f" {row['cell_area_um2']:10.0f} {box:>30} {row.get('core_ua_per_um', 0.0):7.3f}"
-              f" {row.get('band_y_um', 0.0):7.0f} {row.get('band_ua_per_um', 0.0):7.3f}")
+              f" {row['cell_area_um2']:9.0f} {box:>21} {row['ua_per_um']:6.2f} {core:>23}"
+              f" {row['core_ua_per_um']:6.2f} {row['band_y_um']:6.0f} {row['band_ua_per_um']:7.2f}")
     print(f"region currents: wrote {args.out}")
 
 
