@@ -12,6 +12,7 @@ include budget.mk
 
 # Steps that the make files below add to make signoff and to CI
 include scan_enable.mk
+include stress.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
