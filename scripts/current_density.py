@@ -293,6 +293,28 @@ def box_distance(x, y, box):
     return max(box[0] - x, x - box[2], box[1] - y, y - box[3], 0.0)
 
 
+def session_layout(ir):
+    """The layout beside the ir folder, which must be the one that the IR
+    session's own script names, where that one is still there."""
+    beside = os.path.join(os.path.dirname(ir), "layout", "final.odb")
+    named = None
+    for name in sorted(os.listdir(ir)):
+        if name.endswith(".tcl"):
+            with open(os.path.join(ir, name)) as handle:
+                match = re.search(r'::odb\s+"([^"]+)"', handle.read())
+            if match:
+                named = match.group(1)
+                say(f"{name} read {named}")
+                break
+    if named is None:
+        raise CheckError(f"no IR session script in {ir} names its layout")
+    if not os.path.isfile(beside):
+        return named
+    if os.path.isfile(named) and os.path.getsize(named) != os.path.getsize(beside):
+        raise CheckError(f"the currents were solved on {named}, which differs from {beside}")
+    return beside
+
+
 # Currents
 
 def read_currents(path):
@@ -425,7 +447,7 @@ def run(args):
     ir = args.ir.rstrip("/")
     if not os.path.isdir(ir):
         raise CheckError(f"no folder {ir}")
-    layout_path = args.layout or os.path.join(os.path.dirname(ir), "layout", "final.odb")
+    layout_path = args.layout or session_layout(ir)
     if not os.path.isfile(layout_path):
         raise CheckError(f"no layout {layout_path}")
     os.makedirs(args.work, exist_ok=True)
