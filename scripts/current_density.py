@@ -252,13 +252,13 @@ def cross_width(index, start, end, along_x):
         rects = [(y0, x0, y1, x1, kind) for x0, y0, x1, y1, kind in found
                  if y0 <= u1 + EPS and y1 >= u0 - EPS and x0 <= high_v and x1 >= low_v]
 
-    cuts = {u0, u1}
+    edges = {u0, u1}
     for rect in rects:
         for edge in (rect[0], rect[2]):
             if u0 + EPS < edge < u1 - EPS:
-                cuts.add(edge)
-    cuts = sorted(cuts)
-    pieces = list(zip(cuts, cuts[1:])) or [(u0, u1)]
+                edges.add(edge)
+    edges = sorted(edges)
+    pieces = list(zip(edges, edges[1:])) or [(u0, u1)]
 
     narrowest = None
     rail = False
