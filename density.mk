@@ -50,6 +50,7 @@ current-density-cases:
 	$(call density_case_fails,over_stub,over_stub,Metal1 VDD 1.1538 .* 0.260 um$(comma) .10.460)
 	$(call density_case_fails,over_via,over_via,Via1 VDD 0.5000 .* 2 cuts)
 	$(call density_case_fails,unmatched,unmatched,VDD.current.csv:9: VDD Metal1 .* lies on no shape)
+	$(call density_case_fails,unmatched_via,unmatched_via,VDD.current.csv:9: VDD Via1 .* has no via within)
 	$(call density_case_fails,unparsed,unparsed,VDD.current.csv:9: line not read)
 	$(call density_case_fails,missing_net,missing_net,no VSS.current.csv)
 	$(call density_case_fails,empty,empty,VDD.current.csv: no resistors)
