@@ -13,6 +13,7 @@ include budget.mk
 # Steps that the make files below add to make signoff and to CI
 include scan_enable.mk
 include stress.mk
+include density.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
