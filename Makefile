@@ -10,7 +10,10 @@ include mutants.mk
 include handoff.mk
 include budget.mk
 
-# Steps that the make files below add to make signoff and to CI
+# The steps of make signoff. The make files below add theirs, and CI's.
+SIGNOFF_STEPS = partition-signoff top-signoff checks-routed flat-timing figures \
+  partition-floorplan-check top-floorplan-check
+
 include scan_enable.mk
 include stress.mk
 include density.mk
@@ -232,12 +235,9 @@ partition-signoff: $(PARTITION_ROUTED)/bp_partition.def
 top-signoff:
 	signoff run signoff/nokomis_fbp.toml -j $(THREADS) --out build/nokomis_fbp/signoff
 
-# Rebuild both levels from the checkout to GDS, then run every sign-off check
-# and the project's own scripts. Each step runs even when an earlier one
-# fails, and the last line gives the count of failed steps.
-SIGNOFF_STEPS := partition-signoff top-signoff checks-routed flat-timing figures \
-  partition-floorplan-check top-floorplan-check
-
+# Rebuild both levels from the checkout to GDS, then run the steps of
+# SIGNOFF_STEPS in their order. Each step runs even when an earlier one fails,
+# and the last line gives the count of failed steps.
 signoff:
 	$(MAKE) --no-print-directory partition top-final top-routed top-equivalence
 	@failed=0; \

@@ -7,9 +7,7 @@ CURRENT_DENSITY_DIRS ?= $(foreach level,$(CURRENT_DENSITY_LEVELS),build/$(level)
 
 .PHONY: current-density current-density-cases
 
-# The Makefile sets its step list after reading this file, so the step is
-# appended for the signoff target alone
-signoff: SIGNOFF_STEPS += current-density
+SIGNOFF_STEPS += current-density
 
 # Check each folder's static IR currents, all folders even when one fails.
 # The report of build/LEVEL/MODE/ir goes to build/LEVEL/current_density/MODE.

@@ -55,10 +55,7 @@ scan-enable-report-bp_partition:
 scan-enable-report-nokomis_fbp:
 	$(call scan_enable_level,nokomis_fbp)
 
-# The Makefile sets its list of sign-off steps below the line that includes
-# this file, which would drop a plain +=, so the step is added to the list
-# that the signoff target reads
-signoff: SIGNOFF_STEPS += scan-enable-report
+SIGNOFF_STEPS += scan-enable-report
 
 # Bad inputs on the partition's slow corner: a shift period below the
 # measured delay, a cell library whose max transition lies below the measured
