@@ -29,3 +29,20 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 puts "port buffers: [llength $::port_buffers] $port_buffer_cell cells on the ports kept through the global placement"
+
+# Keep repair off the geometry SRAMs' read data nets. The outputs' Liberty load limit
+# (6.4e-14 pF) lies below any pin, so repair would put a buffer between each SRAM and the
+# capture flop that the floorplan keeps at its pin.
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match *DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "port buffers: $kept SRAM read data nets kept from repair"
