@@ -26,6 +26,7 @@ module nokomis_fbp_tb;
   localparam int FLAG_BENCH = 4;
   localparam int FLAG_PAUSE = 8;
   localparam int FLAG_OPEN = 16;
+  localparam int FLAG_WINDOW = 32;
 
   localparam logic [2:0] IRQ_TILE_DONE = 3'b100;
 
@@ -130,6 +131,9 @@ module nokomis_fbp_tb;
   longint first_in_cycle = -1;
   longint last_out_cycle = -1;
   longint last_filter_accept = -100;
+  int window_first = NEVER;
+  int window_last = NEVER;
+  bit window_closed = 1'b0;
   logic [31:0] random_state = 32'h1234_5678;
 
   bit core_checks = 1'b0;
@@ -199,6 +203,24 @@ module nokomis_fbp_tb;
     end
   end
 
+  // Bound the power window by the beats that the segment names, and require
+  // a beat exactly every four cycles within it
+  longint window_cycle = 0;
+
+  task automatic window_beat();
+    if (in_next == window_first)
+      $display("FIGURE filter_window_start_ns %0.3f", $realtime);
+    else if (cycle - window_cycle != 4)
+      fail($sformatf("window beat %0d accepted %0d cycles after the one before, expected 4",
+                     in_next - window_first, cycle - window_cycle));
+    window_cycle = cycle;
+    if (in_next == window_last) begin
+      $display("FIGURE filter_window_end_ns %0.3f", $realtime);
+      $display("power window: %0d beats at one every four cycles", window_last - window_first + 1);
+      window_closed = 1'b1;
+    end
+  endtask
+
   // Drive the ingest stream
   always @(posedge clk) begin
     automatic bit accepted = s_axis_tvalid && s_axis_tready;
@@ -208,6 +230,8 @@ module nokomis_fbp_tb;
           fail($sformatf("filter ingest accepted beats %0d cycles apart", cycle - last_filter_accept));
         last_filter_accept = cycle;
       end
+      if (in_next >= window_first && in_next <= window_last)
+        window_beat();
       if (first_in_cycle < 0)
         first_in_cycle = cycle;
       raise_events(ingest[in_next][67:65]);
@@ -931,6 +955,10 @@ module nokomis_fbp_tb;
       return;
     end
     first_in_cycle = -1;
+    if (flags & FLAG_WINDOW) begin
+      window_first = segment_word(segment, 11);
+      window_last = segment_word(segment, 12);
+    end
     fork
       wait_stream(segment);
       if (flags & FLAG_PAUSE) begin
@@ -959,6 +987,8 @@ module nokomis_fbp_tb;
       end
     join
     finish_segment(segment);
+    if ((flags & FLAG_WINDOW) && !window_closed)
+      fail($sformatf("power window of segment %0d did not close", segment));
     if (clocked)
       set_clocks(0, 0);
     $display("segment %0d done: %0d input and %0d output beats checked",

@@ -18,6 +18,7 @@ FLAG_CUT = 2
 FLAG_BENCH = 4
 FLAG_PAUSE = 8
 FLAG_OPEN = 16
+FLAG_WINDOW = 32
 
 OP_WRITE = 1
 OP_READ = 2
@@ -37,11 +38,12 @@ class Run:
 
     # Segments
 
-    def segment(self, bp, cut=False, bench=False, pause=False, clocks=(0, 0)):
+    def segment(self, bp, cut=False, bench=False, pause=False, window=False, clocks=(0, 0)):
         self.segments.append({
             "clocks": clocks,
             "flags": (FLAG_BP if bp else 0) | (FLAG_CUT if cut else 0)
-                     | (FLAG_BENCH if bench else 0) | (FLAG_PAUSE if pause else 0),
+                     | (FLAG_BENCH if bench else 0) | (FLAG_PAUSE if pause else 0)
+                     | (FLAG_WINDOW if window else 0),
             "apb_first": len(self.apb), "in_first": len(self.ingest),
             "out_first": len(self.expect), "events": 0, "computed": 0,
             "bound": 0, "bound_two_lanes": 0, "steep": 0, "tiles": 0, "params": []})
@@ -175,6 +177,13 @@ def ramp_coefficients(gain):
     return coef
 
 
+def shepp_logan_coefficients(gain):
+    """The Shepp-Logan kernel, centre tap last; every tap is nonzero."""
+    coef = [round(-2.0 * gain / (math.pi ** 2 * (4 * n * n - 1))) for n in range(16, 0, -1)]
+    coef.append(round(2.0 * gain / math.pi ** 2))
+    return coef
+
+
 def plane_set(rng, scales, center, detector, spread_u=1.5, spread_v=0.2):
     """Geometry of one projection's 16 planes: voxel center maps near the detector point."""
     x_center, y_center = center
@@ -253,6 +262,9 @@ def workload():
     return run
 
 
+FILTER_WINDOW_BEATS = 1024
+
+
 def filter_run():
     run = Run("filter")
     rng = run.rng
@@ -288,6 +300,16 @@ def filter_run():
     run.segment(bp=False)
     run.read(model.REG_FIR_SHIFT)
     run.read(model.coef_address(7))
+
+    # Power window: one long row of full-range samples at the full rate, the
+    # window from its 33rd beat to its last, so that the delay line is full
+    run.segment(bp=False)
+    run.configure_filter(shepp_logan_coefficients(1 << 17), 16)
+    run.segment(bp=False, window=True)
+    first = len(run.ingest)
+    run.row(random_samples(rng, 4 * FILTER_WINDOW_BEATS))
+    run.param(first + 32)
+    run.param(len(run.ingest) - 1)
     return run
 
 
