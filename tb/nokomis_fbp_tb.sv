@@ -216,7 +216,7 @@ module nokomis_fbp_tb;
     window_cycle = cycle;
     if (in_next == window_last) begin
       $display("FIGURE filter_window_end_ns %0.3f", $realtime);
-      $display("power window: %0d beats at one every four cycles", window_last - window_first + 1);
+      $display("power window closed after %0d beats", window_last - window_first + 1);
       window_closed = 1'b1;
     end
   endtask

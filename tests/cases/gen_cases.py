@@ -313,6 +313,21 @@ def filter_run():
     return run
 
 
+def filter_window_gap():
+    """A power window across a row boundary, which the bench must refuse."""
+    run = Run("filter_window_gap")
+    rng = run.rng
+    run.segment(bp=False)
+    run.configure_filter(shepp_logan_coefficients(1 << 17), 16)
+    run.segment(bp=False, window=True)
+    first = len(run.ingest)
+    run.row(random_samples(rng, 4 * 24))
+    run.row(random_samples(rng, 4 * 24))
+    run.param(first + 16)
+    run.param(len(run.ingest) - 8)
+    return run
+
+
 def stalls():
     run = Run("stalls")
     rng = run.rng
@@ -870,6 +885,7 @@ def pix_reset():
 RUNS = {
     "workload": workload,
     "filter": filter_run,
+    "filter_window_gap": filter_window_gap,
     "stalls": stalls,
     "edges": edges,
     "errors": errors,
