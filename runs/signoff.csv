@@ -1,5 +1,7 @@
 name,figure,value
 bp_partition,bench_cycles,15790
+bp_partition,bench_filter_window_end_ns,50027
+bp_partition,bench_filter_window_start_ns,24451.2
 bp_partition,bench_updates_per_cycle,8
 bp_partition,bench_workload_updates_per_cycle,4.15
 bp_partition,cell_area_um2,599345
@@ -16,6 +18,8 @@ bp_partition,synth_cells,22363
 bp_partition,timed_endpoints,24289
 bp_partition,wire_length_um,1.77604e+06
 nokomis_fbp,bench_cycles,15790
+nokomis_fbp,bench_filter_window_end_ns,50027
+nokomis_fbp,bench_filter_window_start_ns,24451.2
 nokomis_fbp,bench_updates_per_cycle,8
 nokomis_fbp,bench_workload_updates_per_cycle,4.15
 nokomis_fbp,cell_area_um2,721786
