@@ -101,3 +101,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Power and drop over the whole workload run, in which backprojection gives
+# the partition a higher drop than filter mode (specification, section Power)
+[power]
+workload = "test=workload"

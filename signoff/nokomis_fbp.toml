@@ -85,3 +85,11 @@ reason = "registers are 32-bit words at word-aligned addresses, so the two low b
 [[retimed]]
 registers = ["u_fir_filter.group_carry", "u_fir_filter.tree_carry", "u_fir_filter.tree_sum"]
 reason = "the FIR's carry-save adder tree holds each partial sum as a sum and a carry word, which the RTL only ever adds together; synthesis rebuilds the adders, so the words of a pair differ bit for bit from the RTL's, and make top-equivalence proves the routed top equal to the RTL at its outputs with registers matched freely"
+
+# Power and drop in filter mode, over the filter run's full-rate row: the FIR
+# at one sample per cycle gives the top a higher drop than backprojection
+# (specification, section Power)
+[power]
+workload = "test=filter"
+from_ns = "filter_window_start_ns"
+to_ns = "filter_window_end_ns"
