@@ -11,6 +11,7 @@ include handoff.mk
 include budget.mk
 
 # Steps that the make files below add to make signoff and to CI
+include power.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
