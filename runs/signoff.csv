@@ -30,7 +30,7 @@ nokomis_fbp,exceptions,14
 nokomis_fbp,hold_slack_ns,0.039504
 nokomis_fbp,max_delays_ns,36.451
 nokomis_fbp,period_ns,6.451
-nokomis_fbp,power_mw,172.587
+nokomis_fbp,power_mw,198.039
 nokomis_fbp,setup_slack_ns,0.120914
 nokomis_fbp,synth_cells,41487
 nokomis_fbp,timed_endpoints,23619
