@@ -30,7 +30,9 @@ Filter mode
 The ingest stream carries projection rows of signed 16-bit samples, four to a
 64-bit beat, with ``tlast`` on the last beat of a row. Sample 0 of a beat is in
 bits 15:0 and is the earliest in the row. The filter takes one sample per
-cycle, so ingest accepts at most one beat in four cycles.
+cycle, so ingest accepts at most one beat in four cycles. A row whose beats
+are offered back to back, with the output stream ready, is accepted at
+exactly that rate, one beat every four cycles from its first beat to its last.
 
 The filter is a 33-tap symmetric FIR with 17 signed 16-bit coefficients
 ``c[0]`` to ``c[16]``, where ``c[16]`` is the centre tap. For a row ``x`` of
@@ -588,6 +590,64 @@ The top has Metal1 rails in the spine and channels, TopMetal1 straps shared
 with signals, and horizontal TopMetal2 straps for power only across the whole
 die, joined down to each partition's TopMetal1 pins. The static drop limit of
 3% is split equally, 1.5% in a partition and 1.5% at the top.
+
+The two modes load the levels differently. In backprojection mode the four
+partitions compute and the FIR is nearly idle. In filter mode the FIR, which
+holds about 378,000 of the spine's 700,000 um2 of cells, takes one sample
+per cycle while the partitions wait with their clocks running. Sign-off
+takes power and drop from one testbench run, so each level's whole sign-off
+run judges the mode with the higher drop at that level, and a second
+configuration with the same limits judges power and drop alone in the other
+mode:
+
+=========  ==================  ==============  ==============================
+level      whole sign-off run  other mode      make target of the other mode
+=========  ==================  ==============  ==============================
+top        filter mode         backprojection  ``make top-other-mode``
+partition  backprojection      filter mode     ``make partition-other-mode``
+=========  ==================  ==============  ==============================
+
+Backprojection power is averaged over the whole workload run, configuration
+included. Filter-mode power is averaged over the last 992 beats of a row of
+1,024 beats in the filter run, with full-range samples under the Shepp-Logan
+kernel sent back to back and the output stream ready. The testbench prints
+the window's start and end and fails unless the ingest takes a beat exactly
+every four cycles within it.
+
+Filter mode gives the top the higher drop because the FIR at full rate
+raises the power of the top's own cells from 45.8 to 71.3 mW, while the
+partitions count the same in both modes. The worst node of each net lies in
+the spine, in both modes. In a partition backprojection is worse, because in filter
+mode the partition draws about half the power, nearly all of it in its clock
+tree and registers.
+
+At the top, sign-off counts each partition instance with the power of the
+partition's own whole run, 31.69 mW of backprojection, whatever the mode,
+and draws that current at the partition's pins in the drop analysis. The
+top's filter-mode figures therefore bound a case that never occurs, the FIR
+at full rate beside four computing partitions. With the partitions at their
+own filter-mode 15.67 mW, the top in filter mode draws about 134.0 mW.
+
+The figures below come from ``--only power,ir`` runs of commit ``f4c2f46``
+on the release 1.1 layouts, which commit ``8df78d9`` built. Power is at the
+typical corner. The top's own cells are its total less the four partitions.
+The Metal1 current is that of the worst segment of either net in the drop
+analysis.
+
+=========  ==============  =========  =========  =================  =================  ============
+level      mode            power      top's own  VDD drop           VSS drop           Metal1
+                                      cells                                            segment
+=========  ==============  =========  =========  =================  =================  ============
+top        filter          198.0 mW   71.3 mW    0.170% (2.04 mV)   0.224% (2.69 mV)   96.3 uA
+top        backprojection  172.6 mW   45.8 mW    0.157% (1.88 mV)   0.185% (2.22 mV)   81.2 uA
+partition  backprojection  31.69 mW   --         0.049% (0.58 mV)   0.039% (0.47 mV)   76.4 uA
+partition  filter          15.67 mW   --         0.039% (0.47 mV)   0.043% (0.52 mV)   73.5 uA
+=========  ==============  =========  =========  =================  =================  ============
+
+The top uses 0.224% of its 1.5% and the partition 0.049% of its own, so a
+cell in a partition sees at most 0.27% of the 3% for the whole rail. The
+worst Metal1 segment carries 96.3 uA, against the 0.44 mA that a rail may
+carry (design review, item C4).
 
 Metal fill
 ~~~~~~~~~~
