@@ -14,6 +14,7 @@ include budget.mk
 SIGNOFF_STEPS = partition-signoff top-signoff checks-routed flat-timing figures \
   partition-floorplan-check top-floorplan-check
 
+include power.mk
 include scan_enable.mk
 include stress.mk
 include density.mk
