@@ -4,16 +4,16 @@ BUDGET ?= build/budget
 BUDGET_MODES ?= func shift
 
 # One session: $(1) partition or flat, $(2) mode, $(3) corner, $(4) settings
-# that replace an input
+# that replace an input, $(5) its folder if not $(BUDGET)
 budget_session = BUDGET_SESSION=$(1) BUDGET_MODE=$(2) BUDGET_CORNER=$(3) \
-  BUDGET_TABLE=$(BUDGET)/$(1)_$(2)_$(3).tsv BUDGET_PARTITION=bp_partition BUDGET_TOP=nokomis_fbp \
+  BUDGET_TABLE=$(or $(5),$(BUDGET))/$(1)_$(2)_$(3).tsv BUDGET_PARTITION=bp_partition BUDGET_TOP=nokomis_fbp \
   BUDGET_LIBS="$(call flat_libs,$(3))" \
   BUDGET_PARTITION_NETLIST=$(FLAT_PARTITION_ROUTED)/bp_partition.v \
   BUDGET_PARTITION_SPEF=$(FLAT_PARTITION_ROUTED)/bp_partition_$(3).spef \
   BUDGET_PARTITION_SDC=$(PARTITION_SDC) \
   BUDGET_TOP_NETLIST=$(FLAT)/nokomis_fbp.v BUDGET_TOP_SPEF=$(FLAT_TOP_ROUTED)/nokomis_fbp_$(3).spef \
   BUDGET_TOP_SDC=$(FLAT_SDC) $(4) \
-  $(PNR_CMD) scripts/port_budget.tcl 2>&1 | tee $(BUDGET)/$(1)_$(2)_$(3).log | grep --line-buffered -E "^port budget|ERROR|^Error"
+  $(PNR_CMD) scripts/port_budget.tcl 2>&1 | tee $(or $(5),$(BUDGET))/$(1)_$(2)_$(3).log | grep --line-buffered -E "^port budget|ERROR|^Error"
 
 # The flat session finds each instance's reference register by the name that
 # the partition's own session gives it

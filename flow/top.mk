@@ -20,10 +20,21 @@ TOP_PARTITION_LEF      ?= $(TOP_PARTITION_DIR)/bp_partition.lef
 TOP_PARTITION_LIB_SLOW ?= $(TOP_PARTITION_DIR)/bp_partition_slow.lib
 TOP_PARTITION_LIB_FAST ?= $(TOP_PARTITION_DIR)/bp_partition_fast.lib
 
+# Budget views of the partition, for the flow's timing repairs and the ECO.
+# Each budgeted pin's setup and hold arcs, or its clock-to-output arcs, hold
+# the port budget counted from the partition's reference register, so that
+# the flow keeps the top's share of every boundary path within its budget.
+# Synthesis, the reports and sign-off time the partition by its own views.
+TOP_BUDGET_DIR      := $(TOP_DIR)/budget_views
+TOP_BUDGET_LIB_SLOW := $(TOP_BUDGET_DIR)/bp_partition_slow.lib
+TOP_BUDGET_LIB_FAST := $(TOP_BUDGET_DIR)/bp_partition_fast.lib
+
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_DIR)/orfs \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_PARTITION_LEF=$(abspath $(TOP_PARTITION_LEF)) \
-  TOP_PARTITION_LIB_SLOW=$(abspath $(TOP_PARTITION_LIB_SLOW)) TOP_PARTITION_LIB_FAST=$(abspath $(TOP_PARTITION_LIB_FAST))
+  TOP_PARTITION_LIB_SLOW=$(TOP_BUDGET_LIB_SLOW) TOP_PARTITION_LIB_FAST=$(TOP_BUDGET_LIB_FAST)
+TOP_OWN_VIEWS = TOP_PARTITION_LIB_SLOW=$(abspath $(TOP_PARTITION_LIB_SLOW)) \
+  TOP_PARTITION_LIB_FAST=$(abspath $(TOP_PARTITION_LIB_FAST))
 
 .PHONY: top-synth top-floorplan top-place top-def top-picture top-early
 
@@ -47,12 +58,30 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW)/repair_limits.
 	cat $(TOP_SDC) $(TOP_FLOW)/repair_limits.sdc >$(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_ORFS) do-1_synth
 
+# Budget views, from the partition's own views and the budgets of its
+# constraints as its own session reads them, with the layout that the views
+# come from
+.PHONY: top-budget-views
+top-budget-views: $(TOP_BUDGET_LIB_SLOW)
+
+top_budget_view = $(call budget_session,partition,func,$(1),BUDGET_PARTITION_DB=$(PARTITION_VIEW_SOURCE) \
+    BUDGET_PARTITION_SPEF=$(TOP_PARTITION_DIR)/bp_partition_$(1).spef,$(TOP_BUDGET_DIR)) && \
+  python3 scripts/budget_views.py --view $(TOP_PARTITION_DIR)/bp_partition_$(1).lib \
+    --table $(TOP_BUDGET_DIR)/partition_func_$(1).tsv --sdc $(TOP_SDC) --out $(TOP_BUDGET_DIR)/bp_partition_$(1).lib \
+    >$(TOP_BUDGET_DIR)/$(1).log && tail -1 $(TOP_BUDGET_DIR)/$(1).log
+
+$(TOP_BUDGET_LIB_SLOW) $(TOP_BUDGET_LIB_FAST) &: $(TOP_PARTITION_LIB_SLOW) $(TOP_PARTITION_LIB_FAST) $(TOP_SDC) \
+  $(CURDIR)/constraints/bp_partition.sdc $(CURDIR)/scripts/port_budget.tcl $(CURDIR)/scripts/budget_views.py
+	mkdir -p $(TOP_BUDGET_DIR)
+	$(call top_budget_view,slow)
+	$(call top_budget_view,fast)
+
 # Floorplan, macros, scan swap and power grid, again whenever one of their hooks changes
 TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW)/,config.mk outline.tcl floorplan.tcl scan_swap.tcl tracks.tcl \
   rows.tcl pdn.tcl post_pdn.tcl)
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_HOOKS)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_HOOKS) $(TOP_BUDGET_LIB_SLOW)
 	$(TOP_ORFS) do-floorplan
 
 # Placement with scan stitching, then the report, the DEF and the picture
@@ -232,16 +261,16 @@ include $(TOP_FLOW)/eco.mk
 top-eco: $(TOP_FINAL)/5_route.odb
 
 $(TOP_FINAL)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/cut_resistance.tcl $(CURDIR)/tools/eco.tcl $(TOP_FLOW)/eco.mk $(TOP_SDC) \
-  $(TOP_FLOW)/repair_limits.sdc
+  $(TOP_FLOW)/repair_limits.sdc $(TOP_BUDGET_LIB_SLOW)
 	mkdir -p $(TOP_FINAL) $(TOP_DIR)/orfs/logs/ihp-sg13g2/nokomis_fbp/eco $(TOP_DIR)/orfs/reports/ihp-sg13g2/nokomis_fbp/eco
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_FINAL)/5_route.sdc
 	ODB=$< OUT=$@.tmp REPORT_DIR=$(TOP_DIR)/orfs/reports/ihp-sg13g2/nokomis_fbp/eco ECO_SDC=$(TOP_SDC) \
 	  ECO_REPAIR_LIMITS=$(TOP_FLOW)/repair_limits.sdc \
 	  PLATFORM_DIR=$(TOP_PLATFORM) \
 	  ECO_SLOW_LIBS="$(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	    $(TOP_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(abspath $(TOP_PARTITION_LIB_SLOW))" \
+	    $(TOP_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(TOP_BUDGET_LIB_SLOW)" \
 	  ECO_FAST_LIBS="$(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-	    $(TOP_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib $(abspath $(TOP_PARTITION_LIB_FAST))" \
+	    $(TOP_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib $(TOP_BUDGET_LIB_FAST)" \
 	  ECO_KEEP_CELLS="$(TOP_ECO_KEEP_CELLS)" \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_SCAN_HOLD_MARGIN=$(TOP_ECO_SCAN_HOLD_MARGIN) FILL_CELLS="$(TOP_FILL_CELLS)" \
@@ -259,8 +288,8 @@ TOP_METAL_FILL = USE_FILL=1 FILL_CONFIG=$(CURDIR)/flow/nokomis_fbp/fill.json \
   PRE_DENSITY_FILL_TCL=$(CURDIR)/flow/fill_outline.tcl
 
 $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.odb &: $(TOP_FINAL)/5_route.odb flow/nokomis_fbp/fill.json $(TOP_FILL_HOOKS)
-	$(TOP_ORFS) FLOW_VARIANT=eco TOP_PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS)) $(TOP_METAL_FILL) do-finish
-	$(TOP_ORFS) FLOW_VARIANT=eco TOP_PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS)) $(TOP_METAL_FILL) do-gds
+	$(TOP_ORFS) $(TOP_OWN_VIEWS) FLOW_VARIANT=eco TOP_PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS)) $(TOP_METAL_FILL) do-finish
+	$(TOP_ORFS) $(TOP_OWN_VIEWS) FLOW_VARIANT=eco TOP_PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS)) $(TOP_METAL_FILL) do-gds
 
 # Extracted timing at both corners, clock figures, the DEF and the picture
 top-routed: $(TOP_ROUTED)

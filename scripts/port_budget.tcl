@@ -19,7 +19,12 @@ proc existing {path} {
 
 # Check every input before the first read
 set libraries [lmap file $::env(BUDGET_LIBS) { existing $file }]
-set partition_netlist [existing $::env(BUDGET_PARTITION_NETLIST)]
+# The partition comes as its netlist or, in its own session, as its database
+if {[info exists ::env(BUDGET_PARTITION_DB)] && $session eq "partition"} {
+  set partition_db [existing $::env(BUDGET_PARTITION_DB)]
+} else {
+  set partition_netlist [existing $::env(BUDGET_PARTITION_NETLIST)]
+}
 set partition_spef [existing $::env(BUDGET_PARTITION_SPEF)]
 if {$session eq "flat"} {
   set top $::env(BUDGET_TOP)
@@ -42,11 +47,14 @@ if {$session eq "flat"} {
   read_verilog $top_netlist
   read_verilog $partition_netlist
   set design $top
+} elseif {[info exists partition_db]} {
+  read_db $partition_db
+  set design $partition
 } else {
   read_verilog $partition_netlist
   set design $partition
 }
-if {![link_design -no_black_boxes $design]} {
+if {![info exists partition_db] && ![link_design -no_black_boxes $design]} {
   error "port budget: $design does not link"
 }
 
@@ -143,6 +151,9 @@ if {$session eq "partition"} {
       continue
     }
     set direction [get_property $port direction]
+    if {$direction ni {input output}} {
+      continue
+    }
     set row [list port $name $direction]
     foreach side {max min} {
       if {$direction eq "input"} {
