@@ -178,13 +178,80 @@ def summarize(mode, period, pins, key):
     return lines
 
 
+MARGINS = {"delay": ("top_margin_max", "part_margin_max", "top_margin_min", "part_margin_min"),
+           "bound": ("top_margin_max", "part_margin_max"),
+           "none": ()}
+
+
+def pending_key(group):
+    return "port_budget_" + re.sub(r"[^a-z0-9]+", "_", group.lower()).strip("_")
+
+
+def read_pending(path):
+    rows = {}
+    if path is None:
+        return rows
+    if not path.is_file():
+        sys.exit(f"port budget: missing file {path}")
+    for line in path.read_text().splitlines():
+        fields = line.split(None, 1)
+        if fields and fields[0].startswith("port_budget_"):
+            rows[fields[0]] = fields[1] if len(fields) > 1 else ""
+    return rows
+
+
+def misses(mode, pins):
+    """Return each group's misses: a negative margin, or one that was not measured."""
+    found = {}
+    for row in pins:
+        kind = row["kind"]
+        if kind not in MARGINS:
+            sys.exit(f"port budget: {row['instance']}/{row['port']} has an unknown kind {kind}")
+        for key in MARGINS[kind]:
+            side = "setup at the slow corner" if key.endswith("max") else "hold at the fast corner"
+            level = "top" if key.startswith("top") else "partition"
+            value = row.get(key)
+            if value is None:
+                text = f"{mode} {level} {side} not measured at {row['instance']}/{row['port']}"
+            elif value < 0.0:
+                text = f"{mode} {level} margin {value:.3f} ns in {side} at {row['instance']}/{row['port']}"
+            else:
+                continue
+            found.setdefault(row["group"], []).append(text)
+    return found
+
+
+def judge(over, groups, pending, listing):
+    failed = 0
+    for group in sorted(over):
+        key = pending_key(group)
+        state = f"listed in {listing}" if key in pending else "FAIL"
+        print(f"port budget: {group} over its budget ({key}, {state}): {over[group][0]}"
+              + (f", and {len(over[group]) - 1} more" if len(over[group]) > 1 else ""))
+        failed += key not in pending
+    keys = {pending_key(group) for group in over}
+    for key in sorted(set(pending) - keys):
+        known = "a group that meets its budget" if key in {pending_key(group) for group in groups} \
+            else "no group"
+        print(f"port budget: {listing} lists {key}, which names {known}: remove the row (FAIL)")
+        failed += 1
+    print(f"port budget: {len(groups)} groups, {len(over)} over budget, {len(keys & set(pending))} of them "
+          f"listed, {failed} failures")
+    print("port budget: PASS" if not failed else "port budget: FAIL")
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--folder", type=Path, required=True)
     parser.add_argument("--mode", action="append", required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--pending", type=Path, help="the list of misses that may stand, signoff/pending")
     args = parser.parse_args()
 
+    pending = read_pending(args.pending)
+    over = {}
+    groups = set()
     report = []
     for mode in args.mode:
         print(f"port budget: combining the {mode} mode's tables")
@@ -194,7 +261,7 @@ def main():
         report.extend(summarize(mode, period, pins, "group"))
         report.extend(summarize(mode, period, pins, "budget"))
         report.extend(summarize(mode, period, pins, "bus"))
-        pin_file = args.folder / f"pins_{mode}.tsv"
+        pin_file = args.out.parent / f"pins_{mode}.tsv"
         keys = ("instance", "port", "direction", "group", "kind", "budget_max", "budget_min", "top_max",
                 "top_min", "part_max", "part_min", "top_margin_max", "part_margin_max", "top_margin_min",
                 "part_margin_min", "flat_max", "flat_min")
@@ -205,9 +272,14 @@ def main():
                     f"{row[key]:.4f}" if isinstance(row.get(key), float) else str(row.get(key, "-"))
                     for key in keys) + "\n")
         print(f"port budget: wrote {pin_file}")
+        groups |= {row["group"] for row in pins}
+        for group, texts in misses(mode, pins).items():
+            over.setdefault(group, []).extend(texts)
     args.out.write_text("\n".join(report) + "\n")
     print("\n".join(report))
     print(f"port budget: wrote {args.out}")
+    if judge(over, groups, pending, args.pending):
+        sys.exit(1)
 
 
 if __name__ == "__main__":
