@@ -19,8 +19,15 @@ budget_session = BUDGET_SESSION=$(1) BUDGET_MODE=$(2) BUDGET_CORNER=$(3) \
 # the partition's own session gives it
 budget_reference = $$(awk -F'\t' '$$1 == "reference" { print $$2 }' $(BUDGET)/partition_$(1)_$(2).tsv)
 
+# The flat session reads the top's constraints as the model session, with the
+# partition's view, resolves them
+budget_sdc = $(BUDGET)/model_$(1)_$(2).sdc
+
 budget_corner = $(call budget_session,partition,$(1),$(2)) && \
-  $(call budget_session,flat,$(1),$(2),BUDGET_REFERENCE="$(call budget_reference,$(1),$(2))")
+  $(call budget_session,model,$(1),$(2),BUDGET_PARTITION_LIB=$(FLAT_PARTITION_VIEWS)/bp_partition_$(2).lib \
+    BUDGET_WRITE_SDC=$(call budget_sdc,$(1),$(2))) && \
+  $(call budget_session,flat,$(1),$(2),BUDGET_REFERENCE="$(call budget_reference,$(1),$(2))" \
+    BUDGET_TOP_SDC=$(call budget_sdc,$(1),$(2)))
 
 .PHONY: port-budget port-budget-cases ci-port-budget ci-port-budget-cases
 
@@ -30,7 +37,7 @@ budget_corner = $(call budget_session,partition,$(1),$(2)) && \
 # meets its budget fails too.
 port-budget: flat-netlist
 	mkdir -p $(BUDGET)
-	rm -f $(BUDGET)/*.tsv $(BUDGET)/port_budget.txt
+	rm -f $(BUDGET)/*.tsv $(BUDGET)/*.sdc $(BUDGET)/port_budget.txt
 	@$(foreach mode,$(BUDGET_MODES),$(foreach corner,slow fast,$(call budget_corner,$(mode),$(corner)) && )) true
 	python3 scripts/port_budget.py --folder $(BUDGET) $(addprefix --mode ,$(BUDGET_MODES)) \
 	  --out $(BUDGET)/port_budget.txt --pending signoff/pending

@@ -5,8 +5,8 @@ set mode $::env(BUDGET_MODE)
 set corner $::env(BUDGET_CORNER)
 set table_file $::env(BUDGET_TABLE)
 set partition $::env(BUDGET_PARTITION)
-if {$session ni {partition flat}} {
-  error "port budget: BUDGET_SESSION must be partition or flat, not $session"
+if {$session ni {partition flat model}} {
+  error "port budget: BUDGET_SESSION must be partition, flat or model, not $session"
 }
 puts "port budget: $session session, $mode mode, $corner corner"
 
@@ -19,14 +19,25 @@ proc existing {path} {
 
 # Check every input before the first read
 set libraries [lmap file $::env(BUDGET_LIBS) { existing $file }]
-# The partition comes as its netlist or, in its own session, as its database
-if {[info exists ::env(BUDGET_PARTITION_DB)] && $session eq "partition"} {
+# The partition comes as its netlist, as its database in its own session, or
+# as its timing view in the model session
+if {$session eq "model"} {
+  set partition_view [existing $::env(BUDGET_PARTITION_LIB)]
+} elseif {[info exists ::env(BUDGET_PARTITION_DB)] && $session eq "partition"} {
   set partition_db [existing $::env(BUDGET_PARTITION_DB)]
 } else {
   set partition_netlist [existing $::env(BUDGET_PARTITION_NETLIST)]
 }
-set partition_spef [existing $::env(BUDGET_PARTITION_SPEF)]
-if {$session eq "flat"} {
+if {$session ne "model"} {
+  set partition_spef [existing $::env(BUDGET_PARTITION_SPEF)]
+}
+if {$session eq "model"} {
+  set top $::env(BUDGET_TOP)
+  set top_netlist [existing $::env(BUDGET_TOP_NETLIST)]
+  set top_spef [existing $::env(BUDGET_TOP_SPEF)]
+  set sdc [existing $::env(BUDGET_TOP_SDC)]
+  set written_sdc $::env(BUDGET_WRITE_SDC)
+} elseif {$session eq "flat"} {
   set top $::env(BUDGET_TOP)
   set top_netlist [existing $::env(BUDGET_TOP_NETLIST)]
   set top_spef [existing $::env(BUDGET_TOP_SPEF)]
@@ -43,7 +54,11 @@ if {$session eq "flat"} {
 foreach file $libraries {
   read_liberty $file
 }
-if {$session eq "flat"} {
+if {$session eq "model"} {
+  read_liberty $partition_view
+  read_verilog $top_netlist
+  set design $top
+} elseif {$session eq "flat"} {
   read_verilog $top_netlist
   read_verilog $partition_netlist
   set design $top
@@ -77,7 +92,9 @@ proc read_parasitics {file args} {
   }
 }
 
-if {$session eq "flat"} {
+if {$session eq "model"} {
+  read_parasitics $top_spef
+} elseif {$session eq "flat"} {
   read_parasitics $top_spef
   set instances [get_cells -quiet * -filter "ref_name == $partition"]
   if {![llength $instances]} {
@@ -100,6 +117,17 @@ if {![llength $clock]} {
   error "port budget: $sdc defines no clock clk"
 }
 set period [get_property $clock period]
+
+# The model session writes the top's constraints as resolved, with each port
+# budget's reference register. In the flat netlist the mean clock arrival
+# would count the partitions' registers too, and give the top's ports other
+# references than sign-off, which times the partition by its view.
+if {$session eq "model"} {
+  write_sdc $written_sdc.part
+  file rename -force $written_sdc.part $written_sdc
+  puts "port budget: wrote $written_sdc"
+  exit
+}
 
 proc finite {value} {
   if {$value eq "" || $value eq "INF" || $value eq "-INF" || abs($value) > 1e29} {
