@@ -68,10 +68,13 @@ top_budget_view = $(call budget_session,partition,func,$(1),BUDGET_PARTITION_DB=
     BUDGET_PARTITION_SPEF=$(TOP_PARTITION_DIR)/bp_partition_$(1).spef,$(TOP_BUDGET_DIR)) && \
   python3 scripts/budget_views.py --view $(TOP_PARTITION_DIR)/bp_partition_$(1).lib \
     --table $(TOP_BUDGET_DIR)/partition_func_$(1).tsv --sdc $(TOP_SDC) --out $(TOP_BUDGET_DIR)/bp_partition_$(1).lib \
-    >$(TOP_BUDGET_DIR)/$(1).log && tail -1 $(TOP_BUDGET_DIR)/$(1).log
+    --margin $(TOP_BUDGET_SETUP_MARGIN) $(TOP_BUDGET_HOLD_MARGIN) \
+    --repair-margin $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) >$(TOP_BUDGET_DIR)/$(1).log && \
+  grep -v "^budget views: [a-z_]*\[[1-9]" $(TOP_BUDGET_DIR)/$(1).log | sed -n '2p;$$p'
 
 $(TOP_BUDGET_LIB_SLOW) $(TOP_BUDGET_LIB_FAST) &: $(TOP_PARTITION_LIB_SLOW) $(TOP_PARTITION_LIB_FAST) $(TOP_SDC) \
-  $(CURDIR)/constraints/bp_partition.sdc $(CURDIR)/scripts/port_budget.tcl $(CURDIR)/scripts/budget_views.py
+  $(CURDIR)/constraints/bp_partition.sdc $(CURDIR)/scripts/port_budget.tcl $(CURDIR)/scripts/budget_views.py \
+  $(TOP_FLOW)/eco.mk
 	mkdir -p $(TOP_BUDGET_DIR)
 	$(call top_budget_view,slow)
 	$(call top_budget_view,fast)

@@ -107,6 +107,10 @@ def main():
     parser.add_argument("--table", type=Path, required=True,
                         help="the partition session's budget table of that corner (scripts/port_budget.tcl)")
     parser.add_argument("--sdc", type=Path, required=True, help="the top's constraints")
+    parser.add_argument("--margin", type=float, nargs=2, metavar=("SETUP", "HOLD"), required=True,
+                        help="ns that the top's share must stay inside its budget")
+    parser.add_argument("--repair-margin", type=float, nargs=2, metavar=("SETUP", "HOLD"), required=True,
+                        help="ns that the flow's last repair keeps on every endpoint")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
@@ -121,6 +125,12 @@ def main():
     late_derate = sdc_value(sdc, r"^set_timing_derate -late ([0-9.]+)$", args.sdc)
     print(f"budget views: {args.view.name}, reference clock {early:.3f} to {late:.3f} ns, period {period:.3f} ns")
 
+    # The flow's last repair keeps its own margin on these paths too, so the
+    # views take in only what the budget margin asks beyond it
+    setup_margin, hold_margin = (max(0.0, margin - repair) for margin, repair in zip(args.margin, args.repair_margin))
+    print(f"budget views: budget margins {args.margin[0]:.3f} and {args.margin[1]:.3f} ns, "
+          f"of which the views take {setup_margin:.3f} ns in setup and {hold_margin:.3f} ns in hold")
+
     text = args.view.read_text()
     if "min_clock_tree_path" not in text:
         fail(f"{args.view} gives no clock latency")
@@ -130,7 +140,8 @@ def main():
             continue
         if kind_min != "delay":
             fail(f"{name} has a setup budget but no hold budget")
-        budget_max, budget_min = float(budget_max), float(budget_min)
+        budget_max = float(budget_max) - setup_margin
+        budget_min = float(budget_min) + hold_margin
 
         # Inputs: data must reach the pin within the budget after the
         # reference register's late clock, and not before its early clock.
