@@ -419,26 +419,59 @@ partition's registers, so that the partition's own tree is inside it. For an
 input, the budget is the latest time after the reference edge at which data
 may reach the pin. For an output, it is the time that the top needs from the
 pin to its own register, setup and uncertainty included. The partition is
-closed against its budgets in its own constraints, and the top against the
-partition's timing views. A budget therefore holds only while the top's own
-share of each path stays within it, and the top's flow does not see it.
+closed against its budgets in its own constraints.
+
+The top's flow times the partition by its budget views, which
+``scripts/budget_views.py`` writes from the partition's own views at build
+time. In them each budgeted input's setup and hold arcs, and each output's
+clock-to-output arcs, hold the budget counted from the reference register's
+clock in the partition's own timing, in place of the partition's share. The
+budgets are read from the partition's constraints by its own timing session,
+and the top's uncertainty and derates from the top's constraints. The views
+keep the clock pin's latency arcs, which the top's clock balance reads. The
+floorplan, placement, clock tree repair and routed ECO read the budget
+views, so that every repair works on the top's share of each path against
+its budget. Synthesis, the reports of the finished layout, flat timing and
+sign-off read the partition's own views. The views give hold budgets as well
+as setup budgets, because with the partition's own hold arcs the top's hold
+repair would let a top share fall below the 0.0 ns budget by as much as the
+partition's hold margin.
+
+The flow holds the top's share of each group 0.35 ns inside its budget in
+setup and 0.09 ns in hold. These margins are the largest gaps between the
+flow's extraction and sign-off's at the 100 worst partition input pins
+(``scripts/extraction_gap.py`` with the budget views, on the layouts of
+release 1.1): 0.340 ns in setup at the slow corner and 0.087 ns in hold at
+the fast one. The ECO's own margins of 0.30 and 0.09 ns apply to these
+paths too, so the views take in only the remaining 0.05 ns of setup. Note
+that the flow counts each budget from the clock at the partition's pin, late
+at launch and early at capture. A top share can therefore read worse in the
+flow than in flat timing by the top tree's spread between early and late
+clocks, and a path between two partitions counts both budgets in place of
+the other partition's share.
 
 You measure both shares with ``make port-budget``. It times the partition
 alone on its own constraints and the top flat with both levels' extracted
-wires, in each mode at both corners. The top's share is measured at the
-partition pin against that instance's reference register, with maximum
-delays at the slow corner and minimum delays at the fast one. The partition's
-share is the rest of the period that its own timing uses, setup and
-uncertainty included, so that top share, budget and partition share give
-the margin on each side.
+wires, in each mode at both corners. The flat session reads the top's
+constraints as a session with the partition's view resolves them, so that
+the top's own ports count from the same registers as in sign-off. The top's
+share is measured at the partition pin against that instance's reference
+register, with maximum delays at the slow corner and minimum delays at the
+fast one. The partition's share is the rest of the period that its own
+timing uses, setup and uncertainty included, so that top share, budget and
+partition share give the margin on each side. The step fails when a group
+has a negative margin on either side, in setup at the slow corner or in hold
+at the fast one, unless ``signoff/pending`` lists it as
+``port_budget_<group>`` (for example ``port_budget_geo_in``). It is part of
+``make signoff`` and of CI.
 
-Each side needs at least 0.15 ns of setup margin. This covers the difference
-between the flow's extraction and sign-off's (0.145 ns of setup slack at the
-top) and the 150 ps within which the views must match the flat timing. The
-top's share also moves whenever the partition is built again, because the
-top's tree and repair then settle on new views. Over three builds of both
-levels the top's share of a group moved by 0.2 to 1.0 ns. A group keeps
-4.0 ns where every build left at least 0.15 ns on each side. Otherwise its
+The partition's side needs at least 0.15 ns of setup margin, for the 150 ps
+within which its views must match the flat timing. Before the flow read the
+budget views, the top's share moved whenever the partition was built again,
+because the top's tree and repair settled on each new view. Over three
+builds of both levels the top's share of a group moved by 0.2 to 1.0 ns, and
+the budgets were set from those builds. A group keeps 4.0 ns where every
+build left at least 0.15 ns on each side. Otherwise its
 budget lies in the range that both earlier builds leave for every pin of the
 group, near its middle, and the third build checks it. In shift that range
 is wide, and the scan budget is set about 1 ns above the largest top share.
