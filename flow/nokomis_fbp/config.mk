@@ -11,7 +11,8 @@ export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE = $(TOP_SDC)
 export ABC_CLOCK_PERIOD_IN_PS = 6451
 
-# Macros and corners
+# Macros and corners. The partition's Liberty here is its budget view, which
+# flow/top.mk passes in place of its own.
 TOP_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(TOP_SRAM).lef $(TOP_PARTITION_LEF)
 export CORNERS = slow fast
