@@ -232,3 +232,137 @@ offset and the repair left to the routed ECO moved them. The top's flow
 still does not see the budgets, so a later build can lose these margins.
 Flat timing passes at both corners on the released layout (worst data pin
 105 ps slow at ``u_partition_se/drain_valid``, 39 ps fast).
+
+Budget views in the top's flow (commit ``dfa905d``)
+---------------------------------------------------
+
+Up to release 1.1 the top's flow timed the partition by its own views, so
+no repair saw the budgets, and the top's share of a group moved between
+builds with no change aimed at it. The geometry bus took 4.173, 4.006 and
+3.306 ns of its 4.0 ns in the last three builds. The flow now reads budget
+views instead (specification, section Port budgets), and holds the top's
+share of each group 0.35 ns inside its budget in setup and 0.09 ns in hold.
+Only the top was built again, from the floorplan to the routed reports, on
+release 1.1's partition.
+
+The margins come from ``scripts/extraction_gap.py`` on release 1.1's top,
+timed with the budget views, first with the flow's extraction and then with
+sign-off's, at the 708 partition input pins that are endpoints::
+
+    extraction_gap: setup at sign-off's 100 worst endpoints: flow reads +0.190 ns on average, +0.340 at most, -0.024 at least
+    extraction_gap: hold at sign-off's 100 worst endpoints: flow reads +0.043 ns on average, +0.087 at most, +0.034 at least
+
+The gap at these pins is larger in setup than the 0.30 ns of the ECO's
+margin, so the views take in the remaining 0.05 ns.
+
+``make port-budget`` itself changed with this build. Its flat session now
+reads the top's constraints as a model session with the partition's view
+resolves them, as flat timing does. Before, the mean clock arrival in the
+flat netlist counted the partitions' registers and came 0.26 ns later than
+the top's own, so the top's scan ports counted from other registers than in
+sign-off. On release 1.1's layouts this moves ``scan_in`` from 4.733 to
+4.501 ns and ``scan_out`` from 4.362 to 4.572 ns, and leaves every other
+group as it was. Both columns below are measured the new way.
+
+Worst top share of each group in functional mode, slow corner for setup and
+fast corner for hold, with the top's margins, in ns. The partition's
+margins are those of its own timing and are the same on both layouts:
+
+==================  ==========  ==============  ==============  ===============  ================
+group               budget      release 1.1     budget views    top margin,      partition margin
+                    max / min   top share       top share       budget views     setup / hold
+                                slow / fast     slow / fast     setup / hold
+==================  ==========  ==============  ==============  ===============  ================
+``fp_*`` in         4.0 / 0.0   2.033 / 0.100   2.026 / 0.254   1.974 / 0.254    0.359 / 0.130
+``geo_*`` in        4.0 / 0.0   3.306 / 0.039   3.046 / 0.151   0.954 / 0.151    0.784 / 0.148
+``ctl_*`` in        4.0 / 0.0   1.850 / 0.064   1.785 / 0.236   2.215 / 0.236    0.891 / 0.159
+``drain_*`` in      4.0 / 0.0   1.218 / 0.097   0.989 / 0.178   3.011 / 0.178    1.110 / 0.195
+``ctl_*`` out       4.8 / 0.0   4.284 / 0.335   3.586 / 0.229   1.214 / 0.229    0.526 / 0.180
+``drain_*`` out     4.3, 5.2    4.565 / 0.451   3.964 / 0.323   1.236 / 0.323    0.349 / 0.153
+``scan_in``         5.0 / 0.0   4.501 / 0.203   4.190 / 0.297   0.810 / 0.297    0.396 / 0.070
+``scan_out``        4.7 / 0.0   4.572 / 0.519   4.225 / 0.361   0.475 / 0.361    0.480 / 0.204
+``scan_in`` shift   13.0 / 0.0  11.601 / 0.203  11.290 / 0.297  1.710 / 0.297    25.945 / 0.070
+``scan_out`` shift  13.0 / 0.0  11.672 / 0.519  11.325 / 0.361  1.675 / 0.361    25.729 / 0.204
+``rst_n``           4.0 inside  2.008 / --      1.790 / --      4.238 / --       3.242 / --
+==================  ==========  ==============  ==============  ===============  ================
+
+Every group now keeps at least 0.475 ns of setup and 0.151 ns of hold at
+the top, against 0.128 and 0.039 ns on release 1.1, and the step passes::
+
+    port budget: 11 groups, 0 over budget, 0 of them listed, 0 failures
+    port budget: PASS
+
+The flow's own figures, with the partition's own views in the routed
+reports and sign-off:
+
+=================================  ================  ================
+figure                             release 1.1       budget views
+=================================  ================  ================
+global route overflow (tracks)     0                 0
+hold cells at the tree's repair    164               172
+hold buffers in the ECO            111               5
+ECO, setup / hold WNS (flow)       +0.403 / +0.090   +0.203 / +0.090
+routed, setup WNS slow             +0.375            +0.432
+routed, hold WNS slow / fast       +0.231 / +0.090   +0.251 / +0.088
+routed, TNS setup / hold           0 / 0             0 / 0
+design area (um2)                  6,269,591         6,273,628
+sign-off setup / hold              +0.121 / +0.040   +0.328 / +0.054
+=================================  ================  ================
+
+The ECO's worst setup slack on the budget views (+0.203 ns) is a scan link
+from ``u_partition_ne/scan_out[2]`` through ten ``sg13g2_inv_16`` to the
+top's ``scan_out[6]`` port, which the repair could not bring to its 0.30 ns
+margin. The budget view lets that pin change at the whole of the partition's
+share (1.80 ns after the reference), where the partition's own path takes
+0.53 ns less, and flat timing gives the group 0.475 ns of top margin.
+
+A first build, with views that kept no margin of their own, also routed
+without overflow, with routed setup +0.380 ns and hold +0.097 ns at the fast
+corner. Its shares were taken with the old flat session and are left out.
+
+Runs
+~~~~
+
+=================================================  ====  ============================================
+run                                                time  result
+=================================================  ====  ============================================
+budget views, both corners                         0:05  249 pins in each view
+``make top-final`` from the floorplan              2:12  ECO setup +0.203 ns, hold +0.090 ns
+``make top-routed``                                0:13  setup +0.432 ns, hold +0.088 ns (fast)
+``make port-budget``                               0:24  PASS, every group within its budget
+``make port-budget-cases``                         0:01  the good tables pass, three bad inputs fail
+``make flat-timing``                               0:17  PASS at both corners
+top sign-off, ``--only slack,electrical``          1:35  PASS, setup +0.328 ns, hold +0.054 ns
+``make top-equivalence``                           0:10  EQUIVALENT
+CI's new step, ``top-routed port-budget``          0:32  PASS
+=================================================  ====  ============================================
+
+Times are minutes and seconds at four threads on a shared machine. CI's
+``ci-port-budget`` step starts once the top is built and the partition's
+routed reports are written, and runs beside the top's equivalence, layout
+and early steps, so it adds at most its own 32 s to CI, and the budget
+views add about 5 s to the top's flow step. ``ci-port-budget-cases`` takes
+a second.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* No whole CI run and no whole sign-off run were made on this build. The
+  top's sign-off ran its slack and electrical checks only.
+* The placed DEF and its reports (``make top-place``, ``top-early``, the
+  floorplan check) were not written again for this build.
+* The views carry the functional budgets only, since the flow runs the
+  functional constraints. The shift budgets are 13.0 ns of a 40 ns period
+  and are checked by ``make port-budget`` alone.
+* The views count each budget from the clock at the partition's pin, late
+  at launch and early at capture, so the flow reads a top share worse than
+  flat timing does by the top tree's spread. On release 1.1 this was up to
+  0.13 ns (``ctl_busy``). A path between two partitions counts both budgets.
+* An output pin's slope in the views is the partition's own, and flat
+  timing reads a slower one at ``drain_valid`` (0.78 ns in the top's first
+  gate there, against 0.55 ns on the view), so the flow reads that pin's
+  top share up to 0.1 ns better than flat timing. It keeps 1.236 ns.
+* The ECO leaves one slope miss at a budget view's pin
+  (``u_partition_nw/drain_data[32]``, 1.19 ns against 1.00 ns), where
+  release 1.1 left one at ``wire15592/A``. Sign-off's electrical check, on
+  the partition's own views, passes.
