@@ -8,7 +8,6 @@ include mutants.mk
 -include figures.mk
 -include flat.mk
 include handoff.mk
-include budget.mk
 
 # The steps of make signoff. The make files below add theirs, and CI's.
 SIGNOFF_STEPS = partition-signoff top-signoff checks-routed flat-timing figures \
@@ -18,6 +17,7 @@ include power.mk
 include scan_enable.mk
 include stress.mk
 include density.mk
+include budget.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c

@@ -42,9 +42,7 @@ port-budget: flat-netlist
 	python3 scripts/port_budget.py --folder $(BUDGET) $(addprefix --mode ,$(BUDGET_MODES)) \
 	  --out $(BUDGET)/port_budget.txt --pending signoff/pending
 
-# The Makefile sets the sign-off steps after this file, so the step joins them
-# for the signoff target itself
-signoff: SIGNOFF_STEPS += port-budget
+SIGNOFF_STEPS += port-budget
 
 # The good tables must pass, and a group over its budget, an unparsed line
 # and a row for a group that meets its budget must fail. A listed group
