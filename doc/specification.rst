@@ -30,7 +30,9 @@ Filter mode
 The ingest stream carries projection rows of signed 16-bit samples, four to a
 64-bit beat, with ``tlast`` on the last beat of a row. Sample 0 of a beat is in
 bits 15:0 and is the earliest in the row. The filter takes one sample per
-cycle, so ingest accepts at most one beat in four cycles.
+cycle, so ingest accepts at most one beat in four cycles. A row whose beats
+are offered back to back, with the output stream ready, is accepted at
+exactly that rate, one beat every four cycles from its first beat to its last.
 
 The filter is a 33-tap symmetric FIR with 17 signed 16-bit coefficients
 ``c[0]`` to ``c[16]``, where ``c[16]`` is the centre tap. For a row ``x`` of
@@ -419,26 +421,59 @@ partition's registers, so that the partition's own tree is inside it. For an
 input, the budget is the latest time after the reference edge at which data
 may reach the pin. For an output, it is the time that the top needs from the
 pin to its own register, setup and uncertainty included. The partition is
-closed against its budgets in its own constraints, and the top against the
-partition's timing views. A budget therefore holds only while the top's own
-share of each path stays within it, and the top's flow does not see it.
+closed against its budgets in its own constraints.
+
+The top's flow times the partition by its budget views, which
+``scripts/budget_views.py`` writes from the partition's own views at build
+time. In them each budgeted input's setup and hold arcs, and each output's
+clock-to-output arcs, hold the budget counted from the reference register's
+clock in the partition's own timing, in place of the partition's share. The
+budgets are read from the partition's constraints by its own timing session,
+and the top's uncertainty and derates from the top's constraints. The views
+keep the clock pin's latency arcs, which the top's clock balance reads. The
+floorplan, placement, clock tree repair and routed ECO read the budget
+views, so that every repair works on the top's share of each path against
+its budget. Synthesis, the reports of the finished layout, flat timing and
+sign-off read the partition's own views. The views give hold budgets as well
+as setup budgets, because with the partition's own hold arcs the top's hold
+repair would let a top share fall below the 0.0 ns budget by as much as the
+partition's hold margin.
+
+The flow holds the top's share of each group 0.35 ns inside its budget in
+setup and 0.09 ns in hold. These margins are the largest gaps between the
+flow's extraction and sign-off's at the 100 worst partition input pins
+(``scripts/extraction_gap.py`` with the budget views, on the layouts of
+release 1.1): 0.340 ns in setup at the slow corner and 0.087 ns in hold at
+the fast one. The ECO's own margins of 0.30 and 0.09 ns apply to these
+paths too, so the views take in only the remaining 0.05 ns of setup. Note
+that the flow counts each budget from the clock at the partition's pin, late
+at launch and early at capture. A top share can therefore read worse in the
+flow than in flat timing by the top tree's spread between early and late
+clocks, and a path between two partitions counts both budgets in place of
+the other partition's share.
 
 You measure both shares with ``make port-budget``. It times the partition
 alone on its own constraints and the top flat with both levels' extracted
-wires, in each mode at both corners. The top's share is measured at the
-partition pin against that instance's reference register, with maximum
-delays at the slow corner and minimum delays at the fast one. The partition's
-share is the rest of the period that its own timing uses, setup and
-uncertainty included, so that top share, budget and partition share give
-the margin on each side.
+wires, in each mode at both corners. The flat session reads the top's
+constraints as a session with the partition's view resolves them, so that
+the top's own ports count from the same registers as in sign-off. The top's
+share is measured at the partition pin against that instance's reference
+register, with maximum delays at the slow corner and minimum delays at the
+fast one. The partition's share is the rest of the period that its own
+timing uses, setup and uncertainty included, so that top share, budget and
+partition share give the margin on each side. The step fails when a group
+has a negative margin on either side, in setup at the slow corner or in hold
+at the fast one, unless ``signoff/pending`` lists it as
+``port_budget_<group>`` (for example ``port_budget_geo_in``). It is part of
+``make signoff`` and of CI.
 
-Each side needs at least 0.15 ns of setup margin. This covers the difference
-between the flow's extraction and sign-off's (0.145 ns of setup slack at the
-top) and the 150 ps within which the views must match the flat timing. The
-top's share also moves whenever the partition is built again, because the
-top's tree and repair then settle on new views. Over three builds of both
-levels the top's share of a group moved by 0.2 to 1.0 ns. A group keeps
-4.0 ns where every build left at least 0.15 ns on each side. Otherwise its
+The partition's side needs at least 0.15 ns of setup margin, for the 150 ps
+within which its views must match the flat timing. Before the flow read the
+budget views, the top's share moved whenever the partition was built again,
+because the top's tree and repair settled on each new view. Over three
+builds of both levels the top's share of a group moved by 0.2 to 1.0 ns, and
+the budgets were set from those builds. A group keeps 4.0 ns where every
+build left at least 0.15 ns on each side. Otherwise its
 budget lies in the range that both earlier builds leave for every pin of the
 group, near its middle, and the third build checks it. In shift that range
 is wide, and the scan budget is set about 1 ns above the largest top share.
@@ -588,6 +623,64 @@ The top has Metal1 rails in the spine and channels, TopMetal1 straps shared
 with signals, and horizontal TopMetal2 straps for power only across the whole
 die, joined down to each partition's TopMetal1 pins. The static drop limit of
 3% is split equally, 1.5% in a partition and 1.5% at the top.
+
+The two modes load the levels differently. In backprojection mode the four
+partitions compute and the FIR is nearly idle. In filter mode the FIR, which
+holds about 378,000 of the spine's 700,000 um2 of cells, takes one sample
+per cycle while the partitions wait with their clocks running. Sign-off
+takes power and drop from one testbench run, so each level's whole sign-off
+run judges the mode with the higher drop at that level, and a second
+configuration with the same limits judges power and drop alone in the other
+mode:
+
+=========  ==================  ==============  ==============================
+level      whole sign-off run  other mode      make target of the other mode
+=========  ==================  ==============  ==============================
+top        filter mode         backprojection  ``make top-other-mode``
+partition  backprojection      filter mode     ``make partition-other-mode``
+=========  ==================  ==============  ==============================
+
+Backprojection power is averaged over the whole workload run, configuration
+included. Filter-mode power is averaged over the last 992 beats of a row of
+1,024 beats in the filter run, with full-range samples under the Shepp-Logan
+kernel sent back to back and the output stream ready. The testbench prints
+the window's start and end and fails unless the ingest takes a beat exactly
+every four cycles within it.
+
+Filter mode gives the top the higher drop because the FIR at full rate
+raises the power of the top's own cells from 45.8 to 71.3 mW, while the
+partitions count the same in both modes. The worst node of each net lies in
+the spine, in both modes. In a partition backprojection is worse, because in filter
+mode the partition draws about half the power, nearly all of it in its clock
+tree and registers.
+
+At the top, sign-off counts each partition instance with the power of the
+partition's own whole run, 31.69 mW of backprojection, whatever the mode,
+and draws that current at the partition's pins in the drop analysis. The
+top's filter-mode figures therefore bound a case that never occurs, the FIR
+at full rate beside four computing partitions. With the partitions at their
+own filter-mode 15.67 mW, the top in filter mode draws about 134.0 mW.
+
+The figures below come from ``--only power,ir`` runs of commit ``f4c2f46``
+on the release 1.1 layouts, which commit ``8df78d9`` built. Power is at the
+typical corner. The top's own cells are its total less the four partitions.
+The Metal1 current is that of the worst segment of either net in the drop
+analysis.
+
+=========  ==============  =========  =========  =================  =================  ============
+level      mode            power      top's own  VDD drop           VSS drop           Metal1
+                                      cells                                            segment
+=========  ==============  =========  =========  =================  =================  ============
+top        filter          198.0 mW   71.3 mW    0.170% (2.04 mV)   0.224% (2.69 mV)   96.3 uA
+top        backprojection  172.6 mW   45.8 mW    0.157% (1.88 mV)   0.185% (2.22 mV)   81.2 uA
+partition  backprojection  31.69 mW   --         0.049% (0.58 mV)   0.039% (0.47 mV)   76.4 uA
+partition  filter          15.67 mW   --         0.039% (0.47 mV)   0.043% (0.52 mV)   73.5 uA
+=========  ==============  =========  =========  =================  =================  ============
+
+The top uses 0.224% of its 1.5% and the partition 0.049% of its own, so a
+cell in a partition sees at most 0.27% of the 3% for the whole rail. The
+worst Metal1 segment carries 96.3 uA, against the 0.44 mA that a rail may
+carry (design review, item C4).
 
 Metal fill
 ~~~~~~~~~~
