@@ -60,6 +60,7 @@ export TOP_TM1_WIDTH_UM      = 3.0
 export TOP_TM1_PITCH_UM      = 75.6
 export TOP_TM1_PAIR_SPACING_UM = 2.0
 export TOP_TM1_END_INSET_UM  = 7.0
+export TOP_RAIL_VIA_COLUMNS  = 3
 export TOP_TM2_WIDTH_UM      = 6.0
 export TOP_TM2_PITCH_UM      = 30.24
 export TOP_TM2_OFFSET_UM     = 4.0

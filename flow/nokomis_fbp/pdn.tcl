@@ -69,7 +69,7 @@ foreach {low high} [list $west_edge $spine_west $spine_west $column_west $column
 }
 add_pdn_stripe -grid top -layer TopMetal2 -width $::env(TOP_TM2_WIDTH_UM) -pitch $::env(TOP_TM2_PITCH_UM) \
   -offset $::env(TOP_TM2_OFFSET_UM) -extend_to_boundary
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns $::env(TOP_RAIL_VIA_COLUMNS)
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # Partitions: their TopMetal1 supply pins meet the TopMetal2 straps
