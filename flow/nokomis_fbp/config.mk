@@ -54,13 +54,16 @@ export MAX_ROUTING_LAYER     = TopMetal1
 # Power grid
 export PDN_TCL               = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL          = $(TOP_FLOW_DIR)/post_pdn.tcl
-# Each TopMetal1 strap takes tracks from Metal2 to Metal5 in every row for its
-# vias to the rails, so the straps stand as far apart as the drop allows
+# TopMetal1 straps stand in VDD and VSS pairs at both ends of every stretch of
+# rails and no more than a pitch apart between. Each rail's via stack to a
+# strap takes Metal2 to Metal5 tracks in every row, so it keeps to five
+# columns of cuts: seven overflowed the global route, three raised the stress
+# drop by a third.
 export TOP_TM1_WIDTH_UM      = 3.0
 export TOP_TM1_PITCH_UM      = 75.6
 export TOP_TM1_PAIR_SPACING_UM = 2.0
 export TOP_TM1_END_INSET_UM  = 7.0
-export TOP_RAIL_VIA_COLUMNS  = 3
+export TOP_RAIL_VIA_COLUMNS  = 5
 export TOP_TM2_WIDTH_UM      = 6.0
 export TOP_TM2_PITCH_UM      = 30.24
 export TOP_TM2_OFFSET_UM     = 4.0

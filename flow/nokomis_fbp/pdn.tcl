@@ -54,11 +54,13 @@ foreach inst [$block getInsts] {
 # Feed every rail from both ends: a VDD and VSS pair of TopMetal1 straps stands just inside
 # each end of each stretch, with pairs spread evenly between at no more than the pitch. The
 # straps are cut over the partitions, so the stretches west and east of the spine feed the
-# channels' rows.
+# channels' rows, and over the SRAMs, so the SRAM column's pairs feed the rows north and
+# south of the SRAMs and between them.
 set strap $::env(TOP_TM1_WIDTH_UM)
 set pair [expr {2 * $strap + $::env(TOP_TM1_PAIR_SPACING_UM)}]
 set inset $::env(TOP_TM1_END_INSET_UM)
-foreach {low high} [list $west_edge $spine_west $spine_west $column_west $column_east $spine_east $spine_east $east_edge] {
+foreach {low high} [list $west_edge $spine_west $spine_west $column_west $column_west $column_east \
+  $column_east $spine_east $spine_east $east_edge] {
   set span [expr {$high - $low - 2 * $inset - $pair}]
   set pairs [expr {int(ceil($span / $::env(TOP_TM1_PITCH_UM))) + 1}]
   set pitch [expr {round(100 * $span / ($pairs - 1)) / 100.0}]
