@@ -111,3 +111,24 @@ CI_PENDING_FLOORPLAN = { grep -q '^floorplan_check_partition ' signoff/pending &
 ci-checks: ci-partition-early ci-top-early
 	+$(call ci_step,checks,$(CI_MAKE) floorplan-check-cases grt-overflow-cases top-floorplan-check checks && \
 	  { $(CI_MAKE) partition-floorplan-check || $(CI_PENDING_FLOORPLAN); })
+
+# Judge power and static drop in both functional modes at both levels, then
+# the grid's current density over all four drops. The partition's run comes
+# first, since the top counts each partition at its own run's power.
+CI_STEPS += ci-partition-power ci-top-power ci-scan-enable ci-power-cases
+
+ci-partition-power: ci-partition-flow
+	+$(call ci_step,partition_power,signoff run signoff/bp_partition.toml --only power,ir -j $(CI_THREADS) \
+	  --out $(PARTITION_BUILD)/signoff && $(CI_MAKE) partition-other-mode)
+
+ci-top-power: ci-top-flow ci-partition-power
+	+$(call ci_step,top_power,signoff run signoff/nokomis_fbp.toml --only power,ir -j $(CI_THREADS) \
+	  --out build/nokomis_fbp/signoff && $(CI_MAKE) top-other-mode current-density)
+
+# Report the scan enable trees in shift once both routed levels are extracted
+ci-scan-enable: ci-port-budget
+	+$(call ci_step,scan_enable,$(CI_MAKE) scan-enable-report scan-enable-report-cases)
+
+# See the power window and current density checks fail on their bad cases
+ci-power-cases:
+	+$(call ci_step,power_cases,$(CI_MAKE) filter-window-cases current-density-cases)
