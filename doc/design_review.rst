@@ -240,9 +240,14 @@ the requirements and the changed plan, on the first layout of the column.
        (``geo_*`` 1.015 ns), but its global route ended with 18 to 176
        tracks of overflow in four variants, and it was left out. The next
        layout took 4.006 ns, and the released one 3.306 ns (0.694 ns of
-       margin) after the changes for C3 and the NW.b1 markers. The top's
-       flow does not hold the budget, so this stays listed.
-     - ``make port-budget``
+       margin) after the changes for C3 and the NW.b1 markers. Fixed in
+       release 1.2: the top's flow times the partition by budget views, in
+       which each pin's arcs hold its budget less a margin, so placement,
+       repair and the ECO keep the top's share within it (``geo_*`` 2.996 ns
+       on the release layout), and ``make port-budget`` fails any group over
+       its budget.
+     - ``make port-budget`` in ``make signoff`` and CI; run record *Port
+       budgets of the partition*
    * - C2
      - ``ctl_busy`` feeds the 32-bit ``ISSUE_CYCLES`` counter, which now sits
        1,100 um from the south-west pin: 4.697 ns of the 4.8 ns budget.
@@ -263,12 +268,23 @@ the requirements and the changed plan, on the first layout of the column.
        At a uniform input activity of 0.2 the worst drop read 7.35% (2.43%
        on the release grid), and one rail carried 0.465 mA against 0.44 mA.
        Sign-off's workload, which is mostly backprojection and leaves the FIR
-       nearly idle, reads 0.16%.
-     - low
-     - Not fixed. Straps at the spine's edges would stand in the partitions'
-       pin rows, and more straps cost the vertical tracks that the column
-       freed; listed open.
-     - sign-off ``ir``
+       nearly idle, reads 0.16%. Measured again with the committed stress
+       probe and the kit's resistances on every layer, this grid reads 1.28%
+       and 0.52 mA on a one-end rail, over the rail's limit. The 7.35% was
+       not reproduced: the probe reads 5.18% here and 2.48% on the release
+       1.0 grid only with the flow database's routing-layer resistances,
+       about ten times the kit's on Metal1. In filter mode, the worst
+       functional workload, this grid reads 0.224% and 96 uA. Rated medium:
+       no functional workload nears a bar, but a one-end rail exceeds its
+       current limit at the stress activity.
+     - medium
+     - Fixed. Every stretch of rails is fed from both ends by a VDD and VSS
+       pair of straps, and each rail's via stack keeps to five columns of
+       cuts. Filter mode reads 0.141%, the stress probe 1.00% and 0.27 mA,
+       and the global route ends without overflow (specification, Power
+       grid).
+     - sign-off ``ir`` in both modes, ``make current-density``,
+       ``make ir-stress``; run record *Top power grid*
    * - C5
      - The plan said the gap between the SRAMs carried the crossings between
        the strips and was 60 um. On the layout 88 nets cross through it and

@@ -593,9 +593,10 @@ overflow, or the flow stops before the detailed route. A larger share of
 Metal2 for pin access only shortens the detailed router's run, which takes
 seconds at the top. The top's timing repair after the tree is followed by
 the ECO on the routed layout alone, since the repair of the global route
-step left a few tracks of overflow in its incremental routes. The top's TopMetal1 straps stand 75.6 um apart, because
-each one takes Metal2 to Metal5 tracks in every row for its vias to the
-rails.
+step left a few tracks of overflow in its incremental routes. The top's
+TopMetal1 straps stand in pairs no more than 75.6 um apart, and each rail's
+via stack keeps to five columns of cuts, because every stack takes Metal2 to
+Metal5 tracks in every row (section Power grid).
 
 The west-edge interfaces need about 225 signals between the west edge and the
 spine, and no layer above Metal5 may carry them across a partition. They are
@@ -682,6 +683,75 @@ cell in a partition sees at most 0.27% of the 3% for the whole rail. The
 worst Metal1 segment carries 96.3 uA, against the 0.44 mA that a rail may
 carry (design review, item C4).
 
+Power grid
+~~~~~~~~~~
+
+The top's Metal1 rails run east-west in the spine and in the channels. They
+end at the partitions' pin edges, 2 um beside each geometry SRAM and at the
+core's edges, and these ends cut each row into stretches: the west and east
+channels, the spine's west and east strips beside the SRAM column, and the
+column itself north and south of the SRAMs and between them. Every stretch
+is fed from both ends. A pair of TopMetal1 straps, VDD and VSS, 3 um wide
+and 2 um apart, stands 7 um inside each end of a stretch, and further pairs
+are spread evenly between at no more than 75.6 um. The spine's strips get
+four pairs each (71.5 um apart), the column three (50.5 um) and each channel
+20 (72.0 um). The straps are cut over the partitions and over the SRAMs'
+own grids, so no rail runs more than 15 um beyond the last strap of its net.
+In release 1.1 the straps stood at one pitch across the die, and rails ran
+up to 77 um from the last strap to a partition edge or an SRAM side, fed
+from that end alone. The TopMetal2 straps, 6 um wide and 30.24 um apart,
+carry the supply across the die and are the top's supply pins.
+
+The current that a region draws sets what a strap must carry. In filter
+mode the top's own cells draw 59.4 mA (71.3 mW, release 1.1 layouts): the
+FIR 26.9 mA, the broadcast, drain and output stream 7.6 mA, the clock tree
+9.4 mA, the APB and configuration 5.7 mA, the pixel stations 4.0 mA, the
+geometry SRAMs with their capture flops 3.5 mA and the ingest 2.4 mA (``make
+region-currents``). The densest band of the FIR draws 33.4 uA per um of
+spine height, so a VDD rail, which feeds two rows (7.56 um), takes about
+250 uA over the 470 um of rail in the two strips, and several times the
+mean where the FIR's adders stand close. A rail segment of length L fed
+from both ends carries at most half of its cells' current, and the via
+stack at each strap carries the current of one length L. Metal1 has
+0.307 ohm per um of a 0.44 um rail, and each of Via1 to Via4 20 ohm a cut,
+so a stack of five cuts on each of them and three TopVia1 cuts has about
+17 ohm. The stack, not the rail, sets the drop: the worst stack of the
+release layouts carries 79 uA in filter mode, 1.4 mV of the worst node's
+1.7 mV.
+
+The drop alone would allow a wider pitch, but routing sets the stack's
+size. Each stack takes Metal2 to Metal5 tracks in every row beside its
+strap. With seven columns of cuts, as wide as the strap, the global route
+ended with 3 tracks of overflow, and with three columns the stress drop
+below rose to 1.37%. Five columns route without overflow. A stack of five
+cuts may carry 2.0 mA by the kit's 0.4 mA a cut, and a rail 0.44 mA by its
+1 mA per um, against 79 uA and 74 uA measured.
+
+The SRAMs' own grids cross their Metal4 supply bars with TopMetal1 straps
+3 um wide and 30 um apart, joined up to TopMetal2. Each partition's
+TopMetal1 supply pins join the TopMetal2 straps directly. Sign-off feeds
+each net over its whole TopMetal2 straps, so the drop along them is not
+judged: chip integration must feed them from both die edges at the
+current that the four partitions and the spine draw.
+
+Each grid is also held to the kit's DC current density rules by ``make
+current-density``, which reads the current of every VDD and VSS resistor
+that sign-off's static IR analysis writes, in each level's run of each
+functional mode. It takes each wire's width and each via's cuts from the
+signed-off layout and compares each density with the layer's AVERAGE
+DCCURRENTDENSITY, in mA per um of width or mA per cut, read from the kit's
+technology LEF each time it runs. A via's current is taken as shared
+evenly over its cuts. The check fails on any segment or via over its limit,
+on a layer of the grid without a rule, and on a current that it cannot
+place on a shape. Its densities are those of the sign-off workloads.
+
+As a stress figure, ``make ir-stress`` sets a uniform input activity of 0.2
+on every level, which draws about 740 mW at the top (the FIR alone 158 mW, five
+times its filter-mode power), and solves both nets with sign-off's feed and
+the kit's resistances. The top's grid of release 1.1 read 1.28% there, with
+0.52 mA on a one-end rail, and this grid reads 1.00% with at most 0.27 mA.
+It is not a bar, since no mode reaches that activity.
+
 Metal fill
 ~~~~~~~~~~
 
@@ -709,7 +779,12 @@ An SRAM's clock pin carries an internal delay of about 0.9 ns that a flop does
 not have, and its clock-to-output is up to 5.33 ns at the slow corner. Every
 SRAM clock pin is therefore tapped about one internal delay ahead of the
 flops, which leaves about 1.0 ns of wire for the read path, and every SRAM
-output is captured by flops at its pins with no logic between. In a
+output is captured by flops at its pins with no logic between. The SRAM's
+Liberty gives each output a load limit of 6.4e-14 pF, which is the timing
+tables' largest load of 0.064 pF written in farads, so the flow's repair
+would buffer every output. At the top the output nets are therefore kept
+from repair, and on the release layouts each drives 3.7 to 20.2 fF (8.0 fF
+on average), its capture flop and the wire to it. In a
 partition, the SRAM clock pins leave the register tree and hang on a tap of
 their own: a root beside the ``clk`` pin, a trunk buffer east of the macro
 column level with the middle band, and one leaf buffer in each band, so that

@@ -83,3 +83,7 @@ nokomis_fbp_column_nwb1,nokomis_fbp,signoff,e5ecc11,0.368,0.000,0.095,0,105,7278
 nokomis_fbp_grt_band,nokomis_fbp,grt,e5ecc11,,,,18,,,,"band of 210 port registers across the middle of the spine: every budget group at least 0.206 ns at the top, but 18 tracks of overflow (86 to 176 in three variants); not kept"
 nokomis_fbp_column_repair,nokomis_fbp,grt,31db677,,,,2,,,,"south SRAM on the site grid: first route clean, the global route step's repair left 2, 1 and 1 tracks in its incremental routes; the step failed at the overflow check"
 nokomis_fbp_column,nokomis_fbp,signoff,bbb78b7,0.121,0.000,0.040,0,0,721786,,"repair after the global route left to the routed ECO; SIGNOFF PASS, 30 passed, --record; every budget group at least 0.267 ns at the top"
+nokomis_fbp_grid_pairs7,nokomis_fbp,grt,bb88be1,,,,3,,,,"TopMetal1 pairs at both ends of every stretch, rail via stacks of seven columns, budget views: 3 tracks of overflow on Metal2 and Metal4 at (1843, 648) um; stopped before the detailed route"
+nokomis_fbp_grid_pairs3,nokomis_fbp,route,ce0a24e,0.255,0.000,0.107,0,,,,"rail via stacks of three columns; filter-mode drop 0.236% (worst north of the SRAMs), stress probe 1.54%"
+nokomis_fbp_grid_column3,nokomis_fbp,route,870fbc7,0.206,0.000,0.109,0,,,,"SRAM column pairs added, three columns (TOP_RAIL_VIA_COLUMNS=3 on the command line); filter-mode drop 0.167%, stress probe 1.37%"
+nokomis_fbp_grid_column5,nokomis_fbp,signoff,870fbc7,0.198,0.000,0.046,0,,,,"five columns, kept; sign-off --only slack,electrical,clocks and power,ir: filter-mode drop 0.141%, backprojection 0.100%, stress probe 1.00%"
