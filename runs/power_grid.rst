@@ -76,7 +76,7 @@ stress probe, drop VDD / VSS                1.284% / 0.940%     0.998% / 0.988%
 stress probe, worst Metal1 segment          0.521 mA            0.275 mA
 longest rail from one strap                 77 um               15 um
 global route overflow                       0                   0
-sign-off setup / hold                      +0.121 / +0.040 ns  +0.198 / +0.046 ns
+sign-off setup / hold                       +0.121 / +0.040 ns  +0.198 / +0.046 ns
 ==========================================  ==================  ==================
 
 The current density check passes on all four drops, the worst layer at

@@ -26,21 +26,21 @@ It ended after 3,348 s with::
 
     signoff: 1 of 7 steps failed
 
-============================  ==============================================
-step                          outcome
-============================  ==============================================
-``partition-signoff``         SIGNOFF PASS, 30 passed
-``top-signoff``               SIGNOFF PASS, 31 passed, the record compared
-                              with ``runs/signoff.csv`` and met
-``checks-routed``             pass: scan shift through all 24 chains and
-                              reset X on both routed netlists
-``flat-timing``               pass at both corners: worst data pin 105 ps
-                              slow and 39 ps fast, clock pins within 74 ps
-``figures``                   pass: 22 figures met
-``partition-floorplan-check`` miss: 80.8% utilization against 70%, listed in
-                              ``signoff/pending``
-``top-floorplan-check``       pass
-============================  ==============================================
+=============================  ==============================================
+step                           outcome
+=============================  ==============================================
+``partition-signoff``          SIGNOFF PASS, 30 passed
+``top-signoff``                SIGNOFF PASS, 31 passed, the record compared
+                               with ``runs/signoff.csv`` and met
+``checks-routed``              pass: scan shift through all 24 chains and
+                               reset X on both routed netlists
+``flat-timing``                pass at both corners: worst data pin 105 ps
+                               slow and 39 ps fast, clock pins within 74 ps
+``figures``                    pass: 22 figures met
+``partition-floorplan-check``  miss: 80.8% utilization against 70%, listed in
+                               ``signoff/pending``
+``top-floorplan-check``        pass
+=============================  ==============================================
 
 The top's record in ``runs/signoff.csv`` was renewed beforehand by a whole
 run of the top with ``--record`` on the same layout, built from commit
@@ -92,6 +92,114 @@ What was not run
 The whole target was run once. The partition's floorplan check fails it, as
 in release 1.0.
 
+Closed and open at this release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The README of release 1.1 listed these items.
+
+Closed:
+
+* The specification, the interface description and the review table, with
+  every finding of both reviews of the plan settled in the design and named
+  with the test or run that covers it.
+* A bit-accurate reference model, the full RTL of both levels and a
+  self-checking testbench that passes, with full line and branch coverage and
+  the mutant bars met at both levels.
+* Both levels built from the checkout by ``make signoff`` through synthesis,
+  scan, the clock trees, routing, a timing ECO on the routed layout, metal
+  fill and GDS, then both whole sign-off runs in both modes and every
+  project script (``runs/release.rst``).
+* Both levels' whole sign-off runs pass every check in both modes on the
+  release layouts: the partition SIGNOFF PASS with 30 checks, the top
+  SIGNOFF PASS with 31, DRC with the kit's main, extra and density rules.
+* The die's metal density: fill now reaches each level's outline and Metal2
+  takes 24 shapes of 1 to 5 um either way, so global Metal2 rose from 33.37%
+  to 37.05% and every density rule of the kit passes on the die
+  (``runs/metal_fill.rst``, with Metal2 measured by floorplan region by
+  ``make density-regions``). It reads 37.07% on the release 1.1 layouts.
+* The timing ECO's margins derived from the gap between the flow's
+  extraction and sign-off's at sign-off's 100 worst endpoints
+  (``scripts/extraction_gap.py``; specification, section Timing margins):
+  setup 0.13 ns and hold 0.08 ns in the partition, 0.30 and 0.09 ns at the
+  top.
+* The top's global route ends without overflow (23,620 tracks in release
+  1.0). The geometry SRAMs stand end to end on the spine's centre line, one
+  in each half, in place of side by side in its middle; the global route
+  keeps the platform's 5% of every layer; the spine's TopMetal1 straps stand
+  75.6 um apart; and the repair after the global route is left to the
+  routed ECO. The flow stops before the detailed route at any overflow
+  (``scripts/grt_overflow.py``, with its cases in CI). The record keeps the
+  22 floorplans and reserves tried at global route
+  (``runs/nokomis_fbp_routability.rst``), and the change had a design review
+  of its own (``doc/design_review.rst``, findings C1 to C6).
+* On the release layouts every port budget group keeps at least 0.15 ns of
+  setup margin on each side: 0.267 ns at the top (``scan_in``) and 0.349 ns
+  in the partition (``runs/port_budget.rst``).
+* The partition's port budgets, derived from both levels' routed paths over
+  three builds and given by mode in the constraints and in sign-off's port
+  entries, whose modes now bind as meant (``runs/port_budget.rst``).
+* Both outlines held at their widths of the RTL freeze, so that a change of
+  constraints moves utilization and never the die.
+* Mutants: the partition's survivor 4 is proved to change no output of the
+  partition's control and window by the equivalence checker
+  (``make mutant-proofs``, in CI), and the top's survivor 18 is killed by a new
+  segment of the ``apb_reset`` run (``runs/mutants.rst``).
+* The top's survivors 20 and 97 are killed by two rules of the register
+  window, bound inside the design in a run of the top's bench: no bank read
+  at a word outside the footprint, and no window word change while ``clk`` is
+  low. All twelve runs pass with the rules on the RTL (``make window-rules``),
+  and each mutant, built into its own partition, fails them
+  (``make window-rules-cases``, both in CI).
+* Flat timing within 150 ps of the partition's timing views at every clock
+  and data pin at both corners, and all 22 of the project's figures, on the
+  release layouts.
+* The hand-off views of both levels from the release layouts, each read back
+  once (``make handoff``), and the integration notes (``doc/integration.rst``).
+* Everything that names the team's tools stands in ``tools/``, and CI runs its
+  steps side by side: 694 s on a clean clone of ``2c436c5`` with an empty
+  ``HOME``, while the release run's top sign-off shared the machine.
+
+Open:
+
+* The placed partition stands at 80.8% utilization, above the 70% that the
+  project's floorplan check holds a placed partition to (the starting 62%
+  plus 8 points for scan, ties, the tree and repair). The bar is not moved,
+  and ``make signoff`` counts this step as failed.
+* Sign-off's mutant check still lists top mutants 20 (a window word's clock
+  gate with its clock inverted) and 97 (extra odd-bank reads outside the
+  footprint) as survivors. No port shows them, sign-off's bench may not
+  reach inside the design, and their equivalence proofs ended undecided
+  within 600 s. The project's window rules kill both, but check the bank
+  read addresses and the edge of word changes only (``runs/mutants.rst``).
+* Sign-off's extraction leaves the metal fill out, so its slack and clock
+  figures are those of the wiring without fill. The flow's extraction counts
+  it.
+* The hand-off SPEF files of a level carry one set of wire values at both
+  corners, since the platform's extraction rules hold one process corner.
+* The top's flow does not see the partition's port budgets, so its share
+  of a group moves from build to build: the geometry bus took 4.173 ns of
+  its 4.0 ns in release 1.0, 4.006 ns on the first layout of the column and
+  3.306 ns on the release layout, with no change aimed at it. A band of the
+  port registers across the middle of the spine held every margin but
+  brought back global-route overflow (design review, C1 and C2).
+* The top's sign-off slack is thinner than in release 1.0: setup +0.121 ns
+  (the APB read of the FIR coefficients) and hold +0.040 ns (the geometry
+  SRAMs' write data at the fast corner), against +0.365 and +0.122 ns. The
+  flow's own worst setup slack is +0.403 ns, so the extraction gap here
+  nearly fills the ECO's 0.30 ns margin.
+* With the top's TopMetal1 straps 75.6 um apart, Metal1 rails run up to
+  75 um from the last strap to a partition edge or an SRAM side, fed from
+  one end. Sign-off's drop is 0.19%, but its workload leaves the FIR nearly
+  idle; at a uniform input activity of 0.2 the drop read 7.35% and one rail
+  carried 0.465 mA against the 0.44 mA limit (design review, C4).
+* At the top each of the 128 SRAM read-data outputs drives a small buffer
+  ahead of its capture flop, put in by the flow's repair against the pins'
+  Liberty load limit, where the specification has no logic between. The
+  partition's SRAM outputs have none.
+* Sign-off does not judge the scan enable and ``test_mode`` nets, which case
+  analysis holds in both modes; only the flow's ECO, which leaves them free,
+  reads their transitions.
+
 Release 1.0
 -----------
 
@@ -114,25 +222,25 @@ equal to the RTL, and then ran the seven steps of the target. It ended after
 
     signoff: 3 of 7 steps failed
 
-============================  ==============================================
-step                          outcome
-============================  ==============================================
-``partition-signoff``         SIGNOFF FAIL on ``record`` alone: 29 checks
-                              passed, and the record check found the setup
-                              slack at 0.255 ns against the 0.550 ns that
-                              ``runs/signoff.csv`` held from the layouts
-                              before the port budgets
-``top-signoff``               stopped by hand a minute in, once the
-                              partition's record had failed on the old
-                              figures, and run again with ``--record`` (below)
-``checks-routed``             pass: scan shift through all 24 chains and
-                              reset X on both routed netlists
-``flat-timing``               pass at both corners
-``figures``                   pass: 22 figures met
-``partition-floorplan-check`` miss: 80.8% utilization against 70%, listed in
-                              ``signoff/pending``
-``top-floorplan-check``       pass
-============================  ==============================================
+=============================  ==============================================
+step                           outcome
+=============================  ==============================================
+``partition-signoff``          SIGNOFF FAIL on ``record`` alone: 29 checks
+                               passed, and the record check found the setup
+                               slack at 0.255 ns against the 0.550 ns that
+                               ``runs/signoff.csv`` held from the layouts
+                               before the port budgets
+``top-signoff``                stopped by hand a minute in, once the
+                               partition's record had failed on the old
+                               figures, and run again with ``--record`` (below)
+``checks-routed``              pass: scan shift through all 24 chains and
+                               reset X on both routed netlists
+``flat-timing``                pass at both corners
+``figures``                    pass: 22 figures met
+``partition-floorplan-check``  miss: 80.8% utilization against 70%, listed in
+                               ``signoff/pending``
+``top-floorplan-check``        pass
+=============================  ==============================================
 
 The record check compares a run's main figures with ``runs/signoff.csv``
 within 2%, and the port budgets, ECO margins and fill had moved them. So the
@@ -153,14 +261,14 @@ first, to renew the figures that are now the release's
 Outcome
 ~~~~~~~
 
-=============  ==========  ==========================================================
-level          modes       sign-off
-=============  ==========  ==========================================================
-bp_partition   func, shift ``SIGNOFF PASS bp_partition: 30 passed; not applicable:
-                           frozen, rebuilt, levels, faults``
-nokomis_fbp    func, shift ``SIGNOFF PASS nokomis_fbp: 31 passed; not applicable:
-                           frozen, rebuilt, faults``
-=============  ==========  ==========================================================
+=============  ===========  ==========================================================
+level          modes        sign-off
+=============  ===========  ==========================================================
+bp_partition   func, shift  ``SIGNOFF PASS bp_partition: 30 passed; not applicable:
+                            frozen, rebuilt, levels, faults``
+nokomis_fbp    func, shift  ``SIGNOFF PASS nokomis_fbp: 31 passed; not applicable:
+                            frozen, rebuilt, faults``
+=============  ===========  ==========================================================
 
 Each run covers both modes: slack, clocks, electrical and the constraint
 checks run in ``func`` and ``shift`` at every corner.
