@@ -52,7 +52,7 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LEF)
 	@grep -i "area\|cells\|wns\|tns" $(TOP_DIR)/synth/area.txt $(TOP_DIR)/synth/synth.log | tail -8
 
 # Hand the netlist and constraints to the stock flow
-$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW)/repair_limits.sdc
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW)/repair_limits.sdc $(TOP_BUDGET_LIB_SLOW)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cat $(TOP_SDC) $(TOP_FLOW)/repair_limits.sdc >$(TOP_RESULTS)/1_2_yosys.sdc
