@@ -366,3 +366,38 @@ What failed or went unchecked
   (``u_partition_nw/drain_data[32]``, 1.19 ns against 1.00 ns), where
   release 1.1 left one at ``wire15592/A``. Sign-off's electrical check, on
   the partition's own views, passes.
+
+Release 1.2 layouts (commit ``870fbc7``)
+-----------------------------------------
+
+The second build with the budget views is the top of release 1.2, with the
+new power grid and the SRAM read data nets kept from repair, on the same
+partition (run record *Top power grid*). ``make port-budget`` on its routed
+layout, functional mode, in ns:
+
+==================  ==========  ==============  ==============  ===============  ================
+group               budget      first build     this build      top margin       partition margin
+                    max / min   top share       top share       setup / hold     setup / hold
+                                slow / fast     slow / fast
+==================  ==========  ==============  ==============  ===============  ================
+``fp_*`` in         4.0 / 0.0   2.026 / 0.254   2.282 / 0.271   1.718 / 0.271    0.359 / 0.130
+``geo_*`` in        4.0 / 0.0   3.046 / 0.151   2.996 / 0.164   1.004 / 0.164    0.784 / 0.148
+``ctl_*`` in        4.0 / 0.0   1.785 / 0.236   2.132 / 0.185   1.868 / 0.185    0.891 / 0.159
+``drain_*`` in      4.0 / 0.0   0.989 / 0.178   1.452 / 0.239   2.548 / 0.239    1.110 / 0.195
+``ctl_*`` out       4.8 / 0.0   3.586 / 0.229   4.013 / 0.275   0.787 / 0.275    0.526 / 0.180
+``drain_*`` out     4.3, 5.2    3.964 / 0.323   4.142 / 0.346   1.058 / 0.346    0.349 / 0.153
+``scan_in``         5.0 / 0.0   4.190 / 0.297   4.517 / 0.229   0.483 / 0.229    0.396 / 0.070
+``scan_out``        4.7 / 0.0   4.225 / 0.361   4.234 / 0.392   0.466 / 0.392    0.480 / 0.204
+``scan_in`` shift   13.0 / 0.0  11.290 / 0.297  11.617 / 0.229  1.383 / 0.229    25.945 / 0.070
+``scan_out`` shift  13.0 / 0.0  11.325 / 0.361  11.334 / 0.392  1.666 / 0.392    25.729 / 0.204
+``rst_n``           4.0 inside  1.790 / --      2.923 / --      3.110 / --       3.242 / --
+==================  ==========  ==============  ==============  ===============  ================
+
+Between the two builds the top's shares moved by up to 0.46 ns
+(``drain_*`` inputs), as before, but every group kept at least 0.466 ns of
+setup and 0.151 ns of hold at the top in both, against the 0.35 and
+0.09 ns that the flow holds. ``make port-budget`` passes as a step of
+``make signoff``::
+
+    port budget: 11 groups, 0 over budget, 0 of them listed, 0 failures
+    port budget: PASS
