@@ -649,7 +649,7 @@ the window's start and end and fails unless the ingest takes a beat exactly
 every four cycles within it.
 
 Filter mode gives the top the higher drop because the FIR at full rate
-raises the power of the top's own cells from 45.8 to 71.3 mW, while the
+raises the power of the top's own cells from 45.7 to 70.8 mW, while the
 partitions count the same in both modes. The worst node of each net lies in
 the spine, in both modes. In a partition backprojection is worse, because in filter
 mode the partition draws about half the power, nearly all of it in its clock
@@ -660,28 +660,31 @@ partition's own whole run, 31.69 mW of backprojection, whatever the mode,
 and draws that current at the partition's pins in the drop analysis. The
 top's filter-mode figures therefore bound a case that never occurs, the FIR
 at full rate beside four computing partitions. With the partitions at their
-own filter-mode 15.67 mW, the top in filter mode draws about 134.0 mW.
+own filter-mode 15.67 mW, the top in filter mode draws about 133.5 mW.
 
-The figures below come from ``--only power,ir`` runs of commit ``f4c2f46``
-on the release 1.1 layouts, which commit ``8df78d9`` built. Power is at the
-typical corner. The top's own cells are its total less the four partitions.
-The Metal1 current is that of the worst segment of either net in the drop
-analysis.
+The figures below are those of release 1.2's layouts (run record
+*Releases*, release 1.2): the top's whole sign-off run and ``make
+top-other-mode`` for the top, and ``--only power,ir`` runs of both
+configurations on the partition, whose layout is that of release 1.1. Power
+is at the typical corner. The top's own cells are its total less the four
+partitions. The Metal1 current is that of the worst rail segment of either
+net, from ``make current-density``.
 
 =========  ==============  =========  =========  =================  =================  ============
 level      mode            power      top's own  VDD drop           VSS drop           Metal1
-                                      cells                                            segment
+                                      cells                                            rail
 =========  ==============  =========  =========  =================  =================  ============
-top        filter          198.0 mW   71.3 mW    0.170% (2.04 mV)   0.224% (2.69 mV)   96.3 uA
-top        backprojection  172.6 mW   45.8 mW    0.157% (1.88 mV)   0.185% (2.22 mV)   81.2 uA
+top        filter          197.6 mW   70.8 mW    0.118% (1.41 mV)   0.141% (1.70 mV)   73.5 uA
+top        backprojection  172.4 mW   45.7 mW    0.094% (1.13 mV)   0.100% (1.20 mV)   72.1 uA
 partition  backprojection  31.69 mW   --         0.049% (0.58 mV)   0.039% (0.47 mV)   76.4 uA
 partition  filter          15.67 mW   --         0.039% (0.47 mV)   0.043% (0.52 mV)   73.5 uA
 =========  ==============  =========  =========  =================  =================  ============
 
-The top uses 0.224% of its 1.5% and the partition 0.049% of its own, so a
-cell in a partition sees at most 0.27% of the 3% for the whole rail. The
-worst Metal1 segment carries 96.3 uA, against the 0.44 mA that a rail may
-carry (design review, item C4).
+The top uses 0.141% of its 1.5% and the partition 0.049% of its own, so a
+cell in a partition sees at most 0.19% of the 3% for the whole rail. The
+worst Metal1 rail carries 76.4 uA, against the 0.44 mA that a rail may
+carry. On release 1.1's grid the top read 0.224% in filter mode (run record
+*Top power grid*).
 
 Power grid
 ~~~~~~~~~~
