@@ -76,12 +76,22 @@ TopMetal2 strap fed as a source, which is its default, so a feed of yours at
 the edges alone will read more. Your grid must deliver the supply to the
 straps with its own drop on top of the block's share.
 
-=============  =========  ==================  ==================  ====================================
-level          limit      static drop         power (workload)    run record
-=============  =========  ==================  ==================  ====================================
-bp_partition   1.5%       0.056%              32.0 mW             bp_partition: whole sign-off
-nokomis_fbp    1.5%       0.083% (1.00 mV)    174.5 mW            nokomis_fbp: whole sign-off
-=============  =========  ==================  ==================  ====================================
+The block has two functional modes that load it differently, and the
+drops below are sign-off's in each (specification, section Power). Filter
+mode is the top's worst, backprojection the partition's:
+
+=============  ======  ===============  ==================  ===========  ================================
+level          limit   mode             static drop         power        run record
+=============  ======  ===============  ==================  ===========  ================================
+bp_partition   1.5%    backprojection   0.049% (0.58 mV)    31.7 mW      Releases, release 1.2
+bp_partition   1.5%    filter           0.043% (0.52 mV)    15.7 mW      Releases, release 1.2
+nokomis_fbp    1.5%    filter           0.141% (1.70 mV)    197.6 mW     Releases, release 1.2
+nokomis_fbp    1.5%    backprojection   0.100% (1.20 mV)    172.4 mW     Releases, release 1.2
+=============  ======  ===============  ==================  ===========  ================================
+
+The top's figures count each partition at its backprojection power in both
+modes. Inside the block every Metal1 rail is fed from both ends, and the
+grid meets the kit's DC current density rules (``make current-density``).
 
 Clocks
 ------
@@ -148,25 +158,25 @@ arrival.
 group               mode    budget (ns)   top share, slow /  partition      top margin    partition
                                           fast (ns)          share (ns)     (ns)          margin (ns)
 ==================  ======  ============  =================  =============  ============  ==============
-``fp_*``            func    4.0           2.033 / 0.100      2.092          1.967         0.359
-``geo_*``           func    4.0           3.306 / 0.039      1.667          0.694         0.784
-``ctl_*`` inputs    func    4.0           1.850 / 0.064      1.559          2.150         0.891
-``ctl_*`` outputs   func    4.8           4.284 / 0.335      1.124          0.516         0.526
-``drain_credit``    func    4.0           1.218 / 0.097      1.341          2.782         1.110
-``drain_*`` out     func    4.3, 5.2      4.565 / 0.451      1.773          0.635         0.349
+``fp_*``            func    4.0           2.282 / 0.271      2.092          1.718         0.359
+``geo_*``           func    4.0           2.996 / 0.164      1.667          1.004         0.784
+``ctl_*`` inputs    func    4.0           2.132 / 0.185      1.559          1.868         0.891
+``ctl_*`` outputs   func    4.8           4.013 / 0.275      1.124          0.787         0.526
+``drain_credit``    func    4.0           1.452 / 0.239      1.341          2.548         1.110
+``drain_*`` out     func    4.3, 5.2      4.142 / 0.346      1.773          1.058         0.349
                             (valid)
-``scan_in``         func    5.0           4.733 / 0.328      1.055          0.267         0.396
-``scan_out``        func    4.7           4.362 / 0.381      1.271          0.338         0.480
-``scan_in``         shift   13.0          11.833 / 0.328     1.055          1.167         large
-``scan_out``        shift   13.0          11.462 / 0.381     1.271          1.538         large
-``rst_n``           func    4.0 inside    2.008 / --         0.758          --            3.242
+``scan_in``         func    5.0           4.517 / 0.229      1.055          0.483         0.396
+``scan_out``        func    4.7           4.234 / 0.392      1.271          0.466         0.480
+``scan_in``         shift   13.0          11.617 / 0.229     1.055          1.383         large
+``scan_out``        shift   13.0          11.334 / 0.392     1.271          1.666         large
+``rst_n``           func    4.0 inside    2.923 / --         0.758          --            3.242
 ==================  ======  ============  =================  =============  ============  ==============
 
-Every group keeps at least 0.15 ns of setup margin on each side on the
-release layouts. The top's flow does not see the budgets, so its share of a
-group moves from one build to the next (by 0.7 ns for the geometry bus
-between the first and the released layout of the current floorplan).
-Every hold budget is 0.0 ns.
+The top's flow times each partition by budget views, Liberty views in which
+each pin's arcs hold its budget less a margin of 0.35 ns in setup and
+0.09 ns in hold, so that placement, repair and the ECO keep the top's share
+within the budget. ``make port-budget`` fails on any group over its budget
+at either level. Every hold budget is 0.0 ns.
 
 The partition bounds ``rst_n`` by a path delay of 4.0 ns from its pin
 rather than by an input delay, because its release is synchronized inside
@@ -329,9 +339,6 @@ Open items
 These stand as the README lists them, and each miss of a sign-off check is
 in the project's pending list.
 
-* The top's flow does not see the port budgets, so its share of a group
-  moves between builds (0.2 to 1.0 ns over the builds measured). The release
-  layouts keep every margin.
 * The placed partition stands at 80.8% utilization, above the 70% that the
   project's floorplan check holds a placed partition to.
 * Sign-off's extraction leaves the metal fill out, while the flow's counts it.
@@ -341,5 +348,5 @@ in the project's pending list.
   project's bench kills both with two register window rules bound inside the
   design (``make window-rules-cases``), which sign-off's bench may not hold.
 * Both SPEF files of a level carry the same wire values (see above).
-* Sign-off does not judge the ``scan_en`` and ``test_mode`` nets, which case
-  analysis holds in both modes.
+* Sign-off feeds the supply over the whole TopMetal2 straps, so the drop
+  along them, from your die's pads, is yours to judge.
