@@ -116,13 +116,14 @@ ci-checks: ci-partition-early ci-top-early
 # the grid's current density over all four drops. The partition's run comes
 # first, since the top counts each partition at its own run's power.
 CI_STEPS += ci-partition-power ci-top-power ci-scan-enable ci-power-cases
+CI_POWER_CHECKS := power,ir
 
 ci-partition-power: ci-partition-flow
-	+$(call ci_step,partition_power,signoff run signoff/bp_partition.toml --only power,ir -j $(CI_THREADS) \
+	+$(call ci_step,partition_power,signoff run signoff/bp_partition.toml --only $(CI_POWER_CHECKS) -j $(CI_THREADS) \
 	  --out $(PARTITION_BUILD)/signoff && $(CI_MAKE) partition-other-mode)
 
 ci-top-power: ci-top-flow ci-partition-power
-	+$(call ci_step,top_power,signoff run signoff/nokomis_fbp.toml --only power,ir -j $(CI_THREADS) \
+	+$(call ci_step,top_power,signoff run signoff/nokomis_fbp.toml --only $(CI_POWER_CHECKS) -j $(CI_THREADS) \
 	  --out build/nokomis_fbp/signoff && $(CI_MAKE) top-other-mode current-density)
 
 # Report the scan enable trees in shift once both routed levels are extracted
