@@ -1,6 +1,68 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is the layouts that ``make signoff`` builds from a clean
+checkout of commit ``95435f7``, on the RTL of the freeze (``aaf1da0``). The
+partition is release 1.1's layout, DEF for DEF. The top changed in its
+power grid (run record *Top power grid*), in the budget views that its flow
+times the partitions by (run record *Port budgets of the partition*), and
+in its SRAM read data nets, which drive their capture flops alone. Each
+level's whole sign-off run judges its worst functional mode, filter mode at
+the top and backprojection in the partition, and ``make signoff`` also
+judges the other mode, the current density, the port budgets and the scan
+enable trees.
+
+The checkout was cloned anew, ``build/`` was linked to an empty folder under
+``/var/cache``, and the whole target ran with an empty ``HOME``::
+
+    make THREADS=4 signoff
+
+It ended after 4,561 s, while CI shared the machine, with::
+
+    signoff: 1 of 13 steps failed
+
+=============================  ==============================================
+step                           outcome
+=============================  ==============================================
+``partition-signoff``          SIGNOFF PASS, 30 passed
+``top-signoff``                SIGNOFF PASS, 31 passed, record met
+``checks-routed``              pass
+``flat-timing``                pass: worst data pin 43 ps slow, 29 ps fast
+``figures``                    pass: 22 figures met
+``partition-floorplan-check``  miss: 80.8% against 70%, listed
+``top-floorplan-check``        pass
+``partition-other-mode``       power and ir pass: 15.7 mW, 0.043%
+``top-other-mode``             power and ir pass: 172.4 mW, 0.100%
+``filter-window-cases``        pass
+``scan-enable-report``         pass at both levels
+``current-density``            pass on all four drops
+``port-budget``                pass: 11 groups, none over budget
+=============================  ==============================================
+
+=====================================  ==========================  ==========================
+figure                                 bp_partition                nokomis_fbp
+=====================================  ==========================  ==========================
+setup slack, slow corner               +0.255 ns                   +0.198 ns
+hold slack, fast corner                +0.054 ns                   +0.046 ns
+worst mode: power, drop                31.7 mW, 0.049%             197.6 mW, 0.141% (filter)
+other mode: power, drop                15.7 mW, 0.043%             172.4 mW, 0.100%
+global route overflow                  --                          0 tracks
+cell area                              599,345 um2                 723,991 um2
+insertion delay, top skew (slow)       1.536 ns, 0.245 ns          2.842 ns, 0.492 ns
+hold cells                             1.52%                       0.35%
+=====================================  ==========================  ==========================
+
+The top's record in ``runs/signoff.csv`` was renewed beforehand by a whole
+run with ``--record`` on the same layout, built from commit ``870fbc7`` in
+another checkout (SIGNOFF PASS, 30 passed). CI through ``.ci/run`` on a
+clean clone of ``90cfcbe`` passed in 1,126 s beside the release run. The
+three layouts, the release's, that checkout's and CI's, are the same DEF at
+both levels. ``make handoff`` was not run on these layouts, so the hand-off
+views of release 1.1 stand until it is.
+
 Release 1.1
 -----------
 
