@@ -143,8 +143,9 @@ set_false_path -hold -from [get_ports pix_rst_n]
 set_max_delay 6.451 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 # The apb_clk to clk crossing has no hold relation between the asynchronous clocks
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
-# The acknowledge and the core reset state cross into apb_clk through two-flop synchronizers, and the response
-# is read only once the synchronized acknowledge qualifies it, so the crossing is bounded to one core period
+# The acknowledge, the core reset state and the core half's report of the APB reset cross into apb_clk
+# through two-flop synchronizers, and the response is read only once the synchronized acknowledge
+# qualifies it, so the crossing is bounded to one core period
 set_max_delay 6.451 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 # The clk to apb_clk crossing has no hold relation between the asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]

@@ -50,8 +50,8 @@ reason = "the top's flops become scan flops after the floorplan and are stitched
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.u_apb_slave_half.request", "u_apb_bridge.u_apb_slave_half.apb_up", "u_apb_bridge.u_apb_core_half.acknowledge", "u_apb_bridge.u_apb_core_half.core_down"]
-reason = "request and acknowledge, and each half's view of the other domain's reset and of the engine's readiness, cross the APB bridge through two-flop synchronizers"
+from = ["u_apb_bridge.u_apb_slave_half.request", "u_apb_bridge.u_apb_slave_half.apb_up", "u_apb_bridge.u_apb_core_half.acknowledge", "u_apb_bridge.u_apb_core_half.core_down", "u_apb_bridge.u_apb_core_half.apb_down_seen"]
+reason = "request and acknowledge, each half's view of the other domain's reset and of the engine's readiness, and the core half's report that it has seen the APB half's reset, cross the APB bridge through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"

@@ -32,6 +32,7 @@ module apb_bridge (
   logic [31:0] held_wdata;
   logic        acknowledge;
   logic        core_down;
+  logic        apb_down_seen;
   logic [31:0] response_rdata;
   logic        response_error;
 
@@ -53,6 +54,7 @@ module apb_bridge (
     .held_wdata     (held_wdata),
     .acknowledge    (acknowledge),
     .core_down      (core_down),
+    .apb_down_seen  (apb_down_seen),
     .response_rdata (response_rdata),
     .response_error (response_error)
   );
@@ -67,6 +69,7 @@ module apb_bridge (
     .held_wdata     (held_wdata),
     .engine_ready   (engine_ready),
     .core_down      (core_down),
+    .apb_down_seen  (apb_down_seen),
     .acknowledge    (acknowledge),
     .response_rdata (response_rdata),
     .response_error (response_error),

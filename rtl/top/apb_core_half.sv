@@ -10,6 +10,7 @@ module apb_core_half (
   input  logic [31:0] held_wdata,
   input  logic        engine_ready,
   output logic        core_down,
+  output logic        apb_down_seen,
   output logic        acknowledge,
   output logic [31:0] response_rdata,
   output logic        response_error,
@@ -36,6 +37,7 @@ module apb_core_half (
   logic   request_sync;
   logic   apb_up_sync;
   logic   stale;
+  logic   abandoned;
   logic   capture;
   logic   low_word_write;
 
@@ -72,6 +74,30 @@ module apb_core_half (
       core_down <= 1'b1;
     end else begin
       core_down <= !engine_ready;
+    end
+  end
+
+  // Tell the APB half, after its reset, that this half has seen it down and is idle with no acknowledge
+  // pending. The APB half starts no access until then, so an answer to an access that its reset cut can
+  // never be taken for the answer to the next one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apb_down_seen <= 1'b0;
+    end else if (apb_up_sync) begin
+      apb_down_seen <= 1'b0;
+    end else if (state == IDLE) begin
+      apb_down_seen <= 1'b1;
+    end
+  end
+
+  // Mark an access that the APB reset met, so that it finishes without an acknowledge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abandoned <= 1'b0;
+    end else if (state == IDLE) begin
+      abandoned <= 1'b0;
+    end else if (!apb_up_sync) begin
+      abandoned <= 1'b1;
     end
   end
 
@@ -130,7 +156,9 @@ module apb_core_half (
           state <= WAIT;
         end
         WAIT: begin
-          if (reg_done) begin
+          if (reg_done && (abandoned || !apb_up_sync)) begin
+            state <= IDLE;
+          end else if (reg_done) begin
             acknowledge <= 1'b1;
             state       <= ANSWER;
           end

@@ -18,12 +18,15 @@ module apb_slave_half (
   output logic [31:0] held_wdata,
   input  logic        acknowledge,
   input  logic        core_down,
+  input  logic        apb_down_seen,
   input  logic [31:0] response_rdata,
   input  logic        response_error
 );
 
   logic acknowledge_sync;
   logic core_down_sync;
+  logic down_seen_sync;
+  logic down_seen_last;
   logic access;
   logic launch;
 
@@ -42,8 +45,25 @@ module apb_slave_half (
     .q     (core_down_sync)
   );
 
+  // Come up only once the core half has seen this half down and idle. Two samples in a row are needed,
+  // since the first may resolve to the level that the core half left as it started an access.
+  sync_2ff u_down_seen_sync (
+    .clk   (apb_clk),
+    .rst_n (rst_n),
+    .d     (apb_down_seen),
+    .q     (down_seen_sync)
+  );
+
+  always_ff @(posedge apb_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      down_seen_last <= 1'b0;
+    end else begin
+      down_seen_last <= down_seen_sync;
+    end
+  end
+
   assign access = psel && penable && !pready;
-  assign launch = access && !request && !acknowledge_sync && !core_down_sync;
+  assign launch = access && apb_up && !request && !acknowledge_sync && !core_down_sync;
 
   // Hold the access without reset, loaded only while the handshake is idle
   always_ff @(posedge apb_clk) begin
@@ -63,7 +83,7 @@ module apb_slave_half (
       pslverr <= 1'b0;
       prdata  <= '0;
     end else begin
-      apb_up  <= 1'b1;
+      apb_up  <= apb_up || (down_seen_sync && down_seen_last);
       pready  <= 1'b0;
       pslverr <= 1'b0;
       if (request) begin

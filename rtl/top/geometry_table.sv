@@ -89,18 +89,25 @@ module geometry_table (
     if (!rst_n) begin
       sram_enable <= '0;
       sram_write  <= 1'b0;
-      sram_addr   <= '0;
     end else begin
       sram_enable <= '0;
       sram_write  <= 1'b0;
       if (table_request) begin
         sram_enable[table_entry[8]] <= 1'b1;
         sram_write                  <= table_write;
-        sram_addr                   <= table_entry[7:0];
       end else if (fill_active) begin
         sram_enable[header_projection[4]] <= 1'b1;
-        sram_addr                         <= {header_projection[3:0], fill_plane};
       end
+    end
+  end
+
+  // Keep the address free of the reset. A reset that meets a write can then only cancel or spoil that
+  // entry's write, while a cleared address bit would put the data in another entry.
+  always_ff @(posedge clk) begin
+    if (table_request) begin
+      sram_addr <= table_entry[7:0];
+    end else if (fill_active) begin
+      sram_addr <= {header_projection[3:0], fill_plane};
     end
   end
 
