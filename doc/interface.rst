@@ -183,6 +183,9 @@ two APB accesses                       cannot overlap: the bridge answers one at
                                        answered it before the reset reached ``apb_clk`` (two
                                        to three cycles). A geometry write that the core had
                                        already carried out stays in the SRAM, and the reset
-                                       undoes any other effect.
-``apb_rst_n`` during an access         the access is lost or done, never half done
+                                       undoes any other effect. A geometry write that the reset
+                                       meets can spoil only its own entry, since the macros'
+                                       address register has no reset.
+``apb_rst_n`` during an access         the access is lost or done, never half done, and the
+                                       next access is never answered with its response
 =====================================  =====================================================

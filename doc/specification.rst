@@ -347,7 +347,12 @@ A reset of one domain alone does the following:
   ``apb_pready`` is low until release. The core half sees the reset through a
   synchronizer and clears its handshake synchronously, so an access that the
   core has already carried out stays done and one that it has not yet seen is
-  lost. The core keeps running.
+  lost. An access that the core is carrying out when it sees the reset is
+  finished and never answered. After the release the APB half starts no access
+  until the core half reports, through a synchronizer of its own, that it has
+  seen the reset and is idle, so an access that starts at the release waits
+  for that report and can never receive the answer of the access that the
+  reset cut. The core keeps running.
 * ``pix_rst_n``: both stations clear and ``pix_data_out`` is 0 until data
   arrives after the release. ``pix_clk_out`` keeps running.
 
