@@ -57,7 +57,7 @@ fall at any time; ``m_axis_tvalid`` and ``m_axis_tdata`` stay stable until
 accepted. In filter mode ingest accepts at most one beat in four cycles. In
 backprojection mode the header beat is accepted once the previous footprint
 has been handed to the partitions, and sample beats at one a cycle once the
-projection banks are free.
+projection banks are free, apart from one cycle for each APB write.
 
 Partition ports
 ---------------
@@ -95,12 +95,14 @@ port               dir   width  function
 ``scan_out``       out   4
 =================  ====  =====  ===================================================
 
-Every input and output is registered at the partition edge. Each ``ctl_start``
-produces exactly one ``ctl_taken`` and, later, one ``ctl_released``. The top
-writes the pending geometry only between a ``ctl_taken`` and the next
-``ctl_start``, and footprint words only while no started footprint is waiting
-for its ``ctl_released``. The partition counts credits and issues exactly 256
-beats for each ``ctl_drain``.
+Every input and output is registered at the partition edge. After ``rst_n``
+rises at its pin, the partition ignores its inputs at the first two rising
+``clk`` edges and takes them from the third. Each ``ctl_start`` produces
+exactly one ``ctl_taken`` and, later, one ``ctl_released``. The top writes the
+pending geometry only between a ``ctl_taken`` and the next ``ctl_start``, and
+footprint words only while no started footprint is waiting for its
+``ctl_released``. Credits for a drain arrive only after its ``ctl_drain``, 256
+in all, and the partition issues one beat for each.
 
 Registers
 ---------
@@ -133,8 +135,9 @@ the acceptance of its first beat until its last output beat has left on
 ``m_axis``, and a tile from the acceptance of its first header until its last
 drain beat has left. The footprint-open bit is 1 from a header's acceptance to
 that of its ``tlast`` beat, the filter-row-open bit from a row's first beat to
-its ``tlast`` beat, and the draining bit from the start of a tile's drain until
-its last beat has left.
+its ``tlast`` beat, and the draining bit from the sequencer's drain command,
+which comes after the tile's last ``tlast`` beat and before its first drain
+beat, until its last beat has left.
 
 The core carries out an access three to five ``apb_clk`` cycles before the
 APB half completes it with ``apb_pready``, so a write can take effect, and
@@ -165,9 +168,10 @@ Where requests meet
 requests                               outcome
 =====================================  =====================================================
 APB write to ``MODE``, ``FIR_*``,      carried out only while ``STATUS.busy`` is 0; else
-``PROJ_COUNT`` or the geometry, and    pslverr. In the cycle the core half carries out such a
-a beat on ``s_axis``                   write, ingest holds ``tready`` low, so the beat waits
-                                       and sees the new setting.
+``PROJ_COUNT`` or the geometry, and    pslverr. In the cycle the core half takes any APB
+a beat on ``s_axis``                   write, whatever its address and whether it is carried
+                                       out or refused, ingest holds ``tready`` low, so the
+                                       beat waits and sees the new setting.
 APB geometry read                      carried out only while ``STATUS.busy`` is 0; else
                                        pslverr
 APB geometry access and a fill's       cannot meet: geometry is accessed only while idle

@@ -11,8 +11,9 @@ The block has two levels. The top, ``nokomis_fbp``, holds the filter, the
 geometry table, the stream and APB interfaces, the sequencer and the
 acquisition pixel bus. It places one hardened partition, ``bp_partition``, four
 times. Each partition backprojects four planes of a 16-plane pass with
-``LANES`` lanes, so that the engine makes 16 voxel updates per cycle while it
-computes.
+``LANES`` lanes. The delivered top builds its partitions with ``LANES = 2``,
+so the engine makes 8.0 voxel updates per cycle while it computes, and
+``LANES = 4`` gives 16.0.
 
 The RTL that this specification describes is frozen at commit ``aaf1da0``.
 A later RTL change needs a reason from a sign-off or run report, a review
@@ -31,8 +32,10 @@ The ingest stream carries projection rows of signed 16-bit samples, four to a
 64-bit beat, with ``tlast`` on the last beat of a row. Sample 0 of a beat is in
 bits 15:0 and is the earliest in the row. The filter takes one sample per
 cycle, so ingest accepts at most one beat in four cycles. A row whose beats
-are offered back to back, with the output stream ready, is accepted at
-exactly that rate, one beat every four cycles from its first beat to its last.
+are offered back to back, with the output stream ready and no APB write, is
+accepted at that rate. A row offered right behind another has its first two
+beats taken at that rate, and then ingest waits 14 to 16 cycles more while the
+filter finishes the previous row.
 
 The filter is a 33-tap symmetric FIR with 17 signed 16-bit coefficients
 ``c[0]`` to ``c[16]``, where ``c[16]`` is the centre tap. For a row ``x`` of
@@ -48,7 +51,8 @@ Rows are filtered independently: no tap reaches across a row boundary. The
 filter runs on for 16 sample times after a row's last input to produce its
 last outputs, and then starts the next row from a cleared delay line. Each row
 leaves on the output stream with the same number of beats as it came in, the
-last one with ``tlast``.
+last one with ``tlast``. Output sample ``j`` is in bits
+``16*(j%4)+15:16*(j%4)`` of beat ``j/4``, as on ingest.
 
 Backprojection mode
 ~~~~~~~~~~~~~~~~~~~
@@ -168,7 +172,8 @@ both arrived. The lanes of a plane step together along their rows, one voxel a
 cycle, so a plane takes 64 issue cycles and a projection 256. The throughput
 figure counts voxel updates over the cycles from each projection's first lane
 issue to its last (the issue window). At a scale of at most 9/8 the lanes never
-stall, plane changes included, and the engine makes 16.0 updates per cycle.
+stall, plane changes included, and with ``LANES = 4`` the engine makes 16.0
+updates per cycle.
 The engine's issue window is open while any partition's is, so this rate needs
 the four partitions to issue in lockstep. They start each projection on the
 same cycle, and up to a scale of 9/8 every fill takes the same time, as given
@@ -308,7 +313,9 @@ bank and the four cycles of read latency follow. The first issue is therefore
 held until exactly 19 cycles after ``ctl_taken``, whatever the rows of the
 first plane, so that partitions that start together also issue together. A
 simulation assertion checks that the words are present by then up to a scale
-of 9/8. Above it the first issue can come later. These cycles count as fill.
+of 9/8. At the partition's pins ``ctl_busy`` rises exactly 20 cycles after
+``ctl_taken`` for every projection up to that scale. Above it the first
+issue can come later. These cycles count as fill.
 
 Clocks, resets and modes
 ------------------------
@@ -325,11 +332,17 @@ The three clocks are mutually asynchronous. The only data crossing is the APB
 bridge, whose request, acknowledge and held address and data are synchronized
 and qualified. The pixel bus never meets the core.
 
+Each clock may run at any frequency up to its rated one, in any ratio to the
+others. Figures given in cycles of another domain, such as the three to five
+``apb_clk`` cycles by which the core carries out an access ahead of
+``apb_pready``, hold at the rated frequencies.
+
 Each domain has its own active-low reset (``rst_n``, ``apb_rst_n``,
 ``pix_rst_n``), asserted asynchronously and released through a two-flop
-synchronizer in its domain. Each partition releases ``rst_n`` through its own
-synchronizer, and the sequencer issues no command for 8 cycles after the
-top's release.
+synchronizer in its domain. A reset acts on a pulse of any width, even one
+shorter than a cycle of its clock. Each partition releases ``rst_n`` through
+its own synchronizer, and the sequencer issues no command for 8 cycles after
+the top's release.
 
 A reset of one domain alone does the following:
 
@@ -348,8 +361,9 @@ A reset of one domain alone does the following:
   synchronizer and clears its handshake synchronously, so an access that the
   core has already carried out stays done and one that it has not yet seen is
   lost. The core keeps running.
-* ``pix_rst_n``: both stations clear and ``pix_data_out`` is 0 until data
-  arrives after the release. ``pix_clk_out`` keeps running.
+* ``pix_rst_n``: both stations clear, take ``pix_data_in`` from the third
+  ``pix_clk`` edge after the release, and ``pix_data_out`` is 0 until that
+  word arrives. ``pix_clk_out`` keeps running.
 
 Each half of the APB bridge is reset asynchronously only by its own domain's
 reset. The other domain's reset reaches it through a two-flop synchronizer in
