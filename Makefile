@@ -18,6 +18,7 @@ include scan_enable.mk
 include stress.mk
 include density.mk
 include budget.mk
+include address_reset.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
