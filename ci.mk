@@ -103,14 +103,12 @@ ci-top-early: ci-top-flow
 	+$(call ci_step,top_early,$(CI_MAKE) top-early)
 
 # Run the project's own checks on both placed levels and their bad cases. They
-# read the placed DEFs and reports that the early steps write. A miss of an
-# own check passes only while signoff/pending lists it under its key.
-CI_PENDING_FLOORPLAN = { grep -q '^floorplan_check_partition ' signoff/pending && \
-  echo "ci-checks: the partition's floorplan check misses, as signoff/pending lists"; }
-
+# read the placed DEFs and reports that the early steps write. The partition's
+# floorplan check may pass its utilization up to the figure that its row of
+# signoff/pending gives, and fails on any other miss.
 ci-checks: ci-partition-early ci-top-early
 	+$(call ci_step,checks,$(CI_MAKE) floorplan-check-cases grt-overflow-cases top-floorplan-check checks && \
-	  { $(CI_MAKE) partition-floorplan-check || $(CI_PENDING_FLOORPLAN); })
+	  $(CI_MAKE) FLOORPLAN_PENDING=signoff/pending partition-floorplan-check)
 
 # Judge power and static drop in both functional modes at both levels, then
 # the grid's current density over all four drops. The partition's run comes

@@ -139,22 +139,46 @@ top-floorplan-check: $(TOP_PLACED)
 	$(TOP_CHECK) --lef $(TOP_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --lef $(TOP_PARTITION_LEF) \
 	  --def $(TOP_PLACED) --max-utilization 0.75 --max-die 7.0
 
+# With FLOORPLAN_PENDING set, as CI sets it to signoff/pending, the placed
+# utilization may rise to the figure of the partition's pending row, and any
+# other miss still fails. make signoff leaves it unset and holds the partition to 70%.
 partition-floorplan-check: build/bp_partition/placed/bp_partition.def
 	$(TOP_CHECK) --lef $(TOP_SRAM_LEFS)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 	  --lef $(TOP_SRAM_LEFS)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
-	  --def build/bp_partition/placed/bp_partition.def --max-utilization 0.70
+	  --def build/bp_partition/placed/bp_partition.def --max-utilization 0.70 \
+	  $(if $(FLOORPLAN_PENDING),--pending $(FLOORPLAN_PENDING) --pending-key floorplan_check_partition)
 
-# The good case must pass, and the wide channel, the unknown cell and a die over its limit must fail
+# A case that must fail: $(1) the message it must print, $(2) options of the check
+floorplan_case = echo "floorplan-check-cases: $(strip $(2))"; \
+  out=$$(python3 scripts/floorplan_check.py --lef $(TOP_CHECK_CASES)/cells.lef --max-utilization 0.70 \
+    $(2)) && { echo "$$out"; echo "floorplan-check-cases: $(2) passed, but must fail"; exit 1; }; \
+  grep -q -- '$(1)' <<<"$$out" || { echo "$$out"; echo "floorplan-check-cases: $(2) failed without '$(1)'"; exit 1; }; \
+  grep -E "MISS|FAIL" <<<"$$out"
+
+# The good case must pass, and the wide channel, the unknown cell and a die
+# over its limit must fail. With the pending row of the cases, the layout at
+# the listed 80.8% must pass, and a layout over it, the wide channel, the
+# unknown cell, a die over its limit and a row without its figure must fail.
 floorplan-check-cases:
 	python3 scripts/floorplan_check.py --lef $(TOP_CHECK_CASES)/cells.lef \
 	  --def $(TOP_CHECK_CASES)/good.def --max-utilization 0.70
-	! python3 scripts/floorplan_check.py --lef $(TOP_CHECK_CASES)/cells.lef \
-	  --def $(TOP_CHECK_CASES)/wide_channel.def --max-utilization 0.70
-	! python3 scripts/floorplan_check.py --lef $(TOP_CHECK_CASES)/cells.lef \
-	  --def $(TOP_CHECK_CASES)/unknown_master.def --max-utilization 0.70
-	! python3 scripts/floorplan_check.py --lef $(TOP_CHECK_CASES)/cells.lef \
-	  --def $(TOP_CHECK_CASES)/good.def --max-utilization 0.70 --max-die 0.1
-	@echo "floorplan-check-cases: the check passed the good case and failed the three bad ones"
+	@$(call floorplan_case,channel u_partition_sw north,--def $(TOP_CHECK_CASES)/wide_channel.def)
+	@$(call floorplan_case,which no LEF defines,--def $(TOP_CHECK_CASES)/unknown_master.def)
+	@$(call floorplan_case,die of 0.156 mm2 over,--def $(TOP_CHECK_CASES)/good.def --max-die 0.1)
+	python3 scripts/floorplan_check.py --lef $(TOP_CHECK_CASES)/cells.lef --def $(TOP_CHECK_CASES)/listed.def \
+	  --max-utilization 0.70 --pending $(TOP_CHECK_CASES)/pending
+	@$(call floorplan_case,core utilization 80.8% over 70.0%,--def $(TOP_CHECK_CASES)/listed.def)
+	@$(call floorplan_case,84.0% over 70.0% and over the 80.8%,--def $(TOP_CHECK_CASES)/over_listed.def \
+	  --pending $(TOP_CHECK_CASES)/pending)
+	@$(call floorplan_case,channel u_partition_sw north,--def $(TOP_CHECK_CASES)/wide_channel.def \
+	  --pending $(TOP_CHECK_CASES)/pending)
+	@$(call floorplan_case,which no LEF defines,--def $(TOP_CHECK_CASES)/unknown_master.def \
+	  --pending $(TOP_CHECK_CASES)/pending)
+	@$(call floorplan_case,die of 0.004 mm2 over,--def $(TOP_CHECK_CASES)/listed.def --max-die 0.001 \
+	  --pending $(TOP_CHECK_CASES)/pending)
+	@$(call floorplan_case,row gives no placed utilization figure,--def $(TOP_CHECK_CASES)/listed.def \
+	  --pending $(TOP_CHECK_CASES)/pending_no_figure)
+	@echo "floorplan-check-cases: the check passed the good case and the listed utilization, and failed the nine bad ones"
 
 # The overflow check must pass a clean global route and fail one with overflow
 # in its table, one with overflow after repair and one without a table

@@ -262,6 +262,23 @@ def channels(partitions, others, core):
     return list(found.values())
 
 
+def listed_utilization(path, key):
+    """The utilization in percent that the pending row of key lists, or None without a row."""
+    try:
+        with open(path) as handle:
+            rows = [line.strip() for line in handle if line.split(None, 1)[:1] == [key]]
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error.strerror}")
+    if not rows:
+        return None
+    if len(rows) > 1:
+        raise CheckError(f"{path} lists {key} {len(rows)} times")
+    match = re.match(rf"{re.escape(key)}\s+placed utilization (\d+(?:\.\d+)?)% against ", rows[0])
+    if not match:
+        raise CheckError(f"{path}: the {key} row gives no placed utilization figure")
+    return float(match.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
@@ -271,6 +288,8 @@ def main():
                         help="largest utilization, of the spine where there is one, else of the core")
     parser.add_argument("--max-channel", type=float, default=40.0, help="widest plain channel in um")
     parser.add_argument("--max-die", type=float, help="largest die area in mm2")
+    parser.add_argument("--pending", help="list of pending misses, whose row may allow a higher utilization")
+    parser.add_argument("--pending-key", default="floorplan_check_partition", help="key of this check's row")
     options = parser.parse_args()
 
     misses = []
@@ -280,6 +299,14 @@ def main():
             read_lef(path, macros, sites)
         print(f"floorplan_check: read {len(macros)} macros and {len(sites)} sites from {len(options.lef)} LEF files")
         design = read_def(options.def_file, macros, sites)
+        listed = None
+        if options.pending:
+            listed = listed_utilization(options.pending, options.pending_key)
+            if listed is None:
+                print(f"floorplan_check: {options.pending} has no {options.pending_key} row")
+            else:
+                print(f"floorplan_check: {options.pending} lists a placed utilization of {listed:.1f}% "
+                      f"under {options.pending_key}")
     except (CheckError, ValueError, IndexError) as error:
         print(f"floorplan_check: FAIL, {error}")
         return 1
@@ -332,8 +359,19 @@ def main():
               f"in {spine_free:.0f} um2 of free rows, utilization {100 * binding:.1f}%")
     else:
         print("floorplan_check: no spine at this level; the core utilization binds")
+    # Compare with the pending figure at the one decimal that both print
+    listed_misses = []
     if binding > options.max_utilization:
-        misses.append(f"{where} utilization {100 * binding:.1f}% over {100 * options.max_utilization:.1f}%")
+        miss = f"{where} utilization {100 * binding:.1f}% over {100 * options.max_utilization:.1f}%"
+        if listed is not None and round(100 * binding, 1) <= listed:
+            listed_misses.append(f"{miss}, within the {listed:.1f}% that {options.pending} lists")
+        elif listed is not None:
+            misses.append(f"{miss} and over the {listed:.1f}% that {options.pending} lists")
+        else:
+            misses.append(miss)
+    elif listed is not None:
+        print(f"floorplan_check: the utilization meets {100 * options.max_utilization:.1f}%, "
+              f"so the {options.pending_key} row of {options.pending} can go")
 
     # Plain channels: gaps at partition edges that hold no other macro
     if not partitions:
@@ -349,10 +387,15 @@ def main():
             if gap["width"] > options.max_channel:
                 misses.append(f"channel {label} over {options.max_channel:.2f} um")
 
+    for miss in listed_misses:
+        print(f"floorplan_check: LISTED, {miss}")
     for miss in misses:
         print(f"floorplan_check: MISS, {miss}")
-    print(f"floorplan_check: {'FAIL' if misses else 'PASS'}")
-    return 1 if misses else 0
+    if misses:
+        print("floorplan_check: FAIL")
+        return 1
+    print(f"floorplan_check: PASS{', with the listed utilization' if listed_misses else ''}")
+    return 0
 
 
 if __name__ == "__main__":

@@ -15,6 +15,13 @@ MACRO unit_cell
   SITE unit_site ;
 END unit_cell
 
+MACRO wide_cell
+  CLASS CORE ;
+  ORIGIN 0 0 ;
+  SIZE 40 BY 5 ;
+  SITE unit_site ;
+END wide_cell
+
 MACRO bp_partition
   CLASS BLOCK ;
   ORIGIN 0 0 ;
