@@ -29,10 +29,14 @@ both routed layouts to sign-off's placement, macro, grid, routing, antenna
 and slack checks, and runs sign-off's early checks on both placed layouts.
 It judges power and drop in both functional modes at both levels with
 sign-off's checks, and runs the project's current density, port budget,
-scan enable, floorplan, global route overflow, scan shift and reset X
-checks, each with its failing cases. It also proves the partition's
-surviving mutant harmless and runs the top's bench with the register
-window rules. A miss that ``signoff/pending`` does not list fails it.
+scan enable, floorplan, global route overflow, SRAM address reset, scan
+shift and reset X checks, each with its failing cases. It also proves the
+partition's surviving mutant harmless and runs the top's bench with the
+register window rules. A miss that ``signoff/pending`` does not list fails
+it. The partition's floorplan check is run with its row of
+``signoff/pending``: its placed utilization may rise to the figure that the
+row gives, and any other miss, a higher utilization or a layout or row that
+the check cannot read still fails.
 
 The steps below run three at a time on four threads each, so that CI
 never takes more than 12 of the machine's cores. A step starts once the
@@ -47,7 +51,9 @@ sign-off run of the partition, so its top power steps count the partitions
 only at the power that their Liberty view states, which is none, and
 sign-off marks the top's power and drop there as estimates (70.8 mW in
 filter mode, against 197.6 mW with the partitions). ``make signoff`` counts
-each partition at its own whole run's power.
+each partition at its own whole run's power. The time of
+``ci-address-reset`` is that of the step run alone, after the layouts were
+built.
 
 ============================  =======================================================================================================  =============================================  ======
 step                          what it runs                                                                                             needs                                          time
@@ -71,6 +77,7 @@ step                          what it runs                                      
 ``ci-top-power``              sign-off's power and drop of the top in both functional modes, then the current density of all four      ``ci-top-flow``, ``ci-partition-power``        514 s
 ``ci-scan-enable``            the scan enable report of both routed levels, with its cases                                             ``ci-port-budget``                             10 s
 ``ci-power-cases``            the power window and current density cases                                                                                                              6 s
+``ci-address-reset``          the SRAM address reset check of the top's synthesized and routed netlists, with its cases                ``ci-top-flow``                                16 s
 ============================  =======================================================================================================  =============================================  ======
 
 ``make signoff`` rebuilds both levels from the checkout to GDS, then runs
@@ -78,8 +85,10 @@ each step of ``SIGNOFF_STEPS`` in turn, even when an earlier one fails:
 both whole sign-off runs, the routed scan and reset checks, flat timing,
 the figures, both floorplan checks, the other functional mode's power and
 drop at both levels, the power window cases, the scan enable report, the
-current density check and the port budget gate. Its last line gives the
-count of failed steps.
+current density check, the port budget gate and the SRAM address reset
+check. Here the partition's floorplan check holds the placed utilization
+to 70% without reading ``signoff/pending``, so that step fails while the
+partition's row stands. Its last line gives the count of failed steps.
 
 Other targets
 -------------
@@ -101,6 +110,8 @@ target                                                                         w
 ``make mutant-proofs``                                                         the proof of the partition's surviving mutant on its control and window, with a mutant that must fail it
 ``make window-rules``, ``make window-rules-cases``                             the top's bench with the register window rules bound inside the design, on the RTL and on the top's survivors 20 and 97, which must fail
 ``make floorplan-check``                                                       utilization and channel widths of both levels, with its bad cases
+``make FLOORPLAN_PENDING=signoff/pending partition-floorplan-check``           the partition's floorplan check as CI runs it, with the utilization figure of its pending row
+``make address-reset-check``, ``make address-reset-cases``                     every address pin of the geometry SRAMs traced to its launching registers in the top's synthesized and routed netlists, none of which may have an asynchronous reset, and its bad cases
 ``tests/run_lanes.sh 4``                                                       the testbench on the partition built with ``LANES`` = 4
 ``make handoff``                                                               each level's hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) from its routed layout, read back once, with a manifest, in ``build/handoff/``
 ``make handoff-cases``                                                         the hand-off readback on nine bad inputs, each of which must fail
