@@ -408,7 +408,9 @@ module nokomis_fbp_tb;
 
   // Carry out one APB access; done is 0 when the APB reset cut it. Half of
   // the accesses that follow another at once start in its last cycle, with
-  // no idle cycle between the transfers.
+  // no idle cycle between the transfers. The transfer is dropped as soon as
+  // apb_rst_n falls, as a master on the same reset would drop it, because a
+  // pulse shorter than a cycle may never be seen at an apb_clk edge.
   realtime apb_end_time = -1.0;
 
   task automatic apb_access(input bit write, input logic [12:0] address, input logic [31:0] data,
@@ -428,14 +430,14 @@ module nokomis_fbp_tb;
     apb_pwrite <= write;
     apb_paddr <= address;
     apb_pwdata <= write ? data : draw(32'hFFFF_FFFF);
-    @(posedge apb_clk);
+    @(posedge apb_clk or negedge apb_rst_n);
     if (!apb_rst_n) begin
       apb_psel <= 1'b0;
       return;
     end
     apb_penable <= 1'b1;
     forever begin
-      @(posedge apb_clk);
+      @(posedge apb_clk or negedge apb_rst_n);
       if (!apb_rst_n) begin
         apb_psel <= 1'b0;
         apb_penable <= 1'b0;
