@@ -917,6 +917,163 @@ module nokomis_fbp_tb;
     repeat (40) @(posedge clk);
   endtask
 
+  // Cut accesses with APB reset pulses that end while the core half is still
+  // busy with them, and read ID or IRQ_ENABLE in the first apb_clk cycle after
+  // each release. That read must return its own register, never the answer
+  // to the cut access.
+  localparam int CUT_HIGH_READ = 0;
+  localparam int CUT_LOW_READ = 1;
+  localparam int CUT_REGISTER_READ = 2;
+  localparam int CUT_WRITE = 3;
+  localparam real PULSE_SPACING_NS = 3.3;
+
+  // Pulse widths in ns, under one apb_clk cycle or of one to two. Each ends
+  // in 0.05 ns, off the 0.1 ns grid of the pulse points, so that no release
+  // meets an apb_clk edge and every simulator orders the two alike.
+  function automatic real pulse_width(input bit long_pulses, input int index);
+    if (long_pulses)
+      case (index)
+        0: return 22.15;
+        1: return 27.55;
+        2: return 30.95;
+        default: return 34.25;
+      endcase
+    case (index)
+      0: return 0.15;
+      1: return 0.85;
+      2: return 2.95;
+      3: return 7.65;
+      4: return 13.35;
+      default: return 18.45;
+    endcase
+  endfunction
+
+  function automatic string cut_name(input int kind);
+    case (kind)
+      CUT_HIGH_READ: return "geometry high-word read";
+      CUT_LOW_READ: return "geometry low-word read";
+      CUT_REGISTER_READ: return "PROJ_COUNT read";
+      default: return "geometry high-word write";
+    endcase
+  endfunction
+
+  task automatic apb_pulse_point(input int kind, input real offset_ns, input real width_ns, input bit follow_id,
+                                 input int entry, input logic [63:0] value, input logic [31:0] proj_count,
+                                 output bit cut);
+    logic [12:0] address = REG_GEOMETRY + 13'(8 * entry + 4);
+    logic [31:0] want = value[63:32];
+    logic [63:0] old_value = {draw(32'hFFFF_FFFF), draw(32'hFFFF_FFFF)};
+    logic [63:0] new_value = {draw(32'hFFFF_FFFF), draw(32'hFFFF_FFFF)};
+    logic [12:0] follow_address = follow_id ? REG_ID : REG_IRQ_ENABLE;
+    logic [31:0] follow_want = follow_id ? ID_VALUE : {29'b0, irq_enable};
+    string follow_name = "IRQ_ENABLE";
+    logic [31:0] data;
+    logic [31:0] follow_data;
+    logic [31:0] low;
+    logic [31:0] high;
+    bit error;
+    bit done;
+    bit follow_error;
+    bit follow_done;
+    int wait_cycles;
+    int follow_wait;
+
+    // Pick the cut access
+    if (follow_id)
+      follow_name = "ID";
+    if (kind == CUT_LOW_READ) begin
+      address = REG_GEOMETRY + 13'(8 * entry);
+      want = value[31:0];
+    end else if (kind == CUT_REGISTER_READ) begin
+      address = REG_PROJ_COUNT;
+      want = proj_count;
+    end else if (kind == CUT_WRITE) begin
+      address = REG_GEOMETRY + 13'(8 * (entry + 1) + 4);
+      want = new_value[63:32];
+      apb_write(REG_GEOMETRY + 13'(8 * (entry + 1)), old_value[31:0], 1'b0);
+      apb_write(address, old_value[63:32], 1'b0);
+      apb_write(REG_GEOMETRY + 13'(8 * (entry + 1)), new_value[31:0], 1'b0);
+    end
+
+    // Pulse apb_rst_n under the access, then read at the next edge
+    @(posedge apb_clk);
+    fork
+      apb_access(kind == CUT_WRITE, address, want, data, error, done, wait_cycles);
+      begin
+        @(posedge apb_clk);
+        #(offset_ns);
+        apb_rst_n = 1'b0;
+        #(width_ns);
+        apb_rst_n = 1'b1;
+        apb_access(1'b0, follow_address, '0, follow_data, follow_error, follow_done, follow_wait);
+      end
+    join
+    cut = !done;
+
+    // Judge both accesses
+    if (done && (error || (kind != CUT_WRITE && data != want)))
+      fail($sformatf("%s finished before an APB reset pulse at %0.1f ns: %h with pslverr %0d, expected %h",
+                     cut_name(kind), offset_ns, data, error, want));
+    if (!follow_done || follow_error || follow_data != follow_want)
+      fail($sformatf("%s read after an APB reset pulse of %0.2f ns at %0.1f ns into a %s (done %0d): %h with pslverr %0d, expected %h",
+                     follow_name, width_ns, offset_ns, cut_name(kind), done,
+                     follow_data, follow_error, follow_want));
+
+    // Expect the old or the new entry after a cut write
+    if (kind == CUT_WRITE) begin
+      apb_read(REG_GEOMETRY + 13'(8 * (entry + 1)), '0, '0, 1'b0, low);
+      apb_read(address, '0, '0, 1'b0, high);
+      if ({high, low} != new_value && ({high, low} != old_value || done))
+        fail($sformatf("geometry entry %0d is %h after a write cut at %0.1f ns (done %0d), expected %h or %h",
+                       entry + 1, {high, low}, offset_ns, done, new_value, old_value));
+    end
+  endtask
+
+  task automatic apb_reset_short(input int segment);
+    bit long_pulses = segment_word(segment, 11) != 0;
+    int entry = segment_word(segment, 12);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] proj_count;
+    logic [31:0] data;
+    bit error;
+    bit done;
+    bit cut;
+    int wait_cycles;
+    int points;
+    int cuts;
+    real spacing_ns = long_pulses ? 2.0 * PULSE_SPACING_NS : PULSE_SPACING_NS;
+
+    // Read what the cut reads must return
+    apb_read(REG_GEOMETRY + 13'(8 * entry), '0, '0, 1'b0, low);
+    apb_read(REG_GEOMETRY + 13'(8 * entry + 4), '0, '0, 1'b0, high);
+    apb_read(REG_PROJ_COUNT, '0, '0, 1'b0, proj_count);
+
+    // Time one geometry read, then sweep from its setup phase to three cycles
+    // past its pready, while the core half still closes the handshake. Long
+    // pulses are stepped twice as far apart to keep the run short.
+    @(posedge apb_clk);
+    apb_access(1'b0, REG_GEOMETRY + 13'(8 * entry + 4), '0, data, error, done, wait_cycles);
+    if (!done || error || data != high)
+      fail($sformatf("uncut geometry read: %h with pslverr %0d (done %0d), expected %h", data, error, done, high));
+    points = int'((wait_cycles + 5) * 2.0 * apb_half_ns / spacing_ns);
+    $display("geometry read in %0d wait cycles at clk %0.3f ns; %0d pulse points from 2.3 to %0.1f ns",
+             wait_cycles, period_ns, points, 2.3 + (points - 1) * spacing_ns);
+
+    for (int width_index = 0; width_index < (long_pulses ? 4 : 6); width_index++) begin
+      automatic real width_ns = pulse_width(long_pulses, width_index);
+      cuts = 0;
+      for (int point = 0; point < points; point++) begin
+        automatic int kind = point % 2 == 0 ? CUT_HIGH_READ : 1 + (point / 2 + width_index) % 3;
+        apb_pulse_point(kind, 2.3 + point * spacing_ns, width_ns, (point / 2 + width_index) % 2 == 0,
+                        entry, {high, low}, proj_count, cut);
+        cuts += cut;
+      end
+      $display("APB reset pulses of %0.2f ns: %0d points, %0d accesses cut, %0d errors so far",
+               width_ns, points, cuts, errors);
+    end
+  endtask
+
   // Reset the pixel stations in mid-traffic
   task automatic pixel_resets();
     for (int step = 0; step < 6; step++) begin
@@ -984,6 +1141,8 @@ module nokomis_fbp_tb;
           apb_reset_busy();
         else if (test == "apb_reset")
           apb_reset_idle();
+        else if (test == "apb_reset_short")
+          apb_reset_short(segment);
         else if (test == "pix_reset")
           pixel_resets();
       end

@@ -827,6 +827,40 @@ def apb_reset():
     return run
 
 
+def apb_reset_short():
+    run = Run("apb_reset_short")
+    rng = run.rng
+    entry = 4
+
+    # Settings whose answers all differ from one another
+    run.segment(bp=False)
+    run.write(model.geometry_address(entry, False), rng.getrandbits(32))
+    run.write(model.geometry_address(entry, True), 0xA7D42B33)
+    run.write(model.REG_PROJ_COUNT, 27)
+    run.write(model.REG_IRQ_ENABLE, 5)
+    for address in (model.REG_ID, model.REG_IRQ_ENABLE, model.REG_PROJ_COUNT,
+                    model.geometry_address(entry, False), model.geometry_address(entry, True)):
+        run.read(address)
+
+    # APB reset pulses shorter than an apb_clk cycle at the rated clocks
+    run.segment(bp=False, bench=True)
+    run.param(0)
+    run.param(entry)
+
+    # Pulses of one to two apb_clk cycles with the core clock at 125 and 100 MHz
+    for period_ps in (8000, 10000):
+        run.segment(bp=False, bench=True, clocks=(period_ps, 0))
+        run.param(1)
+        run.param(entry)
+
+    # Settings kept through every pulse
+    run.segment(bp=False)
+    for address in (model.REG_ID, model.REG_MODE, model.REG_IRQ_ENABLE, model.REG_PROJ_COUNT,
+                    model.geometry_address(entry, False), model.geometry_address(entry, True)):
+        run.read(address)
+    return run
+
+
 def bridge():
     run = Run("bridge")
     rng = run.rng
@@ -893,6 +927,7 @@ RUNS = {
     "busy": busy,
     "core_reset": core_reset,
     "apb_reset": apb_reset,
+    "apb_reset_short": apb_reset_short,
     "pix_reset": pix_reset,
     "bridge": bridge,
 }
