@@ -921,6 +921,8 @@ module nokomis_fbp_tb;
   // busy with them, and read ID or IRQ_ENABLE in the first apb_clk cycle after
   // each release. That read must return its own register, never the answer
   // to the cut access.
+  localparam int APB_PULSES_SHORT = 2;
+  localparam int APB_PULSES_LONG = 3;
   localparam int CUT_HIGH_READ = 0;
   localparam int CUT_LOW_READ = 1;
   localparam int CUT_REGISTER_READ = 2;
@@ -1030,7 +1032,7 @@ module nokomis_fbp_tb;
   endtask
 
   task automatic apb_reset_short(input int segment);
-    bit long_pulses = segment_word(segment, 11) != 0;
+    bit long_pulses = segment_word(segment, 11) == APB_PULSES_LONG;
     int entry = segment_word(segment, 12);
     logic [31:0] low;
     logic [31:0] high;
@@ -1135,14 +1137,14 @@ module nokomis_fbp_tb;
           core_reset_phases(16, 10.0, 1'b1);
         else if (test == "bridge")
           core_reset_phases(32, 25.0, 1'b0);
+        else if (test == "apb_reset" && segment_word(segment, 11) >= APB_PULSES_SHORT)
+          apb_reset_short(segment);
         else if (test == "apb_reset" && segment_word(segment, 11) == 1)
           apb_release_core_down();
         else if (test == "apb_reset" && segment_word(segment, 4) != 0)
           apb_reset_busy();
         else if (test == "apb_reset")
           apb_reset_idle();
-        else if (test == "apb_reset_short")
-          apb_reset_short(segment);
         else if (test == "pix_reset")
           pixel_resets();
       end

@@ -20,6 +20,9 @@ FLAG_PAUSE = 8
 FLAG_OPEN = 16
 FLAG_WINDOW = 32
 
+APB_PULSES_SHORT = 2
+APB_PULSES_LONG = 3
+
 OP_WRITE = 1
 OP_READ = 2
 
@@ -791,6 +794,38 @@ def core_reset():
     return run
 
 
+def apb_reset_pulses(run):
+    rng = run.rng
+    entry = 4
+
+    # Settings whose answers all differ from one another
+    run.segment(bp=False)
+    run.write(model.geometry_address(entry, False), rng.getrandbits(32))
+    run.write(model.geometry_address(entry, True), 0xA7D42B33)
+    run.write(model.REG_PROJ_COUNT, 27)
+    run.write(model.REG_IRQ_ENABLE, 5)
+    for address in (model.REG_ID, model.REG_IRQ_ENABLE, model.REG_PROJ_COUNT,
+                    model.geometry_address(entry, False), model.geometry_address(entry, True)):
+        run.read(address)
+
+    # APB reset pulses shorter than an apb_clk cycle at the rated clocks
+    run.segment(bp=False, bench=True)
+    run.param(APB_PULSES_SHORT)
+    run.param(entry)
+
+    # Pulses of one to two apb_clk cycles with the core clock at 125 and 100 MHz
+    for period_ps in (8000, 10000):
+        run.segment(bp=False, bench=True, clocks=(period_ps, 0))
+        run.param(APB_PULSES_LONG)
+        run.param(entry)
+
+    # Settings kept through every pulse
+    run.segment(bp=False)
+    for address in (model.REG_ID, model.REG_MODE, model.REG_IRQ_ENABLE, model.REG_PROJ_COUNT,
+                    model.geometry_address(entry, False), model.geometry_address(entry, True)):
+        run.read(address)
+
+
 def apb_reset():
     run = Run("apb_reset")
     rng = run.rng
@@ -824,41 +859,12 @@ def apb_reset():
     run.segment(bp=False)
     for address in (model.REG_MODE, model.REG_PROJ_COUNT, model.REG_IRQ_ENABLE, model.REG_TILES):
         run.read(address)
+
+    # Reset pulses under accesses that the core half is carrying out
+    apb_reset_pulses(run)
     return run
 
 
-def apb_reset_short():
-    run = Run("apb_reset_short")
-    rng = run.rng
-    entry = 4
-
-    # Settings whose answers all differ from one another
-    run.segment(bp=False)
-    run.write(model.geometry_address(entry, False), rng.getrandbits(32))
-    run.write(model.geometry_address(entry, True), 0xA7D42B33)
-    run.write(model.REG_PROJ_COUNT, 27)
-    run.write(model.REG_IRQ_ENABLE, 5)
-    for address in (model.REG_ID, model.REG_IRQ_ENABLE, model.REG_PROJ_COUNT,
-                    model.geometry_address(entry, False), model.geometry_address(entry, True)):
-        run.read(address)
-
-    # APB reset pulses shorter than an apb_clk cycle at the rated clocks
-    run.segment(bp=False, bench=True)
-    run.param(0)
-    run.param(entry)
-
-    # Pulses of one to two apb_clk cycles with the core clock at 125 and 100 MHz
-    for period_ps in (8000, 10000):
-        run.segment(bp=False, bench=True, clocks=(period_ps, 0))
-        run.param(1)
-        run.param(entry)
-
-    # Settings kept through every pulse
-    run.segment(bp=False)
-    for address in (model.REG_ID, model.REG_MODE, model.REG_IRQ_ENABLE, model.REG_PROJ_COUNT,
-                    model.geometry_address(entry, False), model.geometry_address(entry, True)):
-        run.read(address)
-    return run
 
 
 def bridge():
@@ -927,8 +933,7 @@ RUNS = {
     "busy": busy,
     "core_reset": core_reset,
     "apb_reset": apb_reset,
-    "apb_reset_short": apb_reset_short,
-    "pix_reset": pix_reset,
+        "pix_reset": pix_reset,
     "bridge": bridge,
 }
 
