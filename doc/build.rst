@@ -9,9 +9,11 @@ that ``tools/programs`` lists is missing. OpenROAD-flow-scripts is expected
 in ``$FLOW_HOME`` and the IHP SG13G2 kit in ``$PDK_ROOT``. Make ``build/``
 a link to a folder outside the checkout before you start.
 
-The RTL is frozen at commit ``aaf1da0``. A later RTL change needs a reason
+The RTL was frozen at commit ``aaf1da0``. A later RTL change needs a reason
 from a report, a review finding or a failing test, and the commit that
-makes it names that reason. The outlines are frozen with it: the
+makes it names that reason. The one such change so far is commit
+``cec8b4d`` (the APB bridge's reset handshake and the geometry macros'
+address register), which both levels were laid out again for. The outlines are frozen with it: the
 partition's core is 1,370.40 um and the spine 596.16 um wide.
 
 Continuous integration

@@ -15,9 +15,11 @@ times. Each partition backprojects four planes of a 16-plane pass with
 so the engine makes 8.0 voxel updates per cycle while it computes, and
 ``LANES = 4`` gives 16.0.
 
-The RTL that this specification describes is frozen at commit ``aaf1da0``.
-A later RTL change needs a reason from a sign-off or run report, a review
-finding or a failing test, and names it.
+The RTL that this specification describes was frozen at commit ``aaf1da0``
+and changed since only at commit ``cec8b4d``, in the APB bridge's reset
+handshake and the geometry macros' address register. A later RTL change
+needs a reason from a sign-off or run report, a review finding or a failing
+test, and names it.
 
 Operation
 ---------
