@@ -22,16 +22,16 @@ nokomis_fbp,bench_filter_window_end_ns,50027
 nokomis_fbp,bench_filter_window_start_ns,24451.2
 nokomis_fbp,bench_updates_per_cycle,8
 nokomis_fbp,bench_workload_updates_per_cycle,4.15
-nokomis_fbp,cell_area_um2,723991
+nokomis_fbp,cell_area_um2,726990
 nokomis_fbp,core_area_um2,6.84264e+06
 nokomis_fbp,die_area_um2,6.88769e+06
-nokomis_fbp,excepted_endpoints,3176
+nokomis_fbp,excepted_endpoints,3174
 nokomis_fbp,exceptions,14
-nokomis_fbp,hold_slack_ns,0.046324
+nokomis_fbp,hold_slack_ns,0.053913
 nokomis_fbp,max_delays_ns,36.451
 nokomis_fbp,period_ns,6.451
-nokomis_fbp,power_mw,197.569
-nokomis_fbp,setup_slack_ns,0.198397
-nokomis_fbp,synth_cells,41487
-nokomis_fbp,timed_endpoints,23619
-nokomis_fbp,wire_length_um,3.73931e+06
+nokomis_fbp,power_mw,198.725
+nokomis_fbp,setup_slack_ns,0.179087
+nokomis_fbp,synth_cells,41417
+nokomis_fbp,timed_endpoints,23635
+nokomis_fbp,wire_length_um,3.75745e+06
