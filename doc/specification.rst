@@ -592,8 +592,8 @@ top cells                   620,156 um2 before scan, placed in a spine
                             634.6 um wide at 65% with both geometry SRAMs
 channels                    30.2 um (APB), 34.0 um (clock, reset, ingest and
                             ``irq``), 34.0 um (output stream)
-die                         3,385.9 x 2,033.6 um = 6.886 mm2 routed at
-                            commit aaf1da0, against the 7 mm2 limit
+die                         3,386.88 x 2,033.64 um = 6.888 mm2, frozen
+                            with the RTL, against the 7 mm2 limit
 ==========================  ==================================================
 
 Between 1,000 and 1,250 nets cross any east-west line of the spine, since the
@@ -671,7 +671,7 @@ the window's start and end and fails unless the ingest takes a beat exactly
 every four cycles within it.
 
 Filter mode gives the top the higher drop because the FIR at full rate
-raises the power of the top's own cells from 45.7 to 70.8 mW, while the
+raises the power of the top's own cells from 46.8 to 72.0 mW, while the
 partitions count the same in both modes. The worst node of each net lies in
 the spine, in both modes. In a partition backprojection is worse, because in filter
 mode the partition draws about half the power, nearly all of it in its clock
@@ -682,10 +682,10 @@ partition's own whole run, 31.69 mW of backprojection, whatever the mode,
 and draws that current at the partition's pins in the drop analysis. The
 top's filter-mode figures therefore bound a case that never occurs, the FIR
 at full rate beside four computing partitions. With the partitions at their
-own filter-mode 15.67 mW, the top in filter mode draws about 133.5 mW.
+own filter-mode 15.67 mW, the top in filter mode draws about 134.6 mW.
 
-The figures below are those of release 1.2's layouts (run record
-*Releases*, release 1.2): the top's whole sign-off run and ``make
+The figures below are those of release 1.3's layouts (run record
+*Releases*, section *Release 1.3*): the top's whole sign-off run and ``make
 top-other-mode`` for the top, and ``--only power,ir`` runs of both
 configurations on the partition, whose layout is that of release 1.1. Power
 is at the typical corner. The top's own cells are its total less the four
@@ -696,15 +696,15 @@ net, from ``make current-density``.
 level      mode            power      top's own  VDD drop           VSS drop           Metal1
                                       cells                                            rail
 =========  ==============  =========  =========  =================  =================  ============
-top        filter          197.6 mW   70.8 mW    0.118% (1.41 mV)   0.141% (1.70 mV)   73.5 uA
-top        backprojection  172.4 mW   45.7 mW    0.094% (1.13 mV)   0.100% (1.20 mV)   72.1 uA
+top        filter          198.7 mW   72.0 mW    0.129% (1.54 mV)   0.120% (1.44 mV)   76.9 uA
+top        backprojection  173.5 mW   46.8 mW    0.096% (1.15 mV)   0.082% (0.98 mV)   56.6 uA
 partition  backprojection  31.69 mW   --         0.049% (0.58 mV)   0.039% (0.47 mV)   76.4 uA
 partition  filter          15.67 mW   --         0.039% (0.47 mV)   0.043% (0.52 mV)   73.5 uA
 =========  ==============  =========  =========  =================  =================  ============
 
-The top uses 0.141% of its 1.5% and the partition 0.049% of its own, so a
-cell in a partition sees at most 0.19% of the 3% for the whole rail. The
-worst Metal1 rail carries 76.4 uA, against the 0.44 mA that a rail may
+The top uses 0.129% of its 1.5% and the partition 0.049% of its own, so a
+cell in a partition sees at most 0.18% of the 3% for the whole rail. The
+worst Metal1 rail carries 76.9 uA, against the 0.44 mA that a rail may
 carry. On release 1.1's grid the top read 0.224% in filter mode (run record
 *Top power grid*).
 
@@ -741,8 +741,8 @@ stack at each strap carries the current of one length L. Metal1 has
 0.307 ohm per um of a 0.44 um rail, and each of Via1 to Via4 20 ohm a cut,
 so a stack of five cuts on each of them and three TopVia1 cuts has about
 17 ohm. The stack, not the rail, sets the drop: the worst stack of the
-release layouts carries 79 uA in filter mode, 1.4 mV of the worst node's
-1.7 mV.
+release layouts carries 80 uA in filter mode, 1.4 mV of the worst node's
+1.5 mV.
 
 The drop alone would allow a wider pitch, but routing sets the stack's
 size. Each stack takes Metal2 to Metal5 tracks in every row beside its
@@ -750,7 +750,7 @@ strap. With seven columns of cuts, as wide as the strap, the global route
 ended with 3 tracks of overflow, and with three columns the stress drop
 below rose to 1.37%. Five columns route without overflow. A stack of five
 cuts may carry 2.0 mA by the kit's 0.4 mA a cut, and a rail 0.44 mA by its
-1 mA per um, against 79 uA and 74 uA measured.
+1 mA per um, against 80 uA and 77 uA measured.
 
 The SRAMs' own grids cross their Metal4 supply bars with TopMetal1 straps
 3 um wide and 30 um apart, joined up to TopMetal2. Each partition's
@@ -808,7 +808,7 @@ output is captured by flops at its pins with no logic between. The SRAM's
 Liberty gives each output a load limit of 6.4e-14 pF, which is the timing
 tables' largest load of 0.064 pF written in farads, so the flow's repair
 would buffer every output. At the top the output nets are therefore kept
-from repair, and on the release layouts each drives 3.7 to 20.2 fF (8.0 fF
+from repair, and on the release layouts each drives 4.3 to 18.0 fF (8.6 fF
 on average), its capture flop and the wire to it. In a
 partition, the SRAM clock pins leave the register tree and hang on a tap of
 their own: a root beside the ``clk`` pin, a trunk buffer east of the macro
