@@ -243,7 +243,7 @@ the requirements and the changed plan, on the first layout of the column.
        margin) after the changes for C3 and the NW.b1 markers. Fixed in
        release 1.2: the top's flow times the partition by budget views, in
        which each pin's arcs hold its budget less a margin, so placement,
-       repair and the ECO keep the top's share within it (``geo_*`` 2.996 ns
+       repair and the ECO keep the top's share within it (``geo_*`` 3.010 ns
        on the release layout), and ``make port-budget`` fails any group over
        its budget.
      - ``make port-budget`` in ``make signoff`` and CI; run record *Port
@@ -280,7 +280,7 @@ the requirements and the changed plan, on the first layout of the column.
      - medium
      - Fixed. Every stretch of rails is fed from both ends by a VDD and VSS
        pair of straps, and each rail's via stack keeps to five columns of
-       cuts. Filter mode reads 0.141%, the stress probe 1.00% and 0.27 mA,
+       cuts. Filter mode reads 0.129%, the stress probe 1.00% and 0.27 mA,
        and the global route ends without overflow (specification, Power
        grid).
      - sign-off ``ir`` in both modes, ``make current-density``,
