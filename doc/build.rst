@@ -47,39 +47,37 @@ steps that it needs have ended, and writes its output to its own log in
 the steps that need it, the others run to the end, and CI fails.
 
 The times below are those of CI through ``.ci/run`` on a clean clone of
-commit ``90cfcbe`` with an empty ``HOME``, which passed in 1,126 s while
-release 1.2's ``make signoff`` shared the machine. CI makes no whole
+commit ``0c50518`` with an empty ``HOME``, which passed in 1,377 s while a
+whole sign-off run of the top shared the machine. CI makes no whole
 sign-off run of the partition, so its top power steps count the partitions
 only at the power that their Liberty view states, which is none, and
-sign-off marks the top's power and drop there as estimates (70.8 mW in
-filter mode, against 197.6 mW with the partitions). ``make signoff`` counts
-each partition at its own whole run's power. The time of
-``ci-address-reset`` is that of the step run alone, after the layouts were
-built.
+sign-off marks the top's power and drop there as estimates (72.0 mW in
+filter mode, against 198.7 mW with the partitions). ``make signoff`` counts
+each partition at its own whole run's power.
 
 ============================  =======================================================================================================  =============================================  ======
 step                          what it runs                                                                                             needs                                          time
 ============================  =======================================================================================================  =============================================  ======
-``ci-partition-flow``         the partition to GDS, and its views                                                                                                                     100 s
-``ci-top-flow``               the top to GDS on the partition's budget views                                                           ``ci-partition-flow``                          119 s
-``ci-top-layout``             sign-off's layout checks of the top                                                                      ``ci-top-flow``                                230 s
-``ci-partition-layout``       sign-off's layout checks of the partition                                                                ``ci-partition-flow``                          155 s
-``ci-function-top``           sign-off's function checks of the top                                                                                                                   360 s
-``ci-function-partition``     sign-off's function checks of the partition                                                                                                             119 s
-``ci-partition-equivalence``  the partition's routed reports, and the equivalence checker on its routed netlist                        ``ci-partition-flow``                          33 s
-``ci-top-equivalence``        the equivalence checker on the routed top                                                                ``ci-top-flow``                                11 s
-``ci-partition-early``        the placed partition's DEF and sign-off's early checks                                                   ``ci-partition-flow``                          29 s
-``ci-top-early``              the placed top's DEF and sign-off's early checks                                                         ``ci-top-flow``                                43 s
-``ci-checks``                 the project's own checks                                                                                 both early steps                               26 s
-``ci-mutant-proofs``          the equivalence proof of the partition's surviving mutant, and its bad case                                                                             121 s
-``ci-window-rules``           the top's bench with the window rules on the RTL, and on the top's survivors 20 and 97, which must fail                                                 104 s
-``ci-port-budget``            the top's routed reports and both levels' port budget shares, as a gate                                  ``ci-top-flow``, ``ci-partition-equivalence``  33 s
+``ci-partition-flow``         the partition to GDS, and its views                                                                                                                     168 s
+``ci-top-flow``               the top to GDS on the partition's budget views                                                           ``ci-partition-flow``                          146 s
+``ci-top-layout``             sign-off's layout checks of the top                                                                      ``ci-top-flow``                                294 s
+``ci-partition-layout``       sign-off's layout checks of the partition                                                                ``ci-partition-flow``                          217 s
+``ci-function-top``           sign-off's function checks of the top                                                                                                                   446 s
+``ci-function-partition``     sign-off's function checks of the partition                                                                                                             176 s
+``ci-partition-equivalence``  the partition's routed reports, and the equivalence checker on its routed netlist                        ``ci-partition-flow``                          31 s
+``ci-top-equivalence``        the equivalence checker on the routed top                                                                ``ci-top-flow``                                13 s
+``ci-partition-early``        the placed partition's DEF and sign-off's early checks                                                   ``ci-partition-flow``                          39 s
+``ci-top-early``              the placed top's DEF and sign-off's early checks                                                         ``ci-top-flow``                                47 s
+``ci-checks``                 the project's own checks                                                                                 both early steps                               27 s
+``ci-mutant-proofs``          the equivalence proof of the partition's surviving mutant, and its bad case                                                                             86 s
+``ci-window-rules``           the top's bench with the window rules on the RTL, and on the top's survivors 20 and 97, which must fail                                                 140 s
+``ci-port-budget``            the top's routed reports and both levels' port budget shares, as a gate                                  ``ci-top-flow``, ``ci-partition-equivalence``  44 s
 ``ci-port-budget-cases``      the port budget gate's bad cases                                                                                                                        1 s
-``ci-partition-power``        sign-off's power and drop of the partition in both functional modes                                      ``ci-partition-flow``                          325 s
-``ci-top-power``              sign-off's power and drop of the top in both functional modes, then the current density of all four      ``ci-top-flow``, ``ci-partition-power``        514 s
-``ci-scan-enable``            the scan enable report of both routed levels, with its cases                                             ``ci-port-budget``                             10 s
-``ci-power-cases``            the power window and current density cases                                                                                                              6 s
-``ci-address-reset``          the SRAM address reset check of the top's synthesized and routed netlists, with its cases                ``ci-top-flow``                                16 s
+``ci-partition-power``        sign-off's power and drop of the partition in both functional modes                                      ``ci-partition-flow``                          396 s
+``ci-top-power``              sign-off's power and drop of the top in both functional modes, then the current density of all four      ``ci-top-flow``, ``ci-partition-power``        593 s
+``ci-scan-enable``            the scan enable report of both routed levels, with its cases                                             ``ci-port-budget``                             12 s
+``ci-power-cases``            the power window and current density cases                                                                                                              5 s
+``ci-address-reset``          the SRAM address reset check of the top's synthesized and routed netlists, with its cases                ``ci-top-flow``                                13 s
 ============================  =======================================================================================================  =============================================  ======
 
 ``make signoff`` rebuilds both levels from the checkout to GDS, then runs
