@@ -14,8 +14,8 @@ Every table of pins, placements and supply straps below is generated from
 the routed layouts by ``make integration-tables``, which reads each level's
 routed database with the project's own script. Every other figure names the
 run record in ``runs/`` that it comes from. The layouts are those of release
-1.1, which ``make THREADS=8 signoff`` built at commit ``8df78d9`` from the RTL
-of ``aaf1da0``, with metal fill at both levels (run record "Release 1.1").
+1.3, with metal fill at both levels (run record "Releases", section "Release
+1.3").
 
 Outline and pins
 ----------------
@@ -83,10 +83,10 @@ mode is the top's worst, backprojection the partition's:
 =============  ======  ===============  ==================  ===========  ================================
 level          limit   mode             static drop         power        run record
 =============  ======  ===============  ==================  ===========  ================================
-bp_partition   1.5%    backprojection   0.049% (0.58 mV)    31.7 mW      Releases, release 1.2
-bp_partition   1.5%    filter           0.043% (0.52 mV)    15.7 mW      Releases, release 1.2
-nokomis_fbp    1.5%    filter           0.141% (1.70 mV)    197.6 mW     Releases, release 1.2
-nokomis_fbp    1.5%    backprojection   0.100% (1.20 mV)    172.4 mW     Releases, release 1.2
+bp_partition   1.5%    backprojection   0.049% (0.58 mV)    31.7 mW      Releases, Release 1.3
+bp_partition   1.5%    filter           0.043% (0.52 mV)    15.7 mW      Releases, Release 1.3
+nokomis_fbp    1.5%    filter           0.129% (1.54 mV)    198.7 mW     Releases, Release 1.3
+nokomis_fbp    1.5%    backprojection   0.096% (1.15 mV)    173.5 mW     Releases, Release 1.3
 =============  ======  ===============  ==================  ===========  ================================
 
 The top's figures count each partition at its backprojection power in both
@@ -97,7 +97,7 @@ Clocks
 ------
 
 ``clk`` (155 MHz, 6.451 ns) enters on the west edge at the west end of the
-middle channel, on Metal3. It runs to a root in the middle of the spine, from
+middle channel, on Metal5. It runs to a root in the middle of the spine, from
 which four mirrored branches reach the partitions' ``clk`` pins, and the top
 balances its own registers and its SRAMs to the partitions' registers.
 ``apb_clk`` (50 MHz) enters on the west edge in the APB channel, and
@@ -106,16 +106,15 @@ are asynchronous to each other.
 
 The block's clock latency is counted from its ``clk`` pin to every register
 and SRAM clock pin inside it, the SRAMs at their pin arrival plus their
-internal delay (run record "Project figures of the routed layouts", section
-"Results on the current layouts: metal fill"):
+internal delay (run record "Releases", section "Release 1.3"):
 
 ===================================  ==========  ==========
 figure                               slow        fast
 ===================================  ==========  ==========
-insertion delay, whole block         3.092 ns    1.509 ns
-skew across the core clock domain    0.527 ns    0.347 ns
-insertion delay inside a partition   1.825 ns    0.881 ns
-skew inside a partition              0.328 ns    0.168 ns
+insertion delay, whole block         2.836 ns    1.345 ns
+skew across the core clock domain    0.526 ns    0.356 ns
+insertion delay inside a partition   1.536 ns    0.722 ns
+skew inside a partition              0.245 ns    0.186 ns
 ===================================  ==========  ==========
 
 The block's Liberty views carry the latency of ``clk``, ``apb_clk`` and
@@ -158,18 +157,18 @@ arrival.
 group               mode    budget (ns)   top share, slow /  partition      top margin    partition
                                           fast (ns)          share (ns)     (ns)          margin (ns)
 ==================  ======  ============  =================  =============  ============  ==============
-``fp_*``            func    4.0           2.282 / 0.271      2.092          1.718         0.359
-``geo_*``           func    4.0           2.996 / 0.164      1.667          1.004         0.784
-``ctl_*`` inputs    func    4.0           2.132 / 0.185      1.559          1.868         0.891
-``ctl_*`` outputs   func    4.8           4.013 / 0.275      1.124          0.787         0.526
-``drain_credit``    func    4.0           1.452 / 0.239      1.341          2.548         1.110
-``drain_*`` out     func    4.3, 5.2      4.142 / 0.346      1.773          1.058         0.349
+``fp_*``            func    4.0           2.665 / 0.183      2.092          1.335         0.359
+``geo_*``           func    4.0           3.010 / 0.160      1.667          0.990         0.784
+``ctl_*`` inputs    func    4.0           2.292 / 0.185      1.559          1.708         0.891
+``ctl_*`` outputs   func    4.8           3.380 / 0.264      1.124          1.420         0.526
+``drain_credit``    func    4.0           1.174 / 0.158      1.341          2.826         1.110
+``drain_*`` out     func    4.3, 5.2      4.175 / 0.381      1.773          0.986         0.349
                             (valid)
-``scan_in``         func    5.0           4.517 / 0.229      1.055          0.483         0.396
-``scan_out``        func    4.7           4.234 / 0.392      1.271          0.466         0.480
-``scan_in``         shift   13.0          11.617 / 0.229     1.055          1.383         large
-``scan_out``        shift   13.0          11.334 / 0.392     1.271          1.666         large
-``rst_n``           func    4.0 inside    2.923 / --         0.758          --            3.242
+``scan_in``         func    5.0           4.461 / 0.220      1.055          0.539         0.396
+``scan_out``        func    4.7           4.261 / 0.398      1.271          0.439         0.480
+``scan_in``         shift   13.0          11.561 / 0.220     1.055          1.439         large
+``scan_out``        shift   13.0          11.361 / 0.398     1.271          1.639         large
+``rst_n``           func    4.0 inside    3.907 / --         0.758          2.115         3.242
 ==================  ======  ============  =================  =============  ============  ==============
 
 The top's flow times each partition by budget views, Liberty views in which
@@ -228,19 +227,19 @@ The block carries its own fill on Metal1 to TopMetal2, drawn at the kit's
 filler sizes and spaces, up to 1 um from each level's outline on Metal1 to
 Metal5 and 3 um on the top metals. No Activ or GatPoly fill is drawn. The
 densities over the die are those of the project's layer density script on
-the block's GDS of the release (run record "Release 1.1"):
+the block's GDS of the release (run record "Releases", section "Release 1.3"):
 
 ============  ==========  ===========
 layer         density     kit minimum
 ============  ==========  ===========
-Activ         36.88%      35%
+Activ         36.90%      35%
 GatPoly       18.06%      15%
-Metal1        42.25%      35%
-Metal2        37.07%      35%
-Metal3        36.29%      35%
-Metal4        42.26%      35%
-Metal5        49.50%      35%
-TopMetal1     40.10%      25%
+Metal1        42.26%      35%
+Metal2        37.08%      35%
+Metal3        36.22%      35%
+Metal4        42.23%      35%
+Metal5        49.33%      35%
+TopMetal1     40.62%      25%
 TopMetal2     39.72%      25%
 ============  ==========  ===========
 
@@ -277,8 +276,8 @@ the technology LEF's via resistance, and the functional constraints read
 without their port drivers. With several corners loaded, the fast view would
 take the slow corner's clock-to-output, and a port driver would be counted
 into every arc. The views pass flat timing within 150 ps of the extracted
-partition at every clock and data pin at both corners (run record "Flat
-timing across both levels").
+partition at every clock and data pin at both corners (run record
+"Releases", section "Release 1.3").
 
 Hand-off views
 --------------
