@@ -13,8 +13,9 @@ The RTL was frozen at commit ``aaf1da0``. A later RTL change needs a reason
 from a report, a review finding or a failing test, and the commit that
 makes it names that reason. The one such change so far is commit
 ``cec8b4d`` (the APB bridge's reset handshake and the geometry macros'
-address register), which both levels were laid out again for. The outlines are frozen with it: the
-partition's core is 1,370.40 um and the spine 596.16 um wide.
+address register). The top was laid out again for it, and the partition,
+whose RTL it leaves alone, kept its layout. The outlines are frozen with
+the RTL: the partition's core is 1,370.40 um and the spine 596.16 um wide.
 
 Continuous integration
 ----------------------
