@@ -280,9 +280,11 @@ the requirements and the changed plan, on the first layout of the column.
      - medium
      - Fixed. Every stretch of rails is fed from both ends by a VDD and VSS
        pair of straps, and each rail's via stack keeps to five columns of
-       cuts. Filter mode reads 0.129%, the stress probe 1.00% and 0.27 mA,
-       and the global route ends without overflow (specification, Power
-       grid).
+       cuts. Filter mode reads 0.129%, and the global route ends without
+       overflow (specification, Power grid). The stress probe read 1.00%
+       and 0.27 mA on release 1.2, but 1.75% and 0.57 mA on release 1.3,
+       whose FIR draws more at the stress activity: a rail beside the FIR
+       again exceeds its current limit there, which stays open.
      - sign-off ``ir`` in both modes, ``make current-density``,
        ``make ir-stress``; run record *Top power grid*
    * - C5

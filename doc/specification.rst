@@ -748,7 +748,8 @@ The drop alone would allow a wider pitch, but routing sets the stack's
 size. Each stack takes Metal2 to Metal5 tracks in every row beside its
 strap. With seven columns of cuts, as wide as the strap, the global route
 ended with 3 tracks of overflow, and with three columns the stress drop
-below rose to 1.37%. Five columns route without overflow. A stack of five
+below rose from 1.00% to 1.37% on release 1.2's netlist. Five columns route
+without overflow. A stack of five
 cuts may carry 2.0 mA by the kit's 0.4 mA a cut, and a rail 0.44 mA by its
 1 mA per um, against 80 uA and 77 uA measured.
 
@@ -771,11 +772,16 @@ on a layer of the grid without a rule, and on a current that it cannot
 place on a shape. Its densities are those of the sign-off workloads.
 
 As a stress figure, ``make ir-stress`` sets a uniform input activity of 0.2
-on every level, which draws about 740 mW at the top (the FIR alone 158 mW, five
-times its filter-mode power), and solves both nets with sign-off's feed and
-the kit's resistances. The top's grid of release 1.1 read 1.28% there, with
-0.52 mA on a one-end rail, and this grid reads 1.00% with at most 0.27 mA.
-It is not a bar, since no mode reaches that activity.
+on every level and solves both nets with sign-off's feed and the kit's
+resistances. It is not a bar, since no mode reaches that activity. On the
+release 1.3 layouts (*Releases*, Release 1.3) it draws 849 mW at the top
+and reads 1.75%, with 0.57 mA on a Metal1 rail beside the FIR's registers in
+the spine's south-east corner, over the rail's 0.44 mA limit. The FIR's
+registers draw 89.8 mW of it. Release 1.2's netlist, whose FIR registers
+draw 60.5 mW at the same activity, reads 1.00% and 0.27 mA on the same
+grid. The activity that the probe propagates follows the netlist's
+structure, so its figures move with each synthesis, while the functional
+workloads keep every rail within 77 uA.
 
 Metal fill
 ~~~~~~~~~~

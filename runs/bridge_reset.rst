@@ -66,3 +66,28 @@ address reset check   RTL of the freeze                   ``cec8b4d``
 synthesized netlist   FAIL, 16 of 16 bits on ``rst_n``    PASS, 8 registers, ``RESET_B`` tied
 routed netlist        FAIL, 16 of 16 bits                 PASS
 ====================  ==================================  ====================================
+
+Layout
+------
+
+The partition's RTL is untouched, and its rebuild gave release 1.2's DEF.
+The top was laid out again from synthesis on the same flow and settings. Its
+global route ended without overflow, and its whole sign-off run with
+``--record`` passed (SIGNOFF PASS, 30 passed) and renewed the top's record.
+
+================================  ===================  =================
+top                               release 1.2          ``cec8b4d``
+================================  ===================  =================
+synthesized cells                 41,487               41,417
+timed endpoints                   23,619               23,635
+setup slack, slow corner          +0.198 ns            +0.179 ns
+hold slack, fast corner           +0.046 ns            +0.054 ns
+cell area                         723,991 um2          726,990 um2
+wire length                       3.739 m              3.757 m
+power and drop, filter mode       197.6 mW, 0.141%     198.7 mW, 0.129%
+global route overflow             0                    0
+================================  ===================  =================
+
+The stray-acknowledge case rests on the reasoning above for a metastable
+sample of ``apb_down_seen``, and the geometry address case on the structural
+check; neither is shown by a simulation with delays.

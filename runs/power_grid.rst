@@ -96,3 +96,32 @@ What failed or went unchecked
   item C4).
 * The filter-mode figures count each partition at its backprojection power,
   a case that cannot occur (specification, section Power).
+
+Stress probe on release 1.3
+---------------------------
+
+Release 1.3 lays the top out again for the RTL of ``cec8b4d`` on the same
+grid. ``make ir-stress`` on its layouts read 849 mW and 1.75%, against the
+1.00% above. To separate the layout from the tools, the top of ``b2e0315``
+(release 1.2) was rebuilt on the same machine and day and probed again. It
+gave the figures of the table above exactly, so the change is the new
+netlist's.
+
+==========================================  ==================  ==================
+stress probe, activity 0.2                  release 1.2         release 1.3
+==========================================  ==================  ==================
+top power, partitions at 115.86 mW each     741.6 mW            849.2 mW
+the top's own cells                         278.2 mW            385.7 mW
+FIR registers (1,954 and 1,950 cells)       60.5 mW             89.8 mW
+drop VDD / VSS                              0.998% / 0.988%     1.753% / 1.681%
+worst Metal1 segment                        0.275 mA            0.570 mA
+==========================================  ==================  ==================
+
+The probe propagates one input activity through the netlist, so a new
+synthesis of the same RTL gives the FIR's adder trees other activities. The
+extra current lands on the FIR's registers and adders in the spine's
+south-east corner (``group_sum[5]`` and ``group_carry[5]`` near x 1,970 um,
+y 10 um), and the worst segment runs east from x 1,981.5 um at y 15.1 um,
+over the rail's 0.44 mA at that activity. Sign-off's workloads load every
+rail of this layout with at most 76.9 uA, and the current density check
+passes. The grid was not changed for it, so the stress case stays open.

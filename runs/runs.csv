@@ -87,3 +87,6 @@ nokomis_fbp_grid_pairs7,nokomis_fbp,grt,bb88be1,,,,3,,,,"TopMetal1 pairs at both
 nokomis_fbp_grid_pairs3,nokomis_fbp,route,ce0a24e,0.255,0.000,0.107,0,,,,"rail via stacks of three columns; filter-mode drop 0.236% (worst north of the SRAMs), stress probe 1.54%"
 nokomis_fbp_grid_column3,nokomis_fbp,route,870fbc7,0.206,0.000,0.109,0,,,,"SRAM column pairs added, three columns (TOP_RAIL_VIA_COLUMNS=3 on the command line); filter-mode drop 0.167%, stress probe 1.37%"
 nokomis_fbp_grid_column5,nokomis_fbp,signoff,870fbc7,0.198,0.000,0.046,0,,,,"five columns, kept; sign-off --only slack,electrical,clocks and power,ir: filter-mode drop 0.141%, backprojection 0.100%, stress probe 1.00%"
+nokomis_fbp_bridge_record,nokomis_fbp,signoff,cec8b4d,0.179,0.000,0.054,0,0,726990,41417,"RTL of cec8b4d (APB bridge reset handshake, geometry address without reset); whole run with --record, SIGNOFF PASS, 30 passed; filter-mode drop 0.129%, 198.7 mW (runs/bridge_reset.rst)"
+nokomis_fbp_stress_release12_rebuilt,nokomis_fbp,route,b2e0315,,,,0,,,,"release 1.2 top rebuilt for the stress probe only: 741.6 mW, 0.998% / 0.988%, worst Metal1 segment 0.275 mA, as recorded (runs/power_grid.rst)"
+nokomis_fbp_stress_release13,nokomis_fbp,route,cec8b4d,,,,0,,,,"stress probe on the layout of cec8b4d: 849.2 mW, 1.753% / 1.681%, worst Metal1 segment 0.570 mA beside the FIR in the spine's south-east corner (runs/power_grid.rst)"

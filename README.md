@@ -73,6 +73,7 @@ the row names another run.
 * Sign-off's mutant check lists top survivors 20 and 97, which the project's window rules kill (`runs/mutants.rst`).
 * The project's floorplan check holds the placed layouts to utilization, channel widths and die size only, and does not check keep-outs, pin sides, macro orientation or routing layers. The scan checks cover the chains.
 * Sign-off's extraction leaves the metal fill out, and each hand-off SPEF holds one RC corner (`doc/integration.rst`).
+* At the stress probe's uniform activity of 0.2, which no mode reaches, the top reads 1.75% and 0.57 mA on a Metal1 rail beside the FIR, over the rail's 0.44 mA limit; release 1.2's netlist read 1.00% and 0.27 mA on the same grid (`runs/power_grid.rst`).
 * The top's hold slack is +0.054 ns at the fast corner, and the global route's zero overflow has little margin (`runs/power_grid.rst`).
 * CI's top power figures leave the partitions out, since CI makes no whole partition run (`doc/build.rst`).
 
