@@ -1,6 +1,86 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is the layouts that ``make signoff`` builds from a clean
+checkout of commit ``e06de3b``. The RTL changed at commit ``cec8b4d``:
+the APB bridge's halves now shake hands after an APB reset, so that an
+access that the reset cut is never answered into the next one, and the
+geometry SRAMs' address register has no reset (run record *APB reset in
+the bridge and the geometry address reset*). The top was laid out again on
+release 1.2's floorplan, grid and flow. The partition's RTL is untouched,
+and its layout is release 1.2's, DEF for DEF.
+
+The checkout was cloned anew, ``build/`` was linked to an empty folder under
+``/var/cache``, and the whole target ran with an empty ``HOME``::
+
+    make THREADS=4 signoff
+
+It ended after 5,176 s with::
+
+    signoff: 1 of 14 steps failed
+
+=============================  ==============================================
+step                           outcome
+=============================  ==============================================
+``partition-signoff``          SIGNOFF PASS, 30 passed
+``top-signoff``                SIGNOFF PASS, 31 passed, record met
+``checks-routed``              pass
+``flat-timing``                pass: worst data pin 39 ps slow, 34 ps fast
+``figures``                    pass: 22 figures met
+``partition-floorplan-check``  miss: 80.8% against 70%, listed
+``top-floorplan-check``        pass
+``partition-other-mode``       power and ir pass: 15.7 mW, 0.043%
+``top-other-mode``             power and ir pass: 173.5 mW, 0.096%
+``filter-window-cases``        pass
+``scan-enable-report``         pass at both levels
+``current-density``            pass on all four drops
+``port-budget``                pass: 11 groups, none over budget
+``address-reset-check``        pass on the synthesized and routed top
+=============================  ==============================================
+
+=====================================  ==========================  ==========================
+figure                                 bp_partition                nokomis_fbp
+=====================================  ==========================  ==========================
+setup slack, slow corner               +0.255 ns                   +0.179 ns
+hold slack, fast corner                +0.054 ns                   +0.054 ns
+worst mode: power, drop                31.7 mW, 0.049%             198.7 mW, 0.129% (filter)
+other mode: power, drop                15.7 mW, 0.043%             173.5 mW, 0.096%
+global route overflow                  --                          0 tracks
+cell area                              599,345 um2                 726,990 um2
+insertion delay, top skew (slow)       1.536 ns, 0.245 ns          2.836 ns, 0.526 ns
+insertion delay, top skew (fast)       0.722 ns, 0.186 ns          1.345 ns, 0.356 ns
+hold cells                             1.52%                       0.39%
+flat timing, worst data pin            --                          39 ps slow, 34 ps fast
+=====================================  ==========================  ==========================
+
+The picture of the routed top is ``runs/nokomis_fbp_release13_route.png``.
+The top's record in ``runs/signoff.csv`` was renewed beforehand by a whole
+run with ``--record`` on the same layout, built from the working tree of
+commit ``cec8b4d`` in another checkout (SIGNOFF PASS, 30 passed). CI through
+``.ci/run`` on a clean clone of ``0c50518`` passed in 1,377 s. The release's,
+CI's and that checkout's layouts are the same DEF at both levels.
+
+Around the run
+~~~~~~~~~~~~~~
+
+* ``make handoff`` on the release layouts wrote and read back all 11 views
+  of each level, with manifests naming commit ``e06de3b`` (clean), and
+  ``make integration-tables`` wrote the integration notes' tables from them,
+  the same tables as those committed (123 s for both).
+
+* ``make ir-stress`` on these layouts reads 849 mW and 1.75%, with 0.57 mA on
+  a Metal1 rail beside the FIR, over the rail's limit at that activity
+  (run record *Top power grid*, section *Stress probe on release 1.3*). It
+  is no sign-off bar and is listed as open.
+* ``scripts/layer_density.py`` on the top's GDS of the same layout, built
+  in the checkout that renewed the record, agrees with sign-off's density
+  deck within 0.02 points: Activ 36.90%, Metal1 42.26%, Metal2 37.08%,
+  Metal3 36.22% (integration notes, metal fill).
+
+
 Release 1.2
 -----------
 
@@ -61,7 +141,8 @@ another checkout (SIGNOFF PASS, 30 passed). CI through ``.ci/run`` on a
 clean clone of ``90cfcbe`` passed in 1,126 s beside the release run. The
 three layouts, the release's, that checkout's and CI's, are the same DEF at
 both levels. ``make handoff`` was not run on these layouts, so the hand-off
-views of release 1.1 stand until it is.
+views of release 1.1 stood until release 1.3. The picture of this release's
+routed top is ``runs/nokomis_fbp_grid_route.png``.
 
 Release 1.1
 -----------

@@ -90,3 +90,5 @@ nokomis_fbp_grid_column5,nokomis_fbp,signoff,870fbc7,0.198,0.000,0.046,0,,,,"fiv
 nokomis_fbp_bridge_record,nokomis_fbp,signoff,cec8b4d,0.179,0.000,0.054,0,0,726990,41417,"RTL of cec8b4d (APB bridge reset handshake, geometry address without reset); whole run with --record, SIGNOFF PASS, 30 passed; filter-mode drop 0.129%, 198.7 mW (runs/bridge_reset.rst)"
 nokomis_fbp_stress_release12_rebuilt,nokomis_fbp,route,b2e0315,,,,0,,,,"release 1.2 top rebuilt for the stress probe only: 741.6 mW, 0.998% / 0.988%, worst Metal1 segment 0.275 mA, as recorded (runs/power_grid.rst)"
 nokomis_fbp_stress_release13,nokomis_fbp,route,cec8b4d,,,,0,,,,"stress probe on the layout of cec8b4d: 849.2 mW, 1.753% / 1.681%, worst Metal1 segment 0.570 mA beside the FIR in the spine's south-east corner (runs/power_grid.rst)"
+bp_partition_release13,bp_partition,signoff,e06de3b,0.255,0.000,0.054,,0,599345,,"release 1.3, make THREADS=4 signoff on a clean checkout; SIGNOFF PASS, 30 passed; release 1.2's layout (runs/release.rst)"
+nokomis_fbp_release13,nokomis_fbp,signoff,e06de3b,0.179,0.000,0.054,0,0,726990,41417,"release 1.3 on the RTL of cec8b4d; SIGNOFF PASS, 31 passed, record met; filter mode 198.7 mW, 0.129%; 1 of 14 steps failed, the partition's floorplan check (listed) (runs/release.rst)"

@@ -21,7 +21,7 @@ The team's tools, their versions and the step that each runs are in
 ## Release 1.3
 
 This is release 1.3: one `make THREADS=4 signoff` on a clean checkout of
-commit `RELCOMMIT`, with `build/` linked to an empty folder and an empty
+commit `e06de3b`, with `build/` linked to an empty folder and an empty
 `HOME`, ended with 1 of 14 steps failed (`runs/release.rst`). **The design
 is not signed off**: both levels pass their whole sign-off runs, but the
 project's floorplan check misses on the placed partition (80.8% against
