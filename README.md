@@ -50,7 +50,7 @@ the row names another run.
 | outline within 7 mm2 | 3,386.88 x 2,033.64 um = 6.888 mm2 | sign-off |
 | DRC and LVS clean | clean at both levels, density rules on the die | sign-off |
 | static drop 1.5% per level, worst mode | top 0.129% in filter mode (198.7 mW), 0.096% in backprojection; partition 0.049% in backprojection, 0.043% in filter | sign-off, `make *-other-mode` |
-| supply current density | every wire and via within the kit's DC rules, worst rail 76 uA of 440 uA | `make current-density` |
+| supply current density | every wire and via within the kit's DC rules, worst rail 77 uA of 440 uA (the top, filter mode) | `make current-density` |
 | 8 voxel updates per cycle at `LANES` = 2 | 8.0 | sign-off bench |
 | flat timing within 150 ps of the partition model | 39 ps slow, 34 ps fast | `make flat-timing` |
 | port budgets of the partition's pins | every group within budget, at least 0.439 ns at the top and 0.349 ns in the partition | `make port-budget` |
